@@ -44,7 +44,7 @@ set_output_delay {*}$core_outside -max 500 [get_ports {pcs_data* pcs_count*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {pcs_data* pcs_count*}]
 
 # CORE_CLK: MANAGEMENT SIDE PORT
-set mgmt_in [get_ports {mgmt_valid mgmt_instance* mgmt_data*}]
+set mgmt_in [get_ports {mgmt_valid mgmt_instance* mgmt_channel mgmt_data*}]
 set_input_delay {*}$core_outside -max 550 $mgmt_in
 set_input_delay {*}$core_outside -min 0 $mgmt_in
 set_output_delay {*}$core_outside -max 550 [get_ports mgmt_ready]

@@ -35,7 +35,7 @@ set_output_delay {*}$core_outside -max 3000 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 # CORE_CLK: FUNCTIONAL PORTS
-set core_in [get_ports {cl_valid cl_client* cl_count* cl_data* pcs_req* mgmt_valid mgmt_instance* mgmt_data*}]
+set core_in [get_ports {cl_valid cl_client* cl_count* cl_data* pcs_req* mgmt_valid mgmt_instance* mgmt_channel mgmt_data*}]
 set core_out [get_ports {cl_ready* pcs_data* pcs_count* mgmt_ready}]
 set_input_delay {*}$core_outside -max 3000 $core_in
 set_input_delay {*}$core_outside -min 0 $core_in

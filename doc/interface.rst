@@ -240,6 +240,10 @@ calendar round:
    pad count falls by ``PAD_INTERVAL``.
 #. NS slot blocks, calendar positions 0 to NS-1.
 
+The two groups of one boundary can share a request, with each other and
+with the slot blocks on either side, and a request can end at any block
+inside them. The order above holds however the requests cut the stream.
+
 An overhead group is due at the first boundary after reset and then after
 every ``CAL_REPEAT`` rounds. The pad count starts at 0 and rises by one for
 every overhead and slot block. Calendar position ``k`` belongs to instance
@@ -297,9 +301,12 @@ FlexE overhead). Unlisted payload bits are 0.
      - 01
      - 15:0 calendar A client number of slot ``f`` of instance ``i``;
        31:16 the same for calendar B; 32 CR; 33 CA; 63:48 CRC-16
-   * - 3 to 7
+   * - 3 and 4
      - any
-     - management channel block of instance ``i``
+     - section management channel block of instance ``i``
+   * - 5 to 7
+     - any
+     - shim-to-shim management channel block of instance ``i``
 
 * The client number of a calendar entry is the client's index plus 1, and 0
   for an unassigned entry or for ``f`` of 20 and above. Calendar position is
@@ -312,8 +319,12 @@ FlexE overhead). Unlisted payload bits are 0.
   block 2 of the same frame and instance, bit 0 first. Each bit ``d`` gives
   ``crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ d) ? 16'h1021 : 16'h0)``. There is
   no final inversion, and ``crc[15]`` lands in payload bit 63.
-* Blocks 3 to 7 each carry the oldest block waiting in the instance's
-  management FIFO, as it was received, or the Idle block when none waits.
+* Blocks 3 and 4 each carry the oldest block waiting in the instance's
+  section FIFO, and blocks 5 to 7 the oldest waiting in its shim-to-shim
+  FIFO, as it was received. A block waits for an overhead block requested
+  at edge ``n`` when it was taken at edge ``n+4`` or earlier and has not
+  yet been sent. When no block waits in that FIFO, the Idle block is sent.
+  A block never leaves on the other channel.
 
 A configuration field is carried from the first overhead block requested at
 least 64 core cycles after the write that set it has completed on the APB.
@@ -357,6 +368,10 @@ Management port
    * - ``mgmt_instance[1:0]``
      - in
      - Instance that carries it.
+   * - ``mgmt_channel``
+     - in
+     - Management channel: 0 for the section channel (overhead blocks 3
+       and 4), 1 for the shim-to-shim channel (blocks 5 to 7).
    * - ``mgmt_data[65:0]``
      - in
      - The 66b block.
@@ -365,11 +380,18 @@ Management port
      - From a register.
 
 A block is taken at a rising edge where ``mgmt_valid`` and ``mgmt_ready``
-are both high. Each instance has a FIFO of four blocks. ``mgmt_ready`` is
-high only when every instance's FIFO has room for the block, so a full FIFO
-holds the port for every instance. A block for an instance that the PHY
+are both high. Each instance has a FIFO of four blocks for each of its two
+management channels, and a block goes into the FIFO that ``mgmt_instance``
+and ``mgmt_channel`` name. From the cycle after edge 35 on, ``mgmt_ready``
+is high in a cycle exactly when each of the eight FIFOs holds at most three
+blocks, so a full FIFO holds the port for every instance and channel. The two channels of the overhead frame are
+separate (Flex Ethernet 2.1 Implementation Agreement, the section on the
+FlexE overhead management channels), so software chooses the channel of
+every block. A block for an instance that the PHY
 mode does not use (2 or 3 at 200G) is taken, discarded and counted in
-``CNT_PROTOCOL``. A core reset empties the FIFOs.
+``CNT_PROTOCOL``. Blocks left in the FIFOs of instances 2 and 3 when
+``PHY_MODE`` changes to 200G stay there until the mode returns to 400G or
+the core is reset, and they count for ``mgmt_ready``. A core reset empties the FIFOs.
 
 APB
 ---

@@ -16,6 +16,7 @@ module fxs_egress
   // MANAGEMENT SIDE PORT
   input  logic                             mgmt_valid,
   input  logic [1:0]                       mgmt_instance,
+  input  logic                             mgmt_channel,
   input  logic [BLOCK_W-1:0]               mgmt_data,
   output logic                             mgmt_ready,
 
@@ -243,6 +244,7 @@ module fxs_egress
     .scan_en           (scan_en),
     .mgmt_valid        (mgmt_valid),
     .mgmt_instance     (mgmt_instance),
+    .mgmt_channel      (mgmt_channel),
     .mgmt_data         (mgmt_data),
     .mgmt_ready        (mgmt_ready),
     .cnt_protocol_mgmt (cnt_protocol_mgmt),

@@ -1,4 +1,4 @@
-// Four-block management FIFO of one instance.
+// Four-block management FIFO of one instance and one channel.
 module fxs_mgmt_fifo
   import fxs_pkg::*;
 (
@@ -13,11 +13,16 @@ module fxs_mgmt_fifo
   output logic [BLOCK_W-1:0] head
 );
 
-  logic [1:0]             write_ptr;
-  logic [1:0]             read_ptr;
-  logic [BLOCK_W-1:0]     store [MGMT_DEPTH];
-  logic [2:0]             level_kept;   // level after a pop alone
-  logic [2:0]             level_up;     // level after a pop and a push
+  logic [1:0]         read_ptr;
+  logic [1:0]         write_ptr;
+  logic [BLOCK_W-1:0] store [MGMT_DEPTH];
+  logic [2:0]         level_kept;   // level after a pop alone
+  logic [2:0]         level_up;     // level after a pop and a push
+
+  // The write slot follows from the read pointer and the level, so no write
+  // pointer is kept. A push never meets a full FIFO, because the port is
+  // held by a registered ready.
+  assign write_ptr = read_ptr + level[1:0];
 
   // The push is decided late in the cycle from the port, so both levels
   // are formed beforehand.
@@ -26,18 +31,22 @@ module fxs_mgmt_fifo
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      level     <= '0;
+      read_ptr <= '0;
+      level    <= '0;
     end else begin
-      if (push)
-        write_ptr <= write_ptr + 2'd1;
       if (pop)
         read_ptr <= read_ptr + 2'd1;
       if (push)
         level <= level_up;
       else
         level <= level_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!push || level < 3'(MGMT_DEPTH));
+      assert (!pop || level != 3'd0);
     end
   end
 

@@ -9,6 +9,7 @@ module fxs_oh_gen
   // MANAGEMENT SIDE PORT
   input  logic                             mgmt_valid,
   input  logic [1:0]                       mgmt_instance,
+  input  logic                             mgmt_channel,
   input  logic [BLOCK_W-1:0]               mgmt_data,
   output logic                             mgmt_ready,
   output logic                             cnt_protocol_mgmt,
@@ -294,53 +295,81 @@ module fxs_oh_gen
   end
 
   // MANAGEMENT FIFOS
-  logic [2:0]         instances;
-  logic [2:0]         level [MAX_INSTANCES];
-  logic [BLOCK_W-1:0] mgmt_head [MAX_INSTANCES];
-  logic               push [MAX_INSTANCES];
-  logic               pop [MAX_INSTANCES];
-  logic               accept;
-  logic               ready_next;
-  logic [MAX_INSTANCES-1:0] waiting;   // a block was waiting in the previous cycle
+  // FIFO i holds the section channel of instance i (blocks 3 and 4), FIFO
+  // 4 + i its shim-to-shim channel (blocks 5 to 7).
+  localparam int MGMT_FIFOS = 2 * MAX_INSTANCES;
 
+  logic [MGMT_FIFOS-1:0] used;          // instance in use in this PHY mode
+  logic [MGMT_FIFOS-1:0] push;
+  logic [MGMT_FIFOS-1:0] pop;
+  logic [MGMT_FIFOS-1:0] room_kept;     // room after this cycle's pop
+  logic [MGMT_FIFOS-1:0] push_held;     // a push would fill the FIFO
+  logic [2:0]            level [MGMT_FIFOS];
+  logic [BLOCK_W-1:0]    mgmt_head [MGMT_FIFOS];
+  logic [2:0]            fifo_select;
+  logic                  accept;
+  logic                  ready_next;
+  logic                  shim_turn;     // blocks 5 to 7
+
+  assign shim_turn = block_index[2] && block_index[1:0] != 2'd0;
+
+  // CHANNEL OF THE CURRENT BLOCK
   // A taken position chose between the head and Idle one cycle earlier, so
   // a pop follows the level of that cycle and not a push that came since.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      waiting <= '0;
-    end else begin
-      for (int i = 0; i < MAX_INSTANCES; i++)
-        waiting[i] <= level[i] != 3'd0;
-    end
-  end
-
-  assign instances = cfg_phy_mode ? 3'd2 : 3'd4;
-  assign accept    = mgmt_valid && mgmt_ready;
+  logic [MAX_INSTANCES-1:0] waiting_now;
+  logic [MAX_INSTANCES-1:0] waiting;    // a block was waiting in the previous cycle
+  logic [BLOCK_W-1:0]       mgmt_block [MAX_INSTANCES];
 
   always_comb begin
-    ready_next = 1'b1;
     for (int i = 0; i < MAX_INSTANCES; i++) begin
-      logic [2:0] kept;
-      push[i] = accept && mgmt_instance == 2'(i) && 3'(i) < instances;
-      pop[i]  = oh_taken[i] && block_index >= 3'd3 && waiting[i];
-      kept    = level[i] - {2'b0, pop[i]};
-      if (push[i])
-        ready_next = ready_next && kept < 3'd3;
-      else
-        ready_next = ready_next && kept < 3'd4;
+      if (shim_turn) begin
+        waiting_now[i] = level[MAX_INSTANCES + i] != 3'd0;
+        mgmt_block[i]  = mgmt_head[MAX_INSTANCES + i];
+      end else begin
+        waiting_now[i] = level[i] != 3'd0;
+        mgmt_block[i]  = mgmt_head[i];
+      end
     end
   end
 
-  for (genvar i = 0; i < MAX_INSTANCES; i++) begin : g_mgmt
+  always_ff @(posedge clk) begin
+    if (reset)
+      waiting <= '0;
+    else
+      waiting <= waiting_now;
+  end
+
+  // PUSH AND READY
+  // Everything but the port is settled early, so the port only selects one
+  // FIFO's flag and enables its write.
+  assign accept      = mgmt_valid && mgmt_ready;
+  assign fifo_select = {mgmt_channel, mgmt_instance};
+
+  always_comb begin
+    for (int f = 0; f < MGMT_FIFOS; f++) begin
+      logic [2:0] kept;
+      used[f]      = cfg_phy_mode ? (f % MAX_INSTANCES) < 2 : 1'b1;
+      pop[f]       = oh_taken[f % MAX_INSTANCES] && waiting[f % MAX_INSTANCES]
+                   && block_index >= 3'd3 && shim_turn == (f >= MAX_INSTANCES);
+      kept         = level[f] - {2'b0, pop[f]};
+      room_kept[f] = kept < 3'(MGMT_DEPTH);
+      push_held[f] = used[f] && kept >= 3'(MGMT_DEPTH - 1);
+      push[f]      = accept && fifo_select == 3'(f) && used[f];
+    end
+  end
+
+  assign ready_next = &room_kept && !(accept && push_held[fifo_select]);
+
+  for (genvar f = 0; f < MGMT_FIFOS; f++) begin : g_mgmt
     fxs_mgmt_fifo u_fifo (
       .clk        (clk),
       .reset      (reset),
       .scan_en    (scan_en),
-      .push       (push[i]),
+      .push       (push[f]),
       .push_block (mgmt_data),
-      .pop        (pop[i]),
-      .level      (level[i]),
-      .head       (mgmt_head[i])
+      .pop        (pop[f]),
+      .level      (level[f]),
+      .head       (mgmt_head[f])
     );
   end
 
@@ -350,7 +379,7 @@ module fxs_oh_gen
       cnt_protocol_mgmt <= 1'b0;
     end else begin
       mgmt_ready        <= ready_next;
-      cnt_protocol_mgmt <= accept && 3'(mgmt_instance) >= instances;
+      cnt_protocol_mgmt <= accept && !used[fifo_select];
     end
   end
 
@@ -363,8 +392,8 @@ module fxs_oh_gen
         oh_block[BLOCK_W*i +: BLOCK_W] = {second_payload[i], SYNC_DATA};
       else if (block_index == 3'd2)
         oh_block[BLOCK_W*i +: BLOCK_W] = {third_crc[i], third_payload[i], SYNC_DATA};
-      else if (level[i] != 3'd0)
-        oh_block[BLOCK_W*i +: BLOCK_W] = mgmt_head[i];
+      else if (waiting_now[i])
+        oh_block[BLOCK_W*i +: BLOCK_W] = mgmt_block[i];
       else
         oh_block[BLOCK_W*i +: BLOCK_W] = IDLE_BLOCK;
     end

@@ -122,6 +122,26 @@ module fxs_position_decode
     end
   end
 
+  // ORDER CHECKS
+  // Overhead and pad blocks of one boundary may share a request with each
+  // other and with slot blocks on either side. Overhead blocks run from
+  // instance 0 upwards, and the group is complete before a pad or slot
+  // block follows it.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int j = 1; j < LANES; j++) begin
+        if (kind_d[j] != KIND_NONE)
+          assert (kind_d[j-1] != KIND_NONE);
+        if (kind_d[j] == KIND_OVERHEAD && kind_d[j-1] == KIND_OVERHEAD)
+          assert (inst_d[j] == inst_d[j-1] + 2'd1);
+        if (kind_d[j] == KIND_OVERHEAD && kind_d[j-1] != KIND_OVERHEAD)
+          assert (kind_d[j-1] == KIND_SLOT && inst_d[j] == 2'd0);
+        if ((kind_d[j] == KIND_SLOT || kind_d[j] == KIND_PAD) && kind_d[j-1] == KIND_OVERHEAD)
+          assert (end_d[j-1]);
+      end
+    end
+  end
+
   // BANK READS
   // Slots of the current segment form one run starting at slot_base, those
   // of the next segment a run from slot 0. Bank m holds at most one slot of

@@ -175,6 +175,21 @@ module fxs_sequencer
       round_start <= wrap;
   end
 
+  // SEGMENT CHECKS
+  // A wrap leaves at least 32 positions in the new segment. The side logic
+  // below relies on those four cycles to settle the group of the segment
+  // after it, so its overhead decision must be final at every wrap.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      if (req_count != 4'd0)
+        assert (remain != 7'd0);
+      if (wrap) begin
+        assert (next_oh == oh_due);
+        assert (oh_due == (oh_distance == 10'd1));
+      end
+    end
+  end
+
   // REQUEST PLAN
   // Sizes and offsets are formed here from the loop state, beside the loop,
   // so that the decode stage starts from them.

@@ -25,6 +25,7 @@ module olbia_fxs
   // MANAGEMENT SIDE PORT
   input  logic                   mgmt_valid,
   input  logic [1:0]             mgmt_instance,
+  input  logic                   mgmt_channel,
   input  logic [65:0]            mgmt_data,
   output logic                   mgmt_ready,
 
@@ -207,6 +208,7 @@ module olbia_fxs
     .pcs_count          (pcs_count),
     .mgmt_valid         (mgmt_valid),
     .mgmt_instance      (mgmt_instance),
+    .mgmt_channel       (mgmt_channel),
     .mgmt_data          (mgmt_data),
     .mgmt_ready         (mgmt_ready),
     .cfg_phy_mode       (cfg_phy_mode),

@@ -18,6 +18,7 @@ module olbia_fxs_xcheck;
   logic [3:0]             pcs_count;
   logic                   mgmt_valid    = 1'b0;
   logic [1:0]             mgmt_instance = '0;
+  logic                   mgmt_channel  = 1'b0;
   logic [65:0]            mgmt_data     = '0;
   logic                   mgmt_ready;
   logic                   apb_psel      = 1'b0;
@@ -47,6 +48,7 @@ module olbia_fxs_xcheck;
     .pcs_count     (pcs_count),
     .mgmt_valid    (mgmt_valid),
     .mgmt_instance (mgmt_instance),
+    .mgmt_channel  (mgmt_channel),
     .mgmt_data     (mgmt_data),
     .mgmt_ready    (mgmt_ready),
     .apb_psel      (apb_psel),
@@ -163,6 +165,7 @@ module olbia_fxs_xcheck;
       @(negedge core_clk);
       mgmt_valid    = (k % 7 == 0);
       mgmt_instance = 2'(k);
+      mgmt_channel  = k[3];
       mgmt_data     = {64'(k), 2'b01};
       cl_valid      = cl_ready[0] && (k % 3 == 0);
       cl_client     = 6'd0;
