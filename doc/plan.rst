@@ -395,7 +395,11 @@ shorten the interval keep it at or above that.
 The repetition count between overhead groups is a register, reset to the
 only conforming value. Bench runs shorten it to reach frame, multiframe and
 switch boundaries in a short time. Management blocks come from the side
-port into one four-block FIFO per instance.
+port into one four-block FIFO for each instance and management channel,
+eight in all, since the section channel (overhead blocks 3 and 4) and the
+shim-to-shim channel (blocks 5 to 7) are separate channels of the frame.
+The eight FIFOs hold 2,152 flops, 1,068 more than one FIFO per instance
+did in the first synthesis.
 
 Configuration lives in the ``core_clk`` domain. The register values reach
 the ingress and egress through registers, and the 64-cycle rule of the
