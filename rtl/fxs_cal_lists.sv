@@ -13,6 +13,7 @@ module fxs_cal_lists
   input  logic [NUM_SLOTS*CAL_ENTRY_W-1:0]     cal_b,
   input  logic                                 cal_a_write,
   input  logic                                 cal_b_write,
+  input  logic                                 cur_cal,
 
   // LISTS, CALENDAR A IN THE LOWER HALF OF EACH VECTOR
   output logic [1:0]                           list_valid,
@@ -21,13 +22,20 @@ module fxs_cal_lists
   output logic [2*NUM_CLIENTS*SLOT_W-1:0]      list_count,
   output logic [2*NUM_CLIENTS*NUM_BANKS-1:0]   list_mask,     // with list_double, the class of each bank
   output logic [2*NUM_CLIENTS*NUM_BANKS-1:0]   list_double,
-  output logic [2*NUM_CLIENTS*4-1:0]           list_peak
+  output logic [2*NUM_CLIENTS*4-1:0]           list_peak,
+
+  // BEATS ACROSS A SWITCH FROM CALENDAR cross_from TO THE OTHER
+  output logic                                 cross_valid,
+  output logic                                 cross_from,
+  output logic [NUM_CLIENTS*NUM_BANKS-1:0]     cross_mask,
+  output logic [NUM_CLIENTS*NUM_BANKS-1:0]     cross_double,
+  output logic [NUM_CLIENTS*4-1:0]             cross_peak
 );
 
   localparam int NC    = NUM_CLIENTS;
   localparam int DRAIN = 8;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     WAIT,
     CLEAR,
@@ -38,7 +46,13 @@ module fxs_cal_lists
     WLOAD,
     WRUN,
     WDRAIN,
-    WWRITE
+    WWRITE,
+    XHEAD,
+    XTAIL,
+    XRUNP,
+    XRUNQ,
+    XDRAIN,
+    XWRITE
   } phase_t;
 
   // BUILD STATE
@@ -88,10 +102,17 @@ module fxs_cal_lists
   assign entry_client = entry_q[CLIENT_W-1:0];
   assign entry_used   = entry_valid_q && entry_q[CAL_ENTRY_W-1] && (entry_client < CLIENT_W'(NC));
 
-  // CLIENT READ PORTS OF THE CALENDAR BEING BUILT
+  // CLIENT READ PORTS OF THE CALENDAR BEING BUILT OR CROSSED
+  logic                crossing;    // pass over the switch from one list into the other
+  logic                cross_cal;   // calendar read by that pass
+  logic                read_cal;
   logic [CLIENT_W-1:0] read_client;
   logic [SLOT_W-1:0]   count_read;
   logic [SLOT_W-1:0]   base_read;
+
+  assign crossing = (phase == XHEAD) || (phase == XTAIL) || (phase == XRUNP) || (phase == XRUNQ)
+                    || (phase == XDRAIN) || (phase == XWRITE);
+  assign read_cal = crossing ? cross_cal : sel;
 
   assign read_client = ((phase == COUNT) || (phase == PLACE)) ? entry_client : client;
 
@@ -100,8 +121,8 @@ module fxs_cal_lists
     base_read  = '0;
     for (int c = 0; c < NC; c++) begin
       if (read_client == CLIENT_W'(c)) begin
-        count_read = sel ? list_count[(NC+c)*SLOT_W +: SLOT_W] : list_count[c*SLOT_W +: SLOT_W];
-        base_read  = sel ? list_base[(NC+c)*SLOT_W +: SLOT_W] : list_base[c*SLOT_W +: SLOT_W];
+        count_read = read_cal ? list_count[(NC+c)*SLOT_W +: SLOT_W] : list_count[c*SLOT_W +: SLOT_W];
+        base_read  = read_cal ? list_base[(NC+c)*SLOT_W +: SLOT_W] : list_base[c*SLOT_W +: SLOT_W];
       end
     end
   end
@@ -130,13 +151,13 @@ module fxs_cal_lists
   logic [NUM_BANKS-1:0] triple_acc;
   logic                 window_issue;
 
-  assign window_issue = (phase == WRUN);
+  assign window_issue = (phase == WRUN) || (phase == XRUNP) || (phase == XRUNQ);
 
   always_comb begin
     bank_read = '0;
     for (int k = 0; k < NUM_SLOTS; k++) begin
       if (window_address == 7'(k)) begin
-        bank_read = sel ? list_order[(NUM_SLOTS+k)*SLOT_W +: 3] : list_order[k*SLOT_W +: 3];
+        bank_read = read_cal ? list_order[(NUM_SLOTS+k)*SLOT_W +: 3] : list_order[k*SLOT_W +: 3];
       end
     end
   end
@@ -171,7 +192,7 @@ module fxs_cal_lists
   end
 
   always_ff @(posedge clk) begin
-    if (phase == WLOAD) begin
+    if ((phase == WLOAD) || (phase == XTAIL)) begin
       history_size <= '0;
       peak_acc     <= '0;
       mask_acc     <= '0;
@@ -207,12 +228,86 @@ module fxs_cal_lists
     end
   end
 
+  // CROSSING PASS
+  // A beat across the switch round ends in the tail of one list and goes
+  // on in the head of the other, so each client's last seven positions of
+  // the calendar in use and the first seven of the other pass the same
+  // window. Short lists are read around from the position seven before
+  // their end. The pass runs after every build and after every switch,
+  // and its result is valid for the calendar in use at its start.
+  logic                cross_pending;
+  logic                cur_prev;
+  logic                cur_changed;
+  logic                cal_written;
+  logic [6:0]          head_first;
+  logic [6:0]          head_last;
+  logic                head_empty;
+  logic [6:0]          tail_start;
+
+  assign cur_changed = (cur_cal != cur_prev);
+  assign cal_written = cal_a_write || cal_b_write;
+
+  always_comb begin
+    case (count_read)
+      7'd1:    tail_start = 7'd0;
+      7'd2:    tail_start = 7'd1;
+      7'd3:    tail_start = 7'd2;
+      7'd4:    tail_start = 7'd1;
+      7'd5:    tail_start = 7'd3;
+      7'd6:    tail_start = 7'd5;
+      default: tail_start = count_read - 7'd7;
+    endcase
+  end
+
   // PHASE CONTROL
   logic restart;
   logic client_last;
 
-  assign restart     = (phase != IDLE) && (sel ? cal_b_write : cal_a_write);
+  assign restart     = (phase != IDLE) && (crossing ? (cal_written || cur_changed) : (sel ? cal_b_write : cal_a_write));
   assign client_last = (client == CLIENT_W'(NC - 1));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cur_prev      <= 1'b0;
+      cross_pending <= 1'b1;
+      cross_valid   <= 1'b0;
+      cross_from    <= 1'b0;
+      cross_cal     <= 1'b0;
+      head_first    <= '0;
+      head_last     <= '0;
+      head_empty    <= 1'b1;
+    end else begin
+      cur_prev <= cur_cal;
+      if (cal_written || cur_changed) begin
+        cross_pending <= 1'b1;
+        cross_valid   <= 1'b0;
+      end
+
+      if ((phase == IDLE) && !pending[0] && !pending[1] && cross_pending && !cal_written && !cur_changed) begin
+        cross_pending <= 1'b0;
+        cross_from    <= cur_cal;
+        cross_cal     <= !cur_cal;
+      end
+
+      if (phase == XHEAD) begin
+        head_first <= base_read;
+        head_last  <= base_read + count_read - 7'd1;
+        head_empty <= (count_read == '0);
+        cross_cal  <= cross_from;
+      end
+
+      if ((phase == XRUNP) && (window_left == 7'd1)) begin
+        cross_cal <= !cross_from;
+      end
+
+      if (phase == XWRITE) begin
+        cross_cal <= !cross_from;
+        if (client_last && !restart) begin
+          cross_valid <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -246,6 +341,9 @@ module fxs_cal_lists
             sel        <= 1'b1;
             pending[1] <= 1'b0;
             phase      <= WAIT;
+          end else if (cross_pending && !cal_written && !cur_changed) begin
+            client <= '0;
+            phase  <= XHEAD;
           end
         end
 
@@ -324,6 +422,48 @@ module fxs_cal_lists
           phase  <= client_last ? IDLE : WLOAD;
         end
 
+        XHEAD: begin
+          phase <= XTAIL;
+        end
+
+        XTAIL: begin
+          window_address <= base_read + tail_start;
+          window_first   <= base_read;
+          window_last    <= base_read + count_read - 7'd1;
+          window_left    <= 7'd7;
+          window_empty   <= (count_read == '0) || head_empty;
+          phase          <= ((count_read == '0) || head_empty) ? XWRITE : XRUNP;
+        end
+
+        XRUNP: begin
+          window_address <= (window_address == window_last) ? window_first : window_address + 7'd1;
+          window_left    <= window_left - 7'd1;
+          if (window_left == 7'd1) begin
+            window_address <= head_first;
+            window_first   <= head_first;
+            window_last    <= head_last;
+            window_left    <= 7'd7;
+            phase          <= XRUNQ;
+          end
+        end
+
+        XRUNQ: begin
+          window_address <= (window_address == window_last) ? window_first : window_address + 7'd1;
+          window_left    <= window_left - 7'd1;
+          if (window_left == 7'd1) begin
+            phase <= XDRAIN;
+          end
+        end
+
+        XDRAIN: begin
+          phase <= XWRITE;
+        end
+
+        XWRITE: begin
+          client <= client + CLIENT_W'(1);
+          phase  <= client_last ? IDLE : XHEAD;
+        end
+
         default: begin
           phase <= IDLE;
         end
@@ -357,7 +497,7 @@ module fxs_cal_lists
   for (genvar x = 0; x < 2; x++) begin : g_cal
     logic building;
 
-    assign building = (phase != IDLE) && (sel == 1'(x));
+    assign building = (phase != IDLE) && !crossing && (sel == 1'(x));
 
     for (genvar c = 0; c < NC; c++) begin : g_client
       logic [SLOT_W-1:0]    count_word;
@@ -442,6 +582,33 @@ module fxs_cal_lists
     end
 
     assign list_valid[x] = !pending[x] && !building;
+  end
+
+  for (genvar c = 0; c < NC; c++) begin : g_cross
+    logic [NUM_BANKS-1:0] mask_word;
+    logic [NUM_BANKS-1:0] double_word;
+    logic [3:0]           peak_word;
+    logic                 cross_write;
+    logic                 cross_clk;
+
+    assign cross_write = reset || ((phase == XWRITE) && (client == CLIENT_W'(c)));
+
+    fxs_clock_gate u_cross_gate (
+      .clk       (clk),
+      .enable    (cross_write),
+      .scan_en   (scan_en),
+      .gated_clk (cross_clk)
+    );
+
+    always_ff @(posedge cross_clk) begin
+      mask_word   <= mask_data;
+      double_word <= double_data;
+      peak_word   <= peak_data;
+    end
+
+    assign cross_mask[c*NUM_BANKS +: NUM_BANKS]   = mask_word;
+    assign cross_double[c*NUM_BANKS +: NUM_BANKS] = double_word;
+    assign cross_peak[c*4 +: 4]                   = peak_word;
   end
 
 endmodule

@@ -58,6 +58,11 @@ module fxs_ingress
   logic [2*NC*NUM_BANKS-1:0]      list_mask;
   logic [2*NC*NUM_BANKS-1:0]      list_double;
   logic [2*NC*4-1:0]              list_peak;
+  logic                           cross_valid;
+  logic                           cross_from;
+  logic [NC*NUM_BANKS-1:0]        cross_mask;
+  logic [NC*NUM_BANKS-1:0]        cross_double;
+  logic [NC*4-1:0]                cross_peak;
 
   fxs_cal_lists #(
     .NUM_CLIENTS (NC)
@@ -69,13 +74,19 @@ module fxs_ingress
     .cal_b       (cal_b),
     .cal_a_write (cal_a_write),
     .cal_b_write (cal_b_write),
+    .cur_cal     (cur_cal),
     .list_valid  (list_valid),
     .list_order  (list_order),
     .list_base   (list_base),
     .list_count  (list_count),
     .list_mask   (list_mask),
     .list_double (list_double),
-    .list_peak   (list_peak)
+    .list_peak   (list_peak),
+    .cross_valid (cross_valid),
+    .cross_from  (cross_from),
+    .cross_mask  (cross_mask),
+    .cross_double(cross_double),
+    .cross_peak  (cross_peak)
   );
 
   // CLIENT BUS INPUT
@@ -160,6 +171,11 @@ module fxs_ingress
     .list_mask         (list_mask),
     .list_double       (list_double),
     .list_peak         (list_peak),
+    .cross_valid       (cross_valid),
+    .cross_from        (cross_from),
+    .cross_mask        (cross_mask),
+    .cross_double      (cross_double),
+    .cross_peak        (cross_peak),
     .beat_valid        (beat_valid),
     .beat_client       (beat_client),
     .beat_count        (beat_count),

@@ -30,6 +30,11 @@ module fxs_rate_adapt
   input  logic [2*NUM_CLIENTS*NUM_BANKS-1:0]   list_mask,
   input  logic [2*NUM_CLIENTS*NUM_BANKS-1:0]   list_double,
   input  logic [2*NUM_CLIENTS*4-1:0]           list_peak,
+  input  logic                                 cross_valid,
+  input  logic                                 cross_from,
+  input  logic [NUM_CLIENTS*NUM_BANKS-1:0]     cross_mask,
+  input  logic [NUM_CLIENTS*NUM_BANKS-1:0]     cross_double,
+  input  logic [NUM_CLIENTS*4-1:0]             cross_peak,
 
   // ACCEPTED BEAT AND GRANTS
   input  logic                                 beat_valid,
@@ -333,6 +338,16 @@ module fxs_rate_adapt
     logic                 use_a;
     logic                 use_b;
     logic [4:0]           peak_sum;
+    logic                 cross_ok;
+    logic [NUM_BANKS-1:0] mask_x;
+    logic [NUM_BANKS-1:0] double_x;
+    logic [3:0]           peak_x;
+    logic [NUM_BANKS-1:0] three_both;
+    logic [NUM_BANKS-1:0] two_both;
+    logic [NUM_BANKS-1:0] mask_both;
+    logic [NUM_BANKS-1:0] double_both;
+    logic [3:0]           peak_both;
+    logic [3:0]           peak_most;
     logic [3:0]           offset;
     logic                 resized_short;
     logic [6:0]           n_cur;
@@ -360,6 +375,23 @@ module fxs_rate_adapt
     assign use_b     = (!only_sw && cur_q) || (!only_cur && sw_cal_q);
     assign peak_sum  = {1'b0, peak_a} + {1'b0, peak_b};
 
+    // Class of a bank for beats in both lists: the highest of either list
+    // and of the crossing pass, or without a crossing pass for the present
+    // calendar, the sum of both lists.
+    assign cross_ok    = cross_valid && (cross_from == cur_q);
+    assign mask_x      = cross_mask[c*NUM_BANKS +: NUM_BANKS];
+    assign double_x    = cross_double[c*NUM_BANKS +: NUM_BANKS];
+    assign peak_x      = cross_peak[c*4 +: 4];
+    assign three_both  = (mask_a & double_a) | (mask_b & double_b) | (mask_x & double_x);
+    assign two_both    = double_a | double_b | double_x;
+    assign peak_most   = (peak_a > peak_b) ? peak_a : peak_b;
+    assign mask_both   = cross_ok ? (three_both | ((mask_a | mask_b | mask_x) & ~two_both))
+                                  : (mask_a | double_a | mask_b | double_b);
+    assign double_both = cross_ok ? two_both
+                                  : (double_a | double_b | ((mask_a | double_a) & (mask_b | double_b)));
+    assign peak_both   = cross_ok ? ((peak_x > peak_most) ? peak_x : peak_most)
+                                  : ((peak_sum > 5'd8) ? 4'd8 : peak_sum[3:0]);
+
     assign resized_short = (count_a[c] != count_b[c]) && ((count_a[c][6:3] == 4'd0) || (count_b[c][6:3] == 4'd0));
     assign n_cur         = cur_q ? count_b[c] : count_a[c];
     assign n_sw          = sw_cal_q ? count_b[c] : count_a[c];
@@ -376,13 +408,10 @@ module fxs_rate_adapt
         view_cap[c]  <= '0;
       end else begin
         view_small[c] <= (use_a && (count_a[c][6:3] == 4'd0)) || (use_b && (count_b[c][6:3] == 4'd0));
-        // A beat across the switch round can fill a bank from both lists,
-        // so every bank that either list fills twice, or both lists use,
-        // takes the sum of the peaks.
         if (use_a && use_b) begin
-          view_mask[c]   <= mask_a | double_a | mask_b | double_b;
-          view_peak[c]   <= (peak_sum > 5'd8) ? 4'd8 : peak_sum[3:0];
-          view_double[c] <= double_a | double_b | ((mask_a | double_a) & (mask_b | double_b));
+          view_mask[c]   <= mask_both;
+          view_peak[c]   <= peak_both;
+          view_double[c] <= double_both;
         end else if (use_a) begin
           view_mask[c]   <= mask_a;
           view_peak[c]   <= peak_a;
@@ -603,7 +632,9 @@ module fxs_rate_adapt
   logic [6:0]          s1_base_cur;
   logic [6:0]          s1_base_sw;
   logic [3:0]          s1_low;
+  logic [3:0]          s1_low_up;    // the same from the next round
   logic [3:0]          s1_high;
+  logic [3:0]          s1_high_up;
   logic                s1_enable;
 
   always_ff @(posedge clk) begin
@@ -642,7 +673,9 @@ module fxs_rate_adapt
     s1_base_cur     <= cur_cal ? rd_base_b : rd_base_a;
     s1_base_sw      <= sw_cal ? rd_base_b : rd_base_a;
     s1_low          <= rd_low_use;
+    s1_low_up       <= rd_low_use + 4'd1;
     s1_high         <= rd_high;
+    s1_high_up      <= rd_high + 4'd1;
   end
 
   // LOOP CLIENT'S EVENTS
@@ -701,13 +734,20 @@ module fxs_rate_adapt
   // the jump round, so that it never writes over its own rounds.
   logic behind_now;
   logic restart_jump;
+  logic [3:0] jump_fill;
+  logic [3:0] delete_fill;
+
+  // Fills are held against rd_q, which is a round behind the reader in a
+  // cycle with a round start, so both watermarks then count one round more.
+  assign jump_fill   = round_start ? s1_low_up : s1_low;
+  assign delete_fill = round_start ? s1_high_up : s1_high;
 
   assign behind_now   = cx_behind || (round_start && cx_packet && (cx_fill <= 4'd2));
   assign do_restart   = behind_now && s1_has_start && s1_enable;
   assign do_drop      = behind_now && !do_restart;
-  assign do_skip      = !behind_now && !cx_packet && (cx_fill < s1_low);
-  assign do_delete    = !behind_now && !do_skip && (cx_fill >= s1_high);
-  assign restart_jump = do_restart && (cx_fill < s1_low);
+  assign do_skip      = !behind_now && !cx_packet && (cx_fill < jump_fill);
+  assign do_delete    = !behind_now && !do_skip && (cx_fill >= delete_fill);
+  assign restart_jump = do_restart && (cx_fill < jump_fill);
   assign do_jump      = restart_jump || do_skip;
 
   always_comb begin
@@ -752,20 +792,20 @@ module fxs_rate_adapt
   logic [ROUND_W-1:0] jump_round;
   logic [ROUND_W-1:0] fill_round;
 
-  assign jump_new      = sw_valid_q && (ROUND_W'(s1_low) >= sw_offset_q);
+  assign jump_new      = sw_valid_q && (ROUND_W'(jump_fill) >= sw_offset_q);
   assign fill_new      = sw_valid_q && (ROUND_W'(cx_fill) >= sw_offset_q);
   assign start_new     = do_jump ? jump_new : fill_new;
-  assign jump_before   = sw_offset_q - ROUND_W'(s1_low) - ROUND_W'(1);
+  assign jump_before   = sw_offset_q - ROUND_W'(jump_fill) - ROUND_W'(1);
   assign fill_before   = sw_offset_q - ROUND_W'(cx_fill) - ROUND_W'(1);
   assign rounds_before = do_jump ? jump_before : fill_before;
-  assign jump_round    = round_add(rd_q, ROUND_W'(s1_low));
+  assign jump_round    = round_add(rd_q, ROUND_W'(jump_fill));
   assign fill_round    = round_add(rd_q, ROUND_W'(cx_fill));
 
   assign jump_n      = jump_new ? s1_n_sw : s1_n_cur;
-  assign jump_n_next = (sw_valid_q && (ROUND_W'(s1_low) + ROUND_W'(1) >= sw_offset_q)) ? s1_n_sw : s1_n_cur;
+  assign jump_n_next = (sw_valid_q && (ROUND_W'(jump_fill) + ROUND_W'(1) >= sw_offset_q)) ? s1_n_sw : s1_n_cur;
   assign fill_n      = fill_new ? s1_n_sw : s1_n_cur;
   assign fill_n_next = (sw_valid_q && (ROUND_W'(cx_fill) + ROUND_W'(1) >= sw_offset_q)) ? s1_n_sw : s1_n_cur;
-  assign start_fill  = do_jump ? s1_low : cx_fill;
+  assign start_fill  = do_jump ? jump_fill : cx_fill;
   assign start_index = do_jump ? 7'd0 : cx_index;
   assign n_here      = do_jump ? jump_n : fill_n;
   assign n_next      = do_jump ? jump_n_next : fill_n_next;
@@ -862,7 +902,7 @@ module fxs_rate_adapt
   logic [10:0] jump_room;
   logic [10:0] jump_room_now;
 
-  assign jump_rounds   = 4'd12 - s1_low;
+  assign jump_rounds   = 4'd12 - jump_fill;
   assign jump_room     = ({7'd0, jump_rounds[0]} * {4'd0, s1_n_min})
                          + ({7'd0, jump_rounds[1]} * {3'd0, s1_n_min, 1'b0})
                          + ({7'd0, jump_rounds[2]} * {2'd0, s1_n_min, 2'b0})

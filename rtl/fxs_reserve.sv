@@ -454,7 +454,7 @@ module fxs_reserve
   for (genvar x = 0; x < 4; x++) begin : g_ask
     logic [NC-1:0] able;
 
-    assign able       = (x == 2) ? (allowed & has_token) : allowed;
+    assign able       = (x == 2) ? (allowed & (has_token | (urgent & ~recent))) : allowed;
     assign askable[x] = |(hit_x[x] & able);
     assign ok_x[x]    = askable[x] && fit_x[x];
   end
