@@ -70,7 +70,8 @@
       "+test=resets",
       "+test=ppm",
       "+test=200g",
-      "+test=overhead"
+      "+test=overhead",
+      "+test=lockout"
     ],
     "timescale": "1ns/1ps"
   },

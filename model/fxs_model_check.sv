@@ -163,6 +163,31 @@ module fxs_model_check;
     expect_equal("switch round from round 4", model.switch_round, 32);
     expect_equal("ambiguous switch frame", unique_frame, 0);
 
+    // MANAGEMENT CHANNEL OF EACH OVERHEAD BLOCK
+    expect_equal("block 2 has no channel", mgmt_channel_of(2), -1);
+    expect_equal("block 3 section", mgmt_channel_of(3), 0);
+    expect_equal("block 4 section", mgmt_channel_of(4), 0);
+    expect_equal("block 5 shim-to-shim", mgmt_channel_of(5), 1);
+    expect_equal("block 7 shim-to-shim", mgmt_channel_of(7), 1);
+
+    // OVERHEAD GROUP AND PAD PAIR AT ONE BOUNDARY, CAL_REPEAT 1, PAD_INTERVAL 128
+    // Pad counts at the boundaries after the group: 4, 88, 172, so the first pair
+    // follows the group of round 2, which starts at position 4 + 80 + 4 + 80.
+    model.reset(1'b0, 1, 128);
+    expect_equal("distance to the first joint group", model.distance_to_joint_group(400), 168);
+    for (int j = 0; j < 100; j++)
+      void'(model.next_position());
+    expect_equal("distance after 100 positions", model.distance_to_joint_group(400), 68);
+    expect_equal("lookahead leaves the model alone", model.pad_count, 100);
+    expect_equal("none within the limit", model.distance_to_joint_group(50), -1);
+    for (int j = 0; j < 68; j++)
+      void'(model.next_position());
+    for (int i = 0; i < 4; i++)
+      expect_position(model, index++, POS_OVERHEAD, i);
+    expect_position(model, index++, POS_PAD, 0);
+    expect_position(model, index++, POS_PAD, 0);
+    expect_position(model, index++, POS_SLOT, 0);
+
     if (errors == 0)
       $display("MODEL PASS");
     else

@@ -132,6 +132,18 @@ package fxs_model_pkg;
     return {payload, SYNC_DATA};
   endfunction
 
+  // MANAGEMENT CHANNELS
+  localparam int MGMT_DEPTH = 4;
+
+  // Channel carried by overhead block b: 0 section (blocks 3 and 4), 1 shim-to-shim (5 to 7).
+  function automatic int mgmt_channel_of(int blk);
+    if (blk == 3 || blk == 4)
+      return 0;
+    if (blk >= 5 && blk <= 7)
+      return 1;
+    return -1;
+  endfunction
+
   // STREAM POSITIONS
   typedef enum int {POS_SLOT, POS_OVERHEAD, POS_PAD} pos_kind_t;
 
@@ -328,6 +340,50 @@ package fxs_model_pkg;
         end
       endcase
       return p;
+    endfunction
+
+    function fxs_stream_model clone();
+      fxs_stream_model copy;
+      copy = new();
+      copy.num_instances    = num_instances;
+      copy.num_slots        = num_slots;
+      copy.cal_repeat       = cal_repeat;
+      copy.pad_interval     = pad_interval;
+      copy.stage            = stage;
+      copy.slot             = slot;
+      copy.ordinal          = ordinal;
+      copy.round            = round;
+      copy.next_group_round = next_group_round;
+      copy.group_count      = group_count;
+      copy.current_group    = current_group;
+      copy.pad_count        = pad_count;
+      copy.cal_in_use       = cal_in_use;
+      copy.group_c          = group_c;
+      copy.switch_fixed     = switch_fixed;
+      copy.switch_round     = switch_round;
+      copy.switch_pending   = switch_pending;
+      copy.pending_round    = pending_round;
+      return copy;
+    endfunction
+
+    // Positions from the next one to the first block of the next overhead group
+    // that a pad pair follows at the same boundary, or -1 beyond limit.
+    function int distance_to_joint_group(int limit);
+      fxs_stream_model ahead;
+      position_t       p;
+      int              group_start;
+      ahead       = clone();
+      group_start = -1;
+      for (int d = 0; d < limit; d++) begin
+        p = ahead.next_position();
+        if (p.kind == POS_OVERHEAD && p.inst == 0)
+          group_start = d;
+        else if (p.kind == POS_PAD && group_start >= 0)
+          return group_start;
+        else if (p.kind == POS_SLOT)
+          group_start = -1;
+      end
+      return -1;
     endfunction
 
     // Positions of one request; values 9 to 15 are taken as 8.

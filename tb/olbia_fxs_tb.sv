@@ -21,6 +21,12 @@
 // - No traffic runs within 2,048 cycles of a write to the calendar in use, whose outputs are
 //   left open by the specification, and a counter write that meets events is not timed.
 // - After a core reset an APB access sampled before the fourth apb_clk edge may end either way.
+// - The one-group wait of a management block applies per instance, while the block is matched
+//   against the head of its own channel's FIFO only.
+// - Requests that put an overhead group and its pad pair at every lane are steered by the
+//   model's own lookahead, so a design whose stream differs fails the stream check first.
+// - A newly enabled or behind client has no bound on its first grant in the specification, so
+//   the phases wait up to 5,000 cycles for a source to start or to reach its pause.
 module olbia_fxs_tb;
   import fxs_model_pkg::*;
   import fxs_tb_pkg::*;
@@ -66,6 +72,7 @@ module olbia_fxs_tb;
   logic [3:0]             pcs_count;
   logic                   mgmt_valid    = 1'b0;
   logic [1:0]             mgmt_instance = '0;
+  logic                   mgmt_channel  = 1'b0;
   logic [65:0]            mgmt_data     = '0;
   logic                   mgmt_ready;
   logic                   apb_psel      = 1'b0;
@@ -95,6 +102,7 @@ module olbia_fxs_tb;
     .pcs_count     (pcs_count),
     .mgmt_valid    (mgmt_valid),
     .mgmt_instance (mgmt_instance),
+    .mgmt_channel  (mgmt_channel),
     .mgmt_data     (mgmt_data),
     .mgmt_ready    (mgmt_ready),
     .apb_psel      (apb_psel),
@@ -160,7 +168,7 @@ module olbia_fxs_tb;
   position_t       pipe_pos   [8][8];
 
   // REQUEST PATTERNS
-  typedef enum int {REQ_ZERO, REQ_AVERAGE, REQ_PEAK, REQ_RANDOM, REQ_ONE} req_mode_t;
+  typedef enum int {REQ_ZERO, REQ_AVERAGE, REQ_PEAK, REQ_RANDOM, REQ_ONE, REQ_JOINT} req_mode_t;
   req_mode_t       req_mode      = REQ_ZERO;
   int              req_pattern [4];
   int              req_phase     = 0;
@@ -185,19 +193,45 @@ module olbia_fxs_tb;
 
   // MANAGEMENT PORT
   int              mgmt_auto_percent = 0;
+  int              mgmt_auto_channel = -1;  // -1 either
+  int              mgmt_auto_instances = 4;
   typedef struct {
     logic [65:0] data;
     longint      accepted;
   } mgmt_entry_t;
-  logic [67:0]     mgmt_offer [$];          // {instance, block}
-  mgmt_entry_t     mgmt_queue [4][$];
+  logic [68:0]     mgmt_offer [$];          // {channel, instance, block}
+  mgmt_entry_t     mgmt_queue [8][$];       // 2 * instance + channel
   longint          mgmt_prev_group [4];
   bit              mgmt_taking  = 1'b0;
-  logic [67:0]     mgmt_taking_block;
+  logic [68:0]     mgmt_taking_block;
   longint          mgmt_carried = 0;
+  longint          mgmt_carried_by [8];
+  longint          mgmt_held_apart [8];     // Idle sent while the other channel had a block waiting
   logic [65:0]     oh_block0_seen [4];
   logic [65:0]     oh_block1_seen [4];
   int              oh_frame_seen  [4][2];
+
+  // OVERHEAD GROUP AND PAD PAIR IN ONE REQUEST
+  bit              joint_on         = 1'b0;
+  bit              joint_open       = 1'b0;
+  int              joint_offset     = 0;     // lane of the first overhead block
+  int              joint_first_size = 0;     // request that holds it
+  int              joint_in_request = 0;
+  int              joint_pads       = 0;
+  string           joint_pieces     = "";
+  int              joint_groups     = 0;
+  int              joint_distance   = -1;    // positions to the next joint group, -1 unknown
+  int              joint_offsets [8];
+  bit              joint_pairs [8][9];       // [lane][request size]
+  int              joint_cuts [string];
+  int              joint_targets [$];        // 16 * lane + request size
+  int              joint_target_at  = 0;
+
+  // BACK-TO-BACK BEATS
+  int              last_beat_client = -1;
+  int              last_beat_count  = 0;
+  longint          last_beat_edge   = -10;
+  longint          back_to_back [NUM_CLIENTS];
 
   // MEASUREMENT
   bit              measuring       = 1'b0;
@@ -229,6 +263,7 @@ module olbia_fxs_tb;
              cyc, req_driven, pcs_count, cl_ready, mgmt_ready, apb_pready, apb_pslverr);
     $display("model: round %0d, groups %0d, pad count %0d, calendar %0d", model.round, model.group_count,
              model.pad_count, model.cal_in_use);
+    $display("run %s: %0d core cycles", test_name, cyc);
     $display("BENCH FAIL test %s cycle %0d: %s", test_name, cyc, reason);
     $finish;
   endfunction
@@ -332,7 +367,8 @@ module olbia_fxs_tb;
     hist_phy.reset(1);
     for (int i = 0; i < 4; i++) begin
       hist_instance[i].reset(0);
-      mgmt_queue[i].delete();
+      mgmt_queue[2 * i].delete();
+      mgmt_queue[2 * i + 1].delete();
       mgmt_prev_group[i]      = cyc + 34;
       oh_frame_seen[i][0]     = -1;
       oh_frame_seen[i][1]     = -1;
@@ -342,7 +378,14 @@ module olbia_fxs_tb;
     for (int j = 0; j < 8; j++)
       pipe_count[j] = 0;
     protocol_expected    = 0;
+    last_beat_client     = -1;
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      back_to_back[c] = 0;
     mgmt_carried         = 0;
+    for (int q = 0; q < 8; q++) begin
+      mgmt_carried_by[q] = 0;
+      mgmt_held_apart[q] = 0;
+    end
     if (arm_on_reset) begin
       arm_on_reset = 1'b0;
       arm_first_accesses();
@@ -381,21 +424,44 @@ module olbia_fxs_tb;
     return 1'b0;
   endfunction
 
-  function automatic void check_mgmt(int inst, logic [65:0] block, longint t);
+  function automatic int mgmt_waiting();
+    int total;
+    total = 0;
+    for (int q = 0; q < 8; q++)
+      total += mgmt_queue[q].size();
+    return total;
+  endfunction
+
+  // A block waits in its own channel's FIFO, whatever the other channel holds.
+  function automatic void check_mgmt(int inst, int blk, logic [65:0] block, longint t);
     mgmt_entry_t head;
-    if (mgmt_queue[inst].size() > 0) begin
-      head = mgmt_queue[inst][0];
+    int          channel;
+    int          queue;
+    int          other;
+    channel = mgmt_channel_of(blk);
+    queue   = 2 * inst + channel;
+    other   = 2 * inst + 1 - channel;
+    if (mgmt_queue[queue].size() > 0) begin
+      head = mgmt_queue[queue][0];
       if (block === head.data && head.accepted < t + LATENCY) begin
-        void'(mgmt_queue[inst].pop_front());
+        void'(mgmt_queue[queue].pop_front());
         mgmt_carried++;
+        mgmt_carried_by[queue]++;
       end else if (is_idle(block) && head.accepted >= mgmt_prev_group[inst]) begin
         // The block arrived after the previous overhead block was taken, so it may wait.
       end else begin
-        fail($sformatf("management block of instance %0d is %h, want %h accepted at cycle %0d (previous group at %0d)",
-                       inst, block, head.data, head.accepted, mgmt_prev_group[inst]));
+        fail($sformatf("management block %0d (channel %0d) of instance %0d is %h, want %h accepted at cycle %0d (previous group at %0d)",
+                       blk, channel, inst, block, head.data, head.accepted, mgmt_prev_group[inst]));
       end
     end else if (!is_idle(block)) begin
-      fail($sformatf("management block of instance %0d is %h with none waiting", inst, block));
+      if (mgmt_queue[other].size() > 0 && block === mgmt_queue[other][0].data)
+        fail($sformatf("management block %0d of instance %0d carries %h, which waits in the other channel",
+                       blk, inst, block));
+      else
+        fail($sformatf("management block %0d (channel %0d) of instance %0d is %h with none waiting",
+                       blk, channel, inst, block));
+    end else if (mgmt_queue[other].size() > 0 && mgmt_queue[other][0].accepted < mgmt_prev_group[inst]) begin
+      mgmt_held_apart[queue]++;
     end
   endfunction
 
@@ -456,7 +522,7 @@ module olbia_fxs_tb;
                          oh_crc16(oh_block0_seen[inst][65:2], oh_block1_seen[inst][65:2], payload[47:0])));
       end
       default: begin
-        check_mgmt(inst, block, t);
+        check_mgmt(inst, p.blk, block, t);
       end
     endcase
     mgmt_prev_group[inst] = t;
@@ -477,6 +543,101 @@ module olbia_fxs_tb;
     for (int c = 0; c < NUM_CLIENTS; c++)
       if (cl_ready[c] === 1'b1 && slots_of(model.cal_in_use, c) == 0 && !(other && slots_of(!model.cal_in_use, c) > 0))
         fail($sformatf("cl_ready[%0d] is high for a client without slots", c));
+  endfunction
+
+  // Requests of 6.25 blocks a cycle on average, as the 400G PHY asks.
+  function automatic int average_request();
+    int n;
+    if (req_phase == 0) begin
+      case (bench_random.range(0, 3))
+        0: req_pattern = '{8, 4, 6, 7};
+        1: req_pattern = '{6, 6, 6, 7};
+        2: req_pattern = '{5, 7, 7, 6};
+        default: req_pattern = '{7, 8, 5, 5};
+      endcase
+    end
+    n         = req_pattern[req_phase];
+    req_phase = (req_phase + 1) % 4;
+    return n;
+  endfunction
+
+  // OVERHEAD GROUP AND PAD PAIR: WHERE REQUESTS CUT THEM
+  function automatic void record_joint();
+    string key;
+    joint_groups++;
+    joint_offsets[joint_offset]++;
+    joint_pairs[joint_offset][joint_first_size] = 1'b1;
+    key = $sformatf("%0d/%0d:%s", joint_offset, joint_first_size, joint_pieces);
+    if (joint_cuts.exists(key))
+      joint_cuts[key]++;
+    else
+      joint_cuts[key] = 1;
+  endfunction
+
+  // Follows the served positions of one request.
+  function automatic void track_joint();
+    position_t p;
+    joint_in_request = 0;
+    if (joint_distance >= model.served_count)
+      joint_distance -= model.served_count;
+    else
+      joint_distance = -1;
+    for (int j = 0; j < model.served_count; j++) begin
+      p = model.served[j];
+      if (p.kind == POS_OVERHEAD && p.inst == 0) begin
+        joint_open       = 1'b1;
+        joint_offset     = j;
+        joint_first_size = model.served_count;
+        joint_pieces     = "";
+        joint_in_request = 0;
+        joint_pads       = 0;
+      end
+      if (!joint_open)
+        continue;
+      if (p.kind == POS_SLOT) begin
+        joint_open = 1'b0;
+        continue;
+      end
+      joint_in_request++;
+      if (p.kind == POS_PAD) begin
+        joint_pads++;
+        if (joint_pads == 2) begin
+          joint_pieces = {joint_pieces, $sformatf("%0d", joint_in_request)};
+          record_joint();
+          joint_open = 1'b0;
+        end
+      end
+    end
+    if (joint_open)
+      joint_pieces = {joint_pieces, $sformatf("%0d+", joint_in_request)};
+  endfunction
+
+  // Steers the requests so that the next joint group starts at the target lane of a
+  // request of the target size. The rest of the group is cut at random. Far from the
+  // group the requests keep the average rate, so that no client is asked for more.
+  function automatic int joint_request();
+    int distance;
+    int lane;
+    int size;
+    int n;
+    if (joint_open)
+      return bench_random.chance(20) ? 0 : bench_random.range(1, 8);
+    if (joint_distance < 0)
+      joint_distance = model.distance_to_joint_group(2000);
+    distance = joint_distance;
+    lane     = joint_targets[joint_target_at] / 16;
+    size     = joint_targets[joint_target_at] % 16;
+    if (distance < 0 || distance > lane + 16)
+      return average_request();
+    if (distance > lane) begin
+      n = bench_random.chance(10) ? 0 : bench_random.range(1, 8);
+      return (n > distance - lane) ? distance - lane : n;
+    end
+    if (distance == lane) begin
+      joint_target_at = (joint_target_at + 1) % joint_targets.size();
+      return size;
+    end
+    return bench_random.range(1, 8);
   endfunction
 
   // ONE CORE CYCLE: CHECK THE OUTPUTS OF THE LAST EDGE, DRIVE THE NEXT
@@ -529,6 +690,8 @@ module olbia_fxs_tb;
       pipe_count[slot] = model.served_count;
       for (int j = 0; j < model.served_count; j++)
         pipe_pos[slot][j] = model.served[j];
+      if (joint_on)
+        track_joint();
     end else begin
       pipe_count[slot] = 0;
     end
@@ -543,14 +706,19 @@ module olbia_fxs_tb;
           board[beat_client].push_sent(beat_blocks[j]);
         source[beat_client].accepted_blocks += beat_count;
         source[beat_client].beats++;
+        if (beat_client == last_beat_client && e == last_beat_edge + 1 && beat_count == 8 && last_beat_count == 8)
+          back_to_back[beat_client]++;
+        last_beat_client = beat_client;
+        last_beat_count  = beat_count;
+        last_beat_edge   = e;
       end else if (beat_bad) begin
         protocol_expected++;
       end
     end
     if (mgmt_taking && served) begin
       if (int'(mgmt_taking_block[67:66]) < model.num_instances) begin
-        mgmt_queue[mgmt_taking_block[67:66]].push_back('{mgmt_taking_block[65:0], e});
-        if (mgmt_queue[mgmt_taking_block[67:66]].size() > 5)
+        mgmt_queue[2 * int'(mgmt_taking_block[67:66]) + int'(mgmt_taking_block[68])].push_back('{mgmt_taking_block[65:0], e});
+        if (mgmt_queue[2 * int'(mgmt_taking_block[67:66]) + int'(mgmt_taking_block[68])].size() > MGMT_DEPTH + 1)
           fail("management FIFO took more than four blocks beyond the one being prepared");
       end else begin
         protocol_expected++;
@@ -725,15 +893,18 @@ module olbia_fxs_tb;
 
     // next management block
     if (mgmt_auto_percent > 0 && mgmt_offer.size() < 2 && served && bench_random.chance(mgmt_auto_percent))
-      mgmt_offer.push_back({2'(bench_random.range(0, 3)), 64'(bench_random.next64()),
+      mgmt_offer.push_back({(mgmt_auto_channel < 0) ? 1'(bench_random.range(0, 1)) : 1'(mgmt_auto_channel),
+                            2'(bench_random.range(0, mgmt_auto_instances - 1)), 64'(bench_random.next64()),
                             bench_random.chance(50) ? SYNC_DATA : SYNC_CTRL});
     mgmt_taking = 1'b0;
     mgmt_valid    <= 1'b0;
     mgmt_instance <= junk[17:16];
+    mgmt_channel  <= junk[20];
     mgmt_data     <= {junk[19:18], ~junk};
     if (mgmt_offer.size() > 0 && core_seen_low && core_high >= 35) begin
       mgmt_valid    <= 1'b1;
       mgmt_instance <= mgmt_offer[0][67:66];
+      mgmt_channel  <= mgmt_offer[0][68];
       mgmt_data     <= mgmt_offer[0][65:0];
       if (mgmt_ready === 1'b1) begin
         mgmt_taking       = 1'b1;
@@ -747,18 +918,8 @@ module olbia_fxs_tb;
       REQ_ONE:     n = 1;
       REQ_PEAK:    n = bench_random.chance(80) ? 8 : bench_random.range(9, 15);
       REQ_RANDOM:  n = bench_random.range(0, 15);
-      default: begin
-        if (req_phase == 0) begin
-          case (bench_random.range(0, 3))
-            0: req_pattern = '{8, 4, 6, 7};
-            1: req_pattern = '{6, 6, 6, 7};
-            2: req_pattern = '{5, 7, 7, 6};
-            default: req_pattern = '{7, 8, 5, 5};
-          endcase
-        end
-        n         = req_pattern[req_phase];
-        req_phase = (req_phase + 1) % 4;
-      end
+      REQ_JOINT:   n = joint_request();
+      default:     n = average_request();
     endcase
     req_driven = 4'(n);
     pcs_req   <= 4'(n);
@@ -1343,6 +1504,195 @@ module olbia_fxs_tb;
     req_mode = REQ_AVERAGE;
   endtask
 
+
+  // PHASES
+  // A phase starts from a core reset, so that it has its own calendar and counters.
+  task automatic next_phase(string name);
+    req_mode          = REQ_ZERO;
+    mgmt_auto_percent = 0;
+    wait_cycles(LATENCY + 2);
+    pulse_core_reset(20.0);
+    while (!(core_seen_low && core_high >= 34))
+      @(negedge core_clk);
+    repeat (5)
+      @(posedge apb_clk);
+    $display("cycle %0d: phase %s", cyc, name);
+  endtask
+
+  // OVERHEAD GROUP AND PAD PAIR IN ONE REQUEST
+  // Steered requests put the first block of a group that a pad pair follows at every
+  // lane of requests of every size, and cut the rest at random.
+  task automatic joint_phase(string mode_name, longint max_cycles);
+    longint start;
+    int     pairs;
+    int     wanted;
+    string  lanes;
+    joint_targets.delete();
+    for (int lane = 0; lane < 8; lane++)
+      for (int size = lane + 1; size <= 8; size++)
+        joint_targets.push_back(16 * lane + size);
+    joint_targets.shuffle();
+    joint_target_at = 0;
+    joint_groups    = 0;
+    joint_open      = 1'b0;
+    joint_distance  = -1;
+    joint_cuts.delete();
+    for (int lane = 0; lane < 8; lane++) begin
+      joint_offsets[lane] = 0;
+      for (int size = 0; size <= 8; size++)
+        joint_pairs[lane][size] = 1'b0;
+    end
+    wanted   = joint_targets.size();
+    joint_on = 1'b1;
+    req_mode = REQ_JOINT;
+    start    = cyc;
+    pairs    = 0;
+    while (cyc - start < max_cycles && (pairs < wanted || joint_groups < wanted + 8)) begin
+      @(negedge core_clk);
+      pairs = 0;
+      for (int lane = 0; lane < 8; lane++)
+        for (int size = 1; size <= 8; size++)
+          pairs += joint_pairs[lane][size];
+    end
+    req_mode = REQ_AVERAGE;
+    wait_cycles(8);
+    joint_on = 1'b0;
+    lanes = "";
+    for (int lane = 0; lane < 8; lane++)
+      lanes = {lanes, $sformatf(" %0d", joint_offsets[lane])};
+    $display("cycle %0d: %s: %0d overhead groups with a pad pair in %0d cycles; groups starting at lanes 0 to 7:%s",
+             cyc, mode_name, joint_groups, cyc - start, lanes);
+    $display("%s: %0d of %0d lane and request size pairs, %0d ways of cutting the group", mode_name, pairs,
+             wanted, joint_cuts.num());
+    for (int lane = 0; lane < 8; lane++)
+      if (joint_offsets[lane] == 0)
+        fail($sformatf("%s: no overhead group with a pad pair started at lane %0d of a request", mode_name, lane));
+  endtask
+
+  // MANAGEMENT CHANNELS
+  // Blocks of one channel only, then of the other, then of both: each must leave
+  // in its own channel's positions, and the other channel's positions carry Idle.
+  task automatic mgmt_channel_phase();
+    string counts;
+    int    frame;
+    req_mode            = REQ_AVERAGE;
+    mgmt_auto_instances = model.num_instances;
+    for (int step = 0; step < 3; step++) begin
+      mgmt_auto_channel = (step == 2) ? -1 : 1 - step;
+      mgmt_auto_percent = (step == 2) ? 30 : 100;
+      frame = model.group_count / 8;
+      while (model.group_count / 8 < frame + 2)
+        @(negedge core_clk);
+    end
+    mgmt_auto_percent   = 0;
+    mgmt_auto_channel   = -1;
+    mgmt_auto_instances = 4;
+    for (int w = 0; w < 3000 && (mgmt_offer.size() > 0 || mgmt_waiting() > 0); w++)
+      @(negedge core_clk);
+    if (mgmt_offer.size() > 0 || mgmt_waiting() > 0)
+      fail("management blocks still wait after the channel phase");
+    counts = "";
+    for (int q = 0; q < 2 * model.num_instances; q++)
+      counts = {counts, $sformatf(" %0d/%0d", mgmt_carried_by[q], mgmt_held_apart[q])};
+    $display("management blocks carried / Idle beside the other channel's waiting block, by instance and channel:%s",
+             counts);
+    for (int q = 0; q < 2 * model.num_instances; q++) begin
+      if (mgmt_carried_by[q] < 2)
+        fail($sformatf("only %0d management blocks of instance %0d channel %0d went out", mgmt_carried_by[q],
+                       q / 2, q % 2));
+      if (mgmt_held_apart[q] == 0)
+        fail($sformatf("instance %0d channel %0d never sent Idle while the other channel had a block waiting",
+                       q / 2, q % 2));
+    end
+    req_mode = REQ_AVERAGE;
+  endtask
+
+  // ONE-SLOT CLIENT: PAUSE BETWEEN PACKETS, THEN START AND SEVEN DATA BLOCKS IN ONE BEAT
+  // The pause after the last written block sweeps from shorter to longer than the fill.
+  task automatic pause_then_burst(int client, int iterations, int step_cycles);
+    client_source src;
+    longint       errors0;
+    src = source[client];
+    src.traffic.odd_percent = 0;
+    src.traffic.min_length  = 7;
+    src.traffic.max_length  = 12;
+    src.traffic.max_gap     = 2;
+    errors0 = board[client].rx_errors;
+    for (int k = 0; k < iterations; k++) begin
+      src.pause_request = 1;
+      for (int w = 0; w < 5000 && !src.paused; w++)
+        @(negedge core_clk);
+      for (int w = 0; w < 5000 && src.backlog.size() > 0; w++)
+        @(negedge core_clk);
+      if (!src.paused || src.backlog.size() > 0) begin
+        fail($sformatf("client %0d never reached its pause between packets", client));
+        return;
+      end
+      wait_cycles(k * step_cycles);
+      src.traffic.start_next = 1'b1;
+      for (int j = 0; j < 8; j++)
+        src.produce_one();
+      for (int w = 0; w < 5000 && src.backlog.size() > 0; w++)
+        @(negedge core_clk);
+      wait_rounds(7);
+      src.paused = 1'b0;
+      wait_rounds(5);
+    end
+    $display("client %0d: %0d pauses between packets, each followed by a beat of start and seven data blocks",
+             client, iterations);
+    if (board[client].rx_errors != errors0)
+      fail($sformatf("client %0d saw %0d error blocks after pauses between packets", client,
+                     board[client].rx_errors - errors0));
+  endtask
+
+  // ONE-SLOT CLIENT: UNDERRUN INSIDE A PACKET, THEN SHORT PACKETS
+  // The client stops inside a packet until the reader has passed every written block,
+  // then sends the rest of the packet (even iterations) or drops it and starts a new one.
+  task automatic underrun_then_resume(int client, int iterations);
+    client_source src;
+    longint       errors0;
+    longint       dropped0;
+    longint       matched0;
+    src = source[client];
+    src.traffic.odd_percent = 0;
+    src.traffic.min_length  = 8;
+    src.traffic.max_length  = 8;
+    src.traffic.max_gap     = 2;
+    for (int k = 0; k < iterations; k++) begin
+      src.pause_request = 2;
+      for (int w = 0; w < 5000 && !src.paused; w++)
+        @(negedge core_clk);
+      for (int w = 0; w < 5000 && src.backlog.size() > 0; w++)
+        @(negedge core_clk);
+      if (!src.paused || src.backlog.size() > 0) begin
+        fail($sformatf("client %0d never reached its pause inside a packet", client));
+        return;
+      end
+      errors0  = board[client].rx_errors;
+      dropped0 = board[client].dropped;
+      wait_rounds(13 + k % 3);
+      if (k % 2 == 1) begin
+        src.traffic.in_packet  = 1'b0;
+        src.traffic.start_next = 1'b1;
+      end
+      src.paused = 1'b0;
+      wait_rounds(12);
+      matched0 = board[client].matched;
+      wait_rounds(24);
+      if (board[client].rx_errors != errors0 + 1)
+        fail($sformatf("client %0d: an underrun inside a packet gave %0d error blocks, want 1", client,
+                       board[client].rx_errors - errors0));
+      if (board[client].dropped - dropped0 > 9 + src.traffic.max_gap)
+        fail($sformatf("client %0d: %0d blocks dropped after one underrun, more than the packet it hit", client,
+                       board[client].dropped - dropped0));
+      if (board[client].matched - matched0 < 10)
+        fail($sformatf("client %0d stays in underrun: %0d blocks delivered in 24 rounds after it resumed", client,
+                       board[client].matched - matched0));
+    end
+    $display("client %0d: %0d underruns inside packets, %0d error blocks, %0d blocks dropped", client, iterations,
+             board[client].rx_errors, board[client].dropped);
+  endtask
+
   // TEST 1: 400G WORKLOAD
   task automatic test_workload();
     int  clients[$];
@@ -1481,6 +1831,33 @@ module olbia_fxs_tb;
       fail("no idle was deleted for the greedy client above its high watermark");
   endtask
 
+  // An 80G client on positions 0 to 7 and 8, 16, ... 64 sends a full beat at every
+  // permission. Its next eight blocks fall one in each bank and eight in bank 0 in turn.
+  // Beats in consecutive cycles are counted but not required, because two consecutive
+  // beats always carry nine blocks for bank 0 and a design may hold the second back.
+  task automatic phase_back_to_back();
+    longint rounds0;
+    longint accepted0;
+    next_phase("80G client with a full beat at every permission");
+    setup_phy(1'b0, 1023, 163830);
+    assign_slots(1'b0, 4, 0, 8);
+    assign_slots(1'b0, 4, 8, 8, 8);
+    enable_client(4, 3, 8);
+    wait_calendar_settled();
+    start_source(4, SRC_GREEDY);
+    req_mode = REQ_AVERAGE;
+    wait_cycles(300);
+    rounds0   = model.current_round();
+    accepted0 = source[4].accepted_blocks;
+    wait_cycles(2000);
+    $display("80G client: %0d blocks accepted over %0d rounds, %0d beats, %0d full beats in consecutive cycles",
+             source[4].accepted_blocks - accepted0, model.current_round() - rounds0, source[4].beats,
+             back_to_back[4]);
+    expect_no_underrun();
+    stop_and_drain();
+    final_accounting(1'b1);
+  endtask
+
   // TEST 6: PAUSES BETWEEN AND INSIDE PACKETS
   task automatic test_pauses();
     setup_phy(1'b0, 8, 163830);
@@ -1513,6 +1890,30 @@ module olbia_fxs_tb;
                      board[1].rx_errors, board[2].rx_errors));
     if (board[1].dropped == 0 || board[2].dropped == 0)
       fail("nothing was dropped after the pauses inside packets");
+  endtask
+
+  // One-slot clients 4 and 5 at 200G, alone in their banks beside a 40G client in two
+  // others: client 4 pauses between packets, client 5 underruns inside packets.
+  task automatic phase_one_slot_pauses();
+    next_phase("one-slot clients pausing and underrunning");
+    setup_phy(1'b1, 1023, 163830);
+    write_calendar(1'b0, 0, 4);
+    write_calendar(1'b0, 3, 5);
+    for (int k = 0; k < 4; k++) begin
+      write_calendar(1'b0, 8 * k + 1, 6);
+      write_calendar(1'b0, 8 * k + 2, 6);
+    end
+    enable_and_start('{4, 5, 6});
+    req_mode = REQ_AVERAGE;
+    wait_cycles(300);
+    fork
+      pause_then_burst(4, 10, 10);
+      underrun_then_resume(5, 4);
+    join
+    stop_and_drain();
+    final_accounting(1'b0);
+    if (board[4].rx_errors != 0 || board[6].rx_errors != 0)
+      fail($sformatf("clients 4 and 6 saw %0d and %0d error blocks", board[4].rx_errors, board[6].rx_errors));
   endtask
 
   // TEST 7: CALENDAR SWITCHES
@@ -1573,7 +1974,7 @@ module olbia_fxs_tb;
   // Arms a request, a beat and a management block for the first cycles after the core reset.
   function automatic void arm_first_accesses();
     req_mode = REQ_PEAK;
-    mgmt_offer.push_back({2'd1, 64'(bench_random.next64()), 2'b01});
+    mgmt_offer.push_back({1'b1, 2'd1, 64'(bench_random.next64()), 2'b01});
     bad_request = BAD_NOT_PERMITTED;
     bad_client  = 3;
   endfunction
@@ -1616,10 +2017,10 @@ module olbia_fxs_tb;
     // Later accesses wait until the APB side has surely seen the end of the reset.
     while (core_high < 100)
       @(negedge core_clk);
-    if (mgmt_queue[1].size() != 1)
+    if (mgmt_queue[3].size() != 1)
       fail("the management block offered at edge 36 after the core reset was not taken");
     else begin
-      first_take = mgmt_queue[1][0].accepted;
+      first_take = mgmt_queue[3][0].accepted;
       if (first_take != reset_end + 2)
         fail($sformatf("the first management block was taken at edge %0d after the reset, want 36",
                        first_take - reset_end + 34));
@@ -1797,6 +2198,14 @@ module olbia_fxs_tb;
     req_mode = REQ_AVERAGE;
     while (model.group_count < 3 * 256 + 20)
       @(negedge core_clk);
+
+    // pad pairs beside overhead groups
+    req_mode = REQ_ZERO;
+    wait_cycles(LATENCY + 2);
+    write_reg(A_PAD_INTERVAL, 32'd128);
+    wait_cycles(70);
+    model.configure(1'b1, 0, 128);
+    joint_phase("200G", 3000);
     mgmt_auto_percent = 0;
     if (pads_seen == 0 || overhead_seen == 0)
       fail("no pad or overhead block was seen");
@@ -1935,32 +2344,31 @@ module olbia_fxs_tb;
       @(negedge core_clk);
     req_mode = REQ_ZERO;
     wait_cycles(LATENCY + 2);
-    for (int i = 0; i < 4; i++)
-      if (mgmt_queue[i].size() != 0)
-        req_mode = REQ_AVERAGE;
-    for (int w = 0; w < 5000 && mgmt_queue[0].size() + mgmt_queue[1].size() + mgmt_queue[2].size() +
-                                 mgmt_queue[3].size() != 0; w++)
+    if (mgmt_waiting() != 0)
+      req_mode = REQ_AVERAGE;
+    for (int w = 0; w < 5000 && mgmt_waiting() != 0; w++)
       @(negedge core_clk);
-    if (mgmt_queue[0].size() + mgmt_queue[1].size() + mgmt_queue[2].size() + mgmt_queue[3].size() != 0)
+    if (mgmt_waiting() != 0)
       fail("management blocks taken long ago never went out in overhead blocks");
     req_mode = REQ_ZERO;
     wait_cycles(LATENCY + 2);
     for (int j = 0; j < 8; j++)
-      mgmt_offer.push_back({2'd2, 32'hFEED_0000 + 32'(j), 32'(bench_random.next64()), 2'b10});
-    mgmt_offer.push_back({2'd0, 64'h0000_0000_CAFE_0000, 2'b01});
+      mgmt_offer.push_back({1'b1, 2'd2, 32'hFEED_0000 + 32'(j), 32'(bench_random.next64()), 2'b10});
+    mgmt_offer.push_back({1'b0, 2'd0, 64'h0000_0000_CAFE_0000, 2'b01});
     wait_cycles(80);
-    taken = mgmt_queue[2].size();
+    taken = mgmt_queue[5].size();
     if (taken < 4 || taken > 5)
       fail($sformatf("the management FIFO took %0d blocks while nothing left it", taken));
     if (mgmt_ready !== 1'b0)
       fail("mgmt_ready is high with a full management FIFO");
     if (mgmt_queue[0].size() != 0)
-      fail("a block for another instance was taken while one FIFO was full");
+      fail("a block for another instance and channel was taken while one FIFO was full");
     req_mode = REQ_AVERAGE;
     for (int w = 0; w < 5000 && mgmt_offer.size() > 0; w++)
       @(negedge core_clk);
     if (mgmt_offer.size() > 0)
       fail("the management port stayed closed after the FIFO drained");
+    mgmt_channel_phase();
 
     // an underrun, then the sticky bit cleared
     pause_source(2, 2, 20);
@@ -1983,8 +2391,11 @@ module olbia_fxs_tb;
     write_reg(A_PAD_INTERVAL, 32'd100);
     wait_cycles(70);
     model.configure(1'b0, 2, 100);
+    mgmt_auto_percent = 10;
+    joint_phase("400G", 4000);
+    mgmt_auto_percent = 0;
     req_mode = REQ_AVERAGE;
-    wait_cycles(1500);
+    wait_cycles(300);
     stop_and_drain();
     final_accounting(1'b0);
     write_reg(A_CNT_UNDERRUN, 32'h0);
@@ -2006,6 +2417,50 @@ module olbia_fxs_tb;
       fail($sformatf("CNT_IDLE_INSERTED is %0d after a clear amid insertions, want %0d to %0d", data, least, most));
   endtask
 
+  // TEST 12: A 50G CLIENT BESIDE A 5G CLIENT IN ONE BANK
+  // Client 6 owns positions 8, 12, ... 44, so four of its next eight blocks go to bank 0,
+  // where client 7 owns position 0. Client 6 first sends nothing, then a full beat at
+  // every permission, and client 7 at its rate must never underrun.
+  task automatic test_lockout();
+    longint ready_cycles;
+    longint accepted0;
+    longint rounds0;
+    string  variant_name;
+    setup_phy(1'b0, 1023, 163830);
+    for (int k = 8; k <= 44; k += 4)
+      write_calendar(1'b0, k, 6);
+    write_calendar(1'b0, 0, 7);
+    enable_client(6, 3, 8);
+    enable_client(7, 3, high_limit(7));
+    wait_calendar_settled();
+    start_source(7, SRC_RATE);
+    req_mode = REQ_AVERAGE;
+    for (int variant = 0; variant < 2; variant++) begin
+      variant_name = "silent";
+      if (variant == 1) begin
+        variant_name = "sending";
+        start_source(6, SRC_GREEDY);
+      end
+      wait_cycles(200);
+      ready_cycles = 0;
+      accepted0    = source[7].accepted_blocks;
+      rounds0      = model.current_round();
+      for (int w = 0; w < 1500; w++) begin
+        @(negedge core_clk);
+        if (cl_ready[6] === 1'b1)
+          ready_cycles++;
+      end
+      $display("%s 50G client: ready in %0d of 1500 cycles; 5G client: %0d blocks over %0d rounds, %0d error blocks",
+               variant_name, ready_cycles, source[7].accepted_blocks - accepted0, model.current_round() - rounds0,
+               board[7].rx_errors);
+      if (board[7].rx_errors != 0)
+        fail($sformatf("the 5G client underran beside the %s 50G client", variant_name));
+    end
+    stop_and_drain();
+    expect_no_underrun();
+    final_accounting(1'b1);
+  endtask
+
   // RUN SELECTION
   task automatic run_test(string name);
     case (name)
@@ -2013,13 +2468,14 @@ module olbia_fxs_tb;
       "one_client": begin watchdog_ns = 30000;  test_one_client(); end
       "sixteen":    begin watchdog_ns = 30000;  test_sixteen_clients(); end
       "two_200g":   begin watchdog_ns = 30000;  test_two_clients(); end
-      "greedy":     begin watchdog_ns = 30000;  test_greedy(); end
-      "pauses":     begin watchdog_ns = 40000;  test_pauses(); end
+      "greedy":     begin watchdog_ns = 40000;  test_greedy(); phase_back_to_back(); end
+      "pauses":     begin watchdog_ns = 50000;  test_pauses(); phase_one_slot_pauses(); end
       "switches":   begin watchdog_ns = 50000;  test_switches(); end
       "resets":     begin watchdog_ns = 50000;  test_resets(); end
       "ppm":        begin watchdog_ns = 70000; test_ppm(); end
       "200g":       begin watchdog_ns = 40000;  test_200g(); end
-      "overhead":   begin watchdog_ns = 50000; test_overhead(); end
+      "overhead":   begin watchdog_ns = 60000;  test_overhead(); end
+      "lockout":    begin watchdog_ns = 30000;  test_lockout(); end
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2062,6 +2518,7 @@ module olbia_fxs_tb;
       fail(deferred_failure);
     if (!finished) begin
       finished = 1'b1;
+      $display("run %s: %0d core cycles", test_name, cyc);
       $display("BENCH PASS");
     end
     $finish;
