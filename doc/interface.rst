@@ -150,8 +150,9 @@ in the next cycle instead, and the owner of that cycle's position moves one
 cycle on. A client of fewer than eight slots keeps, up to two, the grants
 of its positions that it was not offered and those that carried no beat,
 and is offered them in later cycles in which no other client is ready, at
-most once in 16 cycles. While its fill is 3 or less it is offered grants in
-any cycle, ahead of the others, whether it keeps one or not. One that has
+most once in 16 cycles. While its fill is 3 or less it is offered a grant
+ahead of the others, whether it keeps one or not, at most once in four
+cycles. One that has
 waited 24 to 28 cycles and whose fill is then 3 or less also goes ahead,
 and no client that shares a write queue with it is offered a grant until it
 has had one. While it is
@@ -185,8 +186,11 @@ packets only.
   ``CNT_IDLE_INSERTED``.
 * **Underrun.** An empty entry read while its client is inside a packet goes
   out as an error block and is counted in ``CNT_UNDERRUN``. The client is
-  then between packets at the reader and is marked behind
-  (``CLIENT_CFG.BEHIND``, and ``CLIENT_CFG.UNDERRUN`` sticky).
+  then between packets at the reader, and ``CLIENT_CFG.UNDERRUN`` is set.
+  If the client's next write is two rounds or less after the reader's
+  round, it is also marked behind (``CLIENT_CFG.BEHIND``). A client further
+  ahead has restarted after the empty entry, and the error block only marks
+  the gap that its restart left.
 * **Behind.** A client is also marked behind when the reader reaches the
   round before that of its next write, since a write for the round after
   the reader's could reach the memory after its read. A client is behind after it is enabled too, so
