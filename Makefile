@@ -9,18 +9,18 @@ BUILD := build
 FLOW_COMMON := flow/settings.tcl flow/views.tcl
 SIGNOFF_CONFIG := signoff/olbia_fxs.toml
 PLACED_DEF := $(BUILD)/place/olbia_fxs_placed.def
-STITCHED_DEF := $(BUILD)/stitch/olbia_fxs_stitched.def
+CTS_DEF := $(BUILD)/cts/olbia_fxs_cts.def
 CHAIN_REPORT := $(BUILD)/stitch/olbia_fxs_chains.rpt
 SCAN_SHIFT_NETLIST ?= $(BUILD)/cts/olbia_fxs_cts.v
 
-.PHONY: all ci floorplan scan pdn place stitch cts route pictures check-floorplan check-floorplan-bad early signoff-ci xcheck scan-shift scan-shift-bad
+.PHONY: coverage mutants all ci floorplan scan pdn place stitch cts groute droute final route gds pictures pictures-routed check-floorplan check-floorplan-bad early signoff-ci xcheck scan-shift scan-shift-bad
 
-all: place pictures check-floorplan early stitch cts scan-shift scan-shift-bad route
+all: place pictures check-floorplan early stitch cts scan-shift scan-shift-bad route gds pictures-routed
 
 # What CI runs on every landing: the bench and lock checks, the flow through
 # global placement with its floorplan check, equivalence of the placed
 # netlist and the early sign-off of the placed design.
-CI_STEPS := signoff-ci xcheck place check-floorplan check-floorplan-bad equivalence early
+CI_STEPS := signoff-ci coverage mutants xcheck place check-floorplan check-floorplan-bad equivalence early
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -68,14 +68,32 @@ stitch: place
 	$(call stage,stitch,IN_DB=$(BUILD)/place/olbia_fxs_placed.odb SDC=$(SYNTH_SDC) OUT_DIR=$(BUILD)/stitch $(PNR_RUN) flow/stitch.tcl,flow/stitch.tcl $(FLOW_COMMON) $(SYNTH_SDC) tools/pnr.mk $(BUILD)/place/key)
 
 cts: stitch
-	$(call stage,cts,IN_DB=$(BUILD)/stitch/olbia_fxs_stitched.odb SDC=$(SYNTH_SDC) OUT_DIR=$(BUILD)/cts $(PNR_RUN) flow/cts.tcl,flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON) $(SYNTH_SDC) tools/pnr.mk $(BUILD)/stitch/key)
+	$(call stage,cts,IN_DB=$(BUILD)/stitch/olbia_fxs_stitched.odb CHAIN_LIST=$(BUILD)/stitch/olbia_fxs_chains.tsv SDC=$(SYNTH_SDC) OUT_DIR=$(BUILD)/cts $(PNR_RUN) flow/cts.tcl,flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON) $(SYNTH_SDC) tools/pnr.mk $(BUILD)/stitch/key)
 
-route: cts
-	$(call stage,route,IN_DB=$(BUILD)/cts/olbia_fxs_cts.odb SDC=$(SYNTH_SDC) OUT_DIR=$(BUILD)/route $(PNR_RUN) flow/route.tcl,flow/route.tcl flow/clock_report.tcl $(FLOW_COMMON) $(SYNTH_SDC) tools/pnr.mk $(BUILD)/cts/key)
+groute: cts
+	$(call stage,groute,IN_DB=$(BUILD)/cts/olbia_fxs_cts.odb SDC=$(SYNTH_SDC) OUT_DIR=$(BUILD)/groute $(PNR_RUN) flow/groute.tcl,flow/groute.tcl flow/route_checks.tcl flow/clock_report.tcl $(FLOW_COMMON) $(SYNTH_SDC) tools/pnr.mk $(BUILD)/cts/key)
+
+droute: groute
+	$(call stage,droute,$(if $(DRT_TIME_LIMIT),DRT_TIME_LIMIT=$(DRT_TIME_LIMIT) )IN_DB=$(BUILD)/groute/olbia_fxs_groute.odb SDC=$(SYNTH_SDC) OUT_DIR=$(BUILD)/droute $(PNR_RUN) flow/droute.tcl,flow/droute.tcl flow/route_checks.tcl $(FLOW_COMMON) $(SYNTH_SDC) tools/pnr.mk $(BUILD)/groute/key)
+
+final: droute
+	$(call stage,final,IN_DB=$(BUILD)/droute/olbia_fxs_routed.odb SDC=$(SYNTH_SDC) OUT_DIR=$(BUILD)/final $(PNR_RUN) flow/final.tcl,flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON) $(SYNTH_SDC) tools/pnr.mk $(BUILD)/droute/key)
+
+route: final
+
+# GDS
+# The cells' layouts come from the platform; the macros have none and stay
+# empty cells of their own name.
+PYTHON_EXE ?= python3
+gds: final
+	$(call stage,gds,DEF=$(BUILD)/final/olbia_fxs.def GDS=$(BUILD)/final/olbia_fxs.gds $(PYTHON_EXE) flow/gds.py,flow/gds.py $(BUILD)/final/key)
 
 # PICTURES
 pictures: place
 	$(call stage,pictures,DEF=$(PLACED_DEF) OUT_DIR=$(BUILD)/pictures $(VIEW_RUN) flow/pictures.tcl,flow/pictures.tcl $(FLOW_COMMON) $(BUILD)/place/key)
+
+pictures-routed: final
+	$(call stage,pictures-routed,KIND=routed DEF=$(BUILD)/final/olbia_fxs.def OUT_DIR=$(BUILD)/pictures $(VIEW_RUN) flow/pictures.tcl,flow/pictures.tcl $(FLOW_COMMON) $(BUILD)/final/key)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: place
@@ -103,16 +121,16 @@ check-floorplan-bad: place
 	@echo "check-floorplan-bad: every bad input was caught"
 
 # SCAN SHIFT
-# A pattern goes through every chain of the netlist after the tree, whose hold
-# buffers sit in the chains. The bad input skips one flop of chain 3, which
-# must then fail.
+# A pattern goes through every chain of the netlist after the tree, which
+# orders the chains again and puts hold buffers in them. The bad input skips
+# one flop of chain 3 of that netlist, which must then fail.
 scan-shift: cts
 	$(SCAN_SHIFT) --netlist $(SCAN_SHIFT_NETLIST) --chains $(CHAIN_REPORT) --out $(BUILD)/scan-shift
 
 SCAN_BAD_DIR := $(BUILD)/scan-shift-bad
-scan-shift-bad: stitch
+scan-shift-bad: cts
 	@mkdir -p $(SCAN_BAD_DIR)
-	FLOW_DIR=flow DEF=$(STITCHED_DEF) BAD_NETLIST=$(SCAN_BAD_DIR)/olbia_fxs_bad.v $(VIEW_RUN) tests/cases/scan_chain_broken.tcl > $(SCAN_BAD_DIR)/bad_netlist.log 2>&1
+	FLOW_DIR=flow DEF=$(CTS_DEF) BAD_NETLIST=$(SCAN_BAD_DIR)/olbia_fxs_bad.v $(VIEW_RUN) tests/cases/scan_chain_broken.tcl > $(SCAN_BAD_DIR)/bad_netlist.log 2>&1
 	$(call expect_failure,$(SCAN_SHIFT) --netlist $(SCAN_BAD_DIR)/olbia_fxs_bad.v --chains $(CHAIN_REPORT) --out $(SCAN_BAD_DIR)/sim,broken_chain,chain 3:)
 	@echo "scan-shift-bad: the broken chain was caught"
 
@@ -122,6 +140,12 @@ early: place
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/olbia_fxs.ci
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/olbia_fxs.coverage
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/olbia_fxs.mutants
 
 # FOUR-STATE CHECK
 xcheck:

@@ -75,6 +75,13 @@ if {[llength $macros] != 8} {
 set macros [lmap name [lsort -dictionary [lmap inst $macros {$inst getName}]] {$block findInst $name}]
 
 # OUTLINE
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set site_db [$lib findSite $site]
@@ -87,7 +94,12 @@ set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set m $core_margin
 set a $die_aspect
 set die_height [expr {(2.0 * $m * ($a + 1.0) + sqrt(pow(2.0 * $m * ($a + 1.0), 2) - 4.0 * $a * (4.0 * $m * $m - $core_target))) / (2.0 * $a)}]
-set core_rows [expr {round(($die_height - 2.0 * $m) / $row_height)}]
+# The core takes whole steps of rows in which the M4 tracks come round again
+# (eight rows on ASAP7), so that a macro flush with the north edge has its
+# M4 pins on tracks as the south row has. Off track they have no access.
+set m4_pitch [[[$db getTech] findLayer M4] getPitch]
+set row_step [expr {$m4_pitch / [gcd [$site_db getHeight] $m4_pitch]}]
+set core_rows [expr {$row_step * round(($die_height - 2.0 * $m) / $row_height / $row_step)}]
 set core_sites [expr {round(($a * $die_height - 2.0 * $m) / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
@@ -167,13 +179,19 @@ foreach share $macro_pair_centres {
     [list [expr {$centre_gap + 1}] [lindex $macro_orientations 1]]
 }
 
+# A macro's M4 pins are reached by vias from the M5 tracks over them, and
+# those vias must keep clear of the macro's own M4 supply stripes, 48 nm
+# inside its edge. Each macro therefore stands at a fixed phase of the site
+# and M5 grids (every 0.432 um); the phases are those of the pair that
+# routed clean, where the other pair left 1,579 spacing faults on M4.
 set index 0
 foreach row {north south} {
   foreach column $macro_columns {
     lassign $column gap orientation
     set inst [lindex $macros $index]
     set x [expr {[lindex $m7_gaps $gap] - $macro_width / 2.0}]
-    set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+    set phase [dict get $macro_x_phase $orientation]
+    set x [expr {$core_left + $phase + round(($x - $core_left - $phase) / $macro_x_step) * $macro_x_step}]
     set y [expr {$row eq "north" ? $core_top - $macro_height : $core_bottom}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
@@ -201,6 +219,61 @@ foreach row {north south} {
       set strip [list [expr {$x2 + $strip_start}] $y1 [expr {$x2 + $strip_end}] $y2]
     }
     create_blockage -region $strip -max_density $macro_pin_strip_density
+  }
+}
+
+# BANK STORE REGIONS
+# The stage that drives a macro's write pins (the store registers and the
+# wrapper's gates) is held in front of its own macro, in the bank's quarter of
+# the middle region. Left free, the placer drew it to the write queues in the
+# west of the centre band, and the east banks' write data then crossed the
+# north-west pair, over which only M6 runs horizontally. The queues and their
+# crossbar stay free, since they close timing only near the distributor.
+set middle_left [expr {$core_left + $middle_start * $core_width}]
+set middle_right [expr {$core_left + ($middle_start + $middle_share) * $core_width}]
+set pair_splits {}
+foreach {west east} $macro_boxes(north) {
+  lappend pair_splits [expr {([lindex $west 2] + [lindex $east 0]) / 2.0}]
+}
+set pair_middle [expr {([lindex $pair_splits 0] + [lindex $pair_splits 1]) / 2.0}]
+set column_edges [list $middle_left [lindex $pair_splits 0] $pair_middle [lindex $pair_splits 1] $middle_right]
+
+foreach row {north south} {
+  for {set column 0} {$column < 4} {incr column} {
+    lassign [lindex $macro_boxes($row) $column] mx1 my1 mx2 my2 orientation inst
+    set prefix [string range [$inst getName] 0 end-[string length $bank_macro_suffix]]
+    if {"$prefix$bank_macro_suffix" ne [$inst getName]} {
+      error "macro [$inst getName] is not named *$bank_macro_suffix"
+    }
+    set x1 [expr {$core_left + round(([lindex $column_edges $column] - $core_left) / $site_width) * $site_width}]
+    set x2 [expr {$core_left + round(([lindex $column_edges [expr {$column + 1}]] - $core_left) / $site_width) * $site_width}]
+    if {$row eq "north"} {
+      set y1 [expr {$core_bottom + round(($my1 - $bank_store_depth - $core_bottom) / $row_height) * $row_height}]
+      set y2 $core_top
+    } else {
+      set y1 $core_bottom
+      set y2 [expr {$core_bottom + round(($my2 + $bank_store_depth - $core_bottom) / $row_height) * $row_height}]
+    }
+    set region [odb::dbRegion_create $block store_$row$column]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set members 0
+    foreach cell [$block getInsts] {
+      set name [$cell getName]
+      if {$cell eq $inst || [string first $prefix. $name] != 0} {
+        continue
+      }
+      if {[matches [string range $name [string length $prefix.] end] $bank_store_cells]} {
+        $region addInst $cell
+        incr members
+      }
+    }
+    if {$members == 0} {
+      error "store_$row$column: no store cell under $prefix"
+    }
+    puts [format "FLOORPLAN: store_%s%d holds %d cells of %s, x %.1f to %.1f, y %.1f to %.1f um" \
+      $row $column $members $prefix $x1 $x2 $y1 $y2]
   }
 }
 

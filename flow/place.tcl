@@ -28,6 +28,13 @@ foreach pattern $eco_cells {
   set_placement_padding -instances $cells -left $eco_padding -right $eco_padding
 }
 
+# BANK ROOM
+# The write queues of all eight banks and the crossbar into them meet in the
+# centre band, where they filled the rows to the target density and their
+# wires overflowed the horizontal tracks. A site of padding on each bank cell
+# spreads them.
+set_placement_padding -instances [get_cells $bank_cells] -left $bank_padding -right $bank_padding
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 

@@ -23,7 +23,12 @@ set die_aspect 1.4                   ;# width over height
 set core_margin 2.16                 ;# eight rows, forty sites
 set west_cells {u_ingress.* u_csr.*}   ;# units of the west region
 set middle_cells {u_egress.g_bank*}     ;# slot banks, beside their macros
+set bank_macro_suffix .u_sram.u_macro    ;# a bank's macro under its own instance
+set bank_store_cells {store_* u_store_gate* u_sram.*}   ;# a bank's cells that drive its macro
+set bank_store_depth 12               ;# um beyond a macro's inner edge
 set macro_orientations {MY R0}       ;# west and east macro of a pair, pins facing
+set macro_x_step 0.432               ;# um, where sites (0.054) and M5 tracks (0.048) meet
+set macro_x_phase {MY 0.0 R0 0.378}  ;# um past the core edge, modulo the step
 set macro_row_halo {1.08 1.08}       ;# rows kept off a macro, x and y
 set macro_pin_strip 2.7              ;# room for hold buffers at a macro's pin edge
 set macro_pin_strip_density 30
@@ -31,7 +36,7 @@ set tap_distance 25
 
 # units held to a core box, in shares of width and height
 set unit_regions {
-  {csr u_csr.* {0.03 0.03 0.27 0.30}}
+  {csr u_csr.* {0.03 0.03 0.22 0.40}}
 }
 
 # PINS
@@ -88,6 +93,8 @@ set place_density 0.70
 set eco_cells {u_csr.* u_egress.u_sequencer.*}
 set eco_padding 4                    ;# sites each side of such a cell
 set eco_density_limit 0.50           ;# around those cells, after placement
+set bank_cells {u_egress.g_bank*}
+set bank_padding 1                   ;# sites each side of a slot bank cell
 set grt_layer_adjustment 0.25
 
 # SCAN STITCHING
@@ -103,6 +110,7 @@ set scan_enable_fanout 32            ;# loads left on the port once the tree is 
 # CLOCK TREE
 set cts_macro_clock core_clk
 set macro_clock_pins {wclk rclk}
+set macro_clock_buffer BUFx12_ASAP7_75t_L   ;# drives one macro's two clock pins
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_wire_layer M5
@@ -113,8 +121,15 @@ set cts_setup_margin 0               ;# ps
 set cts_hold_margin 10               ;# ps, HOLD_SLACK_MARGIN
 
 # ROUTING
+# The global route keeps a quarter of M2, which holds the cells' pins and
+# rails, for the detailed router, and a twentieth of the layers above.
 set grt_congestion_iterations 100
+set grt_route_adjustments {M2 0.25 M3-M7 0.05}
+set antenna_ratio_margin 30          ;# percent
 set route_setup_margin 0             ;# ps
 set drt_end_iterations 64
 set drt_time_limit 14400             ;# s
+
+# FINISH
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 set extraction_rules $platform_dir/rcx_patterns.rules

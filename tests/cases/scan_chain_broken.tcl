@@ -7,25 +7,34 @@ set block [ord::get_db_block]
 # CHAIN 3 SKIPS ITS HUNDREDTH FLOP
 # The next flop takes its scan input from the net that fed the skipped one, so
 # the chain is one flop shorter than the stitching recorded.
+# The scan input is found behind any buffers, the hold buffers of the hop
+# among them, by a search over buffer outputs.
+proc next_scan_input {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list $iterm $net]
+        }
+        if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  error "no scan input found behind [$net getName]"
+}
+
 set net [[$block findBTerm {scan_in[3]}] getNet]
 set skipped ""
 for {set position 0} {$position < 101} {incr position} {
-  set found ""
-  while {$found eq ""} {
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set found $iterm
-      } elseif {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-    if {$found eq ""} {
-      set net $next
-    }
-  }
+  lassign [next_scan_input $net] found found_net
   if {$position == 99} {
-    set skipped_input $net
+    set skipped_input $found_net
     set skipped [$found getInst]
   }
   if {$position == 100} {
