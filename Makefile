@@ -150,3 +150,5 @@ mutants:
 # FOUR-STATE CHECK
 xcheck:
 	bash tools/xcheck.sh
+
+include flow/handoff.mk

@@ -196,7 +196,7 @@ result "hold buffer room" [expr {$strips == [llength $macros]}] \
   "$strips of [llength $macros] macro pin edges have a blockage at $macro_pin_strip_density % or less"
 
 # Density of the 10 um bins in which the unit's cells take at least a quarter
-# of the placed area.
+# of the placed area. Fill and decap cells of a routed design do not count.
 proc density_around {pattern} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -205,6 +205,9 @@ proc density_around {pattern} {
   array set used {}
   array set own {}
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
     set cell [$inst getBBox]
     set key "[expr {([$cell xMin] + [$cell xMax]) / 2 / $bin}],[expr {([$cell yMin] + [$cell yMax]) / 2 / $bin}]"
     set area [expr {double([$cell getDX]) * [$cell getDY]}]
@@ -266,10 +269,49 @@ foreach target $target_sides {
 }
 
 # ROUTING LAYERS
+# A routed wire is read from its encoding: the layers that it uses, and
+# where it runs on M7 or lands there by a via (x from and to, in DEF units).
+# The router's patches are left out, since each lies at a via already seen.
+proc decode_wire {wire} {
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers {}
+  set spans {}
+  set layer NULL
+  set previous {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set previous {}
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set x [lindex [$decoder getPoint] 0]
+      if {$layer eq $m7} {
+        lappend spans [list [expr {$previous eq "" ? $x : min($x, $previous)}] [expr {$previous eq "" ? $x : max($x, $previous)}]]
+      }
+      set previous $x
+    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      if {$previous ne "" && ([$via getTopLayer] eq $m7 || [$via getBottomLayer] eq $m7)} {
+        lappend spans [list $previous $previous]
+      }
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {$layer ne "NULL" && $layer ni $layers} {
+      lappend layers $layer
+    }
+  }
+  $decoder -delete
+  return [list $layers $spans]
+}
+
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $target_top_layer] getRoutingLevel]
 set bottom_level [[$tech findLayer [lindex [split $target_signal_layers -] 0]] getRoutingLevel]
 set high {}
+array set m7_spans {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -292,10 +334,14 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend high "[$net getName] [[$shape getTechLayer] getName]"
+    lassign [decode_wire $wire] layers spans
+    foreach layer $layers {
+      if {[$layer getRoutingLevel] > $top_level} {
+        lappend high "[$net getName] [$layer getName]"
       }
+    }
+    if {[llength $spans]} {
+      set m7_spans([$net getName]) $spans
     }
   }
 }
@@ -361,6 +407,26 @@ result "M7 reservation" \
     $reserved [llength $tracks] [expr {100.0 * $share}] [llength $bands] \
     [expr {$even ? yes : no}] [expr {$full ? yes : no}] [expr {$spread ? yes : no}] $covered]
 
+# Routed signal wires and vias must keep out of the bands too. A placed
+# design has none, so this counts only once the design is routed.
+set intruders 0
+set examples {}
+foreach name [array names m7_spans] {
+  foreach span $m7_spans($name) {
+    foreach band $bands {
+      if {[lindex $span 1] >= [lindex $band 0] && [lindex $span 0] <= [lindex $band 1]} {
+        incr intruders
+        if {[llength $examples] < 4 && $name ni $examples} {
+          lappend examples $name
+        }
+        break
+      }
+    }
+  }
+}
+result "M7 signal wires" [expr {[llength $bands] > 0 && $intruders == 0}] \
+  "[array size m7_spans] nets on M7, [llength $bands] bands, pieces in them $intruders[expr {$intruders ? ", such as on $examples" : ""}]"
+
 # SCAN
 # Repair leaves buffers and inverter pairs between a port and its loads.
 proc source_of {net} {
@@ -387,6 +453,40 @@ proc source_of {net} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return [list $net $inverted]
+}
+
+# After repair a flop's output can drive rebuffered functional loads beside
+# the next scan input, which may itself sit behind hold buffers or an
+# inverter pair. The chain goes on at the nearest scan input reached through
+# buffers and inverters alone; the shift simulation checks the polarity.
+proc next_scan_input {net} {
+  set nets [list $net]
+  array set seen {}
+  while {[llength $nets]} {
+    set following {}
+    foreach net $nets {
+      if {[info exists seen([$net getId])]} {
+        continue
+      }
+      set seen([$net getId]) 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [$iterm getInst]
+        }
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]] || [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend following $output
+          }
+        }
+      }
+    }
+    set nets $following
+  }
+  return ""
 }
 
 set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
@@ -422,10 +522,11 @@ foreach inst [$block getInsts] {
 result "scan flops" [expr {[llength $scan_flops] > 0 && [llength $plain] == 0 && $loose_enable == 0}] \
   "[llength $scan_flops] scan flops, [llength $plain] plain ones, $loose_enable with SE off $scan_enable_port"
 
+# A routed block drives its scan outputs through port buffers.
 set stitched 0
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    foreach iterm [[$bterm getNet] getITerms] {
+    foreach iterm [[lindex [source_of [$bterm getNet]] 0] getITerms] {
       if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
         set stitched 1
       }
@@ -454,16 +555,12 @@ if {!$stitched} {
     set net [[$block findBTerm $input] getNet]
     set length 0
     while {$net ne "NULL" && $length <= [llength $scan_flops]} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [[[$iterm getInst] findITerm QN] getNet]
-          incr length
-        } elseif {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          set next [[[$iterm getInst] findITerm Y] getNet]
-        }
+      set flop [next_scan_input $net]
+      if {$flop eq ""} {
+        break
       }
-      set net $next
+      incr length
+      set net [[$flop findITerm QN] getNet]
     }
     lappend lengths $length
     incr chained $length

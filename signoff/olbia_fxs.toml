@@ -1,4 +1,4 @@
-include = "signoff/olbia_fxs.limits.toml"
+include = ["signoff/olbia_fxs.limits.toml", "signoff/olbia_fxs_sources.toml"]
 design = "design.json"
 
 [files]
@@ -21,6 +21,13 @@ sdc = ["constraints/olbia_fxs_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# PORTS
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB byte address bits below the word are ignored, as the interface specification states"
 
 # SCAN
 
@@ -75,3 +82,13 @@ scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "the scan enable holds both synchronized resets inactive while the chains shift"
+
+# POWER
+# Activity of the sustained workload run over its measurement window. The
+# feed points at the top's M8 straps come from the included sources file.
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

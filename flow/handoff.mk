@@ -1,0 +1,118 @@
+FINAL_DB := $(BUILD)/final/olbia_fxs.odb
+FINAL_DEF := $(BUILD)/final/olbia_fxs.def
+FINAL_NETLIST := $(BUILD)/final/olbia_fxs.v
+VIEWS := $(BUILD)/views
+SLOW_SPEF := $(VIEWS)/olbia_fxs_slow.spef
+FAST_SPEF := $(VIEWS)/olbia_fxs_fast.spef
+SCAN_DEF := $(BUILD)/scan/olbia_fxs_scan.def
+SHIFT_SDC := constraints/olbia_fxs_shift.sdc
+
+.PHONY: views view-gds view-lef view-spef view-liberty-slow view-liberty-fast view-netlist view-sdc-func \
+  view-sdc-shift view-pins ir-sources own-checks check-slvt check-slvt-placed check-slvt-bad \
+  check-clock-tree check-clock-tree-bad check-floorplan-final check-floorplan-final-bad \
+  check-latency check-latency-bad
+
+# HAND-OFF VIEWS
+# Each view is written from the final database in a session of its own.
+views: view-gds view-lef view-spef view-liberty-slow view-liberty-fast view-netlist view-sdc-func view-sdc-shift view-pins
+
+view-gds: gds
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final/olbia_fxs.gds $(VIEWS)/olbia_fxs.gds
+
+view-lef: final
+	@mkdir -p $(VIEWS)
+	$(call stage,view_lef,DB=$(FINAL_DB) OUT=$(VIEWS)/olbia_fxs.lef $(PNR_RUN) flow/view_lef.tcl,flow/view_lef.tcl flow/settings.tcl $(BUILD)/final/key)
+
+view-spef: final
+	@mkdir -p $(VIEWS)
+	$(call stage,view_spef,DB=$(FINAL_DB) OUTS="$(SLOW_SPEF) $(FAST_SPEF)" $(PNR_RUN) flow/view_spef.tcl,flow/view_spef.tcl flow/settings.tcl $(BUILD)/final/key)
+
+# One corner a session: with both loaded, the fast view would carry slow
+# clock-to-output delays.
+view-liberty-slow: view-spef
+	$(call stage,view_liberty_slow,CORNER=slow WORK_DIR=$(BUILD)/view_liberty_slow DB=$(FINAL_DB) SDC=$(SYNTH_SDC) SPEF=$(SLOW_SPEF) OUT=$(VIEWS)/olbia_fxs_slow.lib $(PNR_RUN) flow/view_liberty.tcl,flow/view_liberty.tcl flow/corner_views.tcl flow/settings.tcl $(SYNTH_SDC) $(BUILD)/view_spef/key)
+
+view-liberty-fast: view-spef
+	$(call stage,view_liberty_fast,CORNER=fast WORK_DIR=$(BUILD)/view_liberty_fast DB=$(FINAL_DB) SDC=$(SYNTH_SDC) SPEF=$(FAST_SPEF) OUT=$(VIEWS)/olbia_fxs_fast.lib $(PNR_RUN) flow/view_liberty.tcl,flow/view_liberty.tcl flow/corner_views.tcl flow/settings.tcl $(SYNTH_SDC) $(BUILD)/view_spef/key)
+
+view-netlist: final
+	@mkdir -p $(VIEWS)
+	$(call stage,view_netlist,DB=$(FINAL_DB) OUT=$(VIEWS)/olbia_fxs.v POWER_OUT=$(VIEWS)/olbia_fxs_power.v $(PNR_RUN) flow/view_netlist.tcl,flow/view_netlist.tcl flow/settings.tcl $(BUILD)/final/key)
+
+view-sdc-func: view-spef
+	$(call stage,view_sdc_func,DB=$(FINAL_DB) SPEF=$(SLOW_SPEF) SDC=$(SYNTH_SDC) OUT=$(VIEWS)/olbia_fxs_func.sdc $(PNR_RUN) flow/view_sdc.tcl,flow/view_sdc.tcl flow/corner_views.tcl flow/settings.tcl $(SYNTH_SDC) $(BUILD)/view_spef/key)
+
+view-sdc-shift: view-spef
+	$(call stage,view_sdc_shift,DB=$(FINAL_DB) SPEF=$(SLOW_SPEF) SDC=$(SHIFT_SDC) OUT=$(VIEWS)/olbia_fxs_shift.sdc $(PNR_RUN) flow/view_sdc.tcl,flow/view_sdc.tcl flow/corner_views.tcl flow/settings.tcl $(SHIFT_SDC) $(BUILD)/view_spef/key)
+
+view-pins: final
+	@mkdir -p $(VIEWS)
+	$(call stage,view_pins,DB=$(FINAL_DB) OUT=$(VIEWS)/olbia_fxs_pins.txt $(PNR_RUN) flow/view_pins.tcl,flow/view_pins.tcl flow/settings.tcl $(BUILD)/final/key)
+
+# IR FEED POINTS
+# The sign-off feeds the grid where the top's M8 straps cross our M7 supply
+# straps. The table is committed, so this target is run by hand after a
+# change of the grid or of the assumed M8 straps.
+IR_SOURCES ?= signoff/olbia_fxs_sources.toml
+ir-sources: final
+	DB=$(FINAL_DB) OUT=$(IR_SOURCES) $(PNR_RUN) flow/ir_sources.tcl
+
+# OWN TARGET CHECKS
+# Targets of the specification that the sign-off command does not measure.
+# Each bad input must fail on the item that it breaks.
+own-checks: check-slvt check-slvt-bad check-clock-tree check-clock-tree-bad \
+  check-floorplan-final check-floorplan-final-bad check-latency check-latency-bad
+
+check-slvt: final
+	NETLIST=$(FINAL_NETLIST) $(VIEW_RUN) flow/check_slvt.tcl | grep -E '^(PASS|FAIL|INFO)'; exit $${PIPESTATUS[0]}
+
+check-slvt-placed: place
+	NETLIST=$(PLACED_NETLIST) $(VIEW_RUN) flow/check_slvt.tcl | grep -E '^(PASS|FAIL|INFO)'; exit $${PIPESTATUS[0]}
+
+check-slvt-bad: BAD_DIR := $(BUILD)/check-slvt-bad
+check-slvt-bad: place
+	@mkdir -p $(BAD_DIR)
+	NETLIST=$(PLACED_NETLIST) BAD_NETLIST=$(BAD_DIR)/olbia_fxs_bad.v tclsh tests/cases/slvt_swapped.tcl
+	$(call expect_failure,NETLIST=$(BAD_DIR)/olbia_fxs_bad.v $(VIEW_RUN) flow/check_slvt.tcl,slvt_swapped,SLVT share)
+	@echo "check-slvt-bad: the SLVT netlist was caught"
+
+CLOCK_CHECK_DIR := $(BUILD)/check-clock-tree
+check-clock-tree: view-spef
+	@mkdir -p $(CLOCK_CHECK_DIR)
+	DB=$(FINAL_DB) SPEF=$(SLOW_SPEF) SDC=$(SYNTH_SDC) OUT_DIR=$(CLOCK_CHECK_DIR) $(PNR_RUN) flow/check_clock_tree.tcl \
+	  | tee $(CLOCK_CHECK_DIR)/check_clock_tree.rpt | grep -E '^(PASS|FAIL|INFO|CLOCK TREE CHECK)'; \
+	  exit $${PIPESTATUS[0]}
+
+check-clock-tree-bad: BAD_DIR := $(BUILD)/check-clock-tree-bad
+check-clock-tree-bad: view-spef
+	@mkdir -p $(BAD_DIR)
+	DB=$(FINAL_DB) BAD_DB=$(BAD_DIR)/olbia_fxs_bad.odb $(PNR_RUN) tests/cases/clock_late_register.tcl > $(BAD_DIR)/bad_db.log 2>&1
+	$(call expect_failure,DB=$(BAD_DIR)/olbia_fxs_bad.odb SPEF=$(SLOW_SPEF) SDC=$(SYNTH_SDC) OUT_DIR=$(BAD_DIR) $(PNR_RUN) flow/check_clock_tree.tcl,late_register,core_clk skew)
+	@echo "check-clock-tree-bad: the late register was caught"
+
+# The floorplan targets again on the routed block: the M7 bands must hold
+# for signal wires too.
+FLOORPLAN_FINAL_DIR := $(BUILD)/check-floorplan-final
+check-floorplan-final: final
+	@mkdir -p $(FLOORPLAN_FINAL_DIR)
+	START_DEF=$(SCAN_DEF) DEF=$(FINAL_DEF) $(VIEW_RUN) flow/check_floorplan.tcl \
+	  | tee $(FLOORPLAN_FINAL_DIR)/check_floorplan.rpt | grep -E '^(PASS|FAIL|INFO|FLOORPLAN CHECK)'; \
+	  exit $${PIPESTATUS[0]}
+
+check-floorplan-final-bad: BAD_DIR := $(BUILD)/check-floorplan-final-bad
+check-floorplan-final-bad: final
+	@mkdir -p $(BAD_DIR)
+	FLOW_DIR=flow DEF=$(FINAL_DEF) BAD_DEF=$(BAD_DIR)/olbia_fxs_bad.def $(VIEW_RUN) tests/cases/m7_band_wire.tcl > $(BAD_DIR)/bad_def.log 2>&1
+	$(call expect_failure,START_DEF=$(SCAN_DEF) DEF=$(BAD_DIR)/olbia_fxs_bad.def $(VIEW_RUN) flow/check_floorplan.tcl,m7_band_wire,M7 signal wires)
+	@echo "check-floorplan-final-bad: the wire in the reserved band was caught"
+
+# The workload run's log comes from the sign-off's bench check.
+WORKLOAD_LOG ?= $(BUILD)/signoff/olbia_fxs.ci/bench/run.test=workload.log
+check-latency:
+	WORKLOAD_LOG='$(WORKLOAD_LOG)' MODEL_PKG=model/fxs_model_pkg.sv tclsh flow/check_latency.tcl
+
+check-latency-bad: BAD_DIR := $(BUILD)/check-latency-bad
+check-latency-bad:
+	$(call expect_failure,WORKLOAD_LOG=tests/cases/latency_late_answer.log MODEL_PKG=model/fxs_model_pkg.sv tclsh flow/check_latency.tcl,late_answer,workload run)
+	@echo "check-latency-bad: the late answer was caught"
