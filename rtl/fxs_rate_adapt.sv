@@ -235,6 +235,8 @@ module fxs_rate_adapt
   logic [3:0]           low_cfg  [NC];
   logic [3:0]           low_raw  [NC];
   logic [3:0]           high_cfg [NC];
+  logic [3:0]           low_up   [NC];   // the same plus one, for a cycle with a round start
+  logic [3:0]           high_up  [NC];
   logic                 force_behind [NC];
   logic                 force_other  [NC];
 
@@ -250,6 +252,8 @@ module fxs_rate_adapt
     assign high_raw    = cfg_high_wm[c*4 +: 4];
     assign low_cfg[c]  = (low_raw[c] < 4'd3) ? 4'd3 : ((low_raw[c] > 4'd11) ? 4'd11 : low_raw[c]);
     assign high_cfg[c] = (high_raw > 4'd12) ? 4'd12 : high_raw;
+    assign low_up[c]   = low_cfg[c] + 4'd1;
+    assign high_up[c]  = high_cfg[c] + 4'd1;
     assign force_behind[c] = !cfg_client_enable[c] || (underrun_set[c] && (fill_q[c] <= 4'd2)) || inuse_write;
     assign force_other[c]  = !cfg_client_enable[c] || inuse_write;
   end
@@ -513,6 +517,8 @@ module fxs_rate_adapt
   logic [6:0] rd_base_b;
   logic [3:0] rd_low;
   logic [3:0] rd_high;
+  logic [3:0] rd_low_next;
+  logic [3:0] rd_high_next;
 
   logic       rd_pending;
   logic       rd_enable;
@@ -532,6 +538,8 @@ module fxs_rate_adapt
     rd_base_b  = '0;
     rd_low     = '0;
     rd_high    = '0;
+    rd_low_next  = '0;
+    rd_high_next = '0;
     for (int c = 0; c < NC; c++) begin
       if (beat_client == CLIENT_W'(c)) begin
         rd_fill    = fill_q[c];
@@ -547,6 +555,8 @@ module fxs_rate_adapt
         rd_base_b  = base_b[c];
         rd_low     = low_cfg[c];
         rd_high    = high_cfg[c];
+        rd_low_next  = low_up[c];
+        rd_high_next = high_up[c];
       end
     end
   end
@@ -585,6 +595,7 @@ module fxs_rate_adapt
   logic [3:0] rd_limit_cur;
   logic [3:0] rd_limit_sw;
   logic [3:0] rd_low_use;
+  logic [3:0] rd_low_up;
 
   assign rd_n_cur     = cur_cal ? rd_n_b : rd_n_a;
   assign rd_n_sw      = sw_cal ? rd_n_b : rd_n_a;
@@ -592,14 +603,19 @@ module fxs_rate_adapt
   assign rd_limit_cur = low_limit(rd_n_cur);
   assign rd_limit_sw  = sw_valid ? low_limit(rd_n_sw) : 4'd11;
 
-  // The jump round is held low enough for the beats in flight.
+  // The jump round is held low enough for the beats in flight. The value
+  // for a cycle with a round start is one more, chosen by the same compares
+  // so that no adder follows them.
   always_comb begin
     rd_low_use = rd_low;
+    rd_low_up  = rd_low_next;
     if (rd_limit_cur < rd_low_use) begin
       rd_low_use = rd_limit_cur;
+      rd_low_up  = rd_limit_cur + 4'd1;
     end
     if (rd_limit_sw < rd_low_use) begin
       rd_low_use = rd_limit_sw;
+      rd_low_up  = rd_limit_sw + 4'd1;
     end
   end
 
@@ -673,9 +689,9 @@ module fxs_rate_adapt
     s1_base_cur     <= cur_cal ? rd_base_b : rd_base_a;
     s1_base_sw      <= sw_cal ? rd_base_b : rd_base_a;
     s1_low          <= rd_low_use;
-    s1_low_up       <= rd_low_use + 4'd1;
+    s1_low_up       <= rd_low_up;
     s1_high         <= rd_high;
-    s1_high_up      <= rd_high + 4'd1;
+    s1_high_up      <= rd_high_next;
   end
 
   // LOOP CLIENT'S EVENTS

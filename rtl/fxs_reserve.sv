@@ -78,6 +78,8 @@ module fxs_reserve
   logic [NC-1:0] polled;       // small client granted by the round robin in this period
   logic [NC-1:0] recent;       // the same in the last period of four cycles
   logic [NC-1:0] retry_next;   // pointer candidate offered again in the next cycle
+  logic [NC-1:0] later_next;
+  logic [NC-1:0] retry_later;  // a second one, offered after it
 
   // ROOM OF EACH BANK
   // room_ok[m][p]: a bound of p blocks fits in bank m in this cycle.
@@ -377,6 +379,7 @@ module fxs_reserve
       hit_small   <= '0;
       small_first <= 1'b0;
       hit_retry   <= '0;
+      retry_later <= '0;
       turn_last   <= NC'(1) << (NC - 1);
     end else begin
       hit_cur     <= pass_cur;
@@ -384,6 +387,7 @@ module fxs_reserve
       hit_small   <= small_pick;
       small_first <= |(small_pick & (urgent | starve_hot));
       hit_retry   <= retry_next;
+      retry_later <= later_next;
       if (|small_pick) begin
         turn_last   <= small_pick;
       end
@@ -486,17 +490,24 @@ module fxs_reserve
   // in the next cycle, in front of that cycle's owner, which moves one
   // cycle on in its turn. A small client's grant fills its bank for a cycle
   // or two, and with periodic calendars that cycle can fall on the same
-  // position of a big client in every pass of the pointer.
+  // position of a big client in every pass of the pointer. Two deferred
+  // grants are kept in order, so that a second chance that is refused or
+  // passed over again does not push out the owner deferred behind it.
+  logic [NC-1:0] deferred [4];
+
+  assign deferred[0] = (askable[3] && !granted_x[3]) ? hit_retry : '0;
+  assign deferred[1] = retry_later & allowed;
+  assign deferred[2] = (askable[0] && big_x[0] && !granted_x[0]) ? hit_cur : '0;
+  assign deferred[3] = (askable[1] && big_x[1] && !granted_x[1]) ? hit_x[1] : '0;
 
   always_comb begin
-    if (askable[0] && big_x[0] && !granted_x[0]) begin
-      retry_next = hit_cur;
-    end else if (askable[1] && big_x[1] && !granted_x[1]) begin
-      retry_next = hit_x[1];
-    end else if (ok_x[3] && !retry_go) begin
-      retry_next = hit_retry;
-    end else begin
-      retry_next = '0;
+    retry_next = '0;
+    later_next = '0;
+    for (int k = 3; k >= 0; k--) begin
+      if (|deferred[k]) begin
+        later_next = retry_next;
+        retry_next = deferred[k];
+      end
     end
   end
 
