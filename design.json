@@ -71,7 +71,7 @@
       "+test=ppm",
       "+test=200g",
       "+test=overhead",
-      "+test=lockout"
+      "+test=lockout +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -124,12 +124,15 @@ package fxs_tb_pkg;
 
     function logic [65:0] next_block();
       logic [65:0] block;
+      bit          idle_inside;
       if (in_packet) begin
         if (remaining > 0) begin
           remaining--;
-          if (rand_gen.chance(odd_percent) && rand_gen.chance(30))
-            block = IDLE_BLOCK;
-          else
+          // Decide first and call data_block() from a one-sided if. The simulator
+          // turns a wide if/else into one conditional and evaluates both sides.
+          idle_inside = rand_gen.chance(odd_percent) && rand_gen.chance(30);
+          block       = IDLE_BLOCK;
+          if (!idle_inside)
             block = data_block();
         end else begin
           block     = terminate_block();

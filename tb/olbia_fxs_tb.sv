@@ -1624,6 +1624,10 @@ module olbia_fxs_tb;
         @(negedge core_clk);
       for (int w = 0; w < 5000 && src.backlog.size() > 0; w++)
         @(negedge core_clk);
+      if (!src.started) begin
+        fail($sformatf("client %0d has had no grant since it was enabled", client));
+        return;
+      end
       if (!src.paused || src.backlog.size() > 0) begin
         fail($sformatf("client %0d never reached its pause between packets", client));
         return;
@@ -1664,6 +1668,10 @@ module olbia_fxs_tb;
         @(negedge core_clk);
       for (int w = 0; w < 5000 && src.backlog.size() > 0; w++)
         @(negedge core_clk);
+      if (!src.started) begin
+        fail($sformatf("client %0d has had no grant since it was enabled", client));
+        return;
+      end
       if (!src.paused || src.backlog.size() > 0) begin
         fail($sformatf("client %0d never reached its pause inside a packet", client));
         return;
@@ -2420,7 +2428,8 @@ module olbia_fxs_tb;
   // TEST 12: A 50G CLIENT BESIDE A 5G CLIENT IN ONE BANK
   // Client 6 owns positions 8, 12, ... 44, so four of its next eight blocks go to bank 0,
   // where client 7 owns position 0. Client 6 first sends nothing, then a full beat at
-  // every permission, and client 7 at its rate must never underrun.
+  // every permission, and client 7 at its rate must never underrun. Each window gives
+  // client 7 a fresh packet and gap pattern.
   task automatic test_lockout();
     longint ready_cycles;
     longint accepted0;
@@ -2435,22 +2444,24 @@ module olbia_fxs_tb;
     wait_calendar_settled();
     start_source(7, SRC_RATE);
     req_mode = REQ_AVERAGE;
-    for (int variant = 0; variant < 2; variant++) begin
+    wait_cycles(200);
+    for (int variant = 0; variant < 8; variant++) begin
       variant_name = "silent";
-      if (variant == 1) begin
-        variant_name = "sending";
+      if (variant == 4)
         start_source(6, SRC_GREEDY);
-      end
-      wait_cycles(200);
+      if (variant >= 4)
+        variant_name = "sending";
+      source[7].traffic.rand_gen = new(seed * 16 + longint'(variant) + 7);
+      source[7].traffic.max_gap  = (variant % 2 == 0) ? 4 : 12;
       ready_cycles = 0;
       accepted0    = source[7].accepted_blocks;
       rounds0      = model.current_round();
-      for (int w = 0; w < 1500; w++) begin
+      for (int w = 0; w < 600; w++) begin
         @(negedge core_clk);
         if (cl_ready[6] === 1'b1)
           ready_cycles++;
       end
-      $display("%s 50G client: ready in %0d of 1500 cycles; 5G client: %0d blocks over %0d rounds, %0d error blocks",
+      $display("%s 50G client: ready in %0d of 600 cycles; 5G client: %0d blocks over %0d rounds, %0d error blocks",
                variant_name, ready_cycles, source[7].accepted_blocks - accepted0, model.current_round() - rounds0,
                board[7].rx_errors);
       if (board[7].rx_errors != 0)
