@@ -229,7 +229,10 @@ PCS port
 A request sampled at rising edge ``n`` is answered at edge ``n+L`` with
 **L = 5**: ``pcs_count`` and ``pcs_data`` change at that edge and hold the
 answer for one cycle. ``pcs_count`` equals the request. The peak is eight
-blocks a cycle (528 Gb/s) and the 400G PHY asks for 6.25 on average.
+blocks a cycle (528 Gb/s) and the 400G PHY asks for 6.25 on average (3.125
+at 200G). The margin of ``cl_ready`` over the calendar rate (1.28) rests on
+that average over any 64 cycles; requests held at eight blocks a cycle for
+longer can underrun clients.
 
 Stream order
 ~~~~~~~~~~~~
