@@ -155,7 +155,7 @@ ahead of the others, whether it keeps one or not, at most once in four
 cycles. One that has
 waited 24 to 28 cycles and whose fill is then 3 or less also goes ahead,
 and no client that shares a write queue with it is offered a grant until it
-has had one. While it is
+has had one. A client that is behind is never offered an urgent grant. While it is
 behind, it is offered no grant as long as another client that shares a
 write queue with it is not behind and has a fill of 3 or less.
 So a client of n slots is offered about ``n`` grants in every ``NS`` cycles,
@@ -180,7 +180,8 @@ packets only.
   packets is deleted and counted in ``CNT_IDLE_DELETED``.
 * **Insertion.** When a beat begins between packets while the fill is below
   the client's ``LOW_WM``, the client's writes move on to the first slot of
-  the round ``LOW_WM`` rounds after the reader's. The entries passed over are
+  the round ``LOW_WM + 1`` rounds after the reader's, or of the round 11
+  after it if that is earlier. The entries passed over are
   empty, and an empty entry of an assigned slot that is read while its client
   is between packets goes out as an Idle block, counted in
   ``CNT_IDLE_INSERTED``.
@@ -197,8 +198,12 @@ packets only.
   a client that sends no start block has only Idle blocks sent for it. A
   behind client's blocks are dropped, and counted in ``CNT_DROPPED``, up to
   its next start block. Its writes restart with that start block at the
-  first slot of the round ``LOW_WM`` rounds after the reader's, or at its
-  own next write position if that is later, and the mark is cleared. No write can then land in a round that the reader has passed,
+  first slot of the round ``LOW_WM + 1`` rounds after the reader's (at
+  most 11), or at its own next write position if that is later, and the
+  mark is cleared. The extra round is slack. A client is marked behind one
+  round before the reader reaches its writes, so a restart at ``LOW_WM``
+  rounds would leave it between none and one round of slack against the
+  jitter of its grants. No write can then land in a round that the reader has passed,
   however long the client pauses.
 
 So the blocks that a client sends leave the PCS port in their order, and
