@@ -238,3 +238,88 @@ The review also found these sound:
 * pin counts against each edge (floorplan check in CI);
 * scan shift with one chain per clock and clock gates on ``scan_en``
   (the scan shift simulation).
+
+Second review
+-------------
+
+A second review read the plan and the requirements again, without runs.
+Each case below held for the plan as written. A directed bench run or
+phase was added for each and run on the design as it stood, and the design
+was changed only where that run failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15
+     - The plan allowed at most one overhead or pad group in a request. The
+       overhead period (20,461 blocks an instance) and the pad interval
+       (163,830 blocks) are unrelated, so both groups meet at every offset
+       about once in two seconds, and logic built for one group would type
+       the other as slot blocks.
+     - serious
+     - None needed. The sequencer already types the overhead group and the
+       pad pair of one boundary as one group of 0, NI, 2 or NI + 2 blocks,
+       and decode types each lane by its place in the group, so any offset
+       and any cut works. The interface specification now says so, and
+       assertions on the block order inside a request were added.
+     - ``overhead`` (400G) and ``200g``: a joint group at every lane offset
+       0 to 7 and all 36 offset and request-size pairs.
+   * - R16
+     - Back-to-back beats of an 80G client on slots 0 to 7 and 8 to 64 in
+       steps of 8. Under the plan's reservation the second beat's eight
+       blocks for bank 0 overflow its queue.
+     - serious
+     - The queue cannot overflow under R14: each grant reserves the
+       client's largest per-bank count over its list. But that bound holds
+       all of bank 0's queue for about seven cycles a grant, so the client
+       gets about 12.5 of its 16 blocks a round and underruns.
+     - ``greedy``, back-to-back phase. Open while it fails.
+   * - R17
+     - A one-slot client that pauses between packets is not marked behind,
+       and its next beat is written into rounds the reader has passed, so
+       its blocks leave out of order.
+     - serious
+     - The R14 behind rule already marks a client when the reader reaches
+       the round before its next write, and the bank drops a queued write
+       whose round has passed. The new phase still failed, because a small
+       client's urgent grant needed a token and never acted; that was
+       fixed.
+     - ``pauses``, one-slot phase: pauses of 0 to 90 cycles, then a start
+       and seven data blocks in one beat.
+   * - R18
+     - After one underrun the reader stays inside the packet, later empty
+       entries count as underruns and mark the client behind again, and it
+       never recovers.
+     - serious
+     - The first error block ends the packet at the reader, and the client
+       is marked behind only when its next write is at most two rounds
+       ahead. The phase failed with three error blocks an underrun until
+       the urgent-grant fault and a round-start fill comparison were
+       fixed. Restarts now land one round past ``LOW_WM``.
+     - ``pauses``, underrun phase: exactly one error block an underrun,
+       and the next packet whole.
+   * - R19
+     - A 50G client's unused reservations keep bank 0's projected fill
+       above zero, so a 5G client in the same bank never gets ready.
+     - serious
+     - Under R14 unused grants are released after three cycles and a
+       starving small client holds back its bank-mates. The run still
+       failed, again from the urgent-grant fault, and passes since.
+     - ``lockout``: eight windows, the 50G client silent and then sending
+       full beats.
+   * - R20
+     - The management port had no channel select, so a shim-to-shim block
+       could leave in the section channel's positions (blocks 3 and 4) and
+       the two channels mixed by arrival time.
+     - serious
+     - ``mgmt_channel`` selects the channel. Each instance has a FIFO for
+       each channel, blocks 3 and 4 come only from the section FIFO and
+       blocks 5 to 7 only from the shim-to-shim FIFO, or Idle.
+     - ``overhead``: each channel alone and both together on every
+       instance; a block in the other channel's position fails the run.

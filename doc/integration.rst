@@ -134,7 +134,7 @@ Pin sides
 
 The west edge is about 139 um long. Even at 48 clients that is a pin every
 0.24 um, one M4 track in five. The exact positions are in the pin
-order file, which the flow writes from the placed block.
+order file, which the flow writes from the final database.
 
 M7 reservation
 --------------
@@ -150,29 +150,80 @@ by the block.
 Power
 -----
 
-The supply pins are the block's M7 straps, one VDD and VSS pair centred
-between each two reserved bands, every 12.288 um. The top joins them from
-its M8 power straps, by vias at each crossing of an M8 strap with an M7
-strap of the same net.
+The supply pins are the block's M7 straps. One VDD and one VSS strap, each
+0.544 um wide, stand between each two reserved bands, every 12.288 um, and
+run the full height of the core. The top joins them from its M8 power
+straps by vias wherever an M8 strap crosses an M7 strap of the same net.
 
-We assume that the top's M8 straps cross the block east to west with VDD
-and VSS alternating every 10 um, so that each rail has a strap every 20 um.
-Measured from the block's south edge, the VSS straps lie at 5 + 20k um and
-the VDD straps at 15 + 20k um (k = 0, 1, 2 and so on). No point of an M7
-strap is then more than 10 um from a feed point of its rail, which keeps
-the M7 part of the drop small over a macro column, the densest load (3 mW a
-macro, about 15 uA per um\ :sup:`2`). The top must provide this pitch or a
-finer one over the block, and the sign-off configuration lists the same
-crossings.
+We assume the following M8 grid over the block. The top must give the
+block this grid or a finer one.
 
-Sign-off feeds the grid only at the modeled crossings of the top's M8
-straps with our M7 straps, not over whole straps, with 3 mW for each
-macro. The specification's limit is 2% of the supply per rail, 14 mV at
-the typical corner's 0.7 V where sign-off judges it. The top's drop down
-to those crossings adds to the block's, so the chip's budget is shared
-between the two levels. The block's measured drop is recorded in the
-run records at sign-off, and the top's grid takes what remains of the
-chip's budget.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumed
+   * - Direction
+     - East to west, across all of our M7 straps
+   * - Strap width
+     - 1.6 um
+   * - Arrangement
+     - VDD and VSS in pairs, VDD to the south, 1.0 um apart
+   * - Pair pitch
+     - 20 um, so each rail has a strap every 20 um
+   * - Position
+     - Nine pairs, centred on the block's height. The feed point table of
+       the sign-off configuration gives each crossing.
+
+The pitch is set by the macro columns, which are the densest load. A macro
+draws 3 mW, about 4.3 mA at 0.7 V, which the M7 VDD strap over its column
+collects along its 33.6 um, about 0.13 mA per um. That strap has about
+0.74 ohm per um (0.544 um at about 0.4 ohm per square). Between two feed
+points a distance P apart its largest drop is i r P\ :sup:`2` / 8, and
+beyond the last feed point of a macro row at the north or south edge it is
+i r d\ :sup:`2` / 2. The specification's limit is 2% of the supply per
+rail, 14 mV at the typical corner's 0.7 V. The M5 and M6 straps next to a
+macro take about 1.1% of that, which leaves about 6 mV for M7, so P must
+stay under about 23 um and d under about 11 um. A pair pitch of 20 um with
+the pairs centred on the block gives d of 6 to 9 um from the core edge.
+Two 1.6 um straps every 20 um take 16% of the top's M8.
+
+An estimate with the router's grid analysis on the first routed block
+(netlist of commit ``bf83f6a``, an
+activity of 0.2 on every net, about 130 mW in all with 3 mW on each macro,
+the platform's layer resistances) gives the following. At 40 um less than
+0.3% of the limit would remain for the workload's own activity and for the
+error of the estimate, and at 10 um the drop hardly falls, since most of it
+is then below M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair pitch
+     - Feed points per rail
+     - VDD drop
+     - VSS drop
+   * - 10 um
+     - 360
+     - 1.08%
+     - 1.09%
+   * - 20 um (assumed)
+     - 180
+     - 1.13%
+     - 1.18%
+   * - 40 um
+     - 100
+     - 1.74%
+     - 1.86%
+
+These are estimates. Sign-off feeds the grid only at the modeled crossings
+of this M8 grid with our M7 straps, never over whole straps, with the
+workload's activity and 3 mW on each macro. The feed points are generated
+from the final database's M7 supply straps by the flow's feed point
+script, and the block's measured drop is recorded in the run records at
+sign-off. The top's drop down to those crossings adds to the block's, so
+the chip's budget is shared between the two levels, and the top's grid
+takes what remains of it.
 
 Scan
 ----
@@ -213,22 +264,29 @@ outline and pins. The Makefile builds all views from a checkout.
      - The routed block. The kit's register-file macros have no layout
        and are empty references that the chip's merge must resolve.
    * - LEF
-     - Outline, pins, M7 supply pins, obstructions on M1 to M7 with the
-       reserved M7 tracks left open.
+     - Outline, signal pins, the M7 supply pins and obstructions on M1 to
+       M7. The reserved M7 bands are left open in the obstructions.
    * - Liberty
-     - One view for each corner (SS, TT, FF), each written in a separate
-       session so that it carries its corner's clock-to-output. Arcs
-       through the macros rest on their typical-only models and are
-       estimates.
+     - One view for the slow corner (SS) and one for the fast (FF), each
+       written in a session with only its corner loaded and from the
+       functional constraints without their driving cells, so that each
+       carries its own corner's clock-to-output and the top's driver is
+       not counted twice. Arcs through the macros rest on their
+       typical-only models and are estimates.
    * - netlist
-     - The final Verilog netlist, scan chains stitched.
+     - The final Verilog netlist, scan chains stitched, with and without
+       supply connections.
    * - SPEF
-     - Extracted parasitics for each corner.
+     - Extracted parasitics for each corner. The kit's extraction rules
+       hold one model, so both files carry the same values.
    * - SDC
-     - The block's constraints for the ``func`` and ``shift`` modes.
+     - The ``func`` and ``shift`` constraints as the timer reads them on
+       the routed block, port budgets fixed to the registers' mean clock
+       arrival, so that they need no script of ours.
    * - pin order
-     - Each pin's name, edge, layer and position, written by the flow from
-       the placed block.
+     - Each signal pin's name, edge, layer and centre in um from the
+       block's lower left corner, by edge and then along it, read from the
+       final database.
 
 Sequencer worst paths
 ---------------------

@@ -13,3 +13,19 @@ cts_first,71e6d73+,clock tree,0.022,0.0,0.010,,,24211,145141,"Macro clock pins o
 groute_first,71e6d73+,global route,,,,740,,24211,145141,"Overflow on 728 gcell edges, 646 of 740 tracks horizontal, around the west macro pair of the north row; detailed route not started. Recorded in First global route: overflow over the west macro pair."
 ci_place,bc59be0,placement,-0.0186,-0.0484,-0.006,,,22437,127066,"Placement of commit bc59be0 in a clean CI checkout (116,689 synthesized cells at NUM_CLIENTS 32), the flow settings of synth2_d70. Worst path in the ingress grant logic (hit_small to tokens). Floorplan check passes; proved equal to the RTL. Pictures in doc/images."
 ci_place_24,10d6ad3,placement,0.0031,0.0,-0.006,,,21126,117719,"Placement of commit 10d6ad3 (NUM_CLIENTS 24, 108,409 synthesized cells) in a clean CI checkout, the flow settings of synth2_d70. Setup met at the slow corner with estimated wires; worst path from the CSR watermarks into the rate adapter. Floorplan check passes; proved equal to the RTL. Pictures in doc/images."
+store_free,bf83f6a+,placement,-0.0152,-0.0152,-0.0063,783,,,117855,"Synthesis of 107,762 cells and 23,232 registers, slot banks placed freely. Estimate 773 gcell edges over by 783 tracks, all horizontal over the north-west macro pair, where the east banks' write data cross it. Recorded in North-west overflow: store stages held at their macros."
+store_whole_banks,bf83f6a+,placement,-0.4751,-74.892,,,,,121998,"Each whole bank in an inclusive region by its macro. The write queues leave the distributor and the reservation logic; rejected. Recorded in North-west overflow: store stages held at their macros."
+store_regions,bf83f6a+,placement,-0.0291,-0.1249,0.0016,182,,,117963,"Only the store stage of each bank (162 cells) in a region in front of its macro, queues free. Estimate 176 edges over, in the centre band; worst path in u_ingress.u_reserve.bound_part. Kept. Recorded in North-west overflow: store stages held at their macros."
+cts_arrival_bins,bf83f6a+,clock tree,0.0259,0.0,0.010,,,,133758,"On store_regions. Chains ordered by 10 ps bins of leaf arrival; 12,780 functional hold cells, 5,633 hold strings ending on scan inputs. Macros +25 to +74 ps after the register mean at the slow corner. Superseded. Recorded in Clock tree: chains in tree order and a buffer for each macro."
+cts_tree_order,bf83f6a+,clock tree,0.0188,0.0,0.010,,,,126223,"On store_regions. Chains in depth-first leaf order, a BUFx12 for each macro fed from the net nearest its store registers' arrival. 5,309 hold buffers, 290 of them on strings to scan inputs only; macros -11.7 to +24.7 ps from the register mean at the slow corner. Estimated wires. Recorded in Clock tree: chains in tree order and a buffer for each macro."
+groute_store_regions,bf83f6a+,global route,,,,427,,,126223,"On cts_tree_order, flat adjustment 0.25. 409 gcell edges over by 427 tracks, all horizontal, in the centre band and at the CSR region's east edge; stopped. Recorded in North-west overflow: store stages held at their macros."
+place_bank_pad1,bf83f6a+,placement,-0.0334,-0.2365,-0.0061,32,,,118619,"One site of padding each side of every slot bank cell, CSR region {0.03 0.03 0.22 0.40} of the core. Kept. Recorded in North-west overflow: store stages held at their macros."
+groute_bank_pad1,bf83f6a+,global route,,,,236,,,126863,"On the tree of place_bank_pad1 (setup and hold +10.0 ps), flat adjustment 0.25. 232 gcell edges over by 236 tracks; stopped. Recorded in North-west overflow: store stages held at their macros."
+place_bank_pad2,bf83f6a+,placement,-0.1405,-0.714,,154,,,120132,"Two sites of bank padding. Rejected. Recorded in North-west overflow: store stages held at their macros."
+groute_bank_pad2,bf83f6a+,global route,,,,430,,,128230,"On the tree of place_bank_pad2 (setup +18.3 ps, mean arrival 399.2 ps at the slow corner). 419 gcell edges over by 430 tracks. Rejected. Recorded in North-west overflow: store stages held at their macros."
+groute_layer_adjust,bf83f6a+,global route,,,,0,,,126863,"Global route alone of the tree of place_bank_pad1 with M2 at 0.25 and M3-M7 at 0.10: no overflow, against 244 tracks with the flat 0.25. Taken as the route stage's setting. Recorded in North-west overflow: store stages held at their macros."
+droute_offtrack,bf83f6a+,detailed route,0.0106,,0.0082,0,,,128241,"Global route clean with M2 0.25 and M3-M7 0.10; detailed route stopped at once, no access point on the 840 signal pins of the north macros, 18 nm off the M4 tracks. Core now in steps of eight rows. Recorded in First detailed route: macro pins on the track grid."
+groute_rows8,bf83f6a+,global route,,,,1,,,,"648 rows; placement -2.2 ps, tree +29.2 ps on 125,655 cells. 1 gcell edge over by 1 track before and after repair (1,536 buffers), none in fresh routes; guides now from a global route in a session of its own. Recorded in First detailed route: macro pins on the track grid."
+droute_east_pair,bf83f6a+,detailed route,,,,0,1579,,,"Guides from a fresh global route. 1,579 M4 violations left after 7 rounds, all at the east macro pair's pin edges against the macros' own supply stripes; every macro moved to the west pair's phase of the M5 tracks. Recorded in First detailed route: macro pins on the track grid."
+groute_rephased,bf83f6a+,global route,0.0042,0.0,0.010,1,,,127647,"Macros re-phased. Route after repair and the guides' route 1 gcell edge over by 1 track; M3-M7 adjustment lowered to 0.05. Recorded in First detailed route: macro pins on the track grid."
+final_first,bf83f6a+,final,0.023,0.0,0.0088,0,0,22300,127775,"Run of record: routed with 0 violations and 0 antenna faults, 178,405 fill cells, 0 rule violations after fill, GDS written. Worst hold on apb_clk at the fast corner; both corners on one extraction. Recorded in First detailed route: macro pins on the track grid."
