@@ -703,4 +703,6 @@ Scan
 
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are the scan ports.
 ``scan_en`` is low in functional mode. The RTL ties ``scan_out`` low, and
-the chains are stitched in the layout.
+the chains are stitched in the layout, so in functional mode ``scan_out``
+carries the last flop of each chain and has no meaning. A testbench that
+runs on the RTL and on the netlists does not check it.
