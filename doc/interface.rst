@@ -144,7 +144,14 @@ position under the pointer is offered a grant.
 ``cl_ready[c]`` is only high when client ``c`` is enabled, its own room
 takes a full beat of eight blocks for this grant and for every earlier one
 whose beat has not yet been placed, and every write queue can take the
-client's share of all beats granted and not yet queued. A client of eight
+client's share of all beats granted and not yet queued. A beat's share in a
+queue is the most blocks that eight consecutive positions of the client's
+slot list put in it. While no other beat of the client is granted and not
+yet placed, and no calendar switch is scheduled, the share is instead the
+larger of the blocks that the eight positions from the client's next write
+position put in that queue and those that the first eight positions of its
+list put there. A beat that skips ahead or restarts begins at the head of
+the list, and a shorter beat fills a prefix of the same positions. A client of eight
 slots or more that is refused for lack of queue room is offered the grant
 in the next cycle instead, and the owner of that cycle's position moves one
 cycle on. A client of fewer than eight slots keeps, up to two, the grants
