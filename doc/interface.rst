@@ -160,7 +160,8 @@ and is offered them in later cycles in which no other client is ready, at
 most once in 16 cycles. While its fill is 3 or less it is offered a grant
 ahead of the others, whether it keeps one or not, at most once in four
 cycles. One that has
-waited 24 to 28 cycles and whose fill is then 3 or less also goes ahead,
+waited 12 to 16 cycles, with a grant kept or with a fill of 3 or less,
+and whose fill is then 3 or less also goes ahead,
 and no client that shares a write queue with it is offered a grant until it
 has had one. A client that is behind is never offered an urgent grant. While it is
 behind, it is offered no grant as long as another client that shares a

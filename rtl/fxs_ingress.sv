@@ -145,6 +145,7 @@ module fxs_ingress
   logic [NC*NUM_BANKS-1:0] demand_double;
   logic [NC*4-1:0]      demand_peak;
   logic [NC-1:0]        demand_small;
+  logic [NUM_BANKS*4-1:0] beat_bound;
   logic [NC-1:0]        eligible;
   logic [NC-1:0]        urgent;
 
@@ -176,6 +177,7 @@ module fxs_ingress
     .cross_mask        (cross_mask),
     .cross_double      (cross_double),
     .cross_peak        (cross_peak),
+    .list_order        (list_order),
     .beat_valid        (beat_valid),
     .beat_client       (beat_client),
     .beat_count        (beat_count),
@@ -210,6 +212,7 @@ module fxs_ingress
     .demand_double     (demand_double),
     .demand_peak       (demand_peak),
     .demand_small      (demand_small),
+    .beat_bound        (beat_bound),
     .client_behind     (client_behind),
     .cnt_idle_deleted  (cnt_idle_deleted),
     .cnt_dropped       (cnt_dropped)
@@ -237,6 +240,7 @@ module fxs_ingress
     .behind        (client_behind),
     .beat_valid    (beat_valid),
     .beat_count    (beat_count),
+    .beat_bound    (beat_bound),
     .wq_valid      (wq_valid),
     .ready_next    (ready_next)
   );

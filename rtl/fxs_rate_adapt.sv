@@ -35,6 +35,7 @@ module fxs_rate_adapt
   input  logic [NUM_CLIENTS*NUM_BANKS-1:0]     cross_mask,
   input  logic [NUM_CLIENTS*NUM_BANKS-1:0]     cross_double,
   input  logic [NUM_CLIENTS*4-1:0]             cross_peak,
+  input  logic [2*NUM_SLOTS*SLOT_W-1:0]        list_order,
 
   // ACCEPTED BEAT AND GRANTS
   input  logic                                 beat_valid,
@@ -77,6 +78,7 @@ module fxs_rate_adapt
   output logic [NUM_CLIENTS*NUM_BANKS-1:0]     demand_double,
   output logic [NUM_CLIENTS*4-1:0]             demand_peak,
   output logic [NUM_CLIENTS-1:0]               demand_small,
+  output logic [NUM_BANKS*4-1:0]               beat_bound,      // blocks per bank of the beat in the input register
 
   // STATUS AND COUNTS
   output logic [NUM_CLIENTS-1:0]               client_behind,
@@ -236,6 +238,8 @@ module fxs_rate_adapt
   logic [3:0]           low_raw  [NC];
   logic [3:0]           high_cfg [NC];
   logic [3:0]           low_up   [NC];   // the same plus one, for a cycle with a round start
+  logic [3:0]           land_cfg [NC];   // jump round, LOW_WM + 1 and at most 11
+  logic [3:0]           land_up  [NC];
   logic [3:0]           high_up  [NC];
   logic                 force_behind [NC];
   logic                 force_other  [NC];
@@ -253,6 +257,8 @@ module fxs_rate_adapt
     assign low_cfg[c]  = (low_raw[c] < 4'd3) ? 4'd3 : ((low_raw[c] > 4'd11) ? 4'd11 : low_raw[c]);
     assign high_cfg[c] = (high_raw > 4'd12) ? 4'd12 : high_raw;
     assign low_up[c]   = low_cfg[c] + 4'd1;
+    assign land_cfg[c] = (low_cfg[c] == 4'd11) ? 4'd11 : low_up[c];
+    assign land_up[c]  = land_cfg[c] + 4'd1;
     assign high_up[c]  = high_cfg[c] + 4'd1;
     assign force_behind[c] = !cfg_client_enable[c] || (underrun_set[c] && (fill_q[c] <= 4'd2)) || inuse_write;
     assign force_other[c]  = !cfg_client_enable[c] || inuse_write;
@@ -309,6 +315,18 @@ module fxs_rate_adapt
       end
     end
   end
+
+  // CLASS OF THE NEXT BEAT FROM THE WRITE POSITION
+  // While no grant of a long-list client is in flight, its next beat fills
+  // a prefix of the eight positions from its write position, or from the
+  // head of its list after a skip or a restart. The larger count of the two
+  // windows in each bank is the class of that beat.
+  logic [NUM_BANKS-1:0] next_mask   [NC];
+  logic [NUM_BANKS-1:0] next_double [NC];
+  logic [3:0]           next_peak   [NC];
+  logic [NC-1:0]        next_valid;
+  logic [NC-1:0]        exact_ok;
+  logic [2:0]           sw_seen;      // a switch near in the last cycles
 
   // DEMAND VIEW OF EACH CLIENT
   // Registered, so every field is one cycle old. A client's next beats stay
@@ -371,7 +389,7 @@ module fxs_rate_adapt
     assign reach_cur = cur_q ? reach_b : reach_a;
     assign reach_sw  = sw_cal_q ? reach_b : reach_a;
     assign span      = (reach_sw > reach_cur) ? reach_sw : reach_cur;
-    assign far       = (low_cfg[c] > fill_q[c]) ? low_cfg[c] : fill_q[c];
+    assign far       = (land_cfg[c] > fill_q[c]) ? land_cfg[c] : fill_q[c];
     assign last      = {1'b0, far} + {1'b0, span};
     assign only_sw   = sw_valid_q && (fill_q[c] >= offset);
     assign only_cur  = !sw_valid_q || (last < {1'b0, offset});
@@ -412,7 +430,11 @@ module fxs_rate_adapt
         view_cap[c]  <= '0;
       end else begin
         view_small[c] <= (use_a && (count_a[c][6:3] == 4'd0)) || (use_b && (count_b[c][6:3] == 4'd0));
-        if (use_a && use_b) begin
+        if (exact_ok[c] && !grant_now[c]) begin
+          view_mask[c]   <= next_mask[c];
+          view_peak[c]   <= next_peak[c];
+          view_double[c] <= next_double[c];
+        end else if (use_a && use_b) begin
           view_mask[c]   <= mask_both;
           view_peak[c]   <= peak_both;
           view_double[c] <= double_both;
@@ -518,6 +540,8 @@ module fxs_rate_adapt
   logic [3:0] rd_low;
   logic [3:0] rd_high;
   logic [3:0] rd_low_next;
+  logic [3:0] rd_land;
+  logic [3:0] rd_land_next;
   logic [3:0] rd_high_next;
 
   logic       rd_pending;
@@ -539,6 +563,8 @@ module fxs_rate_adapt
     rd_low     = '0;
     rd_high    = '0;
     rd_low_next  = '0;
+    rd_land      = '0;
+    rd_land_next = '0;
     rd_high_next = '0;
     for (int c = 0; c < NC; c++) begin
       if (beat_client == CLIENT_W'(c)) begin
@@ -556,6 +582,8 @@ module fxs_rate_adapt
         rd_low     = low_cfg[c];
         rd_high    = high_cfg[c];
         rd_low_next  = low_up[c];
+        rd_land      = land_cfg[c];
+        rd_land_next = land_up[c];
         rd_high_next = high_up[c];
       end
     end
@@ -596,6 +624,8 @@ module fxs_rate_adapt
   logic [3:0] rd_limit_sw;
   logic [3:0] rd_low_use;
   logic [3:0] rd_low_up;
+  logic [3:0] rd_land_use;
+  logic [3:0] rd_land_up;
 
   assign rd_n_cur     = cur_cal ? rd_n_b : rd_n_a;
   assign rd_n_sw      = sw_cal ? rd_n_b : rd_n_a;
@@ -616,6 +646,19 @@ module fxs_rate_adapt
     if (rd_limit_sw < rd_low_use) begin
       rd_low_use = rd_limit_sw;
       rd_low_up  = rd_limit_sw + 4'd1;
+    end
+  end
+
+  always_comb begin
+    rd_land_use = rd_land;
+    rd_land_up  = rd_land_next;
+    if (rd_limit_cur < rd_land_use) begin
+      rd_land_use = rd_limit_cur;
+      rd_land_up  = rd_limit_cur + 4'd1;
+    end
+    if (rd_limit_sw < rd_land_use) begin
+      rd_land_use = rd_limit_sw;
+      rd_land_up  = rd_limit_sw + 4'd1;
     end
   end
 
@@ -649,6 +692,8 @@ module fxs_rate_adapt
   logic [6:0]          s1_base_sw;
   logic [3:0]          s1_low;
   logic [3:0]          s1_low_up;    // the same from the next round
+  logic [3:0]          s1_land;
+  logic [3:0]          s1_land_up;
   logic [3:0]          s1_high;
   logic [3:0]          s1_high_up;
   logic                s1_enable;
@@ -690,6 +735,8 @@ module fxs_rate_adapt
     s1_base_sw      <= sw_cal ? rd_base_b : rd_base_a;
     s1_low          <= rd_low_use;
     s1_low_up       <= rd_low_up;
+    s1_land         <= rd_land_use;
+    s1_land_up      <= rd_land_up;
     s1_high         <= rd_high;
     s1_high_up      <= rd_high_next;
   end
@@ -750,18 +797,22 @@ module fxs_rate_adapt
   // the jump round, so that it never writes over its own rounds.
   logic behind_now;
   logic restart_jump;
+  logic [3:0] skip_fill;
   logic [3:0] jump_fill;
   logic [3:0] delete_fill;
 
   // Fills are held against rd_q, which is a round behind the reader in a
   // cycle with a round start, so both watermarks then count one round more.
-  assign jump_fill   = round_start ? s1_low_up : s1_low;
+  // A jump lands one round past LOW_WM, because the client is marked behind
+  // one round before the reader reaches its writes.
+  assign skip_fill   = round_start ? s1_low_up : s1_low;
+  assign jump_fill   = round_start ? s1_land_up : s1_land;
   assign delete_fill = round_start ? s1_high_up : s1_high;
 
   assign behind_now   = cx_behind || (round_start && cx_packet && (cx_fill <= 4'd2));
   assign do_restart   = behind_now && s1_has_start && s1_enable;
   assign do_drop      = behind_now && !do_restart;
-  assign do_skip      = !behind_now && !cx_packet && (cx_fill < jump_fill);
+  assign do_skip      = !behind_now && !cx_packet && (cx_fill < skip_fill);
   assign do_delete    = !behind_now && !do_skip && (cx_fill >= delete_fill);
   assign restart_jump = do_restart && (cx_fill < jump_fill);
   assign do_jump      = restart_jump || do_skip;
@@ -877,6 +928,267 @@ module fxs_rate_adapt
     lo_index  <= end_index;
     lo_packet <= packet_end && s1_enable;
     lo_behind <= behind_new;
+  end
+
+  // NEXT CLASS PIPELINE
+  // Position in the order table after the loop, then the window of eight
+  // positions from there, wrapped to the list head.
+  logic                x1_valid;
+  logic                x1_any;
+  logic [CLIENT_W-1:0] x1_client;
+  logic [6:0]          x1_index;
+  logic [6:0]          x1_n;
+  logic [6:0]          x1_base;
+  logic                x1_cal;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      x1_valid <= 1'b0;
+      x1_any   <= 1'b0;
+    end else begin
+      x1_valid <= s1_valid && (sw_seen == 3'd0) && (s1_n_cur >= 7'd8);
+      x1_any   <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x1_client <= s1_client;
+    x1_index  <= end_index;
+    x1_n      <= s1_n_cur;
+    x1_base   <= s1_base_cur;
+    x1_cal    <= cur_q;
+  end
+
+  // Order-table address of the write position.
+  logic [6:0] x1_left;
+
+  assign x1_left = x1_n - x1_index;
+
+  logic                xa_valid;
+  logic                xa_any;
+  logic [CLIENT_W-1:0] xa_client;
+  logic [6:0]          xa_start;
+  logic [6:0]          xa_base;
+  logic [3:0]          xa_keep;    // positions before the wrap, at most eight
+  logic                xa_cal;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      xa_valid <= 1'b0;
+      xa_any   <= 1'b0;
+    end else begin
+      xa_valid <= x1_valid && (x1_index < x1_n) && (sw_seen == 3'd0);
+      xa_any   <= x1_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    xa_client <= x1_client;
+    xa_start  <= x1_base + x1_index;
+    xa_base   <= x1_base;
+    xa_keep   <= (x1_left >= 7'd8) ? 4'd8 : x1_left[3:0];
+    xa_cal    <= x1_cal;
+  end
+
+  // Order-table reads of both windows.
+
+  logic [2:0] read_tail [LANES];
+  logic [2:0] read_head [LANES];
+  logic [LANES-1:0] read_use_tail;
+  logic [LANES-1:0] read_use_head;
+
+  always_comb begin
+    for (int b = 0; b < LANES; b++) begin
+      logic [3:0] row_tail;
+      logic [3:0] row_head;
+      logic [2:0] step_tail;
+      logic [2:0] step_head;
+
+      row_tail     = xa_start[6:3] + ((xa_start[2:0] > 3'(b)) ? 4'd1 : 4'd0);
+      row_head     = xa_base[6:3] + ((xa_base[2:0] > 3'(b)) ? 4'd1 : 4'd0);
+      step_tail    = 3'(b) - xa_start[2:0];
+      step_head    = 3'(b) - xa_base[2:0];
+      read_tail[b] = '0;
+      read_head[b] = '0;
+      for (int r = 0; r < NUM_SLOTS / LANES; r++) begin
+        if (row_tail == 4'(r)) begin
+          read_tail[b] = xa_cal ? list_order[(NUM_SLOTS + r*LANES + b)*SLOT_W +: 3] : list_order[(r*LANES + b)*SLOT_W +: 3];
+        end
+        if (row_head == 4'(r)) begin
+          read_head[b] = xa_cal ? list_order[(NUM_SLOTS + r*LANES + b)*SLOT_W +: 3] : list_order[(r*LANES + b)*SLOT_W +: 3];
+        end
+      end
+      read_use_tail[b] = ({1'b0, step_tail} < xa_keep);
+      read_use_head[b] = ({1'b0, step_head} < (4'd8 - xa_keep));
+    end
+  end
+
+  logic                x2_valid;
+  logic                x2_any;
+  logic [CLIENT_W-1:0] x2_client;
+  logic [2:0]          x2_tail [LANES];
+  logic [2:0]          x2_head [LANES];
+  logic [LANES-1:0]    x2_use_tail;
+  logic [LANES-1:0]    x2_use_head;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      x2_valid <= 1'b0;
+      x2_any   <= 1'b0;
+    end else begin
+      x2_valid <= xa_valid && (sw_seen == 3'd0);
+      x2_any   <= xa_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x2_client   <= xa_client;
+    x2_tail     <= read_tail;
+    x2_head     <= read_head;
+    x2_use_tail <= read_use_tail;
+    x2_use_head <= read_use_head;
+  end
+
+  // Blocks per bank. The head window covers a beat that skips or restarts
+  // at the first slot of a later round.
+  logic [3:0] bank_total [NUM_BANKS];
+  logic [3:0] head_total [NUM_BANKS];
+
+  always_comb begin
+    for (int m = 0; m < NUM_BANKS; m++) begin
+      bank_total[m] = '0;
+      head_total[m] = '0;
+      for (int b = 0; b < LANES; b++) begin
+        bank_total[m] = bank_total[m] + {3'd0, x2_use_tail[b] && (x2_tail[b] == 3'(m))}
+                                      + {3'd0, x2_use_head[b] && (x2_head[b] == 3'(m))};
+        head_total[m] = head_total[m] + {3'd0, x2_head[b] == 3'(m)};
+      end
+    end
+  end
+
+  logic                x3_valid;
+  logic [CLIENT_W-1:0] x3_client;
+  logic [3:0]          x3_most [NUM_BANKS];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      x3_valid <= 1'b0;
+    end else begin
+      x3_valid <= x2_valid && (sw_seen == 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x3_client <= x2_client;
+    for (int m = 0; m < NUM_BANKS; m++) begin
+      x3_most[m] <= (head_total[m] > bank_total[m]) ? head_total[m] : bank_total[m];
+    end
+  end
+
+  // Class of each bank, and the peak from the banks' thermometer codes.
+  logic [NUM_BANKS-1:0] total_mask;
+  logic [NUM_BANKS-1:0] total_double;
+  logic [3:0]           total_peak;
+  logic [8:3]           peak_seen;
+
+  always_comb begin
+    peak_seen = '0;
+    for (int m = 0; m < NUM_BANKS; m++) begin
+      total_mask[m]   = (x3_most[m] == 4'd1) || (x3_most[m] >= 4'd3);
+      total_double[m] = (x3_most[m] >= 4'd2);
+      for (int k = 3; k <= 8; k++) begin
+        peak_seen[k] = peak_seen[k] || (x3_most[m] >= 4'(k));
+      end
+    end
+    total_peak = 4'd2;
+    for (int k = 3; k <= 8; k++) begin
+      if (peak_seen[k]) begin
+        total_peak = 4'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sw_seen <= '0;
+    end else begin
+      sw_seen <= {sw_seen[1:0], sw_valid || sw_valid_q || !lists_ok_q || cal_a_write || cal_b_write};
+    end
+  end
+
+  for (genvar c = 0; c < NC; c++) begin : g_next
+    logic write_hit;
+    logic later;
+    logic stale;
+
+    assign write_hit = x3_valid && (x3_client == CLIENT_W'(c));
+    // A later beat of the client is still before this stage.
+    assign later     = (beat_valid && (beat_client == CLIENT_W'(c)))
+                       || (s1_valid && (s1_client == CLIENT_W'(c)))
+                       || (x1_any && (x1_client == CLIENT_W'(c)))
+                       || (xa_any && (xa_client == CLIENT_W'(c)))
+                       || (x2_any && (x2_client == CLIENT_W'(c)));
+    assign stale     = !cfg_client_enable[c] || sw_valid || cal_a_write || cal_b_write || (sw_seen != 3'd0);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        next_valid[c] <= 1'b0;
+      end else if (write_hit) begin
+        next_valid[c] <= !later && !stale;
+      end else if (stale || (beat_valid && (beat_client == CLIENT_W'(c)))) begin
+        next_valid[c] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_hit) begin
+        next_mask[c]   <= total_mask;
+        next_double[c] <= total_double;
+        next_peak[c]   <= total_peak;
+      end
+    end
+
+    assign exact_ok[c] = next_valid[c] && cfg_client_enable[c]
+                         && !ready_q[c] && !ready_last[c] && !grant_due[c]
+                         && (sw_seen == 3'd0) && !sw_valid;
+  end
+
+  // BOUND OF THE BEAT DUE IN THE INPUT REGISTER
+  // Chosen by the grant two cycles old, whose beat is sampled at the next
+  // edge. No other beat of the client may be between, so the one in the
+  // input register now must not be its own.
+  logic [NC-1:0]        due_ok;
+  logic                 due_valid;
+  logic [NUM_BANKS-1:0] due_mask;
+  logic [NUM_BANKS-1:0] due_double;
+  logic [3:0]           due_peak;
+
+  for (genvar c = 0; c < NC; c++) begin : g_due
+    assign due_ok[c] = next_valid[c] && cfg_client_enable[c] && !(beat_valid && (beat_client == CLIENT_W'(c)));
+  end
+
+  always_comb begin
+    due_valid  = |(ready_last & due_ok) && (sw_seen == 3'd0) && !sw_valid;
+    due_mask   = '0;
+    due_double = '0;
+    due_peak   = '0;
+    for (int c = 0; c < NC; c++) begin
+      due_mask   = due_mask | (next_mask[c] & {NUM_BANKS{ready_last[c]}});
+      due_double = due_double | (next_double[c] & {NUM_BANKS{ready_last[c]}});
+      due_peak   = due_peak | (next_peak[c] & {4{ready_last[c]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < NUM_BANKS; m++) begin
+      if (reset || !due_valid) begin
+        beat_bound[m*4 +: 4] <= 4'd8;
+      end else if (due_double[m]) begin
+        beat_bound[m*4 +: 4] <= due_mask[m] ? due_peak : 4'd2;
+      end else begin
+        beat_bound[m*4 +: 4] <= due_mask[m] ? 4'd1 : 4'd0;
+      end
+    end
   end
 
   // CONTEXT REGISTERS

@@ -30,6 +30,7 @@ module fxs_reserve
   // BEAT IN THE INPUT REGISTER AND WRITE LANES, FOR THE CORRECTIONS
   input  logic                             beat_valid,
   input  logic [3:0]                       beat_count,
+  input  logic [NUM_BANKS*4-1:0]           beat_bound,     // blocks per bank from the client's write position
   input  logic [NUM_BANKS*LANES-1:0]       wq_valid,
 
   output logic [NUM_CLIENTS-1:0]           ready_next
@@ -54,8 +55,9 @@ module fxs_reserve
   // so the bound with the lower amount is max(V - d, B_j), where B_j is the
   // same rule run from 0 over the grants after j. A tracker keeps B_j for
   // every grant still in flight. The amount is lowered twice: in cycle j+3
-  // to the beat's block count (0 without a beat), and in cycle j+7 to the
-  // blocks on the bank's lanes. Each correction is registered and applied
+  // to the beat's block count (0 without a beat), or to the bank's count
+  // from the client's write position where that is known, and in cycle
+  // j+7 to the blocks on the bank's lanes. Each correction is registered and applied
   // one cycle later, the newer grant after the older.
   //
   // Every value below carries the newest reservation r(n-1) apart, in
@@ -146,13 +148,13 @@ module fxs_reserve
 
   // WAITING AND STARVATION
   // The age of a small client counts periods of four cycles in which it
-  // stayed eligible without a grant. From age 2 it goes before younger
-  // clients in the round robin. At age 7, after 24 to 28 cycles, an
-  // urgent one can become the starving client, and no other client that
-  // uses one of its banks is granted until it is. One client starves at a
-  // time. A client that is not urgent never starves, because its bar holds
-  // up every big client that shares one of its banks, and those then fall
-  // behind their calendar rate.
+  // stayed eligible without a grant while it kept one or was urgent. From
+  // age 2 it goes before younger clients in the round robin. From age 3,
+  // after 12 to 16 cycles, an urgent one can become the starving client,
+  // and no other client that uses one of its banks is granted until it
+  // is. One client starves at a time. A client that is not urgent never
+  // starves, because its bar holds up every big client that shares one of
+  // its banks, and those then fall behind their calendar rate.
   logic [3:0]           tick_count;
   logic                 tick;
   logic                 poll_tick;
@@ -167,7 +169,7 @@ module fxs_reserve
 
   assign tick      = (tick_count[1:0] == 2'd3);
   assign poll_tick = (tick_count == 4'd15);
-  assign waiting = demand_small & eligible & has_token & ~polled;
+  assign waiting = demand_small & eligible & (has_token | urgent) & ~polled;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -187,7 +189,7 @@ module fxs_reserve
     end
 
     assign older[c] = (age[c] >= 3'd2);
-    assign aged[c]  = (age[c] == 3'd7) && urgent[c];
+    assign aged[c]  = (age[c] >= 3'd3) && urgent[c];
   end
 
   logic [NC-1:0] starve_first;
@@ -540,7 +542,12 @@ module fxs_reserve
       end
     end
 
-    assign early_amount[m] = !beat_valid ? 4'd0 : ((beat_count < history[m][2]) ? beat_count : history[m][2]);
+    logic [3:0] bound;
+    logic [3:0] early_cap;
+
+    assign bound           = beat_bound[m*4 +: 4];
+    assign early_cap       = (bound < beat_count) ? bound : beat_count;
+    assign early_amount[m] = !beat_valid ? 4'd0 : ((early_cap < history[m][2]) ? early_cap : history[m][2]);
     assign early_next      = history[m][2] - early_amount[m];
     assign late_next       = (lane_blocks < history[m][6]) ? history[m][6] - lane_blocks : 4'd0;
 
