@@ -58,6 +58,11 @@ module fxs_model_check;
     expect_equal("block 2", block2, {64'hB40C_0001_0007_0003, 2'b01});
     expect_equal("error block", ERROR_BLOCK, {64'h3C78_F1E3_C78F_1E1E, 2'b10});
 
+    // RESTART ROUND
+    expect_equal("jump at LOW_WM 3", jump_rounds(3), 4);
+    expect_equal("jump at LOW_WM 10", jump_rounds(10), 11);
+    expect_equal("jump at LOW_WM 11", jump_rounds(11), 11);
+
     // SLOT BLOCK RULES
     expect_equal("unassigned slot", slot_block(1'b0, 1'b1, {64'h1234, 2'b01}, 1'b0), ERROR_BLOCK);
     expect_equal("slot with a block", slot_block(1'b1, 1'b1, {64'h1234, 2'b01}, 1'b1), {64'h1234, 2'b01});

@@ -60,6 +60,13 @@ package fxs_model_pkg;
     return IDLE_BLOCK;
   endfunction
 
+  // RESTART ROUND
+  // Rounds after the reader's at whose first slot a client writes again after an Idle
+  // insertion jump or a behind restart: LOW_WM + 1, at most 11.
+  function automatic int jump_rounds(int low_wm);
+    return (low_wm + 1 < 11) ? low_wm + 1 : 11;
+  endfunction
+
   // CRC-16 OF ONE OVERHEAD FRAME
   function automatic logic [15:0] crc16_step(logic [15:0] crc, bit d);
     logic [15:0] next;
@@ -134,6 +141,7 @@ package fxs_model_pkg;
 
   // MANAGEMENT CHANNELS
   localparam int MGMT_DEPTH = 4;
+  localparam int MGMT_WAIT_EDGES = 4;   // taken at edge n+4 or earlier: waits for the request of edge n
 
   // Channel carried by overhead block b: 0 section (blocks 3 and 4), 1 shim-to-shim (5 to 7).
   function automatic int mgmt_channel_of(int blk);

@@ -130,7 +130,9 @@ package fxs_tb_pkg;
           remaining--;
           // Decide first and call data_block() from a one-sided if. The simulator
           // turns a wide if/else into one conditional and evaluates both sides.
-          idle_inside = rand_gen.chance(odd_percent) && rand_gen.chance(30);
+          idle_inside = 1'b0;
+          if (rand_gen.chance(odd_percent))
+            idle_inside = rand_gen.chance(30);
           block       = IDLE_BLOCK;
           if (!idle_inside)
             block = data_block();

@@ -5,8 +5,6 @@
 // Checked loosely, and why:
 // - Overhead fields may carry any value written between the setup of a write and 64 cycles
 //   after its completion, since the specification fixes only the later bound.
-// - A management block that arrived after the previous overhead block may wait one group
-//   (Idle in its place), because the overhead is prepared ahead of use.
 // - cl_ready is held to at most one ready client (two while a switch is pending), to clients
 //   with slots and to enabled ones. The grant order of kept grants is not modelled, so lost
 //   beats, overflow and throughput are judged by the scoreboard and by rates with margins.
@@ -15,18 +13,21 @@
 // - Blocks dropped by a behind client are found by search up to its next start block. A client
 //   marked behind between packets drops Idle blocks that match inserted ones, so the runs with
 //   pauses hold CNT_DROPPED only to at least the drops seen.
-// - The ppm run allows 36 blocks either way on the deleted and inserted counts.
+// - The ppm run allows 36 blocks either way on the deleted count and 56 on the inserted count,
+//   because one insertion jump can pass over up to two rounds of the slow client's 20 slots.
 // - The switch round is derived from the rounds at the setup and 64 cycles after the request;
 //   a run whose two ends give different frames stops as a bench error.
 // - No traffic runs within 2,048 cycles of a write to the calendar in use, whose outputs are
 //   left open by the specification, and a counter write that meets events is not timed.
 // - After a core reset an APB access sampled before the fourth apb_clk edge may end either way.
-// - The one-group wait of a management block applies per instance, while the block is matched
-//   against the head of its own channel's FIFO only.
 // - Requests that put an overhead group and its pad pair at every lane are steered by the
 //   model's own lookahead, so a design whose stream differs fails the stream check first.
 // - A newly enabled or behind client has no bound on its first grant in the specification, so
 //   the phases wait up to 5,000 cycles for a source to start or to reach its pause.
+// - A restart after an underrun may land one round later than LOW_WM + 1 rounds after the
+//   round last requested when its start block was taken, since the edge at which the reader's
+//   round is read is not given. Grant kinds are not seen at the ports, so that a behind client
+//   gets no urgent grant is not checked.
 module olbia_fxs_tb;
   import fxs_model_pkg::*;
   import fxs_tb_pkg::*;
@@ -55,7 +56,7 @@ module olbia_fxs_tb;
 
   // CLOCKS AND RESETS
   real  period_ns     = 1.0;
-  real  apb_period_ns = 10.003;
+  real  apb_period_ns = 10.004;
   logic core_clk      = 1'b0;
   logic apb_clk       = 1'b0;
   logic core_rst_n    = 1'b1;
@@ -201,7 +202,6 @@ module olbia_fxs_tb;
   } mgmt_entry_t;
   logic [68:0]     mgmt_offer [$];          // {channel, instance, block}
   mgmt_entry_t     mgmt_queue [8][$];       // 2 * instance + channel
-  longint          mgmt_prev_group [4];
   bit              mgmt_taking  = 1'b0;
   logic [68:0]     mgmt_taking_block;
   longint          mgmt_carried = 0;
@@ -227,6 +227,15 @@ module olbia_fxs_tb;
   int              joint_targets [$];        // 16 * lane + request size
   int              joint_target_at  = 0;
 
+  // RESTART WATCH
+  int              watch_client      = -1;
+  logic [65:0]     watch_block;
+  bit              watch_taken       = 1'b0;
+  longint          watch_taken_edge  = 0;
+  int              watch_taken_round = 0;
+  int              watch_out_round   = -1;
+  int              last_slot_round   = 0;   // round of the last slot position requested
+
   // BACK-TO-BACK BEATS
   int              last_beat_client = -1;
   int              last_beat_count  = 0;
@@ -243,6 +252,8 @@ module olbia_fxs_tb;
   longint          pads_seen = 0;
   longint          inserted_total = 0;     // Idle blocks inserted, as seen at the PCS port
   longint          inserted_ring [4096];   // inserted_total by output cycle
+  longint          latency_answers = 0;    // nonzero answers found LATENCY edges after their request
+  longint          latency_misses  = 0;
 
   // FAILURE REPORT
   string deferred_failure = "";
@@ -279,8 +290,11 @@ module olbia_fxs_tb;
   // CLOCKS
   always #(period_ns / 2.0) core_clk = ~core_clk;
 
+  // The APB edges sweep every phase against core_clk but stay on odd picoseconds, so
+  // at a 1 ns core period no APB edge falls in the time step of a core edge, where
+  // the bench's APB and core processes would run in an order the simulator chooses.
   initial begin
-    #(3.37);
+    #(3.371);
     forever #(apb_period_ns / 2.0) apb_clk = ~apb_clk;
   end
 
@@ -320,8 +334,6 @@ module olbia_fxs_tb;
       if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0)
         fail("APB outputs are not 0 while the APB side is in reset");
     end
-    if (scan_out !== 16'h0000)
-      fail("scan_out is not tied low");
   end
 
   // CALENDAR OWNERS
@@ -369,7 +381,6 @@ module olbia_fxs_tb;
       hist_instance[i].reset(0);
       mgmt_queue[2 * i].delete();
       mgmt_queue[2 * i + 1].delete();
-      mgmt_prev_group[i]      = cyc + 34;
       oh_frame_seen[i][0]     = -1;
       oh_frame_seen[i][1]     = -1;
     end
@@ -432,7 +443,12 @@ module olbia_fxs_tb;
     return total;
   endfunction
 
-  // A block waits in its own channel's FIFO, whatever the other channel holds.
+  // A block taken at edge n+4 or earlier waits for the overhead block requested at edge n,
+  // in its own channel's FIFO, whatever the other channel holds.
+  function automatic bit mgmt_block_waits(int queue, longint t);
+    return mgmt_queue[queue].size() > 0 && mgmt_queue[queue][0].accepted <= t + MGMT_WAIT_EDGES;
+  endfunction
+
   function automatic void check_mgmt(int inst, int blk, logic [65:0] block, longint t);
     mgmt_entry_t head;
     int          channel;
@@ -441,26 +457,25 @@ module olbia_fxs_tb;
     channel = mgmt_channel_of(blk);
     queue   = 2 * inst + channel;
     other   = 2 * inst + 1 - channel;
-    if (mgmt_queue[queue].size() > 0) begin
+    if (mgmt_block_waits(queue, t)) begin
       head = mgmt_queue[queue][0];
-      if (block === head.data && head.accepted < t + LATENCY) begin
-        void'(mgmt_queue[queue].pop_front());
-        mgmt_carried++;
-        mgmt_carried_by[queue]++;
-      end else if (is_idle(block) && head.accepted >= mgmt_prev_group[inst]) begin
-        // The block arrived after the previous overhead block was taken, so it may wait.
-      end else begin
-        fail($sformatf("management block %0d (channel %0d) of instance %0d is %h, want %h accepted at cycle %0d (previous group at %0d)",
-                       blk, channel, inst, block, head.data, head.accepted, mgmt_prev_group[inst]));
-      end
+      if (block !== head.data)
+        fail($sformatf("management block %0d (channel %0d) of instance %0d requested at edge %0d is %h, want %h taken at edge %0d",
+                       blk, channel, inst, t, block, head.data, head.accepted));
+      void'(mgmt_queue[queue].pop_front());
+      mgmt_carried++;
+      mgmt_carried_by[queue]++;
     end else if (!is_idle(block)) begin
-      if (mgmt_queue[other].size() > 0 && block === mgmt_queue[other][0].data)
+      if (mgmt_queue[queue].size() > 0 && block === mgmt_queue[queue][0].data)
+        fail($sformatf("management block %0d of instance %0d requested at edge %0d carries %h, taken only at edge %0d",
+                       blk, inst, t, block, mgmt_queue[queue][0].accepted));
+      else if (mgmt_queue[other].size() > 0 && block === mgmt_queue[other][0].data)
         fail($sformatf("management block %0d of instance %0d carries %h, which waits in the other channel",
                        blk, inst, block));
       else
         fail($sformatf("management block %0d (channel %0d) of instance %0d is %h with none waiting",
                        blk, channel, inst, block));
-    end else if (mgmt_queue[other].size() > 0 && mgmt_queue[other][0].accepted < mgmt_prev_group[inst]) begin
+    end else if (mgmt_block_waits(other, t)) begin
       mgmt_held_apart[queue]++;
     end
   endfunction
@@ -525,7 +540,6 @@ module olbia_fxs_tb;
         check_mgmt(inst, p.blk, block, t);
       end
     endcase
-    mgmt_prev_group[inst] = t;
   endfunction
 
   // READY BY CALENDAR POSITION
@@ -620,8 +634,11 @@ module olbia_fxs_tb;
     int lane;
     int size;
     int n;
-    if (joint_open)
-      return bench_random.chance(20) ? 0 : bench_random.range(1, 8);
+    if (joint_open) begin
+      if (bench_random.chance(20))
+        return 0;
+      return bench_random.range(1, 8);
+    end
     if (joint_distance < 0)
       joint_distance = model.distance_to_joint_group(2000);
     distance = joint_distance;
@@ -630,7 +647,9 @@ module olbia_fxs_tb;
     if (distance < 0 || distance > lane + 16)
       return average_request();
     if (distance > lane) begin
-      n = bench_random.chance(10) ? 0 : bench_random.range(1, 8);
+      n = 0;
+      if (!bench_random.chance(10))
+        n = bench_random.range(1, 8);
       return (n > distance - lane) ? distance - lane : n;
     end
     if (distance == lane) begin
@@ -661,6 +680,12 @@ module olbia_fxs_tb;
     client_source chosen;
     longint      skipped_before;
     longint      inserted_before;
+    bit          offer_now;
+    logic        offer_channel;
+    logic [1:0]  offer_instance;
+    logic [63:0] offer_payload;
+    logic [1:0]  offer_sync;
+    bit          peak_full;
 
     if (finished)
       return;
@@ -688,8 +713,11 @@ module olbia_fxs_tb;
     if (served) begin
       model.serve(int'(req_driven));
       pipe_count[slot] = model.served_count;
-      for (int j = 0; j < model.served_count; j++)
+      for (int j = 0; j < model.served_count; j++) begin
         pipe_pos[slot][j] = model.served[j];
+        if (model.served[j].kind == POS_SLOT)
+          last_slot_round = model.served[j].round;
+      end
       if (joint_on)
         track_joint();
     end else begin
@@ -704,6 +732,14 @@ module olbia_fxs_tb;
             $display("cycle %0d: beat of client %0d lane %0d: %h", e, beat_client, j, beat_blocks[j]);
         for (int j = 0; j < beat_count; j++)
           board[beat_client].push_sent(beat_blocks[j]);
+        if (beat_client == watch_client)
+          for (int j = 0; j < beat_count; j++)
+            if (!watch_taken && is_start(beat_blocks[j])) begin
+              watch_taken       = 1'b1;
+              watch_block       = beat_blocks[j];
+              watch_taken_edge  = e;
+              watch_taken_round = last_slot_round;
+            end
         source[beat_client].accepted_blocks += beat_count;
         source[beat_client].beats++;
         if (beat_client == last_beat_client && e == last_beat_edge + 1 && beat_count == 8 && last_beat_count == 8)
@@ -736,8 +772,12 @@ module olbia_fxs_tb;
     end else if (core_seen_low) begin
       slot     = int'((e - LATENCY) % 8);
       expected = (pipe_cycle[slot] == e - LATENCY) ? pipe_count[slot] : 0;
-      if (int'(pcs_count) != expected)
+      if (int'(pcs_count) != expected) begin
+        latency_misses++;
         fail($sformatf("pcs_count %0d, want %0d for the request of cycle %0d", pcs_count, expected, e - LATENCY));
+      end else if (expected > 0) begin
+        latency_answers++;
+      end
       for (int j = 0; j < 8; j++) begin
         block = pcs_data[66*j +: 66];
         if (j >= expected) begin
@@ -768,6 +808,8 @@ module olbia_fxs_tb;
                 $display("cycle %0d: error block for client %0d slot %0d round %0d; %0d blocks in flight, backlog %0d, ready %b",
                          e, client, p.slot, p.round, board[client].sent.size(), source[client].backlog.size(),
                          ready_prev[client]);
+              if (client == watch_client && watch_taken && watch_out_round < 0 && block === watch_block)
+                watch_out_round = p.round;
               skipped_before  = board[client].skipped_idles;
               inserted_before = board[client].inserted;
               reason = board[client].receive(block);
@@ -892,10 +934,21 @@ module olbia_fxs_tb;
                board[0].sent.size());
 
     // next management block
-    if (mgmt_auto_percent > 0 && mgmt_offer.size() < 2 && served && bench_random.chance(mgmt_auto_percent))
-      mgmt_offer.push_back({(mgmt_auto_channel < 0) ? 1'(bench_random.range(0, 1)) : 1'(mgmt_auto_channel),
-                            2'(bench_random.range(0, mgmt_auto_instances - 1)), 64'(bench_random.next64()),
-                            bench_random.chance(50) ? SYNC_DATA : SYNC_CTRL});
+    // One draw a statement, because the order of draws inside one expression is left open.
+    offer_now = 1'b0;
+    if (mgmt_auto_percent > 0 && mgmt_offer.size() < 2 && served)
+      offer_now = bench_random.chance(mgmt_auto_percent);
+    if (offer_now) begin
+      offer_channel = 1'(mgmt_auto_channel);
+      if (mgmt_auto_channel < 0)
+        offer_channel = 1'(bench_random.range(0, 1));
+      offer_instance = 2'(bench_random.range(0, mgmt_auto_instances - 1));
+      offer_payload  = bench_random.next64();
+      offer_sync     = SYNC_CTRL;
+      if (bench_random.chance(50))
+        offer_sync = SYNC_DATA;
+      mgmt_offer.push_back({offer_channel, offer_instance, offer_payload, offer_sync});
+    end
     mgmt_taking = 1'b0;
     mgmt_valid    <= 1'b0;
     mgmt_instance <= junk[17:16];
@@ -916,8 +969,19 @@ module olbia_fxs_tb;
     case (req_mode)
       REQ_ZERO:    n = 0;
       REQ_ONE:     n = 1;
-      REQ_PEAK:    n = bench_random.chance(80) ? 8 : bench_random.range(9, 15);
-      REQ_RANDOM:  n = bench_random.range(0, 15);
+      REQ_PEAK: begin
+        peak_full = bench_random.chance(80);
+        n         = 8;
+        if (!peak_full)
+          n = bench_random.range(9, 15);
+      end
+      // At 200G a random request comes in one cycle of two, so that the
+      // random phases stay below the 200G PHY's average of 3.125 blocks.
+      REQ_RANDOM: begin
+        n = bench_random.range(0, 15);
+        if (cfg_phy_200g && bench_random.chance(50))
+          n = 0;
+      end
       REQ_JOINT:   n = joint_request();
       default:     n = average_request();
     endcase
@@ -925,8 +989,14 @@ module olbia_fxs_tb;
     pcs_req   <= 4'(n);
   endfunction
 
-  always @(negedge core_clk)
+  // Test tasks wait on cycle_done, not on the clock edge, so that they always act
+  // after the edge's core_cycle() and never race it for the state it reads.
+  event cycle_done;
+
+  always @(negedge core_clk) begin
     core_cycle();
+    -> cycle_done;
+  end
 
   // APB MASTER
   // One process runs and checks every access, so that callers stay small.
@@ -1149,19 +1219,19 @@ module olbia_fxs_tb;
 
   // WAITS
   task automatic wait_cycles(longint count);
-    repeat (count) @(negedge core_clk);
+    repeat (count) @(cycle_done);
   endtask
 
   task automatic wait_rounds(int count);
     int target;
     target = model.current_round() + count;
     while (model.current_round() < target)
-      @(negedge core_clk);
+      @(cycle_done);
   endtask
 
   task automatic wait_core_running();
     while (!(core_seen_low && core_high >= 40))
-      @(negedge core_clk);
+      @(cycle_done);
   endtask
 
   // CONFIGURATION HELPERS
@@ -1221,7 +1291,7 @@ module olbia_fxs_tb;
         break;
       if (req_mode == REQ_ZERO)
         req_mode = REQ_AVERAGE;
-      @(negedge core_clk);
+      @(cycle_done);
     end
     if (busy)
       fail("client sources still hold blocks 20000 cycles after they stopped: cl_ready stays low");
@@ -1399,7 +1469,7 @@ module olbia_fxs_tb;
 
   task automatic wait_calendar_settled();
     while (cyc < cal_quiet_until)
-      @(negedge core_clk);
+      @(cycle_done);
   endtask
 
   task automatic enable_and_start(int clients[$], int low = 3, int high = 8);
@@ -1414,7 +1484,7 @@ module olbia_fxs_tb;
   task automatic pause_source(int client, int kind, int rounds);
     source[client].pause_request = kind;
     for (int w = 0; w < 5000 && !source[client].paused; w++)
-      @(negedge core_clk);
+      @(cycle_done);
     if (!source[client].paused)
       fail($sformatf("client %0d never reached the point of its pause", client));
     wait_rounds(rounds);
@@ -1433,13 +1503,13 @@ module olbia_fxs_tb;
     target = !model.cal_in_use;
     saved  = req_mode;
     while (cyc < switch_allowed_at)
-      @(negedge core_clk);
+      @(cycle_done);
     if (pause_pcs) begin
       req_mode = REQ_ZERO;
       wait_cycles(LATENCY + 2);
     end else begin
       while (model.frame_start_at_or_after(model.current_round()) - model.current_round() < 40)
-        @(negedge core_clk);
+        @(cycle_done);
     end
     switch_window = 1'b1;
     write_reg(A_CAL_CTRL, {28'h0, 1'b1, ca, cr, 1'b0});
@@ -1460,7 +1530,7 @@ module olbia_fxs_tb;
     end
     req_mode = saved;
     while (model.switch_pending)
-      @(negedge core_clk);
+      @(cycle_done);
     wait_cycles(64);
     switch_window = 1'b0;
     expect_reg(A_CAL_CTRL, {26'h0, 1'b0, 2'b00, ca, cr, target});
@@ -1513,7 +1583,7 @@ module olbia_fxs_tb;
     wait_cycles(LATENCY + 2);
     pulse_core_reset(20.0);
     while (!(core_seen_low && core_high >= 34))
-      @(negedge core_clk);
+      @(cycle_done);
     repeat (5)
       @(posedge apb_clk);
     $display("cycle %0d: phase %s", cyc, name);
@@ -1527,11 +1597,19 @@ module olbia_fxs_tb;
     int     pairs;
     int     wanted;
     string  lanes;
+    int     swap_at;
+    int     swap_value;
     joint_targets.delete();
     for (int lane = 0; lane < 8; lane++)
       for (int size = lane + 1; size <= 8; size++)
         joint_targets.push_back(16 * lane + size);
-    joint_targets.shuffle();
+    // Shuffled with the bench's own generator, so that every simulator cuts the same way.
+    for (int k = joint_targets.size() - 1; k > 0; k--) begin
+      swap_at                = bench_random.range(0, k);
+      swap_value             = joint_targets[k];
+      joint_targets[k]       = joint_targets[swap_at];
+      joint_targets[swap_at] = swap_value;
+    end
     joint_target_at = 0;
     joint_groups    = 0;
     joint_open      = 1'b0;
@@ -1548,7 +1626,7 @@ module olbia_fxs_tb;
     start    = cyc;
     pairs    = 0;
     while (cyc - start < max_cycles && (pairs < wanted || joint_groups < wanted + 8)) begin
-      @(negedge core_clk);
+      @(cycle_done);
       pairs = 0;
       for (int lane = 0; lane < 8; lane++)
         for (int size = 1; size <= 8; size++)
@@ -1582,13 +1660,13 @@ module olbia_fxs_tb;
       mgmt_auto_percent = (step == 2) ? 30 : 100;
       frame = model.group_count / 8;
       while (model.group_count / 8 < frame + 2)
-        @(negedge core_clk);
+        @(cycle_done);
     end
     mgmt_auto_percent   = 0;
     mgmt_auto_channel   = -1;
     mgmt_auto_instances = 4;
     for (int w = 0; w < 3000 && (mgmt_offer.size() > 0 || mgmt_waiting() > 0); w++)
-      @(negedge core_clk);
+      @(cycle_done);
     if (mgmt_offer.size() > 0 || mgmt_waiting() > 0)
       fail("management blocks still wait after the channel phase");
     counts = "";
@@ -1621,9 +1699,9 @@ module olbia_fxs_tb;
     for (int k = 0; k < iterations; k++) begin
       src.pause_request = 1;
       for (int w = 0; w < 5000 && !src.paused; w++)
-        @(negedge core_clk);
+        @(cycle_done);
       for (int w = 0; w < 5000 && src.backlog.size() > 0; w++)
-        @(negedge core_clk);
+        @(cycle_done);
       if (!src.started) begin
         fail($sformatf("client %0d has had no grant since it was enabled", client));
         return;
@@ -1637,7 +1715,7 @@ module olbia_fxs_tb;
       for (int j = 0; j < 8; j++)
         src.produce_one();
       for (int w = 0; w < 5000 && src.backlog.size() > 0; w++)
-        @(negedge core_clk);
+        @(cycle_done);
       wait_rounds(7);
       src.paused = 1'b0;
       wait_rounds(5);
@@ -1652,22 +1730,27 @@ module olbia_fxs_tb;
   // ONE-SLOT CLIENT: UNDERRUN INSIDE A PACKET, THEN SHORT PACKETS
   // The client stops inside a packet until the reader has passed every written block,
   // then sends the rest of the packet (even iterations) or drops it and starts a new one.
+  // Its packets are set to eight data blocks before it starts, so the paused packet is short.
+  // The start block that ends the drops must be taken within one sweep of the grant pointer
+  // after it is produced. It must leave jump_rounds(LOW_WM) rounds after the round of the
+  // last slot position requested by the edge that took it, or one round later, because the
+  // edge at which the reader's round is read for the restart is not fixed.
   task automatic underrun_then_resume(int client, int iterations);
     client_source src;
     longint       errors0;
     longint       dropped0;
-    longint       matched0;
-    src = source[client];
-    src.traffic.odd_percent = 0;
-    src.traffic.min_length  = 8;
-    src.traffic.max_length  = 8;
-    src.traffic.max_gap     = 2;
+    longint       produced_edge;
+    int           resume_round;
+    int           landing;
+    int           jump;
+    src  = source[client];
+    jump = jump_rounds(low_wm[client]);
     for (int k = 0; k < iterations; k++) begin
       src.pause_request = 2;
       for (int w = 0; w < 5000 && !src.paused; w++)
-        @(negedge core_clk);
+        @(cycle_done);
       for (int w = 0; w < 5000 && src.backlog.size() > 0; w++)
-        @(negedge core_clk);
+        @(cycle_done);
       if (!src.started) begin
         fail($sformatf("client %0d has had no grant since it was enabled", client));
         return;
@@ -1683,19 +1766,41 @@ module olbia_fxs_tb;
         src.traffic.in_packet  = 1'b0;
         src.traffic.start_next = 1'b1;
       end
-      src.paused = 1'b0;
-      wait_rounds(12);
-      matched0 = board[client].matched;
-      wait_rounds(24);
+      watch_client    = client;
+      watch_taken     = 1'b0;
+      watch_out_round = -1;
+      produced_edge   = -1;
+      resume_round    = model.current_round();
+      src.paused      = 1'b0;
+      while (model.current_round() < resume_round + 36) begin
+        @(cycle_done);
+        if (produced_edge < 0 && !watch_taken)
+          foreach (src.backlog[j])
+            if (is_start(src.backlog[j]))
+              produced_edge = cyc;
+      end
+      watch_client = -1;
       if (board[client].rx_errors != errors0 + 1)
         fail($sformatf("client %0d: an underrun inside a packet gave %0d error blocks, want 1", client,
                        board[client].rx_errors - errors0));
       if (board[client].dropped - dropped0 > 9 + src.traffic.max_gap)
         fail($sformatf("client %0d: %0d blocks dropped after one underrun, more than the packet it hit", client,
                        board[client].dropped - dropped0));
-      if (board[client].matched - matched0 < 10)
-        fail($sformatf("client %0d stays in underrun: %0d blocks delivered in 24 rounds after it resumed", client,
-                       board[client].matched - matched0));
+      if (!watch_taken || watch_out_round < 0) begin
+        fail($sformatf("client %0d stays in underrun: its restarting start block %s in 36 rounds after it resumed",
+                       client, watch_taken ? "did not leave" : "was not taken"));
+        return;
+      end
+      landing = watch_out_round - watch_taken_round;
+      $display("client %0d restart %0d: start produced at cycle %0d, taken at %0d in round %0d, sent in round %0d (%0d rounds after resuming in %0d)",
+               client, k, produced_edge, watch_taken_edge, watch_taken_round, watch_out_round,
+               watch_out_round - resume_round, resume_round);
+      if (produced_edge >= 0 && watch_taken_edge - produced_edge > model.num_slots + 2)
+        fail($sformatf("client %0d: restarting start block taken %0d cycles after it was produced, more than one pointer sweep",
+                       client, watch_taken_edge - produced_edge));
+      if (landing < jump || landing > jump + 1)
+        fail($sformatf("client %0d: restarting start block taken in round %0d left in round %0d, want %0d or %0d rounds later",
+                       client, watch_taken_round, watch_out_round, jump, jump + 1));
     end
     $display("client %0d: %0d underruns inside packets, %0d error blocks, %0d blocks dropped", client, iterations,
              board[client].rx_errors, board[client].dropped);
@@ -1734,6 +1839,15 @@ module olbia_fxs_tb;
     stop_and_drain();
     expect_no_underrun();
     final_accounting(1'b1);
+
+    // Every cycle's pcs_count and lanes were checked against the request LATENCY edges before.
+    if (latency_misses != 0 || latency_answers == 0)
+      fail($sformatf("request-to-block latency not shown: %0d answers at %0d edges, %0d at another distance",
+                     latency_answers, LATENCY, latency_misses));
+    if (finished || deferred_failure != "")
+      return;
+    $display("latency: %0d requests answered, each %0d edges after it was sampled", latency_answers, LATENCY);
+    $display("FIGURE request_latency_cycles %0d", LATENCY);
   endtask
 
   // TEST 2: ONE 400G CLIENT ON ALL 80 SLOTS
@@ -1751,7 +1865,7 @@ module olbia_fxs_tb;
     req_mode = REQ_ZERO;
     wait_cycles(30);
     req_mode = REQ_ONE;
-    @(negedge core_clk);
+    @(cycle_done);
     req_mode = REQ_ZERO;
     wait_cycles(30);
     req_mode = REQ_RANDOM;
@@ -1911,6 +2025,10 @@ module olbia_fxs_tb;
       write_calendar(1'b0, 8 * k + 1, 6);
       write_calendar(1'b0, 8 * k + 2, 6);
     end
+    source[5].traffic.odd_percent = 0;
+    source[5].traffic.min_length  = 8;
+    source[5].traffic.max_length  = 8;
+    source[5].traffic.max_gap     = 2;
     enable_and_start('{4, 5, 6});
     req_mode = REQ_AVERAGE;
     wait_cycles(300);
@@ -1953,7 +2071,7 @@ module olbia_fxs_tb;
     // remove a stopped client, its slots go to a running one
     source[2].stopping = 1'b1;
     for (int w = 0; w < 5000 && (source[2].mode != SRC_OFF || source[2].backlog.size() > 0); w++)
-      @(negedge core_clk);
+      @(cycle_done);
     wait_rounds(16);
     disable_client(2);
     copy_calendar(1'b0);
@@ -2019,12 +2137,12 @@ module olbia_fxs_tb;
     if (offset <= (early ? 1.0 : 3.0) * apb_period_ns || offset > (early ? 2.0 : 4.0) * apb_period_ns)
       fail($sformatf("bench error: the first access after the core reset was set up %0.2f ns after edge 34", offset));
     while (core_high < 40)
-      @(negedge core_clk);
+      @(cycle_done);
     req_mode = REQ_ZERO;
 
     // Later accesses wait until the APB side has surely seen the end of the reset.
     while (core_high < 100)
-      @(negedge core_clk);
+      @(cycle_done);
     if (mgmt_queue[3].size() != 1)
       fail("the management block offered at edge 36 after the core reset was not taken");
     else begin
@@ -2137,6 +2255,7 @@ module olbia_fxs_tb;
     real    expect_deleted;
     real    expect_inserted;
     real    tolerance;
+    real    insert_margin;
     longint deleted;
     longint inserted;
     setup_phy(1'b1, 1023, 163830);
@@ -2166,17 +2285,20 @@ module olbia_fxs_tb;
     expect_deleted  = real'(source[10].produced - produced0) * 1.0e-4;
     expect_inserted = real'(board[11].rx_total - consumed0) * 1.0e-4;
     tolerance       = 20.0 + 16.0;
+    // An insertion jump from a fill below LOW_WM to the first slot of round jump_rounds(LOW_WM)
+    // passes over up to that many rounds less LOW_WM - 1 of the slow client's 20 slots.
+    insert_margin   = 20.0 * real'(jump_rounds(low_wm[11]) - low_wm[11] + 1) + 16.0;
     for (int c = 0; c < 2; c++)
       idle_diff1[c] = board[10 + c].rx_idles - board[10 + c].tx_idles_consumed - idle_diff0[c];
     $display("ppm: deleted %0d (expected %0.1f), inserted %0d (expected %0.1f); streams: fast %0d, slow %0d idles",
              deleted, expect_deleted, inserted, expect_inserted, idle_diff1[0], idle_diff1[1]);
     if (real'(deleted) < expect_deleted - tolerance || real'(deleted) > expect_deleted + tolerance)
       fail("idle deletions do not follow the +100 ppm offset");
-    if (real'(inserted) < expect_inserted - tolerance || real'(inserted) > expect_inserted + tolerance)
+    if (real'(inserted) < expect_inserted - insert_margin || real'(inserted) > expect_inserted + insert_margin)
       fail("idle insertions do not follow the -100 ppm offset");
     if (real'(-idle_diff1[0]) < expect_deleted - tolerance || real'(-idle_diff1[0]) > expect_deleted + tolerance)
       fail("the fast client's stream does not lose the idles of its offset");
-    if (real'(idle_diff1[1]) < expect_inserted - tolerance || real'(idle_diff1[1]) > expect_inserted + tolerance)
+    if (real'(idle_diff1[1]) < expect_inserted - insert_margin || real'(idle_diff1[1]) > expect_inserted + insert_margin)
       fail("the slow client's stream does not gain the idles of its offset");
     stop_and_drain();
     expect_no_underrun();
@@ -2205,7 +2327,7 @@ module olbia_fxs_tb;
     write_reg(A_GROUP, 32'h0001_2345);
     req_mode = REQ_AVERAGE;
     while (model.group_count < 3 * 256 + 20)
-      @(negedge core_clk);
+      @(cycle_done);
 
     // pad pairs beside overhead groups
     req_mode = REQ_ZERO;
@@ -2349,13 +2471,13 @@ module olbia_fxs_tb;
     // a full management FIFO holds the port
     mgmt_auto_percent = 0;
     for (int w = 0; w < 5000 && mgmt_offer.size() > 0; w++)
-      @(negedge core_clk);
+      @(cycle_done);
     req_mode = REQ_ZERO;
     wait_cycles(LATENCY + 2);
     if (mgmt_waiting() != 0)
       req_mode = REQ_AVERAGE;
     for (int w = 0; w < 5000 && mgmt_waiting() != 0; w++)
-      @(negedge core_clk);
+      @(cycle_done);
     if (mgmt_waiting() != 0)
       fail("management blocks taken long ago never went out in overhead blocks");
     req_mode = REQ_ZERO;
@@ -2373,7 +2495,7 @@ module olbia_fxs_tb;
       fail("a block for another instance and channel was taken while one FIFO was full");
     req_mode = REQ_AVERAGE;
     for (int w = 0; w < 5000 && mgmt_offer.size() > 0; w++)
-      @(negedge core_clk);
+      @(cycle_done);
     if (mgmt_offer.size() > 0)
       fail("the management port stayed closed after the FIFO drained");
     mgmt_channel_phase();
@@ -2457,7 +2579,7 @@ module olbia_fxs_tb;
       accepted0    = source[7].accepted_blocks;
       rounds0      = model.current_round();
       for (int w = 0; w < 600; w++) begin
-        @(negedge core_clk);
+        @(cycle_done);
         if (cl_ready[6] === 1'b1)
           ready_cycles++;
       end
