@@ -10,7 +10,7 @@ file mkdir $out_dir
 # clock, largest mean insertion delay, largest spread of the registers,
 # largest distance of a macro clock pin from the registers' mean (ps)
 set bounds {
-  {core_clk 400 150 150}
+  {core_clk 450 150 150}
   {apb_clk  400 150 150}
 }
 

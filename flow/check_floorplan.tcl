@@ -522,11 +522,18 @@ foreach inst [$block getInsts] {
 result "scan flops" [expr {[llength $scan_flops] > 0 && [llength $plain] == 0 && $loose_enable == 0}] \
   "[llength $scan_flops] scan flops, [llength $plain] plain ones, $loose_enable with SE off $scan_enable_port"
 
-# A routed block drives its scan outputs through port buffers.
+# A routed block drives its scan outputs through port buffers and an AND
+# with the scan enable, whose input A comes from the chain.
 set stitched 0
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    foreach iterm [[lindex [source_of [$bterm getNet]] 0] getITerms] {
+    set source [lindex [source_of [$bterm getNet]] 0]
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal] && [string match scan_out_gate_* [[$iterm getInst] getName]]} {
+        set source [lindex [source_of [[[$iterm getInst] findITerm A] getNet]] 0]
+      }
+    }
+    foreach iterm [$source getITerms] {
       if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
         set stitched 1
       }

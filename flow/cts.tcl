@@ -356,7 +356,7 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
   }
 
   # The head keeps the net that fed the first flop, buffers from the port
-  # included; the tail's buffers to the port move to the new last flop.
+  # included; the tail's buffers and output gate move to the new last flop.
   set net [[[lindex $old 0] findITerm SI] getNet]
   foreach inst $order {
     set iterm [$inst findITerm SI]
@@ -369,7 +369,8 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
   set tail_buffer ""
   while {1} {
     set driver [driver_of $tail]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || !([string match BUF* [[[$driver getInst] getMaster] getName]]
+                           || [[$driver getInst] getName] eq "scan_out_gate_$chain")} {
       break
     }
     set tail_buffer [$driver getInst]
@@ -418,7 +419,7 @@ puts "CTS: $removed buffers of the old hops removed"
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_design {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
+repair_design_switching {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
 repair_timing -setup -setup_margin $cts_setup_margin
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $cts_hold_margin

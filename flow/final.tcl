@@ -19,6 +19,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # FILL
+# The partial blockages beside the macros' pin edges are lifted while the
+# fill is placed and put back after it. Fill leaves a blocked strip empty,
+# which cuts the n-well of every row across a macro channel, and the well
+# between the two strips of a channel then reaches no tap.
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+  odb::dbBlockage_destroy $blockage
+}
+
 # Decaps take the larger gaps and fillers the rest, in every flavour.
 set fill_masters {}
 foreach name $fill_cells {
@@ -28,6 +39,12 @@ foreach name $fill_cells {
 }
 filler_placement $fill_masters
 check_placement
+foreach entry $blockages {
+  lassign $entry x1 y1 x2 y2 density
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setMaxDensity $density
+}
+puts "FINAL: [llength $blockages] placement blockages lifted for the fill"
 
 # RULE CHECK
 # The fill must leave the routed design as clean as the router did.
@@ -100,6 +117,17 @@ report_checks -path_delay max -sort_by_slack -group_path_count 30 -endpoint_path
   -fields {slew capacitance fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Sign-off reads the scan enable tree as switching, so its slews are
+# judged here with the enable free too.
+unset_case_analysis [get_ports $scan_enable_port]
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+set_case_analysis 0 [get_ports $scan_enable_port]
+set chan [open $report a]
+puts $chan "Scan enable free\n$text"
+close $chan
+set over [regexp -all {VIOLATED} $text]
+puts "FINAL: $over slew and capacitance violations with the scan enable free"
 report_design_area
 set cells 0
 set fillers 0

@@ -76,7 +76,7 @@ stop_on_overflow $out_dir/olbia_fxs_groute_congestion.rpt "first global route" 0
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
+repair_design_switching {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

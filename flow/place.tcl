@@ -41,7 +41,7 @@ global_placement -timing_driven -density $place_density
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 set repair_args [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
-repair_design {*}$repair_args
+repair_design_switching {*}$repair_args
 detailed_placement
 check_placement
 global_connect

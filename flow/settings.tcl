@@ -105,7 +105,24 @@ set scan_apb_chain 15
 set scan_band_height 2.16            ;# serpentine band within a chain's strip, eight rows
 set sync_instances {*_sync.*}        ;# registers of the two-flop synchronizers
 set sync_stage_names {meta q}        ;# their first and second stage
-set scan_enable_fanout 32            ;# loads left on the port once the tree is built
+set scan_enable_fanout 32            ;# loads left behind the port buffer once the tree is built
+set scan_enable_buffer BUFx8_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R ;# last flop and scan enable into each scan output
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# REPAIR
+# Both modes hold the scan enable by case analysis, which leaves the nets of
+# its tree without slews in the timer, while sign-off reads them as switching
+# nets. Each repair of slew and load therefore takes the enable free, and
+# keeps a margin for the extracted wires.
+set repair_slew_margin 15            ;# percent of each slew limit
+proc repair_design_switching {args} {
+  set port [get_ports $::scan_enable_port]
+  unset_case_analysis $port
+  repair_design -slew_margin $::repair_slew_margin {*}$args
+  # the functional constraints' value
+  set_case_analysis 0 $port
+}
 
 # CLOCK TREE
 set cts_macro_clock core_clk
@@ -121,10 +138,13 @@ set cts_setup_margin 0               ;# ps
 set cts_hold_margin 10               ;# ps, HOLD_SLACK_MARGIN
 
 # ROUTING
-# The global route keeps a quarter of M2, which holds the cells' pins and
-# rails, for the detailed router, and a twentieth of the layers above.
+# The global route keeps a fifth of M2, which holds the cells' pins and
+# rails, for the detailed router, and a tenth of the layers above. The fresh
+# route for the guides has come out one track over at single edges with
+# other shares (M2 0.25 with M3-M7 0.05 on the buffered ports), and clean
+# with these.
 set grt_congestion_iterations 100
-set grt_route_adjustments {M2 0.25 M3-M7 0.05}
+set grt_route_adjustments {M2 0.20 M3-M7 0.10}
 set antenna_ratio_margin 30          ;# percent
 set route_setup_margin 0             ;# ps
 set drt_end_iterations 64

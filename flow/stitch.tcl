@@ -197,6 +197,20 @@ proc pin_x {name} {
   error "port $name is not placed"
 }
 
+# The core point nearest a port's pin, for a cell that belongs beside it.
+proc pin_location {name} {
+  set bterm [$::block findBTerm $name]
+  set core [$::block getCoreArea]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+      return [list $x $y]
+    }
+  }
+  error "port $name is not placed"
+}
+
 set by_pin [lsort -integer -index 1 [lmap chain $scan_core_chains {list $chain [pin_x scan_in\[$chain\]]}]]
 set chain_units [dict create]
 foreach entry $by_pin strip $strips {
@@ -205,8 +219,10 @@ foreach entry $by_pin strip $strips {
 dict set chain_units $scan_apb_chain [order_strip $units(apb)]
 
 # STITCH
-# Each scan input takes the previous flop's QN; the last QN drives the
-# scan output in place of the tie cell that held it.
+# Each scan input takes the previous flop's QN. The last QN reaches the scan
+# output, in place of the tie cell that held it, through an AND with the scan
+# enable, so that the output stays low in functional mode as it did before
+# the chains were stitched.
 proc reconnect {iterm net} {
   $iterm disconnect
   $iterm connect $net
@@ -217,6 +233,8 @@ puts $report "# chain scan_in scan_out clock flops"
 set listing [open $out_dir/olbia_fxs_chains.tsv w]
 puts $listing "chain\tposition\tinstance"
 set removed_ties 0
+set gate_master [[ord::get_db] findMaster $scan_out_gate]
+set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
 foreach chain [lsort -integer [dict keys $chain_units]] {
   set input_port [$block findBTerm scan_in\[$chain\]]
   set output_port [$block findBTerm scan_out\[$chain\]]
@@ -245,7 +263,20 @@ foreach chain [lsort -integer [dict keys $chain_units]] {
       incr removed_ties
     }
   }
-  $output_port connect $net
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable_net
+  set gate_net [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm Y] connect $gate_net
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $gate_net
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  [$buffer findITerm Y] connect $port_net
+  $output_port connect $port_net
+  foreach cell [list $gate $buffer] {
+    $cell setLocation {*}[pin_location scan_out\[$chain\]]
+    $cell setPlacementStatus PLACED
+  }
 
   set clock [expr {$chain == $scan_apb_chain ? $scan_apb_clock : $scan_core_clock}]
   puts $report "$chain scan_in\[$chain\] scan_out\[$chain\] $clock $position"
@@ -255,21 +286,49 @@ close $report
 close $listing
 puts "STITCH: [llength $flops] scan flops in [dict size $chain_units] chains, [llength $second_stages] synchronizer pairs, $removed_ties ties removed"
 
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own beside its pin, the
+# scan ports included, which exist only from the stitching on. The port
+# buffering passes by the scan enable and the gated scan outputs, which are
+# constant in functional mode, so those get their buffers by name.
+buffer_ports -inputs -outputs
+lassign [pin_location $scan_enable_port] x y
+insert_buffer -net [$scan_enable_net getName] -buffer_cell $scan_enable_buffer \
+  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+  -buffer_name scan_enable_port_buffer -net_name scan_enable_buffered
+set port_loads [[[$block findBTerm $scan_enable_port] getNet] getITerms]
+if {[llength $port_loads] != 1} {
+  error "$scan_enable_port meets [llength $port_loads] pins, not its buffer alone"
+}
+set scan_enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+
+# The timing repair after the tree took the buffer off core_rst_n and drove
+# its loads from the port again, so the nets from the pins to their buffers
+# are kept as they are. The clocks' nets belong to the tree, and the
+# supplies to the global connections.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"
+      && [$bterm getName] ni [list $scan_core_clock $scan_apb_clock]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # REPAIR AND LEGALIZATION
 # The hops at strip ends and the wires to the scan pins are long, and the
 # scan enable tree takes its loads again.
 estimate_parasitics -placement
 set repair_args [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
-repair_design {*}$repair_args
+repair_design_switching {*}$repair_args
 detailed_placement
 check_placement
 global_connect
 
 # SCAN ENABLE TREE
 set enable_loads [llength [$scan_enable_net getITerms]]
-puts "STITCH: $scan_enable_port drives $enable_loads pins at the port"
+puts "STITCH: $scan_enable_port drives $enable_loads pins behind its port buffer"
 if {$enable_loads > $scan_enable_fanout} {
-  error "$scan_enable_port has $enable_loads loads at its port, no buffer tree"
+  error "$scan_enable_port has $enable_loads loads behind its port buffer, no buffer tree"
 }
 
 # TIMING AT THE SLOW CORNER
