@@ -8,14 +8,17 @@ include tools/pnr.mk
 BUILD := build
 FLOW_COMMON := flow/settings.tcl flow/views.tcl
 SIGNOFF_CONFIG := signoff/olbia_fxs.toml
+SIGNOFF_JOBS ?= 8
+# A plain name, so that make -n does not run the recipe of signoff.
+CHECK_MAKE := make --no-print-directory -k
 PLACED_DEF := $(BUILD)/place/olbia_fxs_placed.def
 CTS_DEF := $(BUILD)/cts/olbia_fxs_cts.def
 CHAIN_REPORT := $(BUILD)/stitch/olbia_fxs_chains.rpt
 SCAN_SHIFT_NETLIST ?= $(BUILD)/cts/olbia_fxs_cts.v
 
-.PHONY: coverage mutants all ci floorplan scan pdn place stitch cts groute droute final route gds pictures pictures-routed check-floorplan check-floorplan-bad early signoff-ci xcheck scan-shift scan-shift-bad
+.PHONY: signoff coverage mutants all ci floorplan scan pdn place stitch cts groute droute final route gds pictures pictures-routed check-floorplan check-floorplan-bad early signoff-ci xcheck scan-shift scan-shift-bad
 
-all: place pictures check-floorplan early stitch cts scan-shift scan-shift-bad route gds pictures-routed
+all: place pictures check-floorplan early stitch cts scan-shift scan-shift-bad route gds pictures-routed views
 
 # What CI runs on every landing: the bench and lock checks, the flow through
 # global placement with its floorplan check, equivalence of the placed
@@ -140,6 +143,15 @@ early: place
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/olbia_fxs.ci
+
+# The whole sign-off run of the routed block, then the project's own checks
+# of the targets that it does not measure. Each part runs even when an
+# earlier one fails, and the target fails if any did.
+signoff: route gds views scan-shift
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/olbia_fxs || status=1; \
+	$(CHECK_MAKE) scan-shift-bad own-checks || status=1; \
+	exit $$status
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/olbia_fxs.coverage
