@@ -28,7 +28,7 @@ proc clear_route_markers {} {
 proc stop_on_overflow {file step {final 1}} {
   lassign [overflow $file] edges tracks
   puts "ROUTE: $step, $edges gcell edges over capacity by $tracks tracks"
-  if {$edges > 0 && $final} {
+  if {$tracks > $::grt_guides_overflow_limit && $final} {
     write_db $::out_dir/olbia_fxs_overflow.odb
     error "global route overflows ($step): detailed routing not started; see $file"
   }

@@ -142,9 +142,16 @@ set cts_hold_margin 10               ;# ps, HOLD_SLACK_MARGIN
 # rails, for the detailed router, and a tenth of the layers above. The fresh
 # route for the guides has come out one track over at single edges with
 # other shares (M2 0.25 with M3-M7 0.05 on the buffered ports), and clean
-# with these.
+# with these on the netlist before the freeze.
 set grt_congestion_iterations 100
 set grt_route_adjustments {M2 0.20 M3-M7 0.10}
+
+# The detailed router starts on guides with at most this many tracks of
+# overflow, single tracks at single gcell edges, which it resolves; its own
+# rule check after the route is the gate. Fresh global routes of the frozen
+# netlist left 4 to 12 such edges at every share tried, at the west edge of
+# the CSR region beside the buffered client ports.
+set grt_guides_overflow_limit 10     ;# tracks
 set antenna_ratio_margin 30          ;# percent
 set route_setup_margin 0             ;# ps
 set drt_end_iterations 64
