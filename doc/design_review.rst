@@ -276,10 +276,14 @@ was changed only where that run failed.
        blocks for bank 0 overflow its queue.
      - serious
      - The queue cannot overflow under R14: each grant reserves the
-       client's largest per-bank count over its list. But that bound holds
+       client's largest per-bank count over its list. But that bound held
        all of bank 0's queue for about seven cycles a grant, so the client
-       gets about 12.5 of its 16 blocks a round and underruns.
-     - ``greedy``, back-to-back phase. Open while it fails.
+       got about 12.5 of its 16 blocks a round and underran. A beat's share
+       now follows the client's write position while it has no other beat
+       in flight, so the beat after an eight-block beat holds one entry of
+       queue 0.
+     - ``greedy``, back-to-back phase: 2,456 blocks in 156 rounds, beats
+       in consecutive cycles, no error block.
    * - R17
      - A one-slot client that pauses between packets is not marked behind,
        and its next beat is written into rounds the reader has passed, so

@@ -192,8 +192,20 @@ foreach inst $macros {
     }
   }
 }
-result "hold buffer room" [expr {$strips == [llength $macros]}] \
-  "$strips of [llength $macros] macro pin edges have a blockage at $macro_pin_strip_density % or less"
+# The final stage removes these blockages before the fill, so a filled design
+# is judged on its placed database only.
+set fill_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill_cells
+  }
+}
+if {$fill_cells > 0} {
+  puts "INFO hold buffer room: not judged on a filled design, whose pin edge blockages are removed for the fill; the placed design is judged"
+} else {
+  result "hold buffer room" [expr {$strips == [llength $macros]}] \
+    "$strips of [llength $macros] macro pin edges have a blockage at $macro_pin_strip_density % or less"
+}
 
 # Density of the 10 um bins in which the unit's cells take at least a quarter
 # of the placed area. Fill and decap cells of a routed design do not count.

@@ -19,14 +19,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # FILL
-# The partial blockages beside the macros' pin edges are lifted while the
-# fill is placed and put back after it. Fill leaves a blocked strip empty,
-# which cuts the n-well of every row across a macro channel, and the well
-# between the two strips of a channel then reaches no tap.
+# The partial blockages beside the macros' pin edges are removed before the
+# fill. Fill leaves a blocked strip empty, which cuts the n-well of every row
+# across a macro channel, and the well between the two strips of a channel
+# then reaches no tap. They only steer placement, and a fill cell inside one
+# would break the placement check.
 set blockages {}
 foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+  lappend blockages [$blockage getId]
   odb::dbBlockage_destroy $blockage
 }
 
@@ -39,12 +39,7 @@ foreach name $fill_cells {
 }
 filler_placement $fill_masters
 check_placement
-foreach entry $blockages {
-  lassign $entry x1 y1 x2 y2 density
-  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-  $blockage setMaxDensity $density
-}
-puts "FINAL: [llength $blockages] placement blockages lifted for the fill"
+puts "FINAL: [llength $blockages] placement blockages removed for the fill"
 
 # RULE CHECK
 # The fill must leave the routed design as clean as the router did.

@@ -29,3 +29,4 @@ groute_rows8,bf83f6a+,global route,,,,1,,,,"648 rows; placement -2.2 ps, tree +2
 droute_east_pair,bf83f6a+,detailed route,,,,0,1579,,,"Guides from a fresh global route. 1,579 M4 violations left after 7 rounds, all at the east macro pair's pin edges against the macros' own supply stripes; every macro moved to the west pair's phase of the M5 tracks. Recorded in First detailed route: macro pins on the track grid."
 groute_rephased,bf83f6a+,global route,0.0042,0.0,0.010,1,,,127647,"Macros re-phased. Route after repair and the guides' route 1 gcell edge over by 1 track; M3-M7 adjustment lowered to 0.05. Recorded in First detailed route: macro pins on the track grid."
 final_first,bf83f6a+,final,0.023,0.0,0.0088,0,0,22300,127775,"Run of record: routed with 0 violations and 0 antenna faults, 178,405 fill cells, 0 rule violations after fill, GDS written. Worst hold on apb_clk at the fast corner; both corners on one extraction. Recorded in First detailed route: macro pins on the track grid."
+final_frozen,363fe25,final,0.0090,0.0,0.0106,7,0,24451,144883,"Frozen RTL (e83d5a4) routed with every row filled, slew repaired with scan_en free, a buffer on every port and the scan outputs gated by scan_en. Guides 7 gcell edges over by one track each, at the west edge of the CSR region, resolved by the detailed router: 0 violations, 0 rule violations after fill, 191,349 fill cells. Both corners from the flow's extraction. Die 260.766 x 185.760 um."
