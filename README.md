@@ -9,70 +9,88 @@ two-port macros, and hands the PCS slot, overhead and pad blocks with
 calendars A and B and a hitless switch. It is one flat level, `olbia_fxs`,
 in ASAP7 at 1.0 GHz.
 
-![Placed layout of commit 10d6ad3](doc/images/layout_placed.png)
+![Routed layout of commit 363fe25](doc/images/layout_routed.png)
 
-The block is **not signed off**. The RTL is complete and placed, six of the
-eleven bench runs pass, and the first clock tree and global route have run.
-No routed layout, GDS or whole sign-off run exists yet. The open items stand
-in `signoff/pending` with their figures.
+The picture is drawn by `make pictures-routed` and scaled to 1,000 pixels.
+
+The block is **not signed off**. The RTL is frozen (below) and routed to a
+GDS with hand-off views. Two whole sign-off runs were started on routed
+GDS; neither reached its verdict (run record First whole sign-off runs).
+Ten of the twelve bench runs pass. The open items stand in
+`signoff/pending` with their figures, and the list below names them.
+
+## RTL freeze
+
+RTL freeze is declared at commit `e83d5a4`. From then on an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit message. The outline of the frozen route is 260.766 x 185.760 um;
+the floorplan still derives it from the netlist at 47%, which gives that
+outline for the frozen RTL.
 
 ## Targets
 
-Layout figures come from the placement of commit `10d6ad3` in a clean CI
-checkout (run `ci_place_24` in `runs/runs.csv`), and bench figures from
-commit `0c448a0`, unless another run is named. Timing at
-placement uses estimated wires and ideal clocks at the slow corner, with
-the constraints' 5% derates and 30 ps setup uncertainty.
+Layout figures come from the routed run `final_frozen` (commit `363fe25`,
+RTL of `e83d5a4`) in `runs/runs.csv`, with the flow's own extraction, and
+bench figures from commit `b16db14`, unless another run is named. The
+lines that the sign-off runs printed are in the record First whole sign-off
+runs; no run has reached its verdict, so there is no `runs/signoff.csv`
+yet.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | worst slack +3.1 ps at placement (bar: -50 ps) | `ci_place_24` |
-| core_clk after the clock tree | setup met | WNS +21.7 ps slow, +220 ps fast (estimated wires) | `cts_first` (commit 71e6d73) |
-| Hold | met at FF, 8 ps uncertainty | +9.9 ps with a 10 ps margin after the tree (estimated wires) | `cts_first` |
-| apb_clk | 100 MHz, asynchronous | timed in both modes, crossings bounded; early sign-off passes | CI `early` |
-| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | in the SDC from the mean clock arrival; early sign-off passes | CI `early` |
-| Modes | functional and scan shift at 100 MHz | both timed in early sign-off | CI `early` |
-| Full scan, clock gating | 16 chains, gates on scan_en | 23,221 scan flops and 581 clock gates (`ci_place_24`); 16 chains stitched and a shift simulation through every chain passes on the 32-client netlist | `cts_first` |
-| Outline | rectangle 1.4:1, 47% starting utilization | 250.94 x 179.28 um, 1.400:1, 47.00% | `ci_place_24` |
-| Edges | client west, PCS east, APB and management south | floorplan check passes | `ci_place_24` |
-| Layers | M1 to M7, a third of M7 for the top | signals M2 to M7, 33.15% of the M7 tracks kept free; floorplan check passes | `ci_place_24` |
-| Static IR drop | within 2% per rail, 3 mW per macro | not measured yet | none |
-| SLVT share | at most 32% of cells | 10.8% at synthesis; about 5% after the first tree | `first_synthesis`, `cts_first` |
+| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | worst slack +9.0 ps at SS, extracted | `final_frozen` |
+| Hold | met at FF, 8 ps uncertainty | worst +10.6 ps at FF, extracted | `final_frozen` |
+| apb_clk | 100 MHz, asynchronous | timed in both modes; crossings pass at sign-off (10 of 10) | `final_frozen`, sign-off |
+| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | from the mean clock arrival in the SDC, sourced again after the tree; slack and corners passed at sign-off on the first routed block (42 of 42, 11 of 11) | `final_frozen`, sign-off |
+| Modes | functional and scan shift at 100 MHz | both timed in the flow and at sign-off | `final_frozen`, sign-off |
+| Full scan, clock gating | 16 chains, gates on scan_en | 25,537 scan flops in 16 chains (15 of 1,696 or 1,697 on core_clk, one of 84 on apb_clk); the shift simulation passes through every chain and fails on a broken one | `final_frozen` |
+| Outline | rectangle 1.4:1, 47% starting utilization | 260.766 x 185.760 um, 1.404:1, 47.14% | `final_frozen` |
+| Edges | client west, PCS east, APB and management south | all pins on their edges (own check on the routed DEF) | `final_frozen` |
+| Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,074 M7 tracks (33.51%) in 21 bands, no signal wire in them | `final_frozen` |
+| Static IR drop | within 2% per rail, 3 mW per macro, fed at the top's M8 crossings | not yet judged by sign-off (it needs the workload run to pass on the netlist); the router's estimate on the first routed block was 1.13% VDD and 1.18% VSS | `final_first` |
+| SLVT share | at most 32% of cells | 6.78% of 145,468 cells | `final_frozen` |
+| Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 351.8 ps mean, 116.9 ps skew, macros within 34.8 ps of the mean; apb_clk 118.9 ps, 4.2 ps | `final_frozen` |
 | Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run | bench |
-| Throughput | at least 412.0 Gb/s of client blocks | 412.33 Gb/s, but the run still fails on 43 empty positions (open) | bench `workload` |
-| Size | about 50,000 cells as placed | 108,409 synthesized, 117,719 placed (taps aside), at NUM_CLIENTS 24; the plan's size is corrected with these figures | `ci_place_24` |
-| Sign-off | SIGNOFF PASS | not run whole; CI's partial run passes lock and design, bench and goals open | CI |
+| Throughput | at least 412.0 Gb/s of client blocks | open: the workload run fails on 28 empty positions, so no figure is taken | bench `workload` |
+| Size | about 50,000 cells as placed | 119,573 synthesized, 144,883 placed and routed (fill and taps aside) | `final_frozen` |
+| Sign-off | SIGNOFF PASS | not reached: no whole run has ended; the printed misses are fixed or listed | sign-off |
+
+The block is one level, so flat timing across levels does not apply.
 
 ## Status
 
 Closed:
 
-- Specification (`doc/interface.rst`), plan, design review and integration
-  notes; reference model and self-checking bench with eleven runs.
-- Full RTL at full size; synthesis proved equal to the RTL, and the placed
-  netlist too (equivalence in CI).
-- Constraints for both modes; flow through placement in CI with the
-  floorplan and scan target check, which is shown to fail on three bad
-  inputs; early sign-off of the placed design passes.
-- Placed timing within 5% of the period.
+- Specification (`doc/interface.rst`), plan, design review (R1 to R20,
+  with the second review's six cases) and integration notes; reference
+  model and self-checking bench with twelve runs, the same logs in the
+  compiled and the event-driven simulator.
+- Full RTL at full size, frozen; layout through scan stitching, clock
+  trees, global and detailed routing, fill and GDS, and the hand-off views
+  (`make views`): GDS, LEF, Liberty and SPEF for the slow and fast corners,
+  netlists, SDC for both modes, pin table.
+- The project's own checks of the targets that sign-off does not measure
+  (floorplan and scan on the placed and routed design, SLVT share, clock
+  tree, latency, scan shift), each shown to fail on a bad input in
+  `tests/cases/`.
 
 Open (see `signoff/pending`):
 
-- Five bench runs fail (`workload` on 43 empty positions, `resets`,
-  `200g`, `switches`, `pauses`), most from the ingress permission logic
-  (run record Bench runs: from reservation to permission by calendar
-  position). Sign-off takes no throughput figure from the failing workload
-  run, so the goal stays open although the run prints 412.33 Gb/s.
-- Mutants and coverage are not in CI yet: mutants join with the first
-  landing whose bench passes every run, coverage at RTL freeze. RTL freeze
-  is not declared.
-- `NUM_CLIENTS` is 24 from commit `114ad85` on, as the plan chose after
-  the first synthesis. The clock tree and route figures are from 32
-  clients.
-- Global routing overflows around the north-west macro pair (run record
-  First global route), so there is no detailed route, GDS, hand-off view or
-  whole sign-off run. The block is one level, so flat timing across levels
-  does not apply.
+- Two bench runs fail. `workload` leaves 28 of 124,993 slot positions of
+  its window without a client block, so sign-off takes no throughput figure.
+  `200g` gives one error block for client 4 in its random-request phase.
+- Coverage and mutants are in CI but give no figure while a bench run
+  fails. An own count over the data of an earlier bench reached about 98%
+  of lines and branches.
+- No whole sign-off run has reached its verdict. DRC, power, IR drop, the
+  timing audits and gate-level runs of the frozen database are not judged
+  yet, and the fix of the fill inside the pin edge blockages (commit
+  `40f076c`) has not been judged by sign-off.
+- The bench's twelve runs take 43 s together at sign-off, above the 40 s
+  that makes gate-level runs and mutants practical.
+- The workload's throughput depends on the seed (28, 12 and 3 empty
+  positions for seeds 1 to 3), and the 200G runs underrun when the
+  requests exceed the PHY's average over 64 cycles; both are listed.
 
 ## Repository
 
@@ -81,26 +99,28 @@ Open (see `signoff/pending`):
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | self-checking bench, reference model, four-state check, macro and clock-gate models |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, scan, power grid, placement, scan stitching, clock tree, routing and picture scripts |
+| `flow/` | floorplan, scan, power grid, placement, stitching, clock tree, routing, fill, GDS, views, pictures and the own checks |
 | `tools/` | everything that names a flow tool: make includes, synthesis script, checks, versions (`tools/README.rst`) |
-| `signoff/` | sign-off configuration, the specification's locked limits, pending list |
+| `signoff/` | sign-off configuration, the specification's locked limits, IR feed points, pending list |
 | `doc/` | plan, interface specification, design review, integration notes |
-| `runs/` | run table and records of the runs that decided something |
+| `runs/` | run table, sign-off figures and records of the runs that decided something |
 | `tests/cases/` | bad inputs written for the project's own checks |
 
 ## Tools and commands
 
 The flow needs the machine's synthesis, place-and-route, simulation and
 equivalence tools (named, with versions and the step each runs, in
-`tools/README.rst`), OpenROAD for pictures and the floorplan check,
-Verilator, Python 3 and the `signoff` command, which is the project's
-sign-off. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+`tools/README.rst`), OpenROAD for pictures and the own checks, KLayout's
+Python module for the GDS merge, Verilator, Python 3 and the `signoff`
+command, which is the project's sign-off. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: each CI step, then a pass and fail count |
-| `make ci` | the CI steps: lock, design and bench checks, four-state check, flow through placement, floorplan checks, equivalence, early sign-off |
-| `make` | every result from committed files, through scan stitching, clock tree and routing |
+| `make ci` | the CI steps: lock, design and bench checks, coverage, mutants, four-state check, flow through placement, floorplan checks, equivalence, early sign-off |
+| `make` | every result from committed files, through routing, GDS and the hand-off views |
+| `make signoff` | the whole sign-off run of the routed block, then the project's own checks |
 
 Stages are reused when the contents of their inputs are unchanged. Make
 `build/` a link to a folder outside the checkout to keep results between
