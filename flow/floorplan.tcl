@@ -101,6 +101,9 @@ set m4_pitch [[[$db getTech] findLayer M4] getPitch]
 set row_step [expr {$m4_pitch / [gcd [$site_db getHeight] $m4_pitch]}]
 set core_rows [expr {$row_step * round(($die_height - 2.0 * $m) / $row_height / $row_step)}]
 set core_sites [expr {round(($a * $die_height - 2.0 * $m) / $site_width)}]
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_sites core_rows
+}
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $m}]
