@@ -23,9 +23,9 @@ Ten of the twelve bench runs pass. The open items stand in
 
 RTL freeze is declared at commit `e83d5a4`. From then on an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit message. The outline of the frozen route is 260.766 x 185.760 um;
-the floorplan still derives it from the netlist at 47%, which gives that
-outline for the frozen RTL.
+commit message. The outline is fixed at freeze in the flow's settings:
+260.766 x 185.760 um, the core that the 47% rule gave for the frozen
+netlist.
 
 ## Targets
 
@@ -39,6 +39,7 @@ yet.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | worst slack +9.0 ps at SS, extracted | `final_frozen` |
+| core_clk at placement | within 5% of the period (-50 ps) with estimated wires | -104.8 ps in the ingress grant logic (pointer to hit_sw): missed, open | `place_frozen` |
 | Hold | met at FF, 8 ps uncertainty | worst +10.6 ps at FF, extracted | `final_frozen` |
 | apb_clk | 100 MHz, asynchronous | timed in both modes; crossings pass at sign-off (10 of 10) | `final_frozen`, sign-off |
 | Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | from the mean clock arrival in the SDC, sourced again after the tree; slack and corners passed at sign-off on the first routed block (42 of 42, 11 of 11) | `final_frozen`, sign-off |
@@ -82,6 +83,10 @@ Open (see `signoff/pending`):
 - Coverage and mutants are in CI but give no figure while a bench run
   fails. An own count over the data of an earlier bench reached about 98%
   of lines and branches.
+- Placed timing of the frozen RTL misses the trial netlist's bar: -104.8 ps
+  at placement in the ingress grant logic, although the routed block meets
+  setup after the tree's repair. An RTL change for it would cite run
+  `place_frozen`.
 - No whole sign-off run has reached its verdict. DRC, power, IR drop, the
   timing audits and gate-level runs of the frozen database are not judged
   yet, and the fix of the fill inside the pin edge blockages (commit
