@@ -73,6 +73,22 @@ going; the lines printed by then follow.
            note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
    PASS  crossings    10 of 10 items passed, 519 s
    OPEN  mutants      0 of 1 items passed, 592 s
+   ERROR power        0 of 1 items passed, 1624 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL test workload cycle 28628: 28 of 124993 slot positions ...
+   ERROR ir           0 of 1 items passed, 1624 s
+   PASS  lvs          7 of 7 items passed, 1667 s
+   FAIL  equiv        5 of 6 items passed, 1813 s
+           fail registers: 267 of 25548 registers' next states differ from the synthesised netlist: u_egress.u_oh_gen.g_mgmt[5].u_fifo.g_store[0].value[0], ...
+   OPEN  gatesim      16 of 24 items passed, 1921 s
+           fail final/test=pauses: fails from seed2, seed3, ones: BENCH FAIL test pauses cycle 4829: management block 5 (channel 1) of instance 1 is 3665af9d86756a513 with none waiting
+   FAIL  slack        36 of 42 items passed, 2224 s
+           fail hold/func/SS: -0.00669 ns (at least 0), mgmt_data[26] to u_egress.u_oh_gen.g_mgmt[2].u_fifo.g_store[0].value[26]$_DFF_P_/D; 1 of 52274 endpoints miss
+           fail hold/func/FF: -0.008679 ns (at least 0), mgmt_data[26] to u_egress.u_oh_gen.g_mgmt[2].u_fifo.g_store[0].value[26]$_DFF_P_/D; 4 of 52274 endpoints miss, by 0.01218 ns in all
+   PASS  corners      11 of 11 items passed, 2226 s
+
+The wells of the first run now pass (lvs 7 of 7), and every setup item of
+both modes at the three corners passes. Port buffers and slew raise no
+miss in the lines printed so far.
 
 The placement miss is fill inside the same partial blockages: the final
 stage put them back after the fill. It now removes them for good (commit
@@ -82,11 +98,25 @@ bench and mutants are open on the two failing bench runs (``workload`` and
 together against the 40 s that the function checks ask for, which makes
 gate-level simulation and mutants slow.
 
+The equivalence miss is real. All 267 registers are the four entries,
+the level and ``mgmt_ready`` of one management FIFO (instance 1,
+shim-to-shim), and the gate-level runs from random starts send a block from
+that FIFO with none waiting. The placed netlist is proved equal to the RTL
+in CI, and no rebuilt cells exist before the clock tree stage; its setup
+repair and the one after global routing rebuilt 1,499 cones of logic. The
+setup repair of both stages now swaps no pins and rebuilds no logic. That
+has not been judged by sign-off yet.
+
+Power and IR drop take their activity from the workload run on the final
+netlist, which fails there as on the RTL, so neither has a figure. Hold
+misses by 6.7 to 8.7 ps on one input of the management port; the flow read
++10.6 ps with one extraction for both corners.
+
 Not judged
 ----------
 
-DRC, power, static IR drop, the timing audits and the gate-level runs of
-the frozen database had not reported when this record was written. The
+DRC, the clock checks, electrical rules and the timing audits of the
+frozen database had not reported when this record was written. The
 first run's unfinished DRC windows showed markers outside the stock
 block's list (GCUT.AUX.1 at cell abutments and M4.W.5 among them), which a
 DRC run on the new GDS has to judge.

@@ -38,9 +38,9 @@ yet.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | worst slack +9.0 ps at SS, extracted | `final_frozen` |
+| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | worst slack +9.0 ps at SS with the flow's extraction; every setup item of both modes at SS, TT and FF passes at sign-off | `final_frozen`, sign-off |
 | core_clk at placement | within 5% of the period (-50 ps) with estimated wires | -104.8 ps in the ingress grant logic (pointer to hit_sw): missed, open | `place_frozen` |
-| Hold | met at FF, 8 ps uncertainty | worst +10.6 ps at FF, extracted | `final_frozen` |
+| Hold | met at FF, 8 ps uncertainty | +10.6 ps in the flow, but sign-off finds 4 endpoints from one management port input missing by up to 8.7 ps at FF (6.7 ps at SS): open | `final_frozen`, sign-off |
 | apb_clk | 100 MHz, asynchronous | timed in both modes; crossings pass at sign-off (10 of 10) | `final_frozen`, sign-off |
 | Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | from the mean clock arrival in the SDC, sourced again after the tree; slack and corners passed at sign-off on the first routed block (42 of 42, 11 of 11) | `final_frozen`, sign-off |
 | Modes | functional and scan shift at 100 MHz | both timed in the flow and at sign-off | `final_frozen`, sign-off |
@@ -87,6 +87,11 @@ Open (see `signoff/pending`):
   at placement in the ingress grant logic, although the routed block meets
   setup after the tree's repair. An RTL change for it would cite run
   `place_frozen`.
+- The frozen database's final netlist is **not equal** to the synthesized
+  one in one management FIFO (267 registers): the setup repair after the
+  tree rebuilt its logic cones wrongly. The repair now rebuilds no logic
+  (commit after `03690fb`), but no sign-off run has judged that yet, so
+  the hand-off views of the frozen database must not be used.
 - No whole sign-off run has reached its verdict. DRC, power, IR drop, the
   timing audits and gate-level runs of the frozen database are not judged
   yet, and the fix of the fill inside the pin edge blockages (commit
