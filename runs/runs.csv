@@ -31,3 +31,4 @@ groute_rephased,bf83f6a+,global route,0.0042,0.0,0.010,1,,,127647,"Macros re-pha
 final_first,bf83f6a+,final,0.023,0.0,0.0088,0,0,22300,127775,"Run of record: routed with 0 violations and 0 antenna faults, 178,405 fill cells, 0 rule violations after fill, GDS written. Worst hold on apb_clk at the fast corner; both corners on one extraction. Recorded in First detailed route: macro pins on the track grid."
 final_frozen,363fe25,final,0.0090,0.0,0.0106,7,0,24451,144883,"Frozen RTL (e83d5a4) routed with every row filled, slew repaired with scan_en free, a buffer on every port and the scan outputs gated by scan_en. Guides 7 gcell edges over by one track each, at the west edge of the CSR region, resolved by the detailed router: 0 violations, 0 rule violations after fill, 191,349 fill cells. Both corners from the flow's extraction. Die 260.766 x 185.760 um."
 place_frozen,44bb948,placement,-0.1048,-2.3052,-0.0063,,,,132813,"Placement of the frozen RTL (e83d5a4) on the outline fixed at freeze, estimated wires and ideal clocks. Worst path in the ingress grant logic (u_reserve.pointer to hit_sw, 19 cells), beyond the -50 ps bar that the trial netlist met; the tree's repair and routing of the same netlist reach +9.0 ps (final_frozen)."
+groute_no_remap,0fdec43+,global route,-0.0448,,0.0090,11,,,,"Trial on the frozen RTL: setup repair after the tree and after global routing with no pin swaps and no rebuilt logic, against the equivalence miss of one management FIFO. -44.8 ps after repair (-3.9 ps with rebuilt logic) and 10 gcell edges over by 11 tracks in the guides, so detailed routing did not start. Not kept."

@@ -103,9 +103,13 @@ the level and ``mgmt_ready`` of one management FIFO (instance 1,
 shim-to-shim), and the gate-level runs from random starts send a block from
 that FIFO with none waiting. The placed netlist is proved equal to the RTL
 in CI, and no rebuilt cells exist before the clock tree stage; its setup
-repair and the one after global routing rebuilt 1,499 cones of logic. The
-setup repair of both stages now swaps no pins and rebuilds no logic. That
-has not been judged by sign-off yet.
+repair and the one after global routing rebuilt 1,499 cones of logic. A
+trial in which both setup repairs swapped no pins and rebuilt no logic
+reached only -44.8 ps at global routing (against -3.9 ps with rebuilt
+logic), and its guides overflowed by 11 tracks, so detailed routing did not
+start. The flow was left as it is; the miss is open, and the stage that
+first breaks the equivalence is still to be found by proving the tree's
+netlist.
 
 Power and IR drop take their activity from the workload run on the final
 netlist, which fails there as on the RTL, so neither has a figure. Hold

@@ -89,9 +89,11 @@ Open (see `signoff/pending`):
   `place_frozen`.
 - The frozen database's final netlist is **not equal** to the synthesized
   one in one management FIFO (267 registers): the setup repair after the
-  tree rebuilt its logic cones wrongly. The repair now rebuilds no logic
-  (commit after `03690fb`), but no sign-off run has judged that yet, so
-  the hand-off views of the frozen database must not be used.
+  tree rebuilt its logic cones wrongly. A trial whose setup repair swapped
+  no pins and rebuilt no logic reached only -44.8 ps at global routing and
+  left 11 tracks of overflow in the guides, so the flow was left as it is
+  and the miss is open. The hand-off views of the frozen database must not
+  be used.
 - No whole sign-off run has reached its verdict. DRC, power, IR drop, the
   timing audits and gate-level runs of the frozen database are not judged
   yet, and the fix of the fill inside the pin edge blockages (commit
