@@ -42,7 +42,7 @@ yet.
 | core_clk at placement | within 5% of the period (-50 ps) with estimated wires | -104.8 ps in the ingress grant logic (pointer to hit_sw): missed, open | `place_frozen` |
 | Hold | met at FF, 8 ps uncertainty | +10.6 ps in the flow, but sign-off finds 4 endpoints from one management port input missing by up to 8.7 ps at FF (6.7 ps at SS): open | `final_frozen`, sign-off |
 | apb_clk | 100 MHz, asynchronous | timed in both modes; crossings pass at sign-off (10 of 10) | `final_frozen`, sign-off |
-| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | from the mean clock arrival in the SDC, sourced again after the tree; slack and corners passed at sign-off on the first routed block (42 of 42, 11 of 11) | `final_frozen`, sign-off |
+| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | from the mean clock arrival in the SDC, sourced again after the tree; every setup item passes at sign-off, and one management input misses hold (row above) | `final_frozen`, sign-off |
 | Modes | functional and scan shift at 100 MHz | both timed in the flow and at sign-off | `final_frozen`, sign-off |
 | Full scan, clock gating | 16 chains, gates on scan_en | 25,537 scan flops in 16 chains (15 of 1,696 or 1,697 on core_clk, one of 84 on apb_clk); the shift simulation passes through every chain and fails on a broken one | `final_frozen` |
 | Outline | rectangle 1.4:1, 47% starting utilization | 260.766 x 185.760 um, 1.404:1, 47.14% | `final_frozen` |
@@ -51,7 +51,7 @@ yet.
 | Static IR drop | within 2% per rail, 3 mW per macro, fed at the top's M8 crossings | not yet judged by sign-off (it needs the workload run to pass on the netlist); the router's estimate on the first routed block was 1.13% VDD and 1.18% VSS | `final_first` |
 | SLVT share | at most 32% of cells | 6.78% of 145,468 cells | `final_frozen` |
 | Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 351.8 ps mean, 116.9 ps skew, macros within 34.8 ps of the mean; apb_clk 118.9 ps, 4.2 ps | `final_frozen` |
-| Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run | bench |
+| Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run; the own latency check also needs a passing workload run, so it fails for now | bench |
 | Throughput | at least 412.0 Gb/s of client blocks | open: the workload run fails on 28 empty positions, so no figure is taken | bench `workload` |
 | Size | about 50,000 cells as placed | 119,573 synthesized, 144,883 placed and routed (fill and taps aside) | `final_frozen` |
 | Sign-off | SIGNOFF PASS | not reached: no whole run has ended; the printed misses are fixed or listed | sign-off |
