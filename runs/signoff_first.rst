@@ -56,8 +56,7 @@ Second run: frozen RTL
 
 The database of run ``final_frozen`` (RTL of ``e83d5a4``, flow of
 ``363fe25``) was judged with 10 cores, from a copy of the checkout so that
-no later edit could reach it. At the time of this record the run was still
-going; the lines printed by then follow.
+no later edit could reach it. The lines that it printed follow.
 
 .. code-block:: text
 
@@ -85,10 +84,20 @@ going; the lines printed by then follow.
            fail hold/func/SS: -0.00669 ns (at least 0), mgmt_data[26] to u_egress.u_oh_gen.g_mgmt[2].u_fifo.g_store[0].value[26]$_DFF_P_/D; 1 of 52274 endpoints miss
            fail hold/func/FF: -0.008679 ns (at least 0), mgmt_data[26] to u_egress.u_oh_gen.g_mgmt[2].u_fifo.g_store[0].value[26]$_DFF_P_/D; 4 of 52274 endpoints miss, by 0.01218 ns in all
    PASS  corners      11 of 11 items passed, 2226 s
+   FAIL  rtl          5 of 6 items passed, 2772 s
+           fail registers: 795 of 25546 registers' next states differ from the RTL: u_egress.u_oh_gen.g_mgmt[5].u_fifo.g_store[0].value[0], ...
+   PASS  drc          3 of 3 items passed, 3139 s
+           note: the deck ran on 103 of the die's 513 windows; --seed draws others
+           note: 60261 markers lie in 14 rules that stock blocks break too, and are not judged
 
-The wells of the first run now pass (lvs 7 of 7), and every setup item of
-both modes at the three corners passes. Port buffers and slew raise no
-miss in the lines printed so far.
+The run was stopped after the DRC line to leave the machine to CI. The
+wells of the first run now pass (lvs 7 of 7), DRC passes on the windows it
+drew, and every setup item of both modes at the three corners passes. Of
+the 795 registers that the final netlist has unequal to the RTL, 264 are
+the entries of the management FIFO of the equivalence miss and 528 the
+``pcs_data`` registers that its blocks reach; 169 more are undecided.
+
+Port buffers and slew raise no miss in the lines printed.
 
 The placement miss is fill inside the same partial blockages: the final
 stage put them back after the fill. It now removes them for good (commit
@@ -119,8 +128,8 @@ misses by 6.7 to 8.7 ps on one input of the management port; the flow read
 Not judged
 ----------
 
-DRC, the clock checks, electrical rules and the timing audits of the
-frozen database had not reported when this record was written. The
-first run's unfinished DRC windows showed markers outside the stock
-block's list (GCUT.AUX.1 at cell abutments and M4.W.5 among them), which a
-DRC run on the new GDS has to judge.
+The clock checks, electrical rules and timing audits of the frozen
+database had not reported when the run was stopped. The first run's
+unfinished DRC windows had shown markers outside the stock block's list
+(GCUT.AUX.1 at cell abutments and M4.W.5 among them); the second run's DRC
+drew 103 of 513 windows and passed, so the rest of the die is not judged.

@@ -54,7 +54,7 @@ yet.
 | Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run; the own latency check also needs a passing workload run, so it fails for now | bench |
 | Throughput | at least 412.0 Gb/s of client blocks | open: the workload run fails on 28 empty positions, so no figure is taken | bench `workload` |
 | Size | about 50,000 cells as placed | 119,573 synthesized, 144,883 placed and routed (fill and taps aside) | `final_frozen` |
-| Sign-off | SIGNOFF PASS | not reached: no whole run has ended; the printed misses are fixed or listed | sign-off |
+| Sign-off | SIGNOFF PASS | not reached: no whole run has ended; DRC (103 of 513 windows), LVS, crossings and every setup item pass on the frozen database, and the printed misses are fixed or listed | sign-off |
 
 The block is one level, so flat timing across levels does not apply.
 
