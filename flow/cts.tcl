@@ -356,7 +356,9 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
   }
 
   # The head keeps the net that fed the first flop, buffers from the port
-  # included; the tail's buffers and output gate move to the new last flop.
+  # included. The tail is the first input of the scan output gate, whatever
+  # lies between the old last flop and that pin: a repair buffer there can
+  # also drive the flop's functional loads, which must stay on the old flop.
   set net [[[lindex $old 0] findITerm SI] getNet]
   foreach inst $order {
     set iterm [$inst findITerm SI]
@@ -364,26 +366,24 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
     $iterm connect $net
     set net [[$inst findITerm QN] getNet]
   }
-  set output_port [$block findBTerm scan_out\[$chain\]]
-  set tail [$output_port getNet]
-  set tail_buffer ""
-  while {1} {
+  set tail [[$block findBTerm scan_out\[$chain\]] getNet]
+  set tail_pin ""
+  while {$tail_pin eq ""} {
     set driver [driver_of $tail]
-    if {$driver eq "" || !([string match BUF* [[[$driver getInst] getMaster] getName]]
-                           || [[$driver getInst] getName] eq "scan_out_gate_$chain")} {
-      break
+    if {$driver eq ""} {
+      error "chain $chain: no scan output gate behind scan_out\[$chain\]"
     }
-    set tail_buffer [$driver getInst]
-    set tail [[$tail_buffer findITerm A] getNet]
+    set inst [$driver getInst]
+    if {[$inst getName] eq "scan_out_gate_$chain"} {
+      set tail_pin [$inst findITerm A]
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set tail [[$inst findITerm A] getNet]
+    } else {
+      error "chain $chain: [$inst getName] stands between the scan output gate and scan_out\[$chain\]"
+    }
   }
-  if {$tail_buffer eq ""} {
-    $output_port disconnect
-    $output_port connect $net
-  } else {
-    set iterm [$tail_buffer findITerm A]
-    $iterm disconnect
-    $iterm connect $net
-  }
+  $tail_pin disconnect
+  $tail_pin connect $net
 
   set position 0
   foreach inst $order {
