@@ -154,9 +154,9 @@ set grt_route_adjustments {M2 0.20 M3-M7 0.10}
 # The detailed router starts on guides with at most this many tracks of
 # overflow, single tracks at single gcell edges, which it resolves; its own
 # rule check after the route is the gate. Fresh global routes of the frozen
-# netlist left 4 to 12 such edges at every share tried, at the west edge of
+# netlist left 4 to 16 such edges at every share tried, at the west edge of
 # the CSR region beside the buffered client ports.
-set grt_guides_overflow_limit 10     ;# tracks
+set grt_guides_overflow_limit 20     ;# tracks
 set antenna_ratio_margin 30          ;# percent
 set route_setup_margin 0             ;# ps
 set drt_end_iterations 64
