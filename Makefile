@@ -16,7 +16,7 @@ CTS_DEF := $(BUILD)/cts/olbia_fxs_cts.def
 CHAIN_REPORT := $(BUILD)/stitch/olbia_fxs_chains.rpt
 SCAN_SHIFT_NETLIST ?= $(BUILD)/cts/olbia_fxs_cts.v
 
-.PHONY: signoff coverage mutants all ci floorplan scan pdn place stitch cts groute droute final route gds pictures pictures-routed check-floorplan check-floorplan-bad early signoff-ci xcheck scan-shift scan-shift-bad
+.PHONY: signoff coverage mutants all ci floorplan scan pdn place stitch cts groute droute timing-eco final route gds pictures pictures-routed check-floorplan check-floorplan-bad early signoff-ci xcheck scan-shift scan-shift-bad
 
 all: place pictures check-floorplan early stitch cts scan-shift scan-shift-bad route gds pictures-routed views
 
@@ -79,8 +79,11 @@ groute: cts
 droute: groute
 	$(call stage,droute,$(if $(DRT_TIME_LIMIT),DRT_TIME_LIMIT=$(DRT_TIME_LIMIT) )IN_DB=$(BUILD)/groute/olbia_fxs_groute.odb SDC=$(SYNTH_SDC) OUT_DIR=$(BUILD)/droute $(PNR_RUN) flow/droute.tcl,flow/droute.tcl flow/route_checks.tcl $(FLOW_COMMON) $(SYNTH_SDC) tools/pnr.mk $(BUILD)/groute/key)
 
-final: droute
-	$(call stage,final,IN_DB=$(BUILD)/droute/olbia_fxs_routed.odb SDC=$(SYNTH_SDC) OUT_DIR=$(BUILD)/final $(PNR_RUN) flow/final.tcl,flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON) $(SYNTH_SDC) tools/pnr.mk $(BUILD)/droute/key)
+timing-eco: droute
+	$(call stage,timing_eco,IN_DB=$(BUILD)/droute/olbia_fxs_routed.odb SDC=$(SYNTH_SDC) OUT_DIR=$(BUILD)/timing_eco $(PNR_RUN) flow/timing_eco.tcl,flow/timing_eco.tcl $(FLOW_COMMON) $(SYNTH_SDC) tools/pnr.mk $(BUILD)/droute/key)
+
+final: timing-eco
+	$(call stage,final,IN_DB=$(BUILD)/timing_eco/olbia_fxs_timing_eco.odb SDC=$(SYNTH_SDC) OUT_DIR=$(BUILD)/final $(PNR_RUN) flow/final.tcl,flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON) $(SYNTH_SDC) tools/pnr.mk $(BUILD)/timing_eco/key)
 
 route: final
 

@@ -162,6 +162,21 @@ set route_setup_margin 0             ;# ps
 set drt_end_iterations 64
 set drt_time_limit 14400             ;# s
 
+# TIMING ECO
+# The router times an input port's hold check from the late clock arrival of
+# its reference register, where sign-off takes the early one. On the frozen
+# layout that left the management inputs 47 ps short at the slow corner and
+# 19 ps at the fast one (mgmt_data[34] into a FIFO entry behind its clock
+# gate). For the repair, the inputs' minimum delays move back by the larger
+# gap and a little more.
+set eco_setup_margin 5               ;# ps
+set eco_hold_margin 5                ;# ps
+set eco_port_hold_shift 50           ;# ps, taken off each input's minimum delay
+set eco_port_hold_inputs {
+  core_clk {cl_valid cl_client* cl_count* cl_data* pcs_req* mgmt_valid mgmt_instance* mgmt_channel mgmt_data*}
+  apb_clk {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
+}
+
 # FINISH
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 set extraction_rules $platform_dir/rcx_patterns.rules
