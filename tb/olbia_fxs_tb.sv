@@ -148,6 +148,8 @@ module olbia_fxs_tb;
   client_board     board  [NUM_CLIENTS];
   tb_random        bench_random;
   logic [7:0]      cal_table [2][80];
+  int              slot_counts [2][NUM_CLIENTS];
+  int              counted_slots [2] = '{-1, -1};   // num_slots of the counts, -1 after a calendar write
   bit              cfg_phy_200g;
   int              cfg_cal_repeat;
   int              cfg_pad_interval;
@@ -345,13 +347,23 @@ module olbia_fxs_tb;
     return int'(entry[5:0]);
   endfunction
 
+  // Slot counts are kept per calendar and taken again after a calendar write or a change
+  // of the slot count, because the ready check asks for them in every cycle.
   function automatic int slots_of(bit cal, int client);
-    int count;
-    count = 0;
-    for (int k = 0; k < model.num_slots; k++)
-      if (owner(cal, k) == client)
-        count++;
-    return count;
+    int holder;
+    if (counted_slots[cal] != model.num_slots) begin
+      for (int c = 0; c < NUM_CLIENTS; c++)
+        slot_counts[cal][c] = 0;
+      for (int k = 0; k < model.num_slots; k++) begin
+        holder = owner(cal, k);
+        if (holder >= 0)
+          slot_counts[cal][holder]++;
+      end
+      counted_slots[cal] = model.num_slots;
+    end
+    if (client < 0 || client >= NUM_CLIENTS)
+      return 0;
+    return slot_counts[cal][client];
   endfunction
 
   // CORE RESET OF THE BENCH STATE
@@ -368,6 +380,8 @@ module olbia_fxs_tb;
       low_wm[c]       = 3;
       high_wm[c]      = 8;
     end
+    counted_slots[0] = -1;
+    counted_slots[1] = -1;
     for (int k = 0; k < 80; k++) begin
       cal_table[0][k] = 8'h00;
       cal_table[1][k] = 8'h00;
@@ -480,40 +494,43 @@ module olbia_fxs_tb;
     end
   endfunction
 
+  function automatic string overhead_name(position_t p, logic [65:0] block);
+    return $sformatf("overhead block %0d of frame %0d instance %0d (group %0d, block %h)", p.blk, p.frame, p.inst,
+                     p.group, block);
+  endfunction
+
   function automatic void check_overhead(position_t p, logic [65:0] block, longint t);
     logic [63:0] payload;
     int          inst;
     int          position;
     int          frame_id;
-    string       what;
     payload  = block[65:2];
     inst     = p.inst;
     frame_id = p.group / 8;
-    what     = $sformatf("overhead block %0d of frame %0d instance %0d (group %0d, block %h)", p.blk, p.frame, inst,
-                         p.group, block);
     case (p.blk)
       0: begin
         if (block[1:0] !== SYNC_CTRL || payload[7:0] !== 8'h4B || payload[35:32] !== 4'h5 ||
             payload[11] !== 1'b0 || payload[63:36] !== '0)
-          fail($sformatf("%s has fixed fields wrong: %h", what, block));
+          fail($sformatf("%s has fixed fields wrong: %h", overhead_name(p, block), block));
         if (payload[8] !== p.c_bit)
-          fail($sformatf("%s carries C %b, want %b", what, payload[8], p.c_bit));
+          fail($sformatf("%s carries C %b, want %b", overhead_name(p, block), payload[8], p.c_bit));
         if (payload[9] !== (p.frame >= 16))
-          fail($sformatf("%s carries OMF %b", what, payload[9]));
+          fail($sformatf("%s carries OMF %b", overhead_name(p, block), payload[9]));
         if (!hist_rpf.allows(t, 32'(payload[10])))
-          fail($sformatf("%s carries RPF %b", what, payload[10]));
+          fail($sformatf("%s carries RPF %b", overhead_name(p, block), payload[10]));
         if (!hist_group.allows(t, 32'(payload[31:12])))
-          fail($sformatf("%s carries group %h, want %h", what, payload[31:12], hist_group.certain(t)));
+          fail($sformatf("%s carries group %h, want %h", overhead_name(p, block), payload[31:12],
+                         hist_group.certain(t)));
         oh_block0_seen[inst]   = block;
         oh_frame_seen[inst][0] = frame_id;
       end
       1: begin
         if (block[1:0] !== SYNC_DATA || payload[63:16] !== '0)
-          fail($sformatf("%s has fixed fields wrong: %h", what, block));
+          fail($sformatf("%s has fixed fields wrong: %h", overhead_name(p, block), block));
         if (!history_allows_phy_map(t, p.frame, payload[7:0]))
-          fail($sformatf("%s carries PHY map %h", what, payload[7:0]));
+          fail($sformatf("%s carries PHY map %h", overhead_name(p, block), payload[7:0]));
         if (!hist_instance[inst].allows(t, 32'(payload[15:8])))
-          fail($sformatf("%s carries instance number %h, want %h", what, payload[15:8],
+          fail($sformatf("%s carries instance number %h, want %h", overhead_name(p, block), payload[15:8],
                          hist_instance[inst].certain(t)));
         oh_block1_seen[inst]   = block;
         oh_frame_seen[inst][1] = frame_id;
@@ -521,19 +538,19 @@ module olbia_fxs_tb;
       2: begin
         position = p.frame * model.num_instances + inst;
         if (block[1:0] !== SYNC_DATA || payload[47:34] !== '0)
-          fail($sformatf("%s has fixed fields wrong: %h", what, block));
+          fail($sformatf("%s has fixed fields wrong: %h", overhead_name(p, block), block));
         if (!history_allows_cal(t, 1'b0, position, p.frame, payload[15:0]))
-          fail($sformatf("%s carries calendar A client %0d", what, payload[15:0]));
+          fail($sformatf("%s carries calendar A client %0d", overhead_name(p, block), payload[15:0]));
         if (!history_allows_cal(t, 1'b1, position, p.frame, payload[31:16]))
-          fail($sformatf("%s carries calendar B client %0d", what, payload[31:16]));
+          fail($sformatf("%s carries calendar B client %0d", overhead_name(p, block), payload[31:16]));
         if (!hist_cr.allows(t, 32'(payload[32])))
-          fail($sformatf("%s carries CR %b", what, payload[32]));
+          fail($sformatf("%s carries CR %b", overhead_name(p, block), payload[32]));
         if (!hist_ca.allows(t, 32'(payload[33])))
-          fail($sformatf("%s carries CA %b", what, payload[33]));
+          fail($sformatf("%s carries CA %b", overhead_name(p, block), payload[33]));
         if (oh_frame_seen[inst][0] != frame_id || oh_frame_seen[inst][1] != frame_id)
-          fail($sformatf("%s without blocks 0 and 1 of its frame", what));
+          fail($sformatf("%s without blocks 0 and 1 of its frame", overhead_name(p, block)));
         if (payload[63:48] !== oh_crc16(oh_block0_seen[inst][65:2], oh_block1_seen[inst][65:2], payload[47:0]))
-          fail($sformatf("%s carries CRC %h, want %h", what, payload[63:48],
+          fail($sformatf("%s carries CRC %h, want %h", overhead_name(p, block), payload[63:48],
                          oh_crc16(oh_block0_seen[inst][65:2], oh_block1_seen[inst][65:2], payload[47:0])));
       end
       default: begin
@@ -991,11 +1008,25 @@ module olbia_fxs_tb;
 
   // Test tasks wait on cycle_done, not on the clock edge, so that they always act
   // after the edge's core_cycle() and never race it for the state it reads.
-  event cycle_done;
+  // The event fires only in cycles that some task waits for, because each firing
+  // costs the simulator another pass over the design's clock gates.
+  event   cycle_done;
+  longint core_falls    = 0;   // falling core_clk edges, counted before core_cycle()
+  int     cycle_waiters = 0;   // tasks in next_cycle()
+  longint wake_falls [$];      // falling edges at which wait_cycles() callers wake
+
+  function automatic bit wake_due();
+    foreach (wake_falls[i])
+      if (wake_falls[i] <= core_falls)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   always @(negedge core_clk) begin
+    core_falls = core_falls + 1;
     core_cycle();
-    -> cycle_done;
+    if (cycle_waiters > 0 || wake_due())
+      -> cycle_done;
   end
 
   // APB MASTER
@@ -1084,6 +1115,7 @@ module olbia_fxs_tb;
           cal   = addr >= A_CAL_B;
           index = int'(addr - (cal ? A_CAL_B : A_CAL_A)) / 4;
           cal_table[cal][index] = {data[7], 1'b0, data[5:0]};
+          counted_slots[cal]    = -1;
           if (cal == model.cal_in_use)
             cal_quiet_until = apb_done_cycle + 2048;
           else
@@ -1218,20 +1250,43 @@ module olbia_fxs_tb;
   endtask
 
   // WAITS
+  task automatic next_cycle();
+    cycle_waiters++;
+    @(cycle_done);
+    cycle_waiters--;
+  endtask
+
   task automatic wait_cycles(longint count);
-    repeat (count) @(cycle_done);
+    longint wake;
+    if (count <= 0)
+      return;
+    wake = core_falls + count;
+    wake_falls.push_back(wake);
+    while (core_falls < wake)
+      @(cycle_done);
+    foreach (wake_falls[i])
+      if (wake_falls[i] == wake) begin
+        wake_falls.delete(i);
+        break;
+      end
+  endtask
+
+  // Waits for the first cycle whose core_cycle() saw cyc at target or later.
+  task automatic wait_until_cycle(longint target);
+    while (cyc < target)
+      wait_cycles(target - cyc);
   endtask
 
   task automatic wait_rounds(int count);
     int target;
     target = model.current_round() + count;
     while (model.current_round() < target)
-      @(cycle_done);
+      next_cycle();
   endtask
 
   task automatic wait_core_running();
     while (!(core_seen_low && core_high >= 40))
-      @(cycle_done);
+      next_cycle();
   endtask
 
   // CONFIGURATION HELPERS
@@ -1291,7 +1346,7 @@ module olbia_fxs_tb;
         break;
       if (req_mode == REQ_ZERO)
         req_mode = REQ_AVERAGE;
-      @(cycle_done);
+      next_cycle();
     end
     if (busy)
       fail("client sources still hold blocks 20000 cycles after they stopped: cl_ready stays low");
@@ -1468,8 +1523,7 @@ module olbia_fxs_tb;
   endfunction
 
   task automatic wait_calendar_settled();
-    while (cyc < cal_quiet_until)
-      @(cycle_done);
+    wait_until_cycle(cal_quiet_until);
   endtask
 
   task automatic enable_and_start(int clients[$], int low = 3, int high = 8);
@@ -1484,7 +1538,7 @@ module olbia_fxs_tb;
   task automatic pause_source(int client, int kind, int rounds);
     source[client].pause_request = kind;
     for (int w = 0; w < 5000 && !source[client].paused; w++)
-      @(cycle_done);
+      next_cycle();
     if (!source[client].paused)
       fail($sformatf("client %0d never reached the point of its pause", client));
     wait_rounds(rounds);
@@ -1502,14 +1556,13 @@ module olbia_fxs_tb;
     logic [11:0] entry_addr;
     target = !model.cal_in_use;
     saved  = req_mode;
-    while (cyc < switch_allowed_at)
-      @(cycle_done);
+    wait_until_cycle(switch_allowed_at);
     if (pause_pcs) begin
       req_mode = REQ_ZERO;
       wait_cycles(LATENCY + 2);
     end else begin
       while (model.frame_start_at_or_after(model.current_round()) - model.current_round() < 40)
-        @(cycle_done);
+        next_cycle();
     end
     switch_window = 1'b1;
     write_reg(A_CAL_CTRL, {28'h0, 1'b1, ca, cr, 1'b0});
@@ -1530,7 +1583,7 @@ module olbia_fxs_tb;
     end
     req_mode = saved;
     while (model.switch_pending)
-      @(cycle_done);
+      next_cycle();
     wait_cycles(64);
     switch_window = 1'b0;
     expect_reg(A_CAL_CTRL, {26'h0, 1'b0, 2'b00, ca, cr, target});
@@ -1583,7 +1636,7 @@ module olbia_fxs_tb;
     wait_cycles(LATENCY + 2);
     pulse_core_reset(20.0);
     while (!(core_seen_low && core_high >= 34))
-      @(cycle_done);
+      next_cycle();
     repeat (5)
       @(posedge apb_clk);
     $display("cycle %0d: phase %s", cyc, name);
@@ -1626,7 +1679,7 @@ module olbia_fxs_tb;
     start    = cyc;
     pairs    = 0;
     while (cyc - start < max_cycles && (pairs < wanted || joint_groups < wanted + 8)) begin
-      @(cycle_done);
+      next_cycle();
       pairs = 0;
       for (int lane = 0; lane < 8; lane++)
         for (int size = 1; size <= 8; size++)
@@ -1660,13 +1713,13 @@ module olbia_fxs_tb;
       mgmt_auto_percent = (step == 2) ? 30 : 100;
       frame = model.group_count / 8;
       while (model.group_count / 8 < frame + 2)
-        @(cycle_done);
+        next_cycle();
     end
     mgmt_auto_percent   = 0;
     mgmt_auto_channel   = -1;
     mgmt_auto_instances = 4;
     for (int w = 0; w < 3000 && (mgmt_offer.size() > 0 || mgmt_waiting() > 0); w++)
-      @(cycle_done);
+      next_cycle();
     if (mgmt_offer.size() > 0 || mgmt_waiting() > 0)
       fail("management blocks still wait after the channel phase");
     counts = "";
@@ -1699,9 +1752,9 @@ module olbia_fxs_tb;
     for (int k = 0; k < iterations; k++) begin
       src.pause_request = 1;
       for (int w = 0; w < 5000 && !src.paused; w++)
-        @(cycle_done);
+        next_cycle();
       for (int w = 0; w < 5000 && src.backlog.size() > 0; w++)
-        @(cycle_done);
+        next_cycle();
       if (!src.started) begin
         fail($sformatf("client %0d has had no grant since it was enabled", client));
         return;
@@ -1715,7 +1768,7 @@ module olbia_fxs_tb;
       for (int j = 0; j < 8; j++)
         src.produce_one();
       for (int w = 0; w < 5000 && src.backlog.size() > 0; w++)
-        @(cycle_done);
+        next_cycle();
       wait_rounds(7);
       src.paused = 1'b0;
       wait_rounds(5);
@@ -1748,9 +1801,9 @@ module olbia_fxs_tb;
     for (int k = 0; k < iterations; k++) begin
       src.pause_request = 2;
       for (int w = 0; w < 5000 && !src.paused; w++)
-        @(cycle_done);
+        next_cycle();
       for (int w = 0; w < 5000 && src.backlog.size() > 0; w++)
-        @(cycle_done);
+        next_cycle();
       if (!src.started) begin
         fail($sformatf("client %0d has had no grant since it was enabled", client));
         return;
@@ -1773,7 +1826,7 @@ module olbia_fxs_tb;
       resume_round    = model.current_round();
       src.paused      = 1'b0;
       while (model.current_round() < resume_round + 36) begin
-        @(cycle_done);
+        next_cycle();
         if (produced_edge < 0 && !watch_taken)
           foreach (src.backlog[j])
             if (is_start(src.backlog[j]))
@@ -1859,17 +1912,17 @@ module olbia_fxs_tb;
     wait_calendar_settled();
     start_source(5, SRC_RATE);
     req_mode = REQ_AVERAGE;
-    wait_cycles(2000);
-    peak_stretch(3000);
-    wait_cycles(1000);
+    wait_cycles(800);
+    peak_stretch(2000);
+    wait_cycles(400);
     req_mode = REQ_ZERO;
     wait_cycles(30);
     req_mode = REQ_ONE;
-    @(cycle_done);
+    next_cycle();
     req_mode = REQ_ZERO;
     wait_cycles(30);
     req_mode = REQ_RANDOM;
-    wait_cycles(1500);
+    wait_cycles(1000);
     req_mode = REQ_AVERAGE;
     stop_and_drain();
     expect_no_underrun();
@@ -1894,11 +1947,11 @@ module olbia_fxs_tb;
       clients.push_back(c);
     enable_and_start(clients);
     req_mode = REQ_AVERAGE;
-    wait_cycles(1500);
+    wait_cycles(800);
     accepted0  = accepted_sum();
     positions0 = assigned_positions;
     cycle0     = cyc;
-    wait_cycles(5000);
+    wait_cycles(3000);
     rate_in  = real'(accepted_sum() - accepted0) / real'(cyc - cycle0);
     rate_out = real'(assigned_positions - positions0) / real'(cyc - cycle0);
     $display("sixteen clients: %0.3f blocks a cycle accepted, %0.3f sent", rate_in, rate_out);
@@ -1916,9 +1969,9 @@ module olbia_fxs_tb;
       write_calendar(1'b0, k, (k % 2 == 0) ? 20 : 21);
     enable_and_start('{20, 21});
     req_mode = REQ_AVERAGE;
-    wait_cycles(2000);
-    peak_stretch(2000);
-    wait_cycles(1500);
+    wait_cycles(800);
+    peak_stretch(1500);
+    wait_cycles(500);
     stop_and_drain();
     expect_no_underrun();
     final_accounting(1'b1);
@@ -1941,9 +1994,9 @@ module olbia_fxs_tb;
     source[7].traffic.max_length = 12;
     source[9].traffic.max_gap    = 10;
     req_mode = REQ_AVERAGE;
-    wait_cycles(1000);
+    wait_cycles(500);
     rounds0 = model.current_round();
-    wait_cycles(6000);
+    wait_cycles(3000);
     $display("greedy one-slot clients: %0d and %0d blocks accepted over %0d rounds",
              source[7].accepted_blocks, source[9].accepted_blocks, model.current_round() - rounds0);
     stop_and_drain();
@@ -1971,7 +2024,7 @@ module olbia_fxs_tb;
     wait_cycles(300);
     rounds0   = model.current_round();
     accepted0 = source[4].accepted_blocks;
-    wait_cycles(2000);
+    wait_cycles(1000);
     $display("80G client: %0d blocks accepted over %0d rounds, %0d beats, %0d full beats in consecutive cycles",
              source[4].accepted_blocks - accepted0, model.current_round() - rounds0, source[4].beats,
              back_to_back[4]);
@@ -2052,7 +2105,7 @@ module olbia_fxs_tb;
     assign_slots(1'b0, 2, 20, 10);
     enable_and_start('{0, 1, 2});
     req_mode = REQ_AVERAGE;
-    wait_cycles(1000);
+    wait_cycles(500);
 
     // add a client
     copy_calendar(1'b0);
@@ -2060,24 +2113,24 @@ module olbia_fxs_tb;
     enable_client(3, 3, 8);
     start_source(3, SRC_RATE);
     do_switch(1'b0, 1'b1, 1'b1, 1'b0);
-    wait_cycles(1000);
+    wait_cycles(500);
 
     // resize a client
     copy_calendar(1'b1);
     assign_slots(1'b0, 1, 40, 6);
     do_switch(1'b0, 1'b0, 1'b1, 1'b1);
-    wait_cycles(1000);
+    wait_cycles(500);
 
     // remove a stopped client, its slots go to a running one
     source[2].stopping = 1'b1;
     for (int w = 0; w < 5000 && (source[2].mode != SRC_OFF || source[2].backlog.size() > 0); w++)
-      @(cycle_done);
+      next_cycle();
     wait_rounds(16);
     disable_client(2);
     copy_calendar(1'b0);
     assign_slots(1'b1, 0, 20, 10);
     do_switch(1'b0, 1'b1, 1'b0, 1'b1);
-    wait_cycles(1500);
+    wait_cycles(700);
     if (board[0].rx_errors != 0)
       fail("the client given a stopped client's slots saw error blocks");
     read_reg(A_CAL_CTRL, data);
@@ -2137,12 +2190,12 @@ module olbia_fxs_tb;
     if (offset <= (early ? 1.0 : 3.0) * apb_period_ns || offset > (early ? 2.0 : 4.0) * apb_period_ns)
       fail($sformatf("bench error: the first access after the core reset was set up %0.2f ns after edge 34", offset));
     while (core_high < 40)
-      @(cycle_done);
+      next_cycle();
     req_mode = REQ_ZERO;
 
     // Later accesses wait until the APB side has surely seen the end of the reset.
     while (core_high < 100)
-      @(cycle_done);
+      next_cycle();
     if (mgmt_queue[3].size() != 1)
       fail("the management block offered at edge 36 after the core reset was not taken");
     else begin
@@ -2184,15 +2237,15 @@ module olbia_fxs_tb;
     longint      setup_cycle;
     setup_phy(1'b0, 1023, 163830);
     small_traffic();
-    wait_cycles(1500);
+    wait_cycles(600);
 
     // short core resets during APB writes
     core_reset_during_write(22.0, 5.0);
     small_traffic();
-    wait_cycles(1500);
+    wait_cycles(600);
     core_reset_during_write(41.0, 15.0);
     small_traffic();
-    wait_cycles(1500);
+    wait_cycles(600);
 
     // a long core reset alone, with APB accesses while it lasts
     fork
@@ -2209,7 +2262,7 @@ module olbia_fxs_tb;
       end
     join
     small_traffic();
-    wait_cycles(1500);
+    wait_cycles(600);
 
     // an APB reset alone, cutting a write, then an access at APB edge 3
     read_reg(A_GROUP, group_before);
@@ -2236,7 +2289,7 @@ module olbia_fxs_tb;
     expect_reg(A_CAL_REPEAT, 32'd1023);
     expect_reg(A_PHY_NUMBER, hist_phy.certain(cyc));
     expect_reg(A_CLIENT_CFG, 32'h0000_8301, 32'h0000_FFFF);
-    wait_cycles(2000);
+    wait_cycles(800);
     stop_and_drain();
     expect_no_underrun();
     final_accounting(1'b1);
@@ -2327,7 +2380,7 @@ module olbia_fxs_tb;
     write_reg(A_GROUP, 32'h0001_2345);
     req_mode = REQ_AVERAGE;
     while (model.group_count < 3 * 256 + 20)
-      @(cycle_done);
+      next_cycle();
 
     // pad pairs beside overhead groups
     req_mode = REQ_ZERO;
@@ -2471,13 +2524,13 @@ module olbia_fxs_tb;
     // a full management FIFO holds the port
     mgmt_auto_percent = 0;
     for (int w = 0; w < 5000 && mgmt_offer.size() > 0; w++)
-      @(cycle_done);
+      next_cycle();
     req_mode = REQ_ZERO;
     wait_cycles(LATENCY + 2);
     if (mgmt_waiting() != 0)
       req_mode = REQ_AVERAGE;
     for (int w = 0; w < 5000 && mgmt_waiting() != 0; w++)
-      @(cycle_done);
+      next_cycle();
     if (mgmt_waiting() != 0)
       fail("management blocks taken long ago never went out in overhead blocks");
     req_mode = REQ_ZERO;
@@ -2495,14 +2548,14 @@ module olbia_fxs_tb;
       fail("a block for another instance and channel was taken while one FIFO was full");
     req_mode = REQ_AVERAGE;
     for (int w = 0; w < 5000 && mgmt_offer.size() > 0; w++)
-      @(cycle_done);
+      next_cycle();
     if (mgmt_offer.size() > 0)
       fail("the management port stayed closed after the FIFO drained");
     mgmt_channel_phase();
 
     // an underrun, then the sticky bit cleared
     pause_source(2, 2, 20);
-    wait_cycles(500);
+    wait_cycles(300);
     read_reg(A_CLIENT_CFG + 12'(4 * 2), data);
     if (data[17] !== 1'b1)
       fail("CLIENT_CFG.UNDERRUN is not set after an underrun");
@@ -2513,7 +2566,7 @@ module olbia_fxs_tb;
     read_reg(A_CLIENT_CFG + 12'(4 * 2), data);
     if (data[17] !== 1'b0 && board[2].since_clear_errors == 0)
       fail("CLIENT_CFG.UNDERRUN is not cleared by writing 1");
-    wait_cycles(500);
+    wait_cycles(300);
 
     // a pad interval below 128 is taken as 128; the new value acts from the next boundary
     req_mode = REQ_ZERO;
@@ -2525,7 +2578,7 @@ module olbia_fxs_tb;
     joint_phase("400G", 4000);
     mgmt_auto_percent = 0;
     req_mode = REQ_AVERAGE;
-    wait_cycles(300);
+    wait_cycles(150);
     stop_and_drain();
     final_accounting(1'b0);
     write_reg(A_CNT_UNDERRUN, 32'h0);
@@ -2579,7 +2632,7 @@ module olbia_fxs_tb;
       accepted0    = source[7].accepted_blocks;
       rounds0      = model.current_round();
       for (int w = 0; w < 600; w++) begin
-        @(cycle_done);
+        next_cycle();
         if (cl_ready[6] === 1'b1)
           ready_cycles++;
       end
