@@ -43,6 +43,12 @@ estimate_parasitics -placement
 set repair_args [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
 repair_design_switching {*}$repair_args
 detailed_placement
+
+# SETUP REPAIR
+# Sizing and buffering on estimated wires take the long paths of the
+# placement in hand before the tree, as the later stages repair them.
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
 check_placement
 global_connect
 check_power_grid -net $supply_net

@@ -101,6 +101,7 @@ set eco_density_limit 0.50           ;# around those cells, after placement
 set bank_cells {u_egress.g_bank*}
 set bank_padding 1                   ;# sites each side of a slot bank cell
 set grt_layer_adjustment 0.25
+set place_setup_margin 0             ;# ps
 
 # SCAN STITCHING
 set scan_core_clock core_clk
@@ -164,11 +165,11 @@ set drt_time_limit 14400             ;# s
 
 # TIMING ECO
 # The router times an input port's hold check from the late clock arrival of
-# its reference register, where sign-off takes the early one. On the frozen
-# layout that left the management inputs 47 ps short at the slow corner and
-# 19 ps at the fast one (mgmt_data[34] into a FIFO entry behind its clock
-# gate). For the repair, the inputs' minimum delays move back by the larger
-# gap and a little more.
+# its reference register, where sign-off takes the early one. On a routed
+# layout of the frozen RTL it read the management inputs' hold 47 ps better
+# than sign-off at the slow corner and 19 ps better at the fast one
+# (mgmt_data[34] into a FIFO entry behind its clock gate). For the repair,
+# the inputs' minimum delays move back by more than the larger gap.
 set eco_setup_margin 5               ;# ps
 set eco_hold_margin 5                ;# ps
 set eco_port_hold_shift 50           ;# ps, taken off each input's minimum delay
