@@ -457,7 +457,7 @@ proc source_of {net} {
     }
     set master [[$driver getInst] getMaster]
     if {[string match BUF* [$master getName]]} {
-    } elseif {[string match INV* [$master getName]]} {
+    } elseif {[string match INV* [$master getName]] || [string match CKINV* [$master getName]]} {
       set inverted [expr {!$inverted}]
     } else {
       break
