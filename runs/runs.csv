@@ -32,3 +32,11 @@ final_first,bf83f6a+,final,0.023,0.0,0.0088,0,0,22300,127775,"Run of record: rou
 final_frozen,363fe25,final,0.0090,0.0,0.0106,7,0,24451,144883,"Frozen RTL (e83d5a4) routed with every row filled, slew repaired with scan_en free, a buffer on every port and the scan outputs gated by scan_en. Guides 7 gcell edges over by one track each, at the west edge of the CSR region, resolved by the detailed router: 0 violations, 0 rule violations after fill, 191,349 fill cells. Both corners from the flow's extraction. Die 260.766 x 185.760 um."
 place_frozen,44bb948,placement,-0.1048,-2.3052,-0.0063,,,,132813,"Placement of the frozen RTL (e83d5a4) on the outline fixed at freeze, estimated wires and ideal clocks. Worst path in the ingress grant logic (u_reserve.pointer to hit_sw, 19 cells), beyond the -50 ps bar that the trial netlist met; the tree's repair and routing of the same netlist reach +9.0 ps (final_frozen)."
 groute_no_remap,0fdec43+,global route,-0.0448,,0.0090,11,,,,"Trial on the frozen RTL: setup repair after the tree and after global routing with no pin swaps and no rebuilt logic, against the equivalence miss of one management FIFO. -44.8 ps after repair (-3.9 ps with rebuilt logic) and 10 gcell edges over by 11 tracks in the guides, so detailed routing did not start. Not kept."
+final_no_remap,cfbfa9d+,final,-0.0061,-0.0270,0.0064,,0,,145274,"Trial on the frozen RTL: both setup repairs after the tree with no rebuilt logic (the router's own option), against the equivalence miss. Global route -25.3 ps, routed clean. Sign-off's equivalence still found the same 267 registers of the management FIFO, so rebuilt logic was not the cause. Not kept. Recorded in Equivalence miss: the chain tail after the clock tree."
+timing_eco_margin20,cfbfa9d+,timing ECO,,,,,704,,,"Trial of the timing ECO on final_no_remap with a hold margin of 20 ps for every endpoint: 15,350 endpoints padded with 15,873 buffers and 704 violations left by the router. Rejected; the stage now pads only the input ports' paths."
+final_chain_tail,e618993,final,0.0003,0.0,0.0106,16,0,24660,147337,"Frozen RTL with the chain tail fixed after the tree (netlist after the tree proved equal to the RTL). Guides 15 gcell edges over by 16 tracks, resolved by the detailed router: 0 violations. Timing ECO on the routed database: 2,520 hold buffers on the port paths, 5,417 nets routed again with 0 violations. 189,085 fill cells, 0 rule violations after fill. Both corners from the flow's extraction."
+place_onehot_pointer,e618993+,placement,-0.1454,-5.081,,,,,,"RTL trial: the grant logic selects the calendar entry by a one-hot copy of the pointer. Worst path now from the calendar entries in the CSR to hit_sw. Not kept. Recorded in Placement of the frozen RTL: setup repair before the tree."
+place_entry_ahead,e618993+,placement,-0.0502,-0.0592,,,,,,"RTL trial: the calendar entries under the pointer registered a cycle ahead. Worst path in the slot list builder (step to entry_q). Bench results unchanged. Not kept."
+place_entry_ahead_step,e618993+,placement,-0.1237,-0.5308,,,,,,"RTL trial: as place_entry_ahead, and the slot list builder's entry selected by a one-hot step. Worst path moved to slot bank 2 (head to store_addr). Not kept."
+place_setup_repair,c3f315f,placement,0.0344,0.0,-0.0063,509,,23403,132654,"Frozen RTL, setup repair after legalization in the placement stage: meets the -50 ps bar of the trial netlist. Same figure with 4 and 8 threads. The placement estimate has 417 gcell edges over by 509 tracks; the route stages clear it. Placed netlist proved equal to the RTL. Recorded in Placement of the frozen RTL: setup repair before the tree."
+final_place_repair,c391da0,final,0.0018,0.0,0.0078,10,0,24617,146555,"Flow of c3f315f (placement setup repair) to GDS. Guides 10 gcell edges over by 10 tracks, routed with 0 violations. The routed database read -31.9 ps of setup; the timing ECO closed it with 529 cells (439 hold buffers on the port paths) and routed 888 nets again with 0 violations. 191,320 fill cells, 0 rule violations after fill."
