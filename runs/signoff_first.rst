@@ -133,3 +133,71 @@ database had not reported when the run was stopped. The first run's
 unfinished DRC windows had shown markers outside the stock block's list
 (GCUT.AUX.1 at cell abutments and M4.W.5 among them); the second run's DRC
 drew 103 of 513 windows and passed, so the rest of the die is not judged.
+
+Third run: chain tail and timing ECO
+------------------------------------
+
+The database of run ``final_chain_tail`` (flow of ``e618993``, frozen
+RTL) was judged with 8 jobs from a copy of the checkout. The run was
+stopped after 65 minutes, while the timing audits of both modes at SS were
+still running, to start the whole run of the later flow; every check below
+had reported.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 105 s
+   FAIL  placement    4 of 5 items passed, 165 s
+           fail pending/legal: nothing fails under the pending row olbia_fxs:placement:legal: remove the row
+   PASS  design       14 of 14 items passed, 152 s
+   PASS  structure    7 of 7 items passed, 205 s
+   PASS  grid         7 of 7 items passed, 222 s
+   PASS  macros       7 of 7 items passed, 255 s
+   OPEN  bench        14 of 16 items passed, 258 s
+   OPEN  coverage     1 of 2 items passed, 258 s
+   PASS  crossings    10 of 10 items passed, 508 s
+   FAIL  equiv        6 of 7 items passed, 654 s
+           fail pending/registers: nothing fails under the pending row olbia_fxs:equiv:registers: remove the row
+   OPEN  mutants      0 of 1 items passed, 1637 s
+   PASS  lvs          7 of 7 items passed, 1670 s
+   OPEN  power        0 of 1 items passed, 1783 s
+   OPEN  ir           0 of 1 items passed, 1783 s
+   PASS  electrical   13 of 13 items passed, 2649 s
+   PASS  parasitics   3 of 3 items passed, 2669 s
+   FAIL  rtl          7 of 8 items passed, 2672 s
+           fail pending/registers: nothing fails under the pending row olbia_fxs:rtl:registers: remove the row
+   FAIL  slack        42 of 43 items passed, 2681 s
+           fail pending/*: nothing fails under the pending row olbia_fxs:slack: remove the row
+   PASS  corners      11 of 11 items passed, 2684 s
+   OPEN  gatesim      20 of 24 items passed, 2898 s
+   PASS  routing      6 of 6 items passed, 3564 s
+   PASS  drc          3 of 3 items passed, 3912 s
+           note: the deck ran on 103 of the die's 513 windows; --seed draws others
+
+Each FAIL line is a pending row with nothing left under it: the fill in the
+pin edge blockages, the equivalence and RTL misses of the management FIFO
+(cause and fix in the record Equivalence miss: the chain tail after the
+clock tree) and the hold misses of the management inputs (record Timing ECO
+on the routed database: port hold) are all gone, and the rows were taken
+off. The gate-level runs now fail only in ``workload`` and ``200g``, as the
+RTL runs do. The worst paths in the timing reports of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - func
+     - +48.9 ps
+     - +224.2 ps
+     - +27.5 ps
+     - +9.6 ps
+   * - shift
+     - +791.1 ps
+     - +899.2 ps
+     - +27.5 ps
+     - +9.6 ps
+
+Coverage, mutants, power and IR drop still need a passing workload run.
