@@ -488,7 +488,8 @@ proc next_scan_input {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return [$iterm getInst]
         }
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]] || [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
           set output [[[$iterm getInst] findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend following $output
