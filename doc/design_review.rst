@@ -327,3 +327,44 @@ was changed only where that run failed.
        blocks 5 to 7 only from the shim-to-shim FIFO, or Idle.
      - ``overhead``: each channel alone and both together on every
        instance; a block in the other channel's position fails the run.
+
+Cases from the grant counts
+---------------------------
+
+Counting grants in the ``workload`` and ``200g`` runs of the frozen RTL
+gave two more cases. Neither is fixed yet, and both runs fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R21
+     - With every slot assigned and eight one-slot and four two-slot
+       clients, the starvation bar fires about once in 16 cycles. A barred
+       big client loses its pointer offer, and the 16-slot clients lose
+       about 18% of their offers to it against the 22% that the 1.28
+       margin leaves. Shorter beats and dropped second chances take the
+       rest, and clients 0, 1 and 4 underrun.
+     - serious
+     - Open. The rule needs a change of the specification, for example a
+       barred big client keeps its grant for the next cycle and the bar
+       holds only the queues that the starving client does not fit. Such
+       changes were measured and moved the misses between seeds and into
+       ``200g``, so none is taken yet.
+     - ``workload`` with seeds 1 to 3 (28, 12 and 3 empty positions)
+   * - R22
+     - The starvation bar in the RTL starts two cycles after the starving
+       client is chosen and ends the cycle after its grant, where the
+       specification bars the other clients from the choice until the
+       grant. At 200G a one-slot client then has its queue taken by a
+       bank-mate's full beat in those two cycles, and it underruns.
+     - serious
+     - Open. A bar that follows the specification gave 3, 7 and 3 empty
+       positions in ``workload`` and three error blocks in ``200g``, so
+       the timing of the bar is decided together with R21.
+     - ``200g`` (client 4, one error block)
