@@ -201,3 +201,80 @@ RTL runs do. The worst paths in the timing reports of this run:
      - +9.6 ps
 
 Coverage, mutants, power and IR drop still need a passing workload run.
+
+Fourth run: the present flow, to the verdict
+--------------------------------------------
+
+The database of run ``final_place_repair`` (flow of ``c391da0``, frozen
+RTL) was judged with 8 jobs and ``--record`` from a copy of the checkout at
+``8812c36``. It is the first whole run that reached its verdict, after 101
+minutes, and it wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 96 s
+   PASS  placement    4 of 4 items passed, 143 s
+   PASS  design       14 of 14 items passed, 151 s
+   PASS  structure    7 of 7 items passed, 162 s
+   PASS  grid         7 of 7 items passed, 187 s
+   PASS  macros       7 of 7 items passed, 217 s
+   OPEN  bench        14 of 16 items passed, 217 s
+   OPEN  coverage     1 of 2 items passed, 218 s
+   PASS  crossings    10 of 10 items passed, 499 s
+   PASS  equiv        6 of 6 items passed, 681 s
+   PASS  lvs          7 of 7 items passed, 1383 s
+   OPEN  power        0 of 1 items passed, 1510 s
+   OPEN  ir           0 of 1 items passed, 1510 s
+   PASS  electrical   13 of 13 items passed, 2208 s
+   PASS  parasitics   3 of 3 items passed, 2228 s
+   PASS  slack        42 of 42 items passed, 2237 s
+   PASS  corners      11 of 11 items passed, 2238 s
+   OPEN  mutants      0 of 1 items passed, 2324 s
+   OPEN  gatesim      20 of 24 items passed, 2757 s
+   PASS  rtl          7 of 7 items passed, 3026 s
+   PASS  routing      6 of 6 items passed, 3320 s
+   PASS  drc          3 of 3 items passed, 3689 s
+           note: the deck ran on 103 of the die's 513 windows; --seed draws others
+   ERROR sdc          0 of 1 items passed, 6071 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+   ERROR exceptions   0 of 1 items passed, 6071 s
+   ERROR constrained  0 of 1 items passed, 6071 s
+   ERROR clocks       0 of 1 items passed, 6071 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   figures: synth_cells=1.1956e+05 die_area_um2=48440 core_area_um2=46530 cell_area_um2=22184 wire_length_um=1.4344e+06 period_ns=1 setup_slack_ns=0.00011 hold_slack_ns=0.009648
+   SIGNOFF FAIL olbia_fxs (not signed off): 17 passed; failed: clocks, sdc, constrained, exceptions; open: bench, coverage, mutants, gatesim, power, ir, goals
+
+Every layout, equivalence and timing check that reported passes. The worst
+paths of its timing reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - func
+     - +0.1 ps
+     - +195.9 ps
+     - +27.1 ps
+     - +9.6 ps
+   * - shift
+     - +799.2 ps
+     - +902.7 ps
+     - +27.1 ps
+     - +9.6 ps
+
+The worst setup path runs from ``mgmt_data[32]`` into a management FIFO
+entry, one of the port paths that the timing ECO padded for hold.
+
+The four checks that read the timing audit failed on its time-out. The
+audit traces the paths of every port before and after the constraints are
+applied. In the functional mode at SS it had traced 159 of the 1,265 ports
+with the constraints applied when it was stopped at 60 minutes, and 207 in
+the shift mode. Why the search per port takes that long on this layout is
+not known yet, and a run with a longer time-out was not tried. The four
+checks stand in ``signoff/pending`` with that figure. Bench, coverage,
+mutants, gate-level runs, power, IR drop and the throughput goal are open
+on the two failing bench runs, as before.

@@ -9,52 +9,54 @@ two-port macros, and hands the PCS slot, overhead and pad blocks with
 calendars A and B and a hitless switch. It is one flat level, `olbia_fxs`,
 in ASAP7 at 1.0 GHz.
 
-![Routed layout of commit 363fe25](doc/images/layout_routed.png)
+![Routed layout of commit c391da0](doc/images/layout_routed.png)
 
 The picture is drawn by `make pictures-routed` and scaled to 1,000 pixels.
 
 The block is **not signed off**. The RTL is frozen (below) and routed to a
-GDS with hand-off views. Two whole sign-off runs were started on routed
-GDS; neither reached its verdict (run record First whole sign-off runs).
-Ten of the twelve bench runs pass. The open items stand in
+GDS with hand-off views. The last whole sign-off run, on the routed
+database of commit `c391da0`, reached its verdict: SIGNOFF FAIL. Every
+layout, equivalence and timing check that reported passes, and the four
+checks that read the timing audit failed on its time-out. Ten of the twelve
+bench runs pass. The two that fail, and the checks that need them, stand in
 `signoff/pending` with their figures, and the list below names them.
 
 ## RTL freeze
 
 RTL freeze is declared at commit `e83d5a4`. From then on an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit message. The outline is fixed at freeze in the flow's settings:
-260.766 x 185.760 um, the core that the 47% rule gave for the frozen
-netlist.
+commit message. No RTL change has been made since. The outline is fixed at
+freeze in the flow's settings: 260.766 x 185.760 um, the core that the 47%
+rule gave for the frozen netlist.
 
 ## Targets
 
-Layout figures come from the routed run `final_frozen` (commit `363fe25`,
-RTL of `e83d5a4`) in `runs/runs.csv`, with the flow's own extraction, and
-bench figures from commit `b16db14`, unless another run is named. The
-lines that the sign-off runs printed are in the record First whole sign-off
-runs; no run has reached its verdict, so there is no `runs/signoff.csv`
-yet.
+Layout figures come from the routed run `final_place_repair` (commit
+`c391da0`, RTL of `e83d5a4`) in `runs/runs.csv`, with the flow's own
+extraction, sign-off figures from the whole run of that database
+(`runs/signoff.csv`, record First whole sign-off runs, fourth run), and bench
+figures from commit `53814b8`, unless another run is named.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | worst slack +9.0 ps at SS with the flow's extraction; every setup item of both modes at SS, TT and FF passes at sign-off | `final_frozen`, sign-off |
-| core_clk at placement | within 5% of the period (-50 ps) with estimated wires | -104.8 ps in the ingress grant logic (pointer to hit_sw): missed, open | `place_frozen` |
-| Hold | met at FF, 8 ps uncertainty | +10.6 ps in the flow, but sign-off finds 4 endpoints from one management port input missing by up to 8.7 ps at FF (6.7 ps at SS): open | `final_frozen`, sign-off |
-| apb_clk | 100 MHz, asynchronous | timed in both modes; crossings pass at sign-off (10 of 10) | `final_frozen`, sign-off |
-| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | from the mean clock arrival in the SDC, sourced again after the tree; every setup item passes at sign-off, and one management input misses hold (row above) | `final_frozen`, sign-off |
-| Modes | functional and scan shift at 100 MHz | both timed in the flow and at sign-off | `final_frozen`, sign-off |
-| Full scan, clock gating | 16 chains, gates on scan_en | 25,537 scan flops in 16 chains (15 of 1,696 or 1,697 on core_clk, one of 84 on apb_clk); the shift simulation passes through every chain and fails on a broken one | `final_frozen` |
-| Outline | rectangle 1.4:1, 47% starting utilization | 260.766 x 185.760 um, 1.404:1, 47.14% | `final_frozen` |
-| Edges | client west, PCS east, APB and management south | all pins on their edges (own check on the routed DEF) | `final_frozen` |
-| Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,074 M7 tracks (33.51%) in 21 bands, no signal wire in them | `final_frozen` |
-| Static IR drop | within 2% per rail, 3 mW per macro, fed at the top's M8 crossings | not yet judged by sign-off (it needs the workload run to pass on the netlist); the router's estimate on the first routed block was 1.13% VDD and 1.18% VSS | `final_first` |
-| SLVT share | at most 32% of cells | 6.78% of 145,468 cells | `final_frozen` |
-| Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 351.8 ps mean, 116.9 ps skew, macros within 34.8 ps of the mean; apb_clk 118.9 ps, 4.2 ps | `final_frozen` |
+| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +0.1 ps at SS at sign-off, on the management inputs into the FIFO entries that the timing ECO padded for hold; TT +128.5 ps, FF +195.9 ps; +1.8 ps in the flow | `final_place_repair`, sign-off |
+| core_clk at placement | within 5% of the period (-50 ps) with estimated wires | +34.4 ps after the placement's setup repair (-104.8 ps before it) | `place_setup_repair` |
+| Hold | met at FF, 8 ps uncertainty | +9.6 ps at FF at sign-off (register to register in the CSR), +27.1 ps at SS; +7.8 ps in the flow | `final_place_repair`, sign-off |
+| apb_clk | 100 MHz, asynchronous | timed in both modes; crossings pass at sign-off (10 of 10) | sign-off |
+| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | from the mean clock arrival in the SDC, sourced again after the tree; every slack item passes at sign-off | sign-off |
+| Modes | functional and scan shift at 100 MHz | both timed in the flow and at sign-off | sign-off |
+| Full scan, clock gating | 16 chains, gates on scan_en | 25,537 scan flops in 16 chains (15 of 1,696 or 1,697 on core_clk, one of 84 on apb_clk); the shift simulation passes through every chain and fails on a broken one | `final_place_repair` |
+| Outline | rectangle 1.4:1, 47% starting utilization | 260.766 x 185.760 um, 1.404:1, 47.14% | `final_place_repair` |
+| Edges | client west, PCS east, APB and management south | all pins on their edges (own check on the routed DEF) | `final_place_repair` |
+| Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,074 M7 tracks (33.51%) in 21 bands, no signal wire in them | `final_place_repair` |
+| Static IR drop | within 2% per rail, 3 mW per macro, fed at the top's M8 crossings | not judged by sign-off: it needs the workload run to pass on the netlist. The router's estimate on the first routed block was 1.13% VDD and 1.18% VSS | `final_first` |
+| SLVT share | at most 32% of cells | 5.03% of 147,140 cells | `final_place_repair` |
+| Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 375.7 ps mean, 91.2 ps skew, macros within 23.4 ps of the mean; apb_clk 118.4 ps, 3.4 ps | `final_place_repair` |
 | Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run; the own latency check also needs a passing workload run, so it fails for now | bench |
 | Throughput | at least 412.0 Gb/s of client blocks | open: the workload run fails on 28 empty positions, so no figure is taken | bench `workload` |
-| Size | about 50,000 cells as placed | 119,573 synthesized, 144,883 placed and routed (fill and taps aside) | `final_frozen` |
-| Sign-off | SIGNOFF PASS | not reached: no whole run has ended; DRC (103 of 513 windows), LVS, crossings and every setup item pass on the frozen database, and the printed misses are fixed or listed | sign-off |
+| Size | about 50,000 cells as placed | 119,573 synthesized, 146,555 placed and routed (fill and taps aside) | `final_place_repair` |
+| Bench time | twelve runs under 40 s in Verilator | 38.0 s of simulation at sign-off | bench |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 17 checks pass (among them equivalence, RTL comparison, slack, electrical, LVS, DRC on 103 of 513 windows, routing, crossings); clocks, sdc, constrained and exceptions failed on the timing audit's time-out; bench, coverage, mutants, gate-level runs, power, IR drop and the throughput goal are open on the two failing bench runs | sign-off |
 
 The block is one level, so flat timing across levels does not apply.
 
@@ -62,14 +64,25 @@ The block is one level, so flat timing across levels does not apply.
 
 Closed:
 
-- Specification (`doc/interface.rst`), plan, design review (R1 to R20,
-  with the second review's six cases) and integration notes; reference
-  model and self-checking bench with twelve runs, the same logs in the
-  compiled and the event-driven simulator.
+- Specification (`doc/interface.rst`), plan, design review (R1 to R22,
+  with the second review's six cases and two open cases from the grant
+  counts) and integration notes; reference model and self-checking bench
+  with twelve runs, the same logs in the compiled and the event-driven
+  simulator.
 - Full RTL at full size, frozen; layout through scan stitching, clock
-  trees, global and detailed routing, fill and GDS, and the hand-off views
-  (`make views`): GDS, LEF, Liberty and SPEF for the slow and fast corners,
-  netlists, SDC for both modes, pin table.
+  trees, global and detailed routing, a timing ECO on the routed database,
+  fill and GDS, and the hand-off views (`make views`): GDS, LEF, Liberty
+  and SPEF for the slow and fast corners, netlists, SDC for both modes, pin
+  table.
+- The final netlist is proved equal to the synthesized one and to the RTL
+  at sign-off. The earlier miss in one management FIFO came from the clock
+  tree stage's chain re-stitching (record Equivalence miss: the chain tail
+  after the clock tree).
+- Every setup and hold item of both modes at SS, TT and FF passes at
+  sign-off; the management inputs' hold misses are padded by the timing ECO
+  (record Timing ECO on the routed database: port hold).
+- Placed timing meets the trial netlist's -50 ps bar (record Placement of
+  the frozen RTL: setup repair before the tree).
 - The project's own checks of the targets that sign-off does not measure
   (floorplan and scan on the placed and routed design, SLVT share, clock
   tree, latency, scan shift), each shown to fail on a bad input in
@@ -77,32 +90,41 @@ Closed:
 
 Open (see `signoff/pending`):
 
-- Two bench runs fail. `workload` leaves 28 of 124,993 slot positions of
-  its window without a client block, so sign-off takes no throughput figure.
-  `200g` gives one error block for client 4 in its random-request phase.
-- Coverage and mutants are in CI but give no figure while a bench run
-  fails. An own count over the data of an earlier bench reached about 98%
-  of lines and branches.
-- Placed timing of the frozen RTL misses the trial netlist's bar: -104.8 ps
-  at placement in the ingress grant logic, although the routed block meets
-  setup after the tree's repair. An RTL change for it would cite run
-  `place_frozen`.
-- The frozen database's final netlist is **not equal** to the synthesized
-  one in one management FIFO (267 registers): the setup repair after the
-  tree rebuilt its logic cones wrongly. A trial whose setup repair swapped
-  no pins and rebuilt no logic reached only -44.8 ps at global routing and
-  left 11 tracks of overflow in the guides, so the flow was left as it is
-  and the miss is open. The hand-off views of the frozen database must not
-  be used.
-- No whole sign-off run has reached its verdict. DRC, power, IR drop, the
-  timing audits and gate-level runs of the frozen database are not judged
-  yet, and the fix of the fill inside the pin edge blockages (commit
-  `40f076c`) has not been judged by sign-off.
-- The bench's twelve runs take 43 s together at sign-off, above the 40 s
-  that makes gate-level runs and mutants practical.
-- The workload's throughput depends on the seed (28, 12 and 3 empty
-  positions for seeds 1 to 3), and the 200G runs underrun when the
-  requests exceed the PHY's average over 64 cycles; both are listed.
+- Two bench runs fail (design review R21 and R22). `workload` leaves 28 of
+  124,993 slot positions of its window without a client block (12 and 3
+  with seeds 2 and 3), all underruns of the 16- and 8-slot clients, because
+  the small clients' starvation bar costs the big clients about 18% of
+  their grant offers. `200g` gives one error block for a one-slot client.
+  The fix needs a change of the grant rules in the specification.
+- Sign-off takes no throughput figure, and coverage, mutants, power and IR
+  drop give none while a bench run fails. An own count over the data of an
+  earlier bench reached about 98% of lines and branches.
+- The own latency check needs a passing workload run.
+- The timing audit behind the clocks, sdc, constrained and exceptions
+  checks did not finish within its 60-minute time-out: it had traced 159
+  of the 1,265 ports with the constraints applied. The cause is not known
+  yet, and a longer time-out was not tried.
+
+Weaknesses found and not yet mended:
+
+- The workload run counts inserted Idle blocks as client blocks, so a small
+  client whose source never starts is not noticed; with seed 2 five of the
+  eight one-slot clients sent nothing in the window.
+- A bench source starts only when its client's `cl_ready` is high in the
+  cycle its slot is read, so a one-slot client can wait long for its start;
+  the `pauses` run passes with its phases as they are, and failed when its
+  first phase was shortened.
+- The `ppm` run allows about 10 deleted and 10 inserted Idle blocks with
+  tolerances of 36 and 56, so it catches only gross errors of the rate
+  adaptation.
+- The bench's calendar switch source moves to the new rate six rounds
+  before the switch, while a rate-locked client writes about four rounds
+  ahead.
+- The router times an input's hold from its reference register's late
+  clock arrival, where sign-off takes the early one; the timing ECO covers
+  it with a fixed 50 ps (`tools/README.rst`). That pads the management
+  inputs more than the slow corner needs: their setup is the worst of the
+  block at sign-off, +0.1 ps at SS.
 
 ## Repository
 
