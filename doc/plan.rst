@@ -235,8 +235,10 @@ once it is known, to the beat's block count and then to the blocks on that
 bank's write lanes. Because the real queue follows the same recursion with
 amounts no larger, it never exceeds eight entries. A client of fewer than
 eight slots keeps up to two grants it could not use and goes ahead while
-its fill is three rounds or less. One that has waited 24 cycles at such a
-fill holds back the clients that share its banks until it has had a grant.
+its fill is three rounds or less. One that has waited 12 to 16 cycles at
+such a fill holds back the clients that share its banks until it has had a
+grant. With many small clients that bar costs the big clients more grants
+than the margin allows (design review R21).
 The interface specification gives the port-level rules, and the run record
 Bench runs: from reservation to permission by calendar position gives the
 figures that led here.
