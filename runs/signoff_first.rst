@@ -273,8 +273,12 @@ The four checks that read the timing audit failed on its time-out. The
 audit traces the paths of every port before and after the constraints are
 applied. In the functional mode at SS it had traced 159 of the 1,265 ports
 with the constraints applied when it was stopped at 60 minutes, and 207 in
-the shift mode. Why the search per port takes that long on this layout is
-not known yet, and a run with a longer time-out was not tried. The four
+the shift mode. A session of its own on the run's database, parasitics
+and constraints then took about 2.3 s for the path search from each input
+port, after 70 s for the first, so each census of the 1,265 ports needs
+about 48 minutes and the audit about 100. The configuration now sets
+``patience = 3``, which triples the time-outs; no whole run has been made
+with it yet. The four
 checks stand in ``signoff/pending`` with that figure. Bench, coverage,
 mutants, gate-level runs, power, IR drop and the throughput goal are open
 on the two failing bench runs, as before.

@@ -1,6 +1,12 @@
 include = ["signoff/olbia_fxs.limits.toml", "signoff/olbia_fxs_sources.toml"]
 design = "design.json"
 
+# The timing audit traces every port alone before and after the constraints
+# are applied. On the routed block an input's search took about 2.3 s, so
+# the audit of one mode and corner needs about 100 minutes, beyond the
+# default time-out of 60.
+patience = 3
+
 [files]
 synth = "build/synth/olbia_fxs.v"
 def = "build/final/olbia_fxs.def"

@@ -101,9 +101,10 @@ Open (see `signoff/pending`):
   earlier bench reached about 98% of lines and branches.
 - The own latency check needs a passing workload run.
 - The timing audit behind the clocks, sdc, constrained and exceptions
-  checks did not finish within its 60-minute time-out: it had traced 159
-  of the 1,265 ports with the constraints applied. The cause is not known
-  yet, and a longer time-out was not tried.
+  checks did not finish within its 60-minute time-out: it traces each of
+  the 1,265 ports alone before and after the constraints, and an input's
+  search took about 2.3 s on this layout. The configuration now triples
+  the time-outs (`patience = 3`); no whole run has been made with it.
 
 Weaknesses found and not yet mended:
 
