@@ -351,12 +351,16 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        margin leaves. Shorter beats and dropped second chances take the
        rest, and clients 0, 1 and 4 underrun.
      - serious
-     - Open. The rule needs a change of the specification, for example a
-       barred big client keeps its grant for the next cycle and the bar
-       holds only the queues that the starving client does not fit. Such
-       changes were measured and moved the misses between seeds and into
-       ``200g``, so none is taken yet.
-     - ``workload`` with seeds 1 to 3 (28, 12 and 3 empty positions)
+     - Open. Four changes were measured (run record Grant rules: four
+       attempts at R21 and R22): kept grants for big clients, a deferral
+       queue of six, the bar by the specification with second chances
+       kept, and write queues of twelve entries. None passes both runs
+       for six seeds (the deferral queue passes three seeds of
+       ``workload`` and three of ``200g``), so none is taken. The limit is the
+       room of one write queue for a small client's full beat, and the
+       thin fill that a client keeps after an insertion.
+     - ``workload`` with seeds 1 to 6 (28, 12, 3, 7, 4 and 10 empty
+       positions)
    * - R22
      - The starvation bar in the RTL starts two cycles after the starving
        client is chosen and ends the cycle after its grant, where the
@@ -364,7 +368,9 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        grant. At 200G a one-slot client then has its queue taken by a
        bank-mate's full beat in those two cycles, and it underruns.
      - serious
-     - Open. A bar that follows the specification gave 3, 7 and 3 empty
-       positions in ``workload`` and three error blocks in ``200g``, so
-       the timing of the bar is decided together with R21.
-     - ``200g`` (client 4, one error block)
+     - Open. A bar that follows the specification passes ``200g`` for
+       seeds 1 to 3 only together with kept grants for big clients, and
+       fails seeds 4 to 6 with one error block each, so the timing of the
+       bar is decided together with R21.
+     - ``200g`` with seeds 1 to 6 (one error block of client 4, 4, 0, none,
+       two of client 0, one of client 1)
