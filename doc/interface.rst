@@ -205,7 +205,8 @@ packets only.
   the reader's could reach the memory after its read. A client is behind after it is enabled too, so
   a client that sends no start block has only Idle blocks sent for it. A
   behind client's blocks are dropped, and counted in ``CNT_DROPPED``, up to
-  its next start block. Its writes restart with that start block at the
+  its next start block, also between packets, and the Insertion rule does
+  not act on a behind client. Its writes restart with that start block at the
   first slot of the round ``LOW_WM + 1`` rounds after the reader's (at
   most 11), or at its own next write position if that is later, and the
   mark is cleared. The extra round is slack. A client is marked behind one
@@ -216,8 +217,8 @@ packets only.
 
 So the blocks that a client sends leave the PCS port in their order, and
 the only differences are Idle blocks deleted or inserted between packets,
-error blocks for underruns, and the blocks dropped after an underrun up to
-the next start block.
+error blocks for underruns, and the blocks that a behind client sends up to
+its next start block, which are dropped.
 
 PCS port
 --------

@@ -149,4 +149,7 @@ Not checked: the patches were not synthesized or placed, the mutants and
 coverage checks were not run on them, and ``200g`` and ``workload`` were run
 only for seeds 1 to 6. In ``workload`` seed 1 of the frozen RTL, run with the
 bench's ``+lenient`` switch so that it reaches its end, ``CNT_DROPPED`` reads
-584 where the bench expects 583. The cause was not found.
+584 where the bench expects 583. A trace found the bench at fault: client 1
+was marked behind between packets after a lost grant, and the RTL dropped
+and counted the Idle block before its start block, as the Behind rule of
+the specification says, where the bench booked it as delivered.

@@ -95,7 +95,12 @@ Open (see `signoff/pending`):
   with seeds 2 and 3), all underruns of the 16- and 8-slot clients, because
   the small clients' starvation bar costs the big clients about 18% of
   their grant offers. `200g` gives one error block for a one-slot client.
-  The fix needs a change of the grant rules in the specification.
+  Four changes of the grant rules and the write queues were measured, and
+  none passes both runs for six seeds (run record Grant rules: four
+  attempts at R21 and R22). A trace showed no lost or late write: each
+  empty position is a beat that the behind rule dropped after the client
+  lost grants. The RTL stays frozen, and both cases stay open with the
+  frozen RTL's figures.
 - Sign-off takes no throughput figure, and coverage, mutants, power and IR
   drop give none while a bench run fails. An own count over the data of an
   earlier bench reached about 98% of lines and branches.
@@ -121,6 +126,15 @@ Weaknesses found and not yet mended:
 - The bench's calendar switch source moves to the new rate six rounds
   before the switch, while a rate-locked client writes about four rounds
   ahead.
+- After an insertion a client writes `LOW_WM + 1` rounds ahead, less the
+  blocks that wait at its source, and a rate-locked client never gains
+  fill again, so one or two lost grants reach the behind rule.
+- The bench expects no client to be behind between packets outside the
+  pause runs, and books an Idle block that a behind client sends just
+  before its start block as delivered. The RTL drops and counts it, as the
+  specification's Behind rule says. In `workload` with seed 1, run with the
+  bench's `+lenient` switch so that it reaches its end, `CNT_DROPPED` then
+  reads 584 where the bench expects 583 (client 1, after a lost grant).
 - The router times an input's hold from its reference register's late
   clock arrival, where sign-off takes the early one; the timing ECO covers
   it with a fixed 50 ps (`tools/README.rst`). That pads the management
