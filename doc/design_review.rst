@@ -349,7 +349,9 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        big client loses its pointer offer, and the 16-slot clients lose
        about 18% of their offers to it against the 22% that the 1.28
        margin leaves. Shorter beats and dropped second chances take the
-       rest, and clients 0, 1 and 4 underrun.
+       rest. Client 0 gets about 94% of its calendar rate, the rate
+       adapter fills the gap with Idle blocks, and clients 0, 1 and 4
+       underrun when a packet outlasts their fill.
      - serious
      - Open. Four changes were measured (run record Grant rules: four
        attempts at R21 and R22): kept grants for big clients, a deferral

@@ -193,6 +193,15 @@ packets only.
   empty, and an empty entry of an assigned slot that is read while its client
   is between packets goes out as an Idle block, counted in
   ``CNT_IDLE_INSERTED``.
+* **Landing limit.** For a client of ``n`` slots, the ``LOW_WM`` compare of
+  the Insertion rule and the round at which an insertion or a restart lands
+  are both held to at most ``12 - min(8, ceil(48 / n))`` rounds after the
+  reader's (4 for up to six slots, 6 for eight, 9 for sixteen, 11 for 48 or
+  more). ``n`` is taken in the calendar in use and, while a switch is
+  scheduled, also in the new one, the smaller limit applying. For a client
+  of seven slots or more, the entries from the landing round to the end of
+  the window then hold six beats, the most that can be granted and not yet
+  placed.
 * **Underrun.** An empty entry read while its client is inside a packet goes
   out as an error block and is counted in ``CNT_UNDERRUN``. The client is
   then between packets at the reader, and ``CLIENT_CFG.UNDERRUN`` is set.

@@ -28,6 +28,15 @@ Each empty position is a block that the behind rule dropped on purpose:
   source's backlog grew to 25 blocks, so the grants, not the source, held
   it back. Its fill fell from 5 rounds to 2 and a whole beat was dropped.
 
+The shortfall is steady, not a burst. In ``workload`` with seed 1 on the
+frozen RTL, client 0 (16 slots) had 1.18 blocks a cycle accepted between
+cycles 18,000 and 27,000 against the 1.25 of its calendar rate, and its
+source's backlog grew from 13 to 684 blocks. The rate adapter fills the
+gap with inserted Idle blocks whenever a beat begins between packets, so
+the fill stays near ``LOW_WM`` until a packet outlasts it. The throughput
+figure of the run counts those Idle blocks, so it does not show the
+shortfall.
+
 Counting the pointer offers of ``workload`` (seed 1, 20,000-cycle window)
 gives where the grants of the big clients go:
 
@@ -140,10 +149,12 @@ from one run to the other. None was synthesized, so their timing is not
 known. The frozen RTL stays. Both cases stay open in the design review and
 in the pending list, with the frozen RTL's figures.
 
-The fill after an insertion is a second cause that none of the attempts
-touches. The writer restarts ``LOW_WM + 1`` rounds ahead, less the blocks
-that wait at the source, and a rate-locked client never gains fill again,
-so one or two lost grants reach the behind rule.
+We also raised the landing round of an insertion to ``LOW_WM + 2`` and
+``LOW_WM + 3``, allowed an insertion after a terminate inside a beat, and,
+for comparison only, gave the big clients a ``LOW_WM`` of 4 and 5 in the
+bench. Only the higher ``LOW_WM`` helped (with attempt A and ``LOW_WM`` 5,
+7 of 24 seeds of ``workload`` passed). A higher fill hides the shortfall for
+longer but does not remove it, so none of these is taken either.
 
 Not checked: the patches were not synthesized or placed, the mutants and
 coverage checks were not run on them, and ``200g`` and ``workload`` were run

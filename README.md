@@ -115,7 +115,11 @@ Weaknesses found and not yet mended:
 
 - The workload run counts inserted Idle blocks as client blocks, so a small
   client whose source never starts is not noticed; with seed 2 five of the
-  eight one-slot clients sent nothing in the window.
+  eight one-slot clients sent nothing in the window. It also hides a steady
+  shortfall: with seed 1, client 0 had 1.18 blocks a cycle accepted against
+  the 1.25 of its calendar rate, and its source's backlog grew to 684
+  blocks (run record Grant rules: four attempts at R21 and R22). The bench
+  bounds neither the backlog nor the Idle blocks inserted.
 - A bench source starts only when its client's `cl_ready` is high in the
   cycle its slot is read, so a one-slot client can wait long for its start;
   the `pauses` run passes with its phases as they are, and failed when its
@@ -126,9 +130,6 @@ Weaknesses found and not yet mended:
 - The bench's calendar switch source moves to the new rate six rounds
   before the switch, while a rate-locked client writes about four rounds
   ahead.
-- After an insertion a client writes `LOW_WM + 1` rounds ahead, less the
-  blocks that wait at its source, and a rate-locked client never gains
-  fill again, so one or two lost grants reach the behind rule.
 - The bench expects no client to be behind between packets outside the
   pause runs, and books an Idle block that a behind client sends just
   before its start block as delivered. The RTL drops and counts it, as the
