@@ -1,10 +1,10 @@
 First whole sign-off runs
 =========================
 
-Two whole runs of ``signoff run signoff/olbia_fxs.toml`` were made on
-routed GDS of the full design. Neither reached its verdict, so there is no
-``runs/signoff.csv`` yet. Each check's line is printed when it ends, and
-the lines below are those that were printed.
+Five whole runs of ``signoff run signoff/olbia_fxs.toml`` were made on
+routed GDS of the full design. The first three did not reach their
+verdict. Each check's line is printed when it ends, and the lines below are
+those that were printed.
 
 First run: netlist of commit ``bf83f6a``
 ----------------------------------------
@@ -282,3 +282,44 @@ with it yet. The four
 checks stand in ``signoff/pending`` with that figure. Bench, coverage,
 mutants, gate-level runs, power, IR drop and the throughput goal are open
 on the two failing bench runs, as before.
+
+Fifth run: the timing audit with tripled time-outs
+--------------------------------------------------
+
+The same database (run ``final_place_repair``) was judged again with 8 jobs
+and ``--record`` from a copy of the checkout at ``2be339a``, which sets
+``patience = 3``. The run took 155 minutes. The timing audit finished in
+both modes, and the four checks that read it passed every item. They
+failed only because their pending rows had nothing left to hold:
+
+.. code-block:: text
+
+   FAIL  exceptions   3 of 4 items passed, 9290 s
+           fail pending/run: nothing fails under the pending row olbia_fxs:exceptions:run: remove the row
+   FAIL  clocks       16 of 17 items passed, 9292 s
+           fail pending/run: nothing fails under the pending row olbia_fxs:clocks:run: remove the row
+   FAIL  constrained  19 of 20 items passed, 9292 s
+           fail pending/run: nothing fails under the pending row olbia_fxs:constrained:run: remove the row
+           note: timed by set_max_delay alone, with no port budget: apb_rst_n, core_rst_n
+   FAIL  sdc          21 of 22 items passed, 9294 s
+           fail pending/run: nothing fails under the pending row olbia_fxs:sdc:run: remove the row
+   OPEN  goals        0 of 1 items passed, 0 s
+   SIGNOFF FAIL olbia_fxs (not signed off): 17 passed; failed: clocks, sdc, constrained, exceptions; open: bench, coverage, mutants, gatesim, power, ir, goals
+
+The other checks gave the same results as in the fourth run. Lines from the
+audit's items:
+
+.. code-block:: text
+
+   port_skew/func/SS/core_clk  0.022783 ns (at most 0.05); 0 of 3249 port registers over
+   port_skew/func/SS/apb_clk   0.0019523 ns (at most 0.5); 0 of 81 port registers over
+   endpoints/func              0 endpoints are unconstrained
+   crossings/func              every path between clocks is timed or bounded
+   reasons                     0 of 14 exceptions have no reason
+   paths                       0 of 14 exceptions match no path in any mode
+
+The four rows were removed from ``signoff/pending``, and the run's figures,
+now with the audit's (105,771 timed endpoints, 14 exceptions over 358
+endpoints), are in ``runs/signoff.csv``. With the rows gone, a run of this
+database would end SIGNOFF OPEN, with the bench and the checks that need it
+open; that run has not been made.

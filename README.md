@@ -15,10 +15,11 @@ The picture is drawn by `make pictures-routed` and scaled to 1,000 pixels.
 
 The block is **not signed off**. The RTL is frozen (below) and routed to a
 GDS with hand-off views. The last whole sign-off run, on the routed
-database of commit `c391da0`, reached its verdict: SIGNOFF FAIL. Every
-layout, equivalence and timing check that reported passes, and the four
-checks that read the timing audit failed on its time-out. Ten of the twelve
-bench runs pass. The two that fail, and the checks that need them, stand in
+database of commit `c391da0` from a copy of commit `2be339a`, gave SIGNOFF
+FAIL after 155 minutes. Every check that judged the design passes,
+among them the timing audit's four checks, which had timed out before. They
+failed only on their pending rows, which had nothing left to hold, and the
+rows are gone. Ten of the twelve bench runs pass. The two that fail, and the checks that need them, stand in
 `signoff/pending` with their figures, and the list below names them.
 
 ## RTL freeze
@@ -34,7 +35,7 @@ rule gave for the frozen netlist.
 Layout figures come from the routed run `final_place_repair` (commit
 `c391da0`, RTL of `e83d5a4`) in `runs/runs.csv`, with the flow's own
 extraction, sign-off figures from the whole run of that database
-(`runs/signoff.csv`, record First whole sign-off runs, fourth run), and bench
+(`runs/signoff.csv`, record First whole sign-off runs, fifth run), and bench
 figures from commit `53814b8`, unless another run is named.
 
 | Target | Specification | Measured | Run |
@@ -56,7 +57,7 @@ figures from commit `53814b8`, unless another run is named.
 | Throughput | at least 412.0 Gb/s of client blocks | open: the workload run fails on 28 empty positions, so no figure is taken | bench `workload` |
 | Size | about 50,000 cells as placed | 119,573 synthesized, 146,555 placed and routed (fill and taps aside) | `final_place_repair` |
 | Bench time | twelve runs under 40 s in Verilator | 38.0 s of simulation at sign-off | bench |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 17 checks pass (among them equivalence, RTL comparison, slack, electrical, LVS, DRC on 103 of 513 windows, routing, crossings); clocks, sdc, constrained and exceptions failed on the timing audit's time-out; bench, coverage, mutants, gate-level runs, power, IR drop and the throughput goal are open on the two failing bench runs | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 17 checks pass (among them equivalence, RTL comparison, slack, electrical, LVS, DRC on 103 of 513 windows, routing, crossings); clocks, sdc, constrained and exceptions pass every item and failed only on their stale pending rows, now removed; bench, coverage, mutants, gate-level runs, power, IR drop and the throughput goal are open on the two failing bench runs | sign-off, fifth run |
 
 The block is one level, so flat timing across levels does not apply.
 
@@ -83,6 +84,10 @@ Closed:
   (record Timing ECO on the routed database: port hold).
 - Placed timing meets the trial netlist's -50 ps bar (record Placement of
   the frozen RTL: setup repair before the tree).
+- The timing audit completes in both modes with the tripled time-outs and
+  its checks pass every item: no unconstrained endpoint or input, all 14
+  exceptions with a reason and a path, and a core_clk port skew of
+  22.8 ps at SS against 50 ps.
 - The project's own checks of the targets that sign-off does not measure
   (floorplan and scan on the placed and routed design, SLVT share, clock
   tree, latency, scan shift), each shown to fail on a bad input in
@@ -105,11 +110,6 @@ Open (see `signoff/pending`):
   drop give none while a bench run fails. An own count over the data of an
   earlier bench reached about 98% of lines and branches.
 - The own latency check needs a passing workload run.
-- The timing audit behind the clocks, sdc, constrained and exceptions
-  checks did not finish within its 60-minute time-out: it traces each of
-  the 1,265 ports alone before and after the constraints, and an input's
-  search took about 2.3 s on this layout. The configuration now triples
-  the time-outs (`patience = 3`); no whole run has been made with it.
 
 Weaknesses found and not yet mended:
 
