@@ -353,14 +353,17 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        adapter fills the gap with Idle blocks, and clients 0, 1 and 4
        underrun when a packet outlasts their fill.
      - serious
-     - Open. Four changes were measured (run record Grant rules: four
+     - Open. Five changes were measured (run record Grant rules: five
        attempts at R21 and R22): kept grants for big clients, a deferral
        queue of six, the bar by the specification with second chances
-       kept, and write queues of twelve entries. None passes both runs
+       kept, write queues of twelve entries, and the kept grants with an
+       elastic grant for big clients at a low fill, which removes the
+       shortfall but not every underrun. None passes both runs
        for six seeds (the deferral queue passes three seeds of
-       ``workload`` and three of ``200g``), so none is taken. The limit is the
-       room of one write queue for a small client's full beat, and the
-       thin fill that a client keeps after an insertion.
+       ``workload`` and three of ``200g``), so none is taken. The room of
+       one write queue for a small client's full beat costs the big
+       clients grants, and inserted Idle blocks hide their shortfall
+       until a packet outlasts the fill.
      - ``workload`` with seeds 1 to 6 (28, 12, 3, 7, 4 and 10 empty
        positions)
    * - R22

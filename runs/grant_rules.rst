@@ -1,9 +1,10 @@
-Grant rules: four attempts at R21 and R22
+Grant rules: five attempts at R21 and R22
 =========================================
 
 The ``workload`` and ``200g`` runs fail on the frozen RTL (design review R21
 and R22). We made four changes of the grant rules and of the write queues,
-each from a measured cause, and ran each on the bench. None passes both
+each from a measured cause, and ran each on the bench, then a fifth on top
+of the first. None passes both
 runs, so the RTL stays as frozen at ``e83d5a4`` and both cases stay open.
 The patches are kept in ``runs/grant_rules/`` and apply to commit
 ``2be339a``.
@@ -119,6 +120,9 @@ ten runs pass in every attempt.
    * - D with C
      - 15, 4, 3, 4, 6, 2
      - c5:3, ``CNT_DROPPED`` 1 too many, c0:1, c0:1, c0:1, pass
+   * - E: A with an elastic grant for hungry big clients (``elastic_grants.diff``)
+     - 1, pass, pass, 2, 2, 4
+     - c0:1, pass, c5:1, c4:1, c0:1, c5:1
 
 - **A** keeps a big client's offer that a bar takes, or that a full
   second-chance pair pushes out, as a token (at most two), offered through
@@ -140,12 +144,26 @@ ten runs pass in every attempt.
   beat fits at a queue bound of 5 or less. It adds 32 queue entries, and
   the longer queue wait has not been held against the behind margin of the
   plan.
+- **E** adds to A a fifth registered candidate: a round robin among the big
+  clients that are eligible and urgent (fill of three rounds or less), those
+  at two rounds or less first, leaving out the owner of the coming pointer
+  position. It has its own room check beside the others and is granted only
+  in a cycle in which no other candidate is. Client 0 of ``workload`` (seed
+  1) then had 1.249 blocks a cycle accepted between cycles 18,000 and 27,000
+  and its backlog stayed between 5 and 23 blocks, so the steady shortfall
+  is gone. Over seeds 1 to 12 five ``workload`` runs pass and the other
+  seven leave 1 to 4 empty positions, but ``200g`` fails in 8 of 12 seeds,
+  where A alone passed seeds 1 to 3. Its specification text is not written
+  (the patch holds A's).
 
 Not taken
 ---------
 
 No attempt passes both runs for every seed, and several move the misses
-from one run to the other. None was synthesized, so their timing is not
+from one run to the other. E comes closest in ``workload`` and is the
+starting point for further work, with the cause of its ``200g`` misses
+(error blocks of clients 0, 4 and 5 around a calendar switch and of the
+one-slot clients) still to be found. None was synthesized, so their timing is not
 known. The frozen RTL stays. Both cases stay open in the design review and
 in the pending list, with the frozen RTL's figures.
 

@@ -100,7 +100,7 @@ Open (see `signoff/pending`):
   with seeds 2 and 3), all underruns of the 16- and 8-slot clients, because
   the small clients' starvation bar costs the big clients about 18% of
   their grant offers. `200g` gives one error block for a one-slot client.
-  Four changes of the grant rules and the write queues were measured, and
+  Five changes of the grant rules and the write queues were measured, and
   none passes both runs for six seeds (run record Grant rules: four
   attempts at R21 and R22). A trace showed no lost or late write: each
   empty position is a beat that the behind rule dropped after the client
@@ -118,7 +118,7 @@ Weaknesses found and not yet mended:
   eight one-slot clients sent nothing in the window. It also hides a steady
   shortfall: with seed 1, client 0 had 1.18 blocks a cycle accepted against
   the 1.25 of its calendar rate, and its source's backlog grew to 684
-  blocks (run record Grant rules: four attempts at R21 and R22). The bench
+  blocks (run record Grant rules: five attempts at R21 and R22). The bench
   bounds neither the backlog nor the Idle blocks inserted.
 - A bench source starts only when its client's `cl_ready` is high in the
   cycle its slot is read, so a one-slot client can wait long for its start;
