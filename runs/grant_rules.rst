@@ -156,6 +156,34 @@ ten runs pass in every attempt.
   where A alone passed seeds 1 to 3. Its specification text is not written
   (the patch holds A's).
 
+Misses of E
+-----------
+
+A trace of E's ``200g`` misses found three chains, each ending in the behind
+rule two to four cycles before a granted beat would have landed:
+
+- Seed 3, client 5 (one slot in calendar A, five in B): an urgent small
+  client defers to a small client's own position, but when a second chance
+  then takes the cycle, neither gets it. A 16-cycle gap followed. Letting
+  the urgent client defer only when that owner fits and no second chance
+  is ready raised the passing ``200g`` seeds of 1 to 12 from 4 to 10, and
+  ``workload`` from 5 to 6 (a knob in a bench exploration, not a patch
+  here; not synthesized, and the other ten runs were not run with it).
+- Seed 1, client 5 (one slot, sharing bank 4 with client 4): the two
+  one-slot clients produce at the same rate, and each full beat needs the
+  queue nearly empty. From urgent to behind is about two rounds, which at
+  200G is close to the 12 to 16 cycles of the starvation age.
+- Seeds 1 and 5, client 0 at the calendar switch, where it goes from 16
+  slots to 8: it had enough grants and almost no blocks waiting. Its fill
+  of about four rounds in calendar A becomes about two in calendar B,
+  because the bench's source moves to the new rate six rounds before the
+  switch. No grant rule removes this. A change of the insertion rule for a
+  client whose slots shrink at a scheduled switch, or a review of the
+  bench's source lead, is the next step.
+
+The bench's ``expect_no_underrun`` names only the first client with error
+blocks, so a run's summary can hide others (client 5 in seed 1).
+
 Not taken
 ---------
 

@@ -129,7 +129,10 @@ Weaknesses found and not yet mended:
   adaptation.
 - The bench's calendar switch source moves to the new rate six rounds
   before the switch, while a rate-locked client writes about four rounds
-  ahead.
+  ahead. A client whose slots halve at the switch then drops to a fill of
+  about two rounds (record Grant rules: five attempts at R21 and R22).
+- The bench names only the first client with error blocks when a run
+  fails, so its summary can hide others.
 - The bench expects no client to be behind between packets outside the
   pause runs, and books an Idle block that a behind client sends just
   before its start block as delivered. The RTL drops and counts it, as the
