@@ -1604,10 +1604,25 @@ module olbia_fxs_tb;
     return total;
   endfunction
 
-  function automatic void expect_no_underrun();
+  // Every client with error blocks is named, so that one client's miss does not hide another's.
+  function automatic string error_clients();
+    string seen;
+    seen = "";
     for (int c = 0; c < NUM_CLIENTS; c++)
-      if (board[c].rx_errors != 0)
-        fail($sformatf("client %0d saw %0d error blocks", c, board[c].rx_errors));
+      if (board[c].rx_errors != 0) begin
+        if (seen != "")
+          seen = {seen, ", "};
+        seen = {seen, $sformatf("client %0d saw %0d error block%s", c, board[c].rx_errors,
+                                (board[c].rx_errors == 1) ? "" : "s")};
+      end
+    return seen;
+  endfunction
+
+  function automatic void expect_no_underrun();
+    string seen;
+    seen = error_clients();
+    if (seen != "")
+      fail(seen);
   endfunction
 
   // Peak stretch: every permitted beat is full and the clients keep up at 8 blocks a cycle.
@@ -1887,8 +1902,8 @@ module olbia_fxs_tb;
     $display("FIGURE window_end_ns %0.1f", $realtime);
     $display("FIGURE client_gbps %0.2f", gbps);
     if (window_blocks != assigned_positions)
-      fail($sformatf("%0d of %0d slot positions in the window carried no client block",
-                     assigned_positions - window_blocks, assigned_positions));
+      fail($sformatf("%0d of %0d slot positions in the window carried no client block (%s)",
+                     assigned_positions - window_blocks, assigned_positions, error_clients()));
     stop_and_drain();
     expect_no_underrun();
     final_accounting(1'b1);
