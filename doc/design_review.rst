@@ -353,17 +353,18 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        adapter fills the gap with Idle blocks, and clients 0, 1 and 4
        underrun when a packet outlasts their fill.
      - serious
-     - Open. Five changes were measured (run record Grant rules: five
+     - Open. Seven changes were measured (run record Grant rules:
        attempts at R21 and R22): kept grants for big clients, a deferral
        queue of six, the bar by the specification with second chances
-       kept, write queues of twelve entries, and the kept grants with an
+       kept, write queues of twelve entries, the kept grants with an
        elastic grant for big clients at a low fill, which removes the
-       shortfall but not every underrun. None passes both runs
-       for six seeds (the deferral queue passes three seeds of
-       ``workload`` and three of ``200g``), so none is taken. The room of
-       one write queue for a small client's full beat costs the big
-       clients grants, and inserted Idle blocks hide their shortfall
-       until a packet outlasts the fill.
+       shortfall but not every underrun, and two more on top of that one.
+       The best leaves ``workload`` failing 11 of 36 seeds with one or two
+       error blocks each, so none is taken. The room of one write queue
+       for a small client's full beat costs the big clients grants,
+       inserted Idle blocks hide their shortfall until a packet outlasts
+       the fill, and the Behind rule does not count a beat that was
+       granted and is still on its way.
      - ``workload`` with seeds 1 to 6 (28, 12, 3, 7, 4 and 10 empty
        positions)
    * - R22
@@ -379,3 +380,23 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        bar is decided together with R21.
      - ``200g`` with seeds 1 to 6 (one error block of client 4, 4, 0, none,
        two of client 0, one of client 1)
+   * - R23
+     - The specification does not say when a client's source changes
+       its rate at a calendar switch. A client writes its rounds before R
+       with the old calendar and from R on with the new one, so a source
+       that keeps its fill changes its rate when its writes cross R, a
+       number of rounds before R equal to its fill. No register shows
+       the fill. A source that changes earlier starves a client whose
+       slots shrink, and one that changes later starves a client whose
+       slots grow. The bench's source changes six rounds before R, and
+       client 0 of ``200g`` (16 slots, then 8) falls from a fill of about
+       four rounds to about two and underruns in some seeds.
+     - serious
+     - Open. A statement of what a scheduler does at a switch, and of
+       what the block absorbs, is needed before the bench's source can
+       follow it. With a lead of four rounds in an exploration of the
+       bench, ``200g`` failed 6 of 36 seeds on the grant rules of attempt
+       F instead of 10, and the traced underrun at the switch of seed 5
+       went away (run record Grant rules: attempts at R21 and R22,
+       section Calendar switch and the source's lead).
+     - ``200g`` (client 0 at the switch)

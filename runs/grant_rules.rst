@@ -1,13 +1,14 @@
-Grant rules: five attempts at R21 and R22
-=========================================
+Grant rules: attempts at R21 and R22
+====================================
 
 The ``workload`` and ``200g`` runs fail on the frozen RTL (design review R21
 and R22). We made four changes of the grant rules and of the write queues,
 each from a measured cause, and ran each on the bench, then a fifth on top
-of the first. None passes both
+of the first, and later two more on top of the fifth. None passes both
 runs, so the RTL stays as frozen at ``e83d5a4`` and both cases stay open.
-The patches are kept in ``runs/grant_rules/`` and apply to commit
-``2be339a``.
+The patches are kept in ``runs/grant_rules/``. Those of attempts A to E
+apply to commit ``2be339a``, and those of F and G as the section on them
+says.
 
 What fails
 ----------
@@ -183,6 +184,136 @@ rule two to four cycles before a granted beat would have landed:
 
 The bench's ``expect_no_underrun`` names only the first client with error
 blocks, so a run's summary can hide others (client 5 in seed 1).
+
+Attempts F and G
+----------------
+
+F is E with the leak of the first chain above closed: an urgent small
+client waits for a small pointer owner only when that owner is granted,
+that is when it fits and no second chance takes the cycle
+(``owner_wait.diff``, which applies to commit ``fa60343`` and holds E's
+RTL as well). G adds to F one change of the grant order
+(``relaxed_order.diff``, which applies on top of F). A hungry big client
+goes ahead of a big pointer owner or second chance that writes five rounds
+ahead of the reader or more. That owner keeps its turn as a second chance
+and has two rounds of slack before it is urgent itself. Small owners keep
+their turns. Neither has specification text yet, and neither was
+synthesized except F, whose placed setup slack was +18.2 ps against +34.4
+ps of the frozen RTL (flow through placement of a copy, not recorded in
+``runs/runs.csv``).
+
+Each was run for seeds 1 to 36. The figures are the seeds that fail.
+``+lead=4`` is an exploration switch of the bench that moves the source's
+lead at a calendar switch from six rounds to four (see the section on the
+calendar switch below); it is not in the committed bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - RTL
+     - ``workload``
+     - ``200g``
+     - ``200g`` with a lead of four
+   * - F
+     - 22 of 36, of 1 to 12: 1, 2, 5, 8, 10, 11
+     - 10 of 36, of 1 to 12: 1, 5
+     - 6 of 36, of 1 to 12: 1
+   * - G
+     - 11 of 36, of 1 to 12: 5, 7, 9, 10
+     - 10 of 36, of 1 to 12: 1, 4, 5, 6
+     - 5 of 36, of 1 to 12: 7
+
+Every failing ``workload`` run of F left one or two error blocks, and the
+other ten sign-off runs passed with F and with G. With G, ``workload``
+seed 9 and ``200g`` seed 31 fail only on ``CNT_DROPPED`` (1 where the bench
+expects 0), which was not traced.
+
+Traces of F's misses
+~~~~~~~~~~~~~~~~~~~~
+
+Each error block of F in ``workload`` seeds 1, 2, 5, 8, 10 and 11 and in
+``200g`` seeds 1 and 5 was traced to its cause:
+
+- The big clients (seeds 2, 5, 8, 10 and 11, clients 0, 3, 4 and 5) each
+  had grants just under their calendar rate for 300 to 500 cycles, a source
+  backlog of 20 to 50 blocks and a fill that fell from 5 or 6 rounds to 3.
+  Once urgent, each got too few grants in the 25 cycles before its fill
+  reached 2. The hungry grant fitted in many of those cycles but went to
+  big pointer owners that were not urgent, because E grants it only in a
+  cycle in which no other client is granted. Bars of starving one-slot
+  clients took further offers, and a full queue 3 refused client 3, whose
+  calendar puts four blocks of a beat into that queue.
+- In every one of those cases a beat of the client had been granted 2 to 4
+  cycles before the round start that marked it behind, and was still on its
+  way to the rate adapter. The Behind rule does not count a beat in flight.
+- The kept grants of the big clients sat at their cap of two in nearly
+  every traced cycle. The RTL offers them only when no pointer owner or
+  second chance is askable, which is rare with every position assigned, so
+  an offer that a bar takes is still lost in effect.
+- Client 1 of seed 1 (16 slots) lost every pointer offer for 24 cycles to
+  six starving small clients in a row, each of which bars it because it
+  shares every bank.
+- The one-slot clients (client 17 of ``workload`` seed 1, client 5 of
+  ``200g`` seed 1) become urgent with a bank-mate's full beat just queued,
+  wait behind other starving one-slot clients, and are granted one or two
+  cycles after the round start that marks them behind.
+- Client 0 of ``200g`` (16 slots in calendar A, 8 in B) underruns at the
+  calendar switch in seeds 1 and 5 with a backlog of 0 or 1 block, so its
+  grants were not the limit. See the next section.
+
+Probes
+~~~~~~
+
+These were run to find where the margin lies. None is a candidate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Probe
+     - Result
+   * - F with write queues of twelve (D)
+     - ``workload`` fails 9 of seeds 1 to 12, ``200g`` with a lead of four
+       fails 7 of 12. Worse than F.
+   * - F with ``LOW_WM`` 4 or 5 for every client of ``workload``
+     - 4 and 2 of seeds 1 to 16 fail. Both values exceed the ``HIGH_WM``
+       that the bench allows a one-slot client (at most 4), so this is not a
+       valid setting for those clients. One run with ``LOW_WM`` 4 locked
+       client 17 out. A higher fill hides misses but does not remove them.
+   * - F with the hungry grant given beside a big client's grant, two
+       clients ready in a cycle
+     - Every run stops on the assertion of the reservation's correction in
+       ``fxs_reserve``, which assumes one granted client a cycle outside a
+       switch.
+   * - Big clients at a fill of 3 or less exempt from the bar
+     - ``workload`` fails 4 of seeds 1 to 12, ``200g`` 4. The misses move to
+       the one-slot clients.
+   * - Kept grants of big clients spent whenever the owner and the second
+       chance do not fit
+     - ``workload`` fails 8 of 12, ``200g`` 3. More misses of big clients.
+   * - Hungry client at a fill of 2 or less ahead of the pointer owner
+     - ``workload`` fails 8 of 12, ``200g`` 3.
+
+Calendar switch and the source's lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's source follows the calendar of the round six rounds ahead of
+the reader (``source_lead``), so that its production follows a switch
+before its client's writes reach round R. The specification says only that
+the scheduler delivers each client at its source rate, and that a client
+writes its rounds before R with the old calendar and R and later with the
+new one. It does not say when a client's source rate changes. A source that
+changes when its writes cross R keeps its fill, which is a lead equal to
+the fill. A client that writes about four rounds ahead (the landing round
+of an insertion) and loses half its slots at the switch then drops by two
+rounds with a lead of six, to a fill of about two, and one grant's jitter
+marks it behind. With a lead of four, ``200g`` seed 5 passes on F. No
+single lead suits every client, because a lead above the fill starves a
+client whose slots shrink and one below it starves a client whose slots
+grow, and no register shows the fill to a scheduler. This is a gap of the
+specification, listed as R23 in the design review. The bench keeps its
+lead of six until the specification states what a scheduler does.
 
 Not taken
 ---------

@@ -100,8 +100,9 @@ Open (see `signoff/pending`):
   with seeds 2 and 3), all underruns of the 16- and 8-slot clients, because
   the small clients' starvation bar costs the big clients about 18% of
   their grant offers. `200g` gives one error block for a one-slot client.
-  Five changes of the grant rules and the write queues were measured, and
-  none passes both runs for six seeds (run record Grant rules: four
+  Seven changes of the grant rules and the write queues were measured, and
+  none passes both runs for every seed. The best leaves `workload` failing
+  11 of 36 seeds with one or two error blocks each (run record Grant rules:
   attempts at R21 and R22). A trace showed no lost or late write: each
   empty position is a beat that the behind rule dropped after the client
   lost grants. The RTL stays frozen, and both cases stay open with the
@@ -118,7 +119,7 @@ Weaknesses found and not yet mended:
   eight one-slot clients sent nothing in the window. It also hides a steady
   shortfall: with seed 1, client 0 had 1.18 blocks a cycle accepted against
   the 1.25 of its calendar rate, and its source's backlog grew to 684
-  blocks (run record Grant rules: five attempts at R21 and R22). The bench
+  blocks (run record Grant rules: attempts at R21 and R22). The bench
   bounds neither the backlog nor the Idle blocks inserted.
 - A bench source starts only when its client's `cl_ready` is high in the
   cycle its slot is read, so a one-slot client can wait long for its start;
@@ -130,9 +131,8 @@ Weaknesses found and not yet mended:
 - The bench's calendar switch source moves to the new rate six rounds
   before the switch, while a rate-locked client writes about four rounds
   ahead. A client whose slots halve at the switch then drops to a fill of
-  about two rounds (record Grant rules: five attempts at R21 and R22).
-- The bench names only the first client with error blocks when a run
-  fails, so its summary can hide others.
+  about two rounds. The specification does not say when a source changes
+  its rate at a switch (design review R23).
 - The bench expects no client to be behind between packets outside the
   pause runs, and books an Idle block that a behind client sends just
   before its start block as delivered. The RTL drops and counts it, as the
