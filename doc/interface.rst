@@ -154,18 +154,44 @@ list put there. A beat that skips ahead or restarts begins at the head of
 the list, and a shorter beat fills a prefix of the same positions. A client of eight
 slots or more that is refused for lack of queue room is offered the grant
 in the next cycle instead, and the owner of that cycle's position moves one
-cycle on. A client of fewer than eight slots keeps, up to two, the grants
-of its positions that it was not offered and those that carried no beat,
-and is offered them in later cycles in which no other client is ready, at
-most once in 16 cycles. While its fill is 3 or less it is offered a grant
-ahead of the others, whether it keeps one or not, at most once in four
-cycles. One that has
-waited 12 to 16 cycles, with a grant kept or with a fill of 3 or less,
-and whose fill is then 3 or less also goes ahead,
-and no client that shares a write queue with it is offered a grant until it
-has had one. A client that is behind is never offered an urgent grant. While it is
-behind, it is offered no grant as long as another client that shares a
-write queue with it is not behind and has a fill of 3 or less.
+cycle on. Two such grants are kept, in order.
+
+A client of eight slots or more keeps, up to two, the offers of its
+positions and second chances that the starving client's bar (below) takes
+while it is enabled and has room, and those deferred when two were already
+kept. A client of fewer than eight slots keeps, up to two, the grants of
+its positions that it was not offered and those that carried no beat. Kept
+grants are offered in later cycles in which no pointer owner or second
+chance is eligible, a client of fewer than eight slots at most once in 16
+cycles. While the fill of a client of fewer than eight slots is 3 or less
+it is offered a grant ahead of the others, whether it keeps one or not, at
+most once in four cycles. It lets a pointer owner of fewer than eight
+slots have its own position, though, when that owner fits and no second
+chance does. Clients of eight slots or more with a kept grant come next,
+then clients of fewer than eight slots that have waited 8 to 12 cycles,
+then the others, each group in turn.
+
+A client of eight slots or more that is eligible, not behind and has a
+fill of 3 or less is hungry. One hungry client in a cycle, those with a
+fill of 2 or less first and each group in turn, is offered a grant too,
+but never the owner of the coming pointer position. An urgent or
+starving client of fewer than eight slots goes before it, and so do
+pointer owners and second chances, except one of eight slots or more whose
+fill is 5 or more. That one is offered the grant in the next cycle
+instead, as a second chance. The hungry client goes before the round
+robin's other candidates.
+
+A client of fewer than eight slots that has waited 12 to 16 cycles, with a
+grant kept or with a fill of 3 or less, and whose fill is then 3 or less,
+can be chosen as the starving client, one at a time. It is offered a grant
+ahead of the others from the next cycle on. From the cycle in which it is
+chosen until the cycle in which it is offered its grant, no other client
+that shares a write queue with it is offered one. The bar also ends when
+the starving client can no longer take a grant. A client that is behind is
+never offered an urgent grant. While it is behind, it is offered no grant
+as long as another client that shares a write queue with it is not behind
+and has a fill of 3 or less.
+
 So a client of n slots is offered about ``n`` grants in every ``NS`` cycles,
 which is 1.28 times its calendar rate in full beats, and at most one client
 is ready in a cycle. From 13 rounds before a calendar switch until the
@@ -211,7 +237,13 @@ packets only.
   the gap that its restart left.
 * **Behind.** A client is also marked behind when the reader reaches the
   round before that of its next write, since a write for the round after
-  the reader's could reach the memory after its read. A client is behind after it is enabled too, so
+  the reader's could reach the memory after its read. A beat of the
+  client that was granted before that round start and has not yet reached
+  the rate adapter is still written, and the client is marked behind only
+  if its next write is still in the round after the reader's once the last
+  such beat has passed, three cycles after the round start at the latest.
+  Those beats spend one to three cycles of their writes' margin against the
+  reader. A client is behind after it is enabled too, so
   a client that sends no start block has only Idle blocks sent for it. A
   behind client's blocks are dropped, and counted in ``CNT_DROPPED``, up to
   its next start block, also between packets, and the Insertion rule does
@@ -382,6 +414,18 @@ calendar. The margin of 13 rounds is one more than the slot buffer holds, so
 that every client is still writing rounds before R with the old calendar
 and writes R and later with the new one. ``PENDING`` clears when round R
 has been requested completely.
+
+A client whose slots change at the switch changes its source rate too. Its
+fill stays as it was when the scheduler moves the client to the new rate
+as the client's writes reach round R. For a client that writes at the
+landing round of an insertion, that is when the reader is ``LOW_WM + 1``
+rounds before R. A rate that changes ``k`` rounds earlier than that moves
+the fill of a client of ``a`` slots that gets ``b`` by about
+``k (a - b) / b`` rounds, down for a client whose slots shrink. One that
+changes ``k`` rounds later moves it the other way, down for a client whose
+slots grow. The rate adapter makes up a fall only between packets, so a
+client inside a long packet underruns when its fill falls to the Behind
+rule's bound.
 
 Management port
 ---------------

@@ -299,10 +299,11 @@ Behind clients
 ~~~~~~~~~~~~~~
 
 An underrun marks its client behind. A client is also behind after it is
-enabled and when the reader reaches the round of its next write. A behind
-client's blocks are dropped up to its next start block, and its writes
-restart with that block at the first slot of the round ``LOW_WM`` rounds
-after the reader's. No write then
+enabled and when the reader reaches the round before that of its next
+write, unless a beat granted before that round start is still on its way
+and moves the write on. A behind client's blocks are dropped up to its
+next start block, and its writes restart with that block at the first
+slot of the round ``LOW_WM + 1`` rounds after the reader's. No write then
 lands in a round that the reader has passed, however long the client
 pauses, and no entry is sent twice. Writers do not wait for one another. At
 a calendar switch a slot that changes owner has the old owner's rounds

@@ -148,6 +148,8 @@ module fxs_ingress
   logic [NUM_BANKS*4-1:0] beat_bound;
   logic [NC-1:0]        eligible;
   logic [NC-1:0]        urgent;
+  logic [NC-1:0]        low_fill;
+  logic [NC-1:0]        relaxed;
 
   fxs_rate_adapt #(
     .NUM_CLIENTS (NC)
@@ -188,6 +190,8 @@ module fxs_ingress
     .grant_due         (grant_due),
     .eligible          (eligible),
     .urgent            (urgent),
+    .low_fill          (low_fill),
+    .relaxed           (relaxed),
     .wb_valid          (wb_valid),
     .wb_client         (wb_client),
     .wb_round          (wb_round),
@@ -236,6 +240,8 @@ module fxs_ingress
     .demand_small  (demand_small),
     .eligible      (eligible),
     .urgent        (urgent),
+    .low_fill      (low_fill),
+    .relaxed       (relaxed),
     .grant_unused  (grant_unused),
     .behind        (client_behind),
     .beat_valid    (beat_valid),

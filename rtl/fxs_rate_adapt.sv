@@ -48,6 +48,8 @@ module fxs_rate_adapt
   input  logic [NUM_CLIENTS-1:0]               grant_due,     // grants whose beat is due in the input register
   output logic [NUM_CLIENTS-1:0]               eligible,
   output logic [NUM_CLIENTS-1:0]               urgent,
+  output logic [NUM_CLIENTS-1:0]               low_fill,      // writes two rounds ahead of the reader or less
+  output logic [NUM_CLIENTS-1:0]               relaxed,       // writes five rounds ahead of the reader or more
 
   // END POSITION OF A BEAT PLACED BY THE DISTRIBUTOR
   input  logic                                 wb_valid,
@@ -270,12 +272,14 @@ module fxs_rate_adapt
   logic       packet_q  [NC];
   logic       behind_q  [NC];
   logic       pending_q [NC];   // end position still with the distributor
+  logic [1:0] flight_q  [NC];   // cycles left for beats granted before the last round start
 
   logic [3:0] fill_hold    [NC];
   logic [6:0] index_hold   [NC];
   logic       packet_hold  [NC];
   logic       behind_hold  [NC];
   logic       pending_hold [NC];
+  logic [1:0] flight_hold  [NC];
 
   // Writeback position, against the round copy of the next cycle. A write
   // for the round after the reader's could reach the memory after its read,
@@ -285,6 +289,15 @@ module fxs_rate_adapt
 
   assign wb_fill = round_sub(wb_round, rd_round);
   assign wb_late = (wb_fill <= ROUND_W'(1)) || (wb_fill > ROUND_W'(12));
+
+  // A round start that leaves the next write in the round after the
+  // reader's does not mark the client behind while a beat granted before it
+  // is still on its way to the loop. That beat is written, and the client is
+  // marked behind if the last such beat leaves its next write as short. The
+  // last of them reaches the loop three cycles after the round start.
+  logic [NC-1:0] in_flight;
+
+  assign in_flight = ready_q | ready_last | grant_due;
 
   for (genvar c = 0; c < NC; c++) begin : g_hold
     logic wb_hit;
@@ -297,12 +310,17 @@ module fxs_rate_adapt
       packet_hold[c]  = packet_q[c] && cfg_client_enable[c];
       behind_hold[c]  = behind_q[c] || force_behind[c];
       pending_hold[c] = pending_q[c];
+      flight_hold[c]  = (flight_q[c] == 2'd0) ? 2'd0 : flight_q[c] - 2'd1;
 
       if (round_start) begin
         fill_hold[c] = (fill_q[c] == 4'd0) ? 4'd0 : fill_q[c] - 4'd1;
-        if ((fill_q[c] <= 4'd2) && !pending_q[c]) begin
+        if ((fill_q[c] == 4'd2) && !pending_q[c] && in_flight[c]) begin
+          flight_hold[c] = 2'd3;
+        end else if ((fill_q[c] <= 4'd2) && !pending_q[c]) begin
           behind_hold[c] = 1'b1;
         end
+      end else if ((flight_q[c] == 2'd1) && (fill_q[c] <= 4'd1)) begin
+        behind_hold[c] = 1'b1;
       end
 
       if (wb_hit) begin
@@ -533,6 +551,7 @@ module fxs_rate_adapt
   logic       rd_packet;
   logic       rd_behind;
   logic       rd_force;
+  logic [1:0] rd_flight;
   logic [6:0] rd_n_a;
   logic [6:0] rd_n_b;
   logic [6:0] rd_base_a;
@@ -553,6 +572,7 @@ module fxs_rate_adapt
     rd_index   = '0;
     rd_packet  = 1'b0;
     rd_behind  = 1'b0;
+    rd_flight  = '0;
     rd_pending = 1'b0;
     rd_enable  = 1'b0;
     rd_force   = 1'b0;
@@ -572,6 +592,7 @@ module fxs_rate_adapt
         rd_index   = index_q[c];
         rd_packet  = packet_q[c];
         rd_behind  = behind_q[c];
+        rd_flight  = flight_q[c];
         rd_pending = pending_q[c];
         rd_enable  = cfg_client_enable[c];
         rd_force   = force_behind[c];
@@ -590,10 +611,12 @@ module fxs_rate_adapt
   end
 
   // The same updates as the context holds, applied after the selection so
-  // that the late round start and writeback stay off the multiplexer.
+  // that the late round start and writeback stay off the multiplexer. The
+  // beat in the input register is itself in flight.
   logic [3:0] rd_fill_next;
   logic [6:0] rd_index_next;
   logic       rd_behind_next;
+  logic [1:0] rd_flight_next;
 
   assign rd_wb_hit = wb_valid && (wb_client == beat_client);
 
@@ -601,9 +624,12 @@ module fxs_rate_adapt
     rd_fill_next   = rd_fill;
     rd_index_next  = rd_index;
     rd_behind_next = rd_behind || rd_force;
+    rd_flight_next = (rd_flight == 2'd0) ? 2'd0 : rd_flight - 2'd1;
     if (round_start) begin
       rd_fill_next = (rd_fill == 4'd0) ? 4'd0 : rd_fill - 4'd1;
-      if ((rd_fill <= 4'd2) && !rd_pending) begin
+      if ((rd_fill == 4'd2) && !rd_pending) begin
+        rd_flight_next = 2'd3;
+      end else if ((rd_fill <= 4'd2) && !rd_pending) begin
         rd_behind_next = 1'b1;
       end
     end
@@ -685,6 +711,7 @@ module fxs_rate_adapt
   logic [6:0]          s1_index;
   logic                s1_packet;
   logic                s1_behind;
+  logic [1:0]          s1_flight;
   logic [6:0]          s1_n_cur;
   logic [6:0]          s1_n_sw;
   logic [6:0]          s1_n_min;
@@ -728,6 +755,7 @@ module fxs_rate_adapt
     s1_packet       <= rd_packet && rd_enable;
     s1_enable       <= rd_enable;
     s1_behind       <= rd_behind_next;
+    s1_flight       <= rd_flight_next;
     s1_n_cur        <= rd_n_cur;
     s1_n_sw         <= rd_n_sw;
     s1_n_min        <= rd_n_min;
@@ -746,17 +774,20 @@ module fxs_rate_adapt
   // its selection off the loop's path.
   logic       s1_force;
   logic       s1_underrun;
+  logic       s1_in_flight;
   logic [6:0] s1_n_last;
 
   always_comb begin
-    s1_force    = 1'b0;
-    s1_underrun = 1'b0;
-    s1_n_last   = '0;
+    s1_force     = 1'b0;
+    s1_underrun  = 1'b0;
+    s1_in_flight = 1'b0;
+    s1_n_last    = '0;
     for (int c = 0; c < NC; c++) begin
       if (s1_client == CLIENT_W'(c)) begin
-        s1_force    = force_other[c];
-        s1_underrun = underrun_set[c];
-        s1_n_last   = n_last[c];
+        s1_force     = force_other[c];
+        s1_underrun  = underrun_set[c];
+        s1_in_flight = in_flight[c];
+        s1_n_last    = n_last[c];
       end
     end
   end
@@ -768,16 +799,19 @@ module fxs_rate_adapt
   logic [6:0] lo_index;
   logic       lo_packet;
   logic       lo_behind;
+  logic [1:0] lo_flight;
 
   logic [3:0] cx_fill;
   logic [6:0] cx_index;
   logic       cx_packet;
   logic       cx_behind;
+  logic [1:0] cx_flight;
 
   assign cx_fill   = s1_bypass ? lo_fill   : s1_fill;
   assign cx_index  = s1_bypass ? lo_index  : s1_index;
   assign cx_packet = s1_bypass ? lo_packet : s1_packet;
   assign cx_behind = s1_bypass ? lo_behind : s1_behind;
+  assign cx_flight = s1_bypass ? lo_flight : s1_flight;
 
   logic             do_skip;
   logic             do_restart;
@@ -790,9 +824,11 @@ module fxs_rate_adapt
   logic [3:0]       dropped;
   logic [3:0]       deleted;
 
-  // A client inside a packet whose write round becomes the one after the
-  // reader's at a round start in this cycle is behind already. Between
-  // packets its fill is below LOW_WM, and the beat skips ahead instead.
+  // A client inside a packet whose write round is the one after the
+  // reader's is behind, unless the beat was granted before the round start
+  // that brought the reader there. The beat at the round start itself is
+  // such a beat. Between packets the fill is below LOW_WM, and the beat
+  // skips ahead instead.
   // A restart keeps the client's own position when that is at or after
   // the jump round, so that it never writes over its own rounds.
   logic behind_now;
@@ -809,7 +845,7 @@ module fxs_rate_adapt
   assign jump_fill   = round_start ? s1_land_up : s1_land;
   assign delete_fill = round_start ? s1_high_up : s1_high;
 
-  assign behind_now   = cx_behind || (round_start && cx_packet && (cx_fill <= 4'd2));
+  assign behind_now   = cx_behind || (cx_packet && (cx_fill <= 4'd1) && (round_start || (cx_flight == 2'd0)));
   assign do_restart   = behind_now && s1_has_start && s1_enable;
   assign do_drop      = behind_now && !do_restart;
   assign do_skip      = !behind_now && !cx_packet && (cx_fill < skip_fill);
@@ -892,6 +928,8 @@ module fxs_rate_adapt
   logic [6:0] end_index;
   logic [3:0] fill_next;
   logic       behind_new;
+  logic       flight_set;
+  logic [1:0] flight_new;
 
   assign advanced     = {1'b0, start_index} + {4'd0, kept};
   assign wrapped      = advanced - {1'b0, n_here};
@@ -917,17 +955,24 @@ module fxs_rate_adapt
   end
 
   assign fill_next  = (round_start && (end_fill != 4'd0)) ? end_fill - 4'd1 : end_fill;
+  // A beat that ends in the round after the reader's at a round start
+  // waits for the client's other beats in flight, as the context does.
+  assign flight_set = round_start && (end_fill == 4'd2) && !pending_new && s1_in_flight;
+  assign flight_new = flight_set ? 2'd3 : ((cx_flight == 2'd0) ? 2'd0 : cx_flight - 2'd1);
+
   // An underrun reported for a client that writes two rounds or more
   // ahead of the reader refers to the gap of an earlier restart, and is
   // not taken, so that the packet begun there is kept.
   assign behind_new = do_drop || s1_force || (s1_underrun && (end_fill <= 4'd2))
-                      || (round_start && (end_fill <= 4'd2) && !pending_new);
+                      || (round_start && (end_fill <= 4'd2) && !pending_new && !flight_set)
+                      || (!round_start && (end_fill <= 4'd1) && !pending_new && (cx_flight <= 2'd1));
 
   always_ff @(posedge clk) begin
     lo_fill   <= fill_next;
     lo_index  <= end_index;
     lo_packet <= packet_end && s1_enable;
     lo_behind <= behind_new;
+    lo_flight <= flight_new;
   end
 
   // NEXT CLASS PIPELINE
@@ -1204,7 +1249,9 @@ module fxs_rate_adapt
         packet_q[c]  <= 1'b0;
         behind_q[c]  <= 1'b1;
         pending_q[c] <= 1'b0;
+        flight_q[c]  <= '0;
       end else if (loop_hit) begin
+        flight_q[c]  <= flight_new;
         fill_q[c]    <= fill_next;
         index_q[c]   <= end_index;
         packet_q[c]  <= packet_end && cfg_client_enable[c];
@@ -1216,6 +1263,7 @@ module fxs_rate_adapt
         packet_q[c]  <= packet_hold[c];
         behind_q[c]  <= behind_hold[c];
         pending_q[c] <= pending_hold[c];
+        flight_q[c]  <= flight_hold[c];
       end
     end
 
@@ -1387,9 +1435,13 @@ module fxs_rate_adapt
       if (reset) begin
         eligible[c] <= 1'b0;
         urgent[c]   <= 1'b0;
+        low_fill[c] <= 1'b0;
+        relaxed[c]  <= 1'b0;
       end else begin
         eligible[c] <= grant_now[c] ? stay_more : stay;
         urgent[c]   <= !behind_q[c] && (fill_q[c] <= 4'd3);
+        low_fill[c] <= !behind_q[c] && (fill_q[c] <= 4'd2);
+        relaxed[c]  <= !behind_q[c] && (fill_q[c] >= 4'd5);
       end
     end
   end

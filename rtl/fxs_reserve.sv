@@ -24,6 +24,8 @@ module fxs_reserve
   input  logic [NUM_CLIENTS-1:0]           demand_small,
   input  logic [NUM_CLIENTS-1:0]           eligible,
   input  logic [NUM_CLIENTS-1:0]           urgent,         // writes three rounds ahead of the reader or less
+  input  logic [NUM_CLIENTS-1:0]           low_fill,       // writes two rounds ahead of the reader or less
+  input  logic [NUM_CLIENTS-1:0]           relaxed,        // writes five rounds ahead of the reader or more
   input  logic [NUM_CLIENTS-1:0]           grant_unused,   // grant of cycle n-3 that carried no beat
   input  logic [NUM_CLIENTS-1:0]           behind,
 
@@ -77,6 +79,9 @@ module fxs_reserve
 
   // TURNS OF THE CLIENTS
   logic [NC-1:0] has_token;    // small client with a grant kept
+  logic [NC-1:0] big_has;      // big client with a grant kept
+  logic [NC-1:0] big_ok;
+  logic [2:0]    big_tokens [NC];
   logic [NC-1:0] polled;       // small client granted by the round robin in this period
   logic [NC-1:0] recent;       // the same in the last period of four cycles
   logic [NC-1:0] retry_next;   // pointer candidate offered again in the next cycle
@@ -150,11 +155,12 @@ module fxs_reserve
   // The age of a small client counts periods of four cycles in which it
   // stayed eligible without a grant while it kept one or was urgent. From
   // age 2 it goes before younger clients in the round robin. From age 3,
-  // after 12 to 16 cycles, an urgent one can become the starving client,
-  // and no other client that uses one of its banks is granted until it
-  // is. One client starves at a time. A client that is not urgent never
-  // starves, because its bar holds up every big client that shares one of
-  // its banks, and those then fall behind their calendar rate.
+  // after 12 to 16 cycles, an urgent one can become the starving client.
+  // It is the round robin candidate of the cycle in which it is chosen, and
+  // from that cycle until its grant no other client that uses one of its
+  // banks is granted. One client starves at a time. A client that is not
+  // urgent never starves, because its bar holds up every big client that
+  // shares one of its banks, and those then fall behind their calendar rate.
   logic [3:0]           tick_count;
   logic                 tick;
   logic                 poll_tick;
@@ -164,7 +170,7 @@ module fxs_reserve
   logic [NC-1:0]        aged;
   logic                 starve_valid;
   logic [NC-1:0]        starve_hot;
-  logic [NUM_BANKS-1:0] starve_mask;
+  logic                 starve_granted;
   logic [NC-1:0]        barred;
 
   assign tick      = (tick_count[1:0] == 2'd3);
@@ -208,7 +214,7 @@ module fxs_reserve
       starve_valid <= 1'b0;
       starve_hot   <= '0;
     end else if (starve_valid) begin
-      if (~|(starve_hot & waiting & ~ready_next)) begin
+      if (~|(starve_hot & waiting) || starve_granted) begin
         starve_valid <= 1'b0;
         starve_hot   <= '0;
       end
@@ -242,33 +248,55 @@ module fxs_reserve
     end
   end
 
+  // The bar is registered from the next state of the starving client, so
+  // that it holds from the cycle of the choice. Only the end by the grant
+  // comes late, as one gate after the grant order.
+  logic [NUM_BANKS-1:0] held_mask;
+  logic [NUM_BANKS-1:0] first_mask;
+  logic                 held_waits;
+  logic [NC-1:0]        bar_held;
+  logic [NC-1:0]        bar_first;
+
+  always_comb begin
+    for (int m = 0; m < NUM_BANKS; m++) begin
+      held_mask[m]  = |(starve_hot & demand_mask_bank(m));
+      first_mask[m] = |(starve_first & demand_mask_bank(m));
+    end
+  end
+
+  assign held_waits = |(starve_hot & waiting);
+
+  for (genvar c = 0; c < NC; c++) begin : g_bar
+    logic [NUM_BANKS-1:0] banks;
+
+    assign banks        = demand_mask[c*NUM_BANKS +: NUM_BANKS] | demand_double[c*NUM_BANKS +: NUM_BANKS];
+    assign bar_held[c]  = held_waits && !starve_hot[c] && |(banks & held_mask);
+    assign bar_first[c] = |aged && !starve_first[c] && |(banks & first_mask);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      starve_mask <= '0;
-      barred      <= '0;
+      barred <= '0;
+    end else if (starve_valid) begin
+      barred <= bar_held & {NC{!starve_granted}};
     end else begin
-      for (int m = 0; m < NUM_BANKS; m++) begin
-        starve_mask[m] <= |(starve_hot & demand_mask_bank(m));
-      end
-      for (int c = 0; c < NC; c++) begin
-        barred[c] <= starve_valid && !starve_hot[c]
-                     && |((demand_mask[c*NUM_BANKS +: NUM_BANKS] | demand_double[c*NUM_BANKS +: NUM_BANKS]) & starve_mask);
-      end
+      barred <= bar_first;
     end
   end
 
   // CANDIDATES, ONE-HOT AND REGISTERED
-  // The pointer offers the owners of its position. Clients of fewer than
-  // eight slots also take turns in a round robin among those that are
-  // eligible and hold a token, the starving client first, then those that
-  // are urgent or have waited. The room check comes with the grant.
+  // The pointer offers the owners of its position. Clients that are
+  // eligible and hold a token also take turns in a round robin, the
+  // starving client first, then small clients that are urgent, big
+  // clients, and small clients that have waited. The room check comes
+  // with the grant.
   logic [NC-1:0] pass_cur;
   logic [NC-1:0] pass_sw;
   logic [NC-1:0] hit_cur;
   logic [NC-1:0] hit_sw;
   logic [NC-1:0] hit_small;
   logic [NC-1:0] hit_retry;
-  logic          small_first;     // the round robin candidate is urgent or starving
+  logic          small_first;     // the round robin candidate is small and urgent or starving
   logic [NC-1:0] small_ok;
   logic [NC-1:0] small_pick;
   logic [NC-1:0] turn_last;     // last client picked, lowest priority next
@@ -333,6 +361,7 @@ module fxs_reserve
   end
 
   assign small_ok = demand_small & eligible & ~barred & ~yielding & ((has_token & ~polled) | (urgent & ~recent));
+  assign big_ok   = ~demand_small & eligible & ~barred & big_has;
 
   function automatic logic [NC-1:0] next_turn(input logic [NC-1:0] request, input logic [NC-1:0] last);
     logic [2*NC-1:0] wide;
@@ -358,15 +387,25 @@ module fxs_reserve
     end
   endfunction
 
+  logic [NC-1:0] pick_urgent;
+  logic [NC-1:0] pick_big;
   logic [NC-1:0] pick_older;
   logic [NC-1:0] pick_any;
 
-  assign pick_older = next_turn(small_ok & (older | urgent), turn_last);
-  assign pick_any   = next_turn(small_ok, turn_last);
+  assign pick_urgent = next_turn(small_ok & urgent, turn_last);
+  assign pick_big    = next_turn(big_ok, turn_last);
+  assign pick_older  = next_turn(small_ok & older, turn_last);
+  assign pick_any    = next_turn(small_ok, turn_last);
 
   always_comb begin
     if (starve_valid && |(starve_hot & small_ok)) begin
       small_pick = starve_hot;
+    end else if (!starve_valid && |(starve_first & small_ok)) begin
+      small_pick = starve_first;
+    end else if (|pick_urgent) begin
+      small_pick = pick_urgent;
+    end else if (|pick_big) begin
+      small_pick = pick_big;
     end else if (|pick_older) begin
       small_pick = pick_older;
     end else begin
@@ -387,7 +426,7 @@ module fxs_reserve
       hit_cur     <= pass_cur;
       hit_sw      <= pass_sw;
       hit_small   <= small_pick;
-      small_first <= |(small_pick & (urgent | starve_hot));
+      small_first <= |(small_pick & demand_small & (urgent | starve_hot));
       hit_retry   <= retry_next;
       retry_later <= later_next;
       if (|small_pick) begin
@@ -396,19 +435,50 @@ module fxs_reserve
     end
   end
 
+  // HUNGRY BIG CLIENTS
+  // A big client that is eligible and urgent is also offered a grant in a
+  // cycle in which no other client is granted, so that an idle bus makes
+  // up the offers it lost to bars and urgent small clients. Those with a
+  // fill of 2 or less go first. The owner of the coming pointer position
+  // is left out, because the pointer offers it anyway.
+  logic [NC-1:0] hungry_ok;
+  logic [NC-1:0] pick_lowest;
+  logic [NC-1:0] pick_hungry;
+  logic [NC-1:0] hungry_pick;
+  logic [NC-1:0] hit_hungry;
+  logic [NC-1:0] hungry_last;
+
+  assign hungry_ok   = ~demand_small & eligible & urgent & ~barred & ~pass_cur & ~pass_sw;
+  assign pick_lowest = next_turn(hungry_ok & low_fill, hungry_last);
+  assign pick_hungry = next_turn(hungry_ok, hungry_last);
+  assign hungry_pick = (|pick_lowest) ? pick_lowest : pick_hungry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hit_hungry  <= '0;
+      hungry_last <= NC'(1) << (NC - 1);
+    end else begin
+      hit_hungry <= hungry_pick;
+      if (|hungry_pick) begin
+        hungry_last <= hungry_pick;
+      end
+    end
+  end
+
   // CANDIDATE BOUNDS
-  logic [NUM_BANKS-1:0] mask_x   [4];
-  logic [NUM_BANKS-1:0] double_x [4];
-  logic [3:0]           peak_x   [4];
-  logic [NC-1:0]        hit_x    [4];
+  logic [NUM_BANKS-1:0] mask_x   [5];
+  logic [NUM_BANKS-1:0] double_x [5];
+  logic [3:0]           peak_x   [5];
+  logic [NC-1:0]        hit_x    [5];
 
   assign hit_x[0] = hit_cur;
   assign hit_x[1] = hit_sw & {NC{sw_valid}};
   assign hit_x[2] = hit_small;
   assign hit_x[3] = hit_retry;
+  assign hit_x[4] = hit_hungry;
 
   always_comb begin
-    for (int x = 0; x < 4; x++) begin
+    for (int x = 0; x < 5; x++) begin
       mask_x[x]   = '0;
       double_x[x] = '0;
       peak_x[x]   = '0;
@@ -422,14 +492,14 @@ module fxs_reserve
 
   // GRANTS
   logic [NC-1:0] allowed;
-  logic [3:0]    fit_x;
-  logic [3:0]    granted_x;
+  logic [4:0]    fit_x;
+  logic [4:0]    granted_x;
   logic [NC-1:0] offered;
 
   assign allowed = eligible & ~barred & ~yielding;
 
   always_comb begin
-    for (int x = 0; x < 4; x++) begin
+    for (int x = 0; x < 5; x++) begin
       fit_x[x] = 1'b1;
       for (int m = 0; m < NUM_BANKS; m++) begin
         if (mask_x[x][m] && double_x[x][m] && !((peak_x[x] <= 4'd8) && room_ok[m][peak_x[x]])) begin
@@ -451,16 +521,16 @@ module fxs_reserve
   // not lost. The round robin takes the cycles left. Only the owners of one
   // position in both calendars near a switch are ready together.
   logic [1:0] big_x;       // the pointer candidate has eight slots or more
-  logic [3:0] askable;     // eligible candidate present
-  logic [3:0] ok_x;        // and it fits
+  logic [4:0] askable;     // eligible candidate present
+  logic [4:0] ok_x;        // and it fits
   logic       small_go;
   logic       retry_go;
   logic       pointer_go;
 
-  for (genvar x = 0; x < 4; x++) begin : g_ask
+  for (genvar x = 0; x < 5; x++) begin : g_ask
     logic [NC-1:0] able;
 
-    assign able       = (x == 2) ? (allowed & (has_token | (urgent & ~recent))) : allowed;
+    assign able       = (x == 2) ? (allowed & (has_token | big_has | (urgent & ~recent))) : allowed;
     assign askable[x] = |(hit_x[x] & able);
     assign ok_x[x]    = askable[x] && fit_x[x];
   end
@@ -470,20 +540,49 @@ module fxs_reserve
 
   // An urgent small client waits for a small owner's own position, so that
   // owners of one bank keep their turns.
-  assign small_go     = ok_x[2] && small_first && !(askable[0] && !big_x[0]);
-  assign retry_go     = ok_x[3] && !small_go;
-  assign pointer_go   = !small_go && !retry_go;
+  // It waits only when that owner is granted, that is when it fits and no
+  // second chance takes the cycle.
+  logic owner_wait;
+
+  // A hungry big client goes ahead of a big owner or second chance that
+  // writes five rounds ahead or more. That one keeps its turn as a second
+  // chance, and has two rounds of slack before it is urgent itself. Small
+  // owners keep their turns, because their beats need an almost empty bank.
+  logic cur_holds;
+  logic sw_holds;
+  logic retry_holds;
+  logic hungry_go;
+
+  assign cur_holds   = |(hit_cur & (demand_small | ~relaxed));
+  assign sw_holds    = |(hit_x[1] & (demand_small | ~relaxed));
+  assign retry_holds = |(hit_retry & ~relaxed);
+
+  assign owner_wait   = ok_x[0] && !big_x[0] && !ok_x[3];
+  assign small_go     = ok_x[2] && small_first && !owner_wait;
+  assign hungry_go    = ok_x[4] && !small_go && !(ok_x[3] && retry_holds)
+                        && !(ok_x[0] && cur_holds) && !(ok_x[1] && sw_holds);
+  assign retry_go     = ok_x[3] && !small_go && !hungry_go;
+  assign pointer_go   = !small_go && !retry_go && !hungry_go;
   assign granted_x[0] = ok_x[0] && pointer_go;
   assign granted_x[1] = ok_x[1] && pointer_go;
   assign granted_x[3] = retry_go;
-  assign granted_x[2] = ok_x[2] && (small_go || (!askable[0] && !askable[1] && !askable[3]));
+  assign granted_x[2] = ok_x[2] && !hungry_go && (small_go || (!askable[0] && !askable[1] && !askable[3]));
+  assign granted_x[4] = hungry_go;
 
   always_comb begin
     offered = '0;
-    for (int x = 0; x < 4; x++) begin
+    for (int x = 0; x < 5; x++) begin
       offered = offered | (hit_x[x] & {NC{granted_x[x]}});
     end
   end
+
+  logic [3:0] starve_offer;
+
+  for (genvar x = 0; x < 4; x++) begin : g_starve_offer
+    assign starve_offer[x] = |(hit_x[x] & starve_hot);
+  end
+
+  assign starve_granted = |(starve_offer & granted_x);
 
   assign ready_next = offered;
 
@@ -513,11 +612,44 @@ module fxs_reserve
     end
   end
 
+  // TOKENS OF THE BIG CLIENTS
+  // A big client keeps an offer that the bar takes, and one that is
+  // deferred when two second chances are already kept. It is offered the
+  // grant again by the round robin, in a cycle in which no other client is
+  // ready, and loses it if no beat comes.
+  logic [NC-1:0] pushed_out;
+  logic [NC-1:0] bar_lost;
+
+  assign pushed_out = (deferred[0] | deferred[1] | deferred[2] | deferred[3]) & ~retry_next & ~later_next;
+  assign bar_lost   = ~demand_small & eligible & barred & (hit_cur | hit_x[1] | hit_retry | retry_later);
+
+  for (genvar c = 0; c < NC; c++) begin : g_big_token
+    logic       earned;
+    logic       spent;
+    logic [2:0] total;
+
+    assign earned = pushed_out[c] || bar_lost[c];
+    assign spent  = hit_small[c] && granted_x[2] && big_has[c];
+    assign total  = big_tokens[c] + {2'd0, earned} - {2'd0, spent};
+
+    always_ff @(posedge clk) begin
+      if (reset || demand_small[c]) begin
+        big_tokens[c] <= '0;
+      end else if (total > TOKEN_CAP) begin
+        big_tokens[c] <= TOKEN_CAP;
+      end else begin
+        big_tokens[c] <= total;
+      end
+    end
+
+    assign big_has[c] = (big_tokens[c] != 3'd0);
+  end
+
   // RESERVATION OF THIS CYCLE'S GRANTS
   always_comb begin
     for (int m = 0; m < NUM_BANKS; m++) begin
       reserve_now[m] = '0;
-      for (int x = 0; x < 4; x++) begin
+      for (int x = 0; x < 5; x++) begin
         logic [3:0] bound;
         bound = double_x[x][m] ? (mask_x[x][m] ? peak_x[x] : 4'd2) : (mask_x[x][m] ? 4'd1 : 4'd0);
         if (granted_x[x] && (bound > reserve_now[m])) begin
