@@ -22,10 +22,10 @@ set core_utilization 0.47            ;# scan netlist and macros over the core
 set die_aspect 1.4                   ;# width over height
 set core_margin 2.16                 ;# eight rows, forty sites
 
-# The outline is fixed at RTL freeze (commit e83d5a4) to the core that the
-# utilization rule gave for the frozen netlist, 256.446 x 181.440 um. An
-# empty list derives the core from the netlist again.
-set frozen_core {4749 672}           ;# sites and rows
+# The outline is fixed to the core that the utilization rule gave for the
+# netlist of the RTL change after freeze (commit 2e6ecef), 258.822 x 183.600
+# um. An empty list derives the core from the netlist again.
+set frozen_core {4793 680}           ;# sites and rows
 set west_cells {u_ingress.* u_csr.*}   ;# units of the west region
 set middle_cells {u_egress.g_bank*}     ;# slot banks, beside their macros
 set bank_macro_suffix .u_sram.u_macro    ;# a bank's macro under its own instance
