@@ -190,7 +190,7 @@ module olbia_fxs_tb;
   logic [NUM_CLIENTS-1:0] ready_prev = '0;
   longint          protocol_expected = 0;
   bit              any_greedy        = 1'b0;
-  int              source_lead       = 6;
+  int              source_lead       = 4;   // LOW_WM + 1 of the clients
   bit              switch_window     = 1'b0;
   bit              arm_on_reset      = 1'b0;
 
@@ -861,7 +861,7 @@ module olbia_fxs_tb;
 
     // rate-locked production, one block for each slot that the reader passes
     // The owner is taken from the calendar of the round source_lead ahead, so that
-    // production follows a switch before the writers reach it.
+    // production follows a switch as the writers reach R at the landing round.
     if (served) begin
       for (int j = 0; j < model.served_count; j++) begin
         p = model.served[j];
@@ -1612,8 +1612,10 @@ module olbia_fxs_tb;
       if (board[c].rx_errors != 0) begin
         if (seen != "")
           seen = {seen, ", "};
-        seen = {seen, $sformatf("client %0d saw %0d error block%s", c, board[c].rx_errors,
-                                (board[c].rx_errors == 1) ? "" : "s")};
+        if (board[c].rx_errors == 1)
+          seen = {seen, $sformatf("client %0d saw 1 error block", c)};
+        else
+          seen = {seen, $sformatf("client %0d saw %0d error blocks", c, board[c].rx_errors)};
       end
     return seen;
   endfunction
