@@ -353,20 +353,20 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        adapter fills the gap with Idle blocks, and clients 0, 1 and 4
        underrun when a packet outlasts their fill.
      - serious
-     - Open. Seven changes were measured (run record Grant rules:
-       attempts at R21 and R22): kept grants for big clients, a deferral
-       queue of six, the bar by the specification with second chances
-       kept, write queues of twelve entries, the kept grants with an
-       elastic grant for big clients at a low fill, which removes the
-       shortfall but not every underrun, and two more on top of that one.
-       The best leaves ``workload`` failing 11 of 36 seeds with one or two
-       error blocks each, so none is taken. The room of one write queue
-       for a small client's full beat costs the big clients grants,
-       inserted Idle blocks hide their shortfall until a packet outlasts
-       the fill, and the Behind rule does not count a beat that was
-       granted and is still on its way.
-     - ``workload`` with seeds 1 to 6 (28, 12, 3, 7, 4 and 10 empty
-       positions)
+     - Fixed in part, at commit ``2e6ecef``. Of eight changes measured
+       (run record Grant rules: attempts at R21 and R22) the last was
+       taken: kept grants for big clients, an elastic grant for a big
+       client at a fill of 3 or less that goes ahead of big owners five
+       rounds ahead, the bar by the specification, an urgent small client
+       that waits only for a granted small owner, and a behind mark that
+       waits up to three cycles for a beat granted before the round start
+       (R24). The twelve sign-off runs pass. ``workload`` still fails in
+       4 of seeds 1 to 36, each with one error block of an 8-slot client
+       after 28 to 44 cycles without a grant. The room of one write queue
+       for a small client's full beat still costs the big clients grants,
+       and these four stay open.
+     - ``workload`` (412.48 Gb/s), and seeds 1 to 36 outside sign-off
+       (fail: 7, 9, 16, 27)
    * - R22
      - The starvation bar in the RTL starts two cycles after the starving
        client is chosen and ends the cycle after its grant, where the
@@ -374,12 +374,10 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        grant. At 200G a one-slot client then has its queue taken by a
        bank-mate's full beat in those two cycles, and it underruns.
      - serious
-     - Open. A bar that follows the specification passes ``200g`` for
-       seeds 1 to 3 only together with kept grants for big clients, and
-       fails seeds 4 to 6 with one error block each, so the timing of the
-       bar is decided together with R21.
-     - ``200g`` with seeds 1 to 6 (one error block of client 4, 4, 0, none,
-       two of client 0, one of client 1)
+     - Fixed at commit ``2e6ecef``. The bar holds from the cycle in which
+       the starving client is chosen until its grant, and the one-slot
+       clients' misses went with the changes of R21 and R23.
+     - ``200g``, and seeds 1 to 36 outside sign-off (all pass)
    * - R23
      - The specification does not say when a client's source changes
        its rate at a calendar switch. A client writes its rounds before R
@@ -392,11 +390,30 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        client 0 of ``200g`` (16 slots, then 8) falls from a fill of about
        four rounds to about two and underruns in some seeds.
      - serious
-     - Open. A statement of what a scheduler does at a switch, and of
-       what the block absorbs, is needed before the bench's source can
-       follow it. With a lead of four rounds in an exploration of the
-       bench, ``200g`` failed 6 of 36 seeds on the grant rules of attempt
-       F instead of 10, and the traced underrun at the switch of seed 5
-       went away (run record Grant rules: attempts at R21 and R22,
-       section Calendar switch and the source's lead).
-     - ``200g`` (client 0 at the switch)
+     - Fixed in the specification at commit ``2e6ecef``. Its calendar
+       switch section says that a scheduler changes a client's rate as
+       the client's writes reach R, ``LOW_WM + 1`` rounds before R for a
+       client at the landing round, and what an earlier or later change
+       costs. The bench's source follows that from commit ``5edb5d8``.
+       A scheduler that changes the rate well before that still underruns
+       a shrinking client inside a long packet, as the section says.
+     - ``200g`` and ``switches``
+   * - R24
+     - The plan says that a write reaching its bank after the reader has
+       passed its entry does not happen in normal operation. A write
+       waits up to seven cycles in a full queue. When the PCS asks for
+       eight blocks every cycle, the first slot of the round after a
+       round start is read 11 cycles after it at 400G and 6 at 200G, and
+       a write of the round after the reader's is then in time only after
+       a queue wait of up to six cycles at 400G and one at 200G. The
+       behind mark of R21, which lets beats granted before the round
+       start be written, takes one to three cycles more.
+     - moderate
+     - Open. No worst-case bound holds at a sustained peak. The
+       interface specification already limits the margin of ``cl_ready``
+       to requests of 6.25 blocks a cycle on average over 64 cycles. Such
+       a write is dropped and counted in ``CNT_LATE``, and the bench
+       fails on a count above zero. ``CNT_LATE`` stayed at 0 in every
+       run. The closest write landed 2 cycles before its read in
+       ``200g`` before the change of R21 and 5 after it.
+     - every bench run (``CNT_LATE`` is checked)

@@ -5,7 +5,10 @@ The ``workload`` and ``200g`` runs fail on the frozen RTL (design review R21
 and R22). We made four changes of the grant rules and of the write queues,
 each from a measured cause, and ran each on the bench, then a fifth on top
 of the first, and later two more on top of the fifth. None passes both
-runs, so the RTL stays as frozen at ``e83d5a4`` and both cases stay open.
+runs. An eighth, H, which adds to G a change of the Behind rule for beats
+in flight, passes every sign-off run and was taken into the RTL at commit
+``2e6ecef``, with the bench's source lead at a switch set by the
+specification (R23). ``workload`` still fails in 4 of 36 seeds.
 The patches are kept in ``runs/grant_rules/``. Those of attempts A to E
 apply to commit ``2be339a``, and those of F and G as the section on them
 says.
@@ -182,8 +185,9 @@ rule two to four cycles before a granted beat would have landed:
   client whose slots shrink at a scheduled switch, or a review of the
   bench's source lead, is the next step.
 
-The bench's ``expect_no_underrun`` names only the first client with error
-blocks, so a run's summary can hide others (client 5 in seed 1).
+The bench's ``expect_no_underrun`` named only the first client with error
+blocks, so a run's summary could hide others (client 5 in seed 1). It names
+every one from commit ``fe575f7``.
 
 Attempts F and G
 ----------------
@@ -312,19 +316,89 @@ marks it behind. With a lead of four, ``200g`` seed 5 passes on F. No
 single lead suits every client, because a lead above the fill starves a
 client whose slots shrink and one below it starves a client whose slots
 grow, and no register shows the fill to a scheduler. This is a gap of the
-specification, listed as R23 in the design review. The bench keeps its
-lead of six until the specification states what a scheduler does.
+specification, listed as R23 in the design review. The specification now
+states that a scheduler changes the rate as the writes reach R, ``LOW_WM +
+1`` rounds before R for a client at the landing round, and what an earlier
+or later change costs. The bench's lead is four rounds from commit
+``5edb5d8``.
 
-Not taken
----------
+Attempt H: beats in flight at the behind mark
+---------------------------------------------
 
-No attempt passes both runs for every seed, and several move the misses
-from one run to the other. E comes closest in ``workload`` and is the
-starting point for further work, with the cause of its ``200g`` misses
-(error blocks of clients 0, 4 and 5 around a calendar switch and of the
-one-slot clients) still to be found. None was synthesized, so their timing is not
-known. The frozen RTL stays. Both cases stay open in the design review and
-in the pending list, with the frozen RTL's figures.
+Every traced miss of the big clients ended at a round start that found a
+fill of 2 inside a packet and marked the client behind, while a beat of
+that client granted 2 to 4 cycles before was still on its way to the rate
+adapter. H lets such a beat be written: at a round start a client with a
+fill of 2 and a grant in flight (granted in the last three cycles, beat
+not yet in the rate adapter) is not marked behind, and a count of three
+cycles starts. A beat that arrives while the count runs is written, and
+the client is marked behind if the last such beat leaves its next write
+still in the round after the reader's, or when the count ends with the
+fill still short. The grant decision is not touched.
+
+H was run for seeds 1 to 36 together with G, first with the bench's lead
+of six rounds at a switch and then with the lead of ``LOW_WM + 1`` rounds
+that the specification's switch rule now gives (R23). The figures are the
+seeds that fail. ``CNT_LATE`` stayed at 0 in every run, also with
+``+lenient`` in the failing ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Variant
+     - ``workload``
+     - ``200g``, lead of six
+     - ``200g``, lead of four
+   * - G alone
+     - 11
+     - 10
+     - 5
+   * - H: grants of the three cycles before the round start count
+     - 4: 7, 9, 16, 27
+     - 2: 5, 23
+     - none
+   * - H without the grant of the cycle just before
+     - 4
+     - 5
+     - 1
+   * - H with only the grant whose beat is due in the input register
+     - 7
+     - 5
+     - 2
+   * - H with only the beat at the round start itself
+     - 8
+     - 8
+     - 3
+
+The twelve sign-off runs pass with H, both with the old lead and with the
+new one. The four ``workload`` misses left are each one error block of an
+8-slot client (client 3 in seeds 7, 9 and 27, client 4 in seed 16), 28 to
+44 cycles after its last grant, with no beat in flight. Client 3's
+calendar puts four blocks of each beat into queue 3, so its beats need that
+queue at four entries or less. These stay open under R21.
+
+The count spends one to three cycles of a write's margin against the
+reader. A grant in cycle n reaches the rate adapter's loop in n + 4, the
+write queue in n + 8, and the macro after a queue wait of up to seven
+cycles. The first slot of the round after a round start is read 11 cycles
+after it at the earliest at 400G and 6 at 200G when the PCS asks for eight
+blocks every cycle. Without H a write is then in time after a queue wait of
+up to six cycles at 400G and one at 200G, and with H these fall by one to
+three cycles, where a full queue waits seven. So ``CNT_LATE`` is not shown
+impossible at a sustained peak (design review R24). In the runs,
+no write near the reader landed closer than 5 cycles before its read in
+``200g`` and 10 in ``workload`` under H, and the closest of all writes was
+2 cycles, in ``200g`` without H.
+
+Outcome
+-------
+
+Attempts A to G do not pass both runs for every seed, and several move
+the misses from one run to the other. H, which holds E, F and G, passes
+every sign-off run and ``200g`` for seeds 1 to 36, and ``workload`` for 32
+of them. It is the RTL from commit ``2e6ecef``, and the specification
+states its rules. A to G were not synthesized.
 
 We also raised the landing round of an insertion to ``LOW_WM + 2`` and
 ``LOW_WM + 3``, allowed an insertion after a terminate inside a beat, and,
