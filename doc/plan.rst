@@ -238,7 +238,10 @@ eight slots keeps up to two grants it could not use and goes ahead while
 its fill is three rounds or less. One that has waited 12 to 16 cycles at
 such a fill holds back the clients that share its banks until it has had a
 grant. With many small clients that bar costs the big clients more grants
-than the margin allows (design review R21).
+than the margin allows (design review R21). So a big client keeps the
+offers that a bar takes, and one at a fill of three rounds or less is
+offered an extra grant, ahead of big owners that are five rounds ahead or
+more.
 The interface specification gives the port-level rules, and the run record
 Bench runs: from reservation to permission by calendar position gives the
 figures that led here.
