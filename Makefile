@@ -18,7 +18,7 @@ SCAN_SHIFT_NETLIST ?= $(BUILD)/cts/olbia_fxs_cts.v
 
 .PHONY: signoff coverage mutants all ci floorplan scan pdn place stitch cts groute droute timing-eco final route gds pictures pictures-routed check-floorplan check-floorplan-bad early signoff-ci xcheck scan-shift scan-shift-bad
 
-all: place pictures check-floorplan early stitch cts scan-shift scan-shift-bad route gds pictures-routed views
+all: place pictures check-floorplan early stitch cts scan-shift scan-shift-bad route gds pictures-routed views ir-sources
 
 # What CI runs on every landing: the bench and lock checks, the flow through
 # global placement with its floorplan check, equivalence of the placed
