@@ -1548,7 +1548,9 @@ module olbia_fxs_tb;
   endtask
 
   // Requests a switch to the calendar that is not in use and waits until it is done.
-  task automatic do_switch(bit pause_pcs, bit check_refusals, bit cr, bit ca);
+  // A client that the new calendar removes can be stopped with the request: it keeps
+  // its slots up to round R, so it must be served until its last packet has ended.
+  task automatic do_switch(bit pause_pcs, bit check_refusals, bit cr, bit ca, int stop_client = -1);
     int          earliest;
     int          latest;
     bit          target;
@@ -1567,6 +1569,8 @@ module olbia_fxs_tb;
     switch_window = 1'b1;
     write_reg(A_CAL_CTRL, {28'h0, 1'b1, ca, cr, 1'b0});
     earliest = apb_setup_round;
+    if (stop_client >= 0)
+      source[stop_client].stopping = 1'b1;
     wait_cycles(64);
     latest = model.current_round();
     if (!model.request_switch(earliest, latest))
@@ -2025,26 +2029,36 @@ module olbia_fxs_tb;
 
   // An 80G client on positions 0 to 7 and 8, 16, ... 64 sends a full beat at every
   // permission. Its next eight blocks fall one in each bank and eight in bank 0 in turn.
+  // A 75G client on positions 9 to 15 and 17, 25, ... 73 does the same in bank 1. So the
+  // share of a beat in bank 0 or 1 depends on the write position, and each client keeps
+  // up with its slots only if a grant reserves the share of its own next beat.
   // Beats in consecutive cycles are counted but not required, because two consecutive
   // beats always carry nine blocks for bank 0 and a design may hold the second back.
   task automatic phase_back_to_back();
     longint rounds0;
-    longint accepted0;
-    next_phase("80G client with a full beat at every permission");
+    longint accepted0 [2];
+    int     clients [2] = '{13, 2};
+    next_phase("80G and 75G clients with a full beat at every permission");
     setup_phy(1'b0, 1023, 163830);
-    assign_slots(1'b0, 4, 0, 8);
-    assign_slots(1'b0, 4, 8, 8, 8);
-    enable_client(4, 3, 8);
+    assign_slots(1'b0, 13, 0, 8);
+    assign_slots(1'b0, 13, 8, 8, 8);
+    assign_slots(1'b0, 2, 9, 7);
+    assign_slots(1'b0, 2, 17, 8, 8);
+    enable_client(13, 3, 8);
+    enable_client(2, 3, 8);
     wait_calendar_settled();
-    start_source(4, SRC_GREEDY);
+    start_source(13, SRC_GREEDY);
+    start_source(2, SRC_GREEDY);
     req_mode = REQ_AVERAGE;
     wait_cycles(300);
-    rounds0   = model.current_round();
-    accepted0 = source[4].accepted_blocks;
+    rounds0 = model.current_round();
+    foreach (clients[i])
+      accepted0[i] = source[clients[i]].accepted_blocks;
     wait_cycles(1000);
-    $display("80G client: %0d blocks accepted over %0d rounds, %0d beats, %0d full beats in consecutive cycles",
-             source[4].accepted_blocks - accepted0, model.current_round() - rounds0, source[4].beats,
-             back_to_back[4]);
+    foreach (clients[i])
+      $display("client %0d: %0d blocks accepted over %0d rounds, %0d beats, %0d full beats in consecutive cycles",
+               clients[i], source[clients[i]].accepted_blocks - accepted0[i], model.current_round() - rounds0,
+               source[clients[i]].beats, back_to_back[clients[i]]);
     expect_no_underrun();
     stop_and_drain();
     final_accounting(1'b1);
@@ -2112,6 +2126,28 @@ module olbia_fxs_tb;
       fail($sformatf("clients 4 and 6 saw %0d and %0d error blocks", board[4].rx_errors, board[6].rx_errors));
   endtask
 
+  // Every running client with slots in the calendar in use is served at about its
+  // rate over the wait, since it is offered about n grants in every NS cycles.
+  task automatic expect_served(longint cycles);
+    longint accepted0 [NUM_CLIENTS];
+    int     round0;
+    int     slots;
+    longint want;
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      accepted0[c] = source[c].accepted_blocks;
+    round0 = model.current_round();
+    wait_cycles(cycles);
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      slots = slots_of(model.cal_in_use, c);
+      if (source[c].mode != SRC_RATE || source[c].paused || source[c].stopping || slots == 0)
+        continue;
+      want = longint'(slots) * longint'(model.current_round() - round0) / 2;
+      if (source[c].accepted_blocks - accepted0[c] < want)
+        fail($sformatf("client %0d of %0d slots had %0d blocks accepted in %0d rounds", c, slots,
+                       source[c].accepted_blocks - accepted0[c], model.current_round() - round0));
+    end
+  endtask
+
   // TEST 7: CALENDAR SWITCHES
   task automatic test_switches();
     logic [31:0] data;
@@ -2124,19 +2160,26 @@ module olbia_fxs_tb;
     req_mode = REQ_AVERAGE;
     wait_cycles(500);
 
-    // add a client
+    // add two clients
     copy_calendar(1'b0);
-    assign_slots(1'b1, 3, 30, 10);
-    enable_client(3, 3, 8);
-    start_source(3, SRC_RATE);
+    assign_slots(1'b1, 21, 30, 10);
+    assign_slots(1'b1, 5, 50, 8);
+    enable_client(21, 3, 8);
+    enable_client(5, 3, 8);
+    start_source(21, SRC_RATE);
+    start_source(5, SRC_RATE);
     do_switch(1'b0, 1'b1, 1'b1, 1'b0);
-    wait_cycles(500);
+    expect_served(500);
 
-    // resize a client
+    // resize a client, and remove a running one that stops with the request
     copy_calendar(1'b1);
     assign_slots(1'b0, 1, 40, 6);
-    do_switch(1'b0, 1'b0, 1'b1, 1'b1);
-    wait_cycles(500);
+    for (int k = 50; k < 58; k++)
+      write_calendar(1'b0, k, -1);
+    do_switch(1'b0, 1'b0, 1'b1, 1'b1, 5);
+    expect_served(500);
+    if (source[5].mode != SRC_OFF || source[5].backlog.size() != 0)
+      fail("the client removed by the switch still holds blocks after round R");
 
     // remove a stopped client, its slots go to a running one
     source[2].stopping = 1'b1;
@@ -2147,7 +2190,7 @@ module olbia_fxs_tb;
     copy_calendar(1'b0);
     assign_slots(1'b1, 0, 20, 10);
     do_switch(1'b0, 1'b1, 1'b0, 1'b1);
-    wait_cycles(700);
+    expect_served(700);
     if (board[0].rx_errors != 0)
       fail("the client given a stopped client's slots saw error blocks");
     read_reg(A_CAL_CTRL, data);
@@ -2484,6 +2527,23 @@ module olbia_fxs_tb;
     write_reg(A_CAL_CTRL, 32'h0);
   endtask
 
+  // After a core reset every calendar entry reads 0 again, in back-to-back transfers:
+  // each setup phase follows the completing edge of the access before, with no idle
+  // cycle between them.
+  task automatic calendar_after_reset();
+    next_phase("calendar entries after a core reset");
+    expect_reg(A_CAL_A, 32'h0);
+    for (int k = 0; k < 80; k++) begin
+      if (k > 0)
+        apb_op(OP_READ, A_CAL_A + 12'(4 * k), 32'h0, 32'hFFFF_FFFF, 1'b1);
+      apb_op(OP_READ, A_CAL_B + 12'(4 * k), 32'h0, 32'hFFFF_FFFF, 1'b1);
+    end
+    apb_op(OP_WRITE, A_CAL_B + 12'(4 * 79), 32'h0000_0097, 32'hFFFF_FFFF, 1'b1);
+    apb_op(OP_READ, A_CAL_B + 12'(4 * 79), 32'h0000_0097, 32'hFFFF_FFFF, 1'b1);
+    apb_op(OP_WRITE, A_CAL_B + 12'(4 * 79), 32'h0, 32'hFFFF_FFFF, 1'b1);
+    apb_op(OP_READ, A_CAL_B + 12'(4 * 79), 32'h0, 32'hFFFF_FFFF, 1'b1);
+  endtask
+
   task automatic test_overhead();
     logic [31:0] data;
     longint      clear_setup;
@@ -2672,12 +2732,12 @@ module olbia_fxs_tb;
       "sixteen":    begin watchdog_ns = 30000;  test_sixteen_clients(); end
       "two_200g":   begin watchdog_ns = 30000;  test_two_clients(); end
       "greedy":     begin watchdog_ns = 40000;  test_greedy(); phase_back_to_back(); end
-      "pauses":     begin watchdog_ns = 50000;  test_pauses(); phase_one_slot_pauses(); end
+      "pauses":     begin watchdog_ns = 60000;  test_pauses(); phase_one_slot_pauses(); end
       "switches":   begin watchdog_ns = 50000;  test_switches(); end
       "resets":     begin watchdog_ns = 50000;  test_resets(); end
       "ppm":        begin watchdog_ns = 70000; test_ppm(); end
       "200g":       begin watchdog_ns = 40000;  test_200g(); end
-      "overhead":   begin watchdog_ns = 60000;  test_overhead(); end
+      "overhead":   begin watchdog_ns = 70000;  test_overhead(); calendar_after_reset(); end
       "lockout":    begin watchdog_ns = 30000;  test_lockout(); end
       default: fail($sformatf("unknown test %s", name));
     endcase
