@@ -417,3 +417,18 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        run. The closest write landed 2 cycles before its read in
        ``200g`` before the change of R21 and 5 after it.
      - every bench run (``CNT_LATE`` is checked)
+   * - R25
+     - The specification does not say from which boundary a new
+       ``PAD_INTERVAL`` counts when it is written during traffic. A probe
+       of the ``overhead`` run with register reads added before its pad
+       phase shifted that phase's timing, and the block then sent a pad
+       pair one boundary before the bench's model expected it, about 100
+       cycles after ``PAD_INTERVAL`` was written from 300 to 100. The
+       same phase passes in the committed run.
+     - moderate
+     - Open. Not traced: either the sequencer, which prepares a boundary
+       ahead of its use, compares the pad count with the new value early,
+       or the bench's model applies the write late. The specification
+       has to state when the write takes effect, and the bench has to
+       follow it.
+     - ``overhead`` (pad phase), probe only

@@ -1,7 +1,7 @@
 First whole sign-off runs
 =========================
 
-Five whole runs of ``signoff run signoff/olbia_fxs.toml`` were made on
+Six whole runs of ``signoff run signoff/olbia_fxs.toml`` were made on
 routed GDS of the full design. The first three did not reach their
 verdict. Each check's line is printed when it ends, and the lines below are
 those that were printed.
@@ -323,3 +323,82 @@ now with the audit's (105,771 timed endpoints, 14 exceptions over 358
 endpoints), are in ``runs/signoff.csv``. With the rows gone, a run of this
 database would end SIGNOFF OPEN, with the bench and the checks that need it
 open; that run has not been made.
+
+Sixth run: the changed RTL
+--------------------------
+
+The database of run ``final_grant_rules`` (RTL of ``2e6ecef``, outline of
+``cb537c4``) was judged with 8 jobs and ``--record`` from a copy of the
+checkout at ``1c0158a``, with ``patience = 3``. The run took 170
+minutes. Its lines:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 81 s
+   PASS  design       14 of 14 items passed, 132 s
+   PASS  placement    4 of 4 items passed, 133 s
+   PASS  structure    7 of 7 items passed, 156 s
+   PASS  grid         7 of 7 items passed, 175 s
+   PASS  bench        16 of 16 items passed, 197 s
+   PASS  macros       7 of 7 items passed, 200 s
+   PASS  coverage     3 of 3 items passed, 365 s
+   PASS  crossings    10 of 10 items passed, 498 s
+   PASS  equiv        6 of 6 items passed, 567 s
+   PASS  lvs          7 of 7 items passed, 1411 s
+   PASS  gatesim      24 of 24 items passed, 2230 s
+   PASS  electrical   13 of 13 items passed, 2711 s
+   PASS  parasitics   3 of 3 items passed, 2723 s
+   PASS  slack        42 of 42 items passed, 2733 s
+   PASS  corners      11 of 11 items passed, 2735 s
+   PASS  rtl          7 of 7 items passed, 2895 s
+   PASS  power        4 of 4 items passed, 3145 s
+   ERROR ir           0 of 2 items passed, 3147 s
+   PASS  drc          3 of 3 items passed, 3760 s
+   PASS  routing      6 of 6 items passed, 4335 s
+   OPEN  mutants      1 of 2 items passed, 4832 s
+   PASS  exceptions   3 of 3 items passed, 10205 s
+   PASS  constrained  19 of 19 items passed, 10206 s
+   PASS  clocks       16 of 16 items passed, 10206 s
+   PASS  sdc          21 of 21 items passed, 10208 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL olbia_fxs (not signed off): 26 passed; failed: ir; open: mutants; not applicable: frozen, antenna
+
+All twelve bench runs pass, and with them the checks that had waited for
+them: coverage (98.4% of lines, 97.3% of branches), the gate-level runs
+on the synthesized and the final netlist from every start (24 of 24), power
+(122.4 mW on the workload run, every pin annotated) and the throughput
+goal (412.48 Gb/s).
+
+The IR check stopped with an error: the feed points in
+``signoff/olbia_fxs_sources.toml`` were those of the old outline and lay on
+no supply wire of the new one. ``make ir-sources`` wrote them again from the
+final database (commit ``d246b78``), and ``make`` now writes them with every
+build. Sign-off's power and IR checks were then run alone on the same
+database from a copy of that commit:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 2108 s
+   PASS  ir           2 of 2 items passed, 2783 s
+   ir drop/VDD  1.6531 % (at most 2), 11.6 mV at input19964 (2.403, 144.99)
+   ir drop/VSS  1.6963 % (at most 2), 11.9 mV at u_egress.g_bank[4].u_bank.u_sram.u_macro (125.572, 18.72)
+
+The mutants check caught 16 of 30 over all modules. Tests written for the
+survivors at commit ``31e1e8f`` raise that to 22 of 30, and 17 of 20 in
+control logic, in a run of the bench, coverage and mutants checks alone
+from a copy of that change. Its figures, not this run's, are in the README.
+
+The timing audit finished in both modes after 170 minutes and its four
+checks passed every item, with 106,571 timed endpoints and 14 exceptions
+over 358 endpoints. Setup slack is +17.3 ps at SS (a write round register
+of the distributor) and hold slack +9.5 ps at FF. The run's figures are in
+``runs/signoff.csv``. With the feed points written again and the power and
+IR checks passing alone, a run of this database would end SIGNOFF OPEN,
+with only the mutants check open; that run has not been made.

@@ -13,51 +13,55 @@ in ASAP7 at 1.0 GHz.
 
 The picture is drawn by `make pictures-routed` and scaled to 1,000 pixels.
 
-The block is **not signed off**. The RTL is frozen (below) and routed to a
-GDS with hand-off views. The last whole sign-off run, on the routed
-database of commit `c391da0` from a copy of commit `2be339a`, gave SIGNOFF
-FAIL after 155 minutes. Every check that judged the design passes,
-among them the timing audit's four checks, which had timed out before. They
-failed only on their pending rows, which had nothing left to hold, and the
-rows are gone. Ten of the twelve bench runs pass. The two that fail, and the checks that need them, stand in
-`signoff/pending` with their figures, and the list below names them.
+The block is **not signed off**. The RTL, changed once after its freeze
+for the two bench runs that failed, is routed to a GDS with hand-off views.
+The sixth whole sign-off run, on the routed database of commit `cb537c4`
+from a copy of commit `1c0158a`, gave SIGNOFF FAIL after 170 minutes: 26 checks pass, the IR check stopped on the feed points of the old outline (written again since, and sign-off's power and IR checks then pass alone), and the mutants check is open. All twelve bench runs
+pass. What is still open stands in `signoff/pending` with its figures, and
+the list below names it.
 
 ## RTL freeze
 
-RTL freeze is declared at commit `e83d5a4`. From then on an RTL change
+RTL freeze was declared at commit `e83d5a4`. From then on an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit message. No RTL change has been made since. The outline is fixed at
-freeze in the flow's settings: 260.766 x 185.760 um, the core that the 47%
-rule gave for the frozen netlist.
+commit message. One change has been made since, at commit `2e6ecef`, for
+the failing `workload` and `200g` runs (design review R21 and R22): new
+grant rules for the client bus and a behind mark that waits for beats in
+flight (run record Grant rules: attempts at R21 and R22). The outline
+follows that netlist in the flow's settings: 263.142 x 187.920 um, the
+core that the 47% rule gave for it.
 
 ## Targets
 
-Layout figures come from the routed run `final_place_repair` (commit
-`c391da0`, RTL of `e83d5a4`) in `runs/runs.csv`, with the flow's own
+Layout figures come from the routed run `final_grant_rules` (commit
+`cb537c4`, RTL of `2e6ecef`) in `runs/runs.csv`, with the flow's own
 extraction, sign-off figures from the whole run of that database
-(`runs/signoff.csv`, record First whole sign-off runs, fifth run), and bench
-figures from commit `53814b8`, unless another run is named.
+(`runs/signoff.csv`, record First whole sign-off runs, sixth run), and bench
+figures from sign-off's bench check at commit `5edb5d8`, unless another run
+is named.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +0.1 ps at SS at sign-off, on the management inputs into the FIFO entries that the timing ECO padded for hold; TT +128.5 ps, FF +195.9 ps; +1.8 ps in the flow | `final_place_repair`, sign-off |
-| core_clk at placement | within 5% of the period (-50 ps) with estimated wires | +34.4 ps after the placement's setup repair (-104.8 ps before it) | `place_setup_repair` |
-| Hold | met at FF, 8 ps uncertainty | +9.6 ps at FF at sign-off (register to register in the CSR), +27.1 ps at SS; +7.8 ps in the flow | `final_place_repair`, sign-off |
+| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +17.3 ps at SS at sign-off (a write round register of the distributor); TT +143.3 ps, FF +205.4 ps; +2.7 ps in the flow | `final_grant_rules`, sign-off |
+| core_clk at placement | within 5% of the period (-50 ps) with estimated wires | +22.6 ps after the placement's setup repair | `final_grant_rules` |
+| Hold | met at FF, 8 ps uncertainty | +9.5 ps at FF at sign-off, +29.7 ps at SS; +10.2 ps in the flow | `final_grant_rules`, sign-off |
 | apb_clk | 100 MHz, asynchronous | timed in both modes; crossings pass at sign-off (10 of 10) | sign-off |
-| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | from the mean clock arrival in the SDC, sourced again after the tree; every slack item passes at sign-off | sign-off |
+| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | from the mean clock arrival in the SDC, sourced again after the tree; every slack item passes at sign-off (42 of 42) | sign-off |
 | Modes | functional and scan shift at 100 MHz | both timed in the flow and at sign-off | sign-off |
-| Full scan, clock gating | 16 chains, gates on scan_en | 25,537 scan flops in 16 chains (15 of 1,696 or 1,697 on core_clk, one of 84 on apb_clk); the shift simulation passes through every chain and fails on a broken one | `final_place_repair` |
-| Outline | rectangle 1.4:1, 47% starting utilization | 260.766 x 185.760 um, 1.404:1, 47.14% | `final_place_repair` |
-| Edges | client west, PCS east, APB and management south | all pins on their edges (own check on the routed DEF) | `final_place_repair` |
-| Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,074 M7 tracks (33.51%) in 21 bands, no signal wire in them | `final_place_repair` |
-| Static IR drop | within 2% per rail, 3 mW per macro, fed at the top's M8 crossings | not judged by sign-off: it needs the workload run to pass on the netlist. The router's estimate on the first routed block was 1.13% VDD and 1.18% VSS | `final_first` |
-| SLVT share | at most 32% of cells | 5.03% of 147,140 cells | `final_place_repair` |
-| Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 375.7 ps mean, 91.2 ps skew, macros within 23.4 ps of the mean; apb_clk 118.4 ps, 3.4 ps | `final_place_repair` |
-| Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run; the own latency check also needs a passing workload run, so it fails for now | bench |
-| Throughput | at least 412.0 Gb/s of client blocks | open: the workload run fails on 28 empty positions, so no figure is taken | bench `workload` |
-| Size | about 50,000 cells as placed | 119,573 synthesized, 146,555 placed and routed (fill and taps aside) | `final_place_repair` |
-| Bench time | twelve runs under 40 s in Verilator | 38.0 s of simulation at sign-off | bench |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 17 checks pass (among them equivalence, RTL comparison, slack, electrical, LVS, DRC on 103 of 513 windows, routing, crossings); clocks, sdc, constrained and exceptions pass every item and failed only on their stale pending rows, now removed; bench, coverage, mutants, gate-level runs, power, IR drop and the throughput goal are open on the two failing bench runs | sign-off, fifth run |
+| Full scan, clock gating | 16 chains, gates on scan_en | 25,749 scan flops in 16 chains (15 of 1,711 on core_clk, one of 84 on apb_clk); the shift simulation passes through every chain and fails on a broken one | `final_grant_rules` |
+| Outline | rectangle 1.4:1, 47% starting utilization | 263.142 x 187.920 um, 1.400:1, 47.01% | `final_grant_rules` |
+| Edges | client west, PCS east, APB and management south | all pins on their edges (own check on the routed DEF) | `final_grant_rules` |
+| Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,112 M7 tracks (33.20%) in 21 bands, no signal wire in them | `final_grant_rules` |
+| Static IR drop | within 2% per rail, 3 mW per macro, fed at the top's M8 crossings | 1.65% VDD and 1.70% VSS, with 122.4 mW on the workload run; from sign-off's power and IR checks run again with the feed points of the new outline, after the whole run found the old points on no supply wire | sign-off |
+| SLVT share | at most 32% of cells | 8.40% of 152,243 cells | `final_grant_rules` |
+| Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 382.0 ps mean, 118.8 ps skew, macros within 41.5 ps of the mean; apb_clk 123.1 ps, 5.7 ps | `final_grant_rules` |
+| Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run and by the own latency check on the workload run's log | bench |
+| Throughput | at least 412.0 Gb/s of client blocks | 412.48 Gb/s in the workload run (seed 1); 4 of seeds 1 to 36 fail with one error block each (R21) | bench `workload` |
+| Size | about 50,000 cells as placed | 122,501 synthesized, 151,634 placed and routed (fill and taps aside) | `final_grant_rules` |
+| Bench time | twelve runs under 40 s in Verilator | 33.1 s at sign-off for the bench of `1c0158a`. The mutant tests of `31e1e8f` add about 1.7 s by simulated time; sequential runs at a machine load of 4 took 38.1 s with them and 38.2 s without | bench |
+| Coverage | 90% of lines and branches | 98.4% of lines, 97.3% of branches | sign-off coverage, commit `5edb5d8` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 16 of 30, and 16 of 20 in control logic | sign-off mutants, commit `5edb5d8` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (among them bench, coverage, gate-level runs, equivalence, RTL comparison, slack, the timing audit's four checks, electrical, power, LVS, DRC on 103 of 513 windows, routing, crossings and the throughput goal); IR drop stopped on stale feed points and passes alone with the new ones; mutants open | sign-off, sixth run |
 
 The block is one level, so flat timing across levels does not apply.
 
@@ -65,55 +69,59 @@ The block is one level, so flat timing across levels does not apply.
 
 Closed:
 
-- Specification (`doc/interface.rst`), plan, design review (R1 to R22,
-  with the second review's six cases and two open cases from the grant
-  counts) and integration notes; reference model and self-checking bench
-  with twelve runs, the same logs in the compiled and the event-driven
-  simulator.
-- Full RTL at full size, frozen; layout through scan stitching, clock
-  trees, global and detailed routing, a timing ECO on the routed database,
-  fill and GDS, and the hand-off views (`make views`): GDS, LEF, Liberty
-  and SPEF for the slow and fast corners, netlists, SDC for both modes, pin
-  table.
+- Specification (`doc/interface.rst`), plan, design review (R1 to R25) and
+  integration notes; reference model and self-checking bench with twelve
+  runs, the same logs in the compiled and the event-driven simulator.
+- Full RTL at full size, with one change after freeze (`2e6ecef`, grant
+  rules and the behind mark, run record Grant rules: attempts at R21 and
+  R22); layout through scan stitching, clock trees, global and detailed
+  routing, a timing ECO on the routed database, fill and GDS, and the
+  hand-off views (`make views`): GDS, LEF, Liberty and SPEF for the slow
+  and fast corners, netlists, SDC for both modes, pin table.
+- All twelve bench runs pass, `workload` at 412.48 Gb/s and `200g` for
+  seeds 1 to 36; coverage 98.4% of lines and 97.3% of branches; the
+  gate-level runs pass on the synthesized and the final netlist from
+  every start; power 122.4 mW on the workload run and static IR drop 1.65%
+  VDD and 1.70% VSS (sign-off's power and IR checks, run again with the
+  feed points of the new outline).
 - The final netlist is proved equal to the synthesized one and to the RTL
-  at sign-off. The earlier miss in one management FIFO came from the clock
-  tree stage's chain re-stitching (record Equivalence miss: the chain tail
-  after the clock tree).
+  at sign-off (7 of 79,039 compare points rest on 20,000 random cycles).
 - Every setup and hold item of both modes at SS, TT and FF passes at
-  sign-off; the management inputs' hold misses are padded by the timing ECO
-  (record Timing ECO on the routed database: port hold).
-- Placed timing meets the trial netlist's -50 ps bar (record Placement of
-  the frozen RTL: setup repair before the tree).
-- The timing audit completes in both modes with the tripled time-outs and
-  its checks pass every item: no unconstrained endpoint or input, all 14
-  exceptions with a reason and a path, and a core_clk port skew of
-  22.8 ps at SS against 50 ps.
+  sign-off (+17.3 ps setup at SS, +9.5 ps hold at FF), and the timing
+  audit completes in both modes with every item passing: no
+  unconstrained endpoint or input, all 14 exceptions with a reason and a
+  path.
+- Placed timing meets the trial netlist's -50 ps bar (+22.6 ps).
 - The project's own checks of the targets that sign-off does not measure
   (floorplan and scan on the placed and routed design, SLVT share, clock
   tree, latency, scan shift), each shown to fail on a bad input in
   `tests/cases/`.
 
-Open (see `signoff/pending`):
+Open (see `signoff/pending` and the design review):
 
-- Two bench runs fail (design review R21 and R22). `workload` leaves 28 of
-  124,993 slot positions of its window without a client block (12 and 3
-  with seeds 2 and 3), all underruns of the 16- and 8-slot clients, because
-  the small clients' starvation bar costs the big clients about 18% of
-  their grant offers. `200g` gives one error block for a one-slot client.
-  Seven changes of the grant rules and the write queues were measured, and
-  none passes both runs for every seed. The best leaves `workload` failing
-  11 of 36 seeds with one or two error blocks each (run record Grant rules:
-  attempts at R21 and R22). A trace showed no lost or late write: each
-  empty position is a beat that the behind rule dropped after the client
-  lost grants. The RTL stays frozen, and both cases stay open with the
-  frozen RTL's figures.
-- Sign-off takes no throughput figure, and coverage, mutants, power and IR
-  drop give none while a bench run fails. An own count over the data of an
-  earlier bench reached about 98% of lines and branches.
-- The own latency check needs a passing workload run.
+- Mutants: 22 of 30 drawn over all modules are caught, where 26 are
+  needed; control logic passes with 17 of 20. Four survivors sit in the
+  grant choice, whose order is not seen at the ports without a model of
+  the grants, one in the read adapter's packet state (caught by a
+  start-lane phase that did not fit the 40-second budget), one in a
+  landing-round bit that needs a run with a high `LOW_WM`, and two change
+  only a late write or a clock edge that no output shows.
+- `workload` still fails with 4 of seeds 1 to 36 outside sign-off (seeds
+  7, 9, 16 and 27), each with one error block of an 8-slot client after 28
+  to 44 cycles without a grant (design review R21).
+- A write that waits in a full queue while the PCS asks for eight blocks
+  every cycle can reach its entry after the read, so `CNT_LATE` is not
+  shown impossible at a sustained peak (design review R24). It stayed at 0
+  in every run.
+- When a `PAD_INTERVAL` written during traffic takes effect is not
+  specified, and a probe with a shifted `overhead` run saw a pad pair one
+  boundary early (design review R25).
 
 Weaknesses found and not yet mended:
 
+- No run sets a `LOW_WM` above 3 or uses the client contexts 18, 19, 22
+  and 23, so a fault in the landing round or in those contexts alone is
+  not seen (one surviving mutant is of that kind).
 - The workload run counts inserted Idle blocks as client blocks, so a small
   client whose source never starts is not noticed; with seed 2 five of the
   eight one-slot clients sent nothing in the window. It also hides a steady
@@ -128,11 +136,13 @@ Weaknesses found and not yet mended:
 - The `ppm` run allows about 10 deleted and 10 inserted Idle blocks with
   tolerances of 36 and 56, so it catches only gross errors of the rate
   adaptation.
-- The bench's calendar switch source moves to the new rate six rounds
-  before the switch, while a rate-locked client writes about four rounds
-  ahead. A client whose slots halve at the switch then drops to a fill of
-  about two rounds. The specification does not say when a source changes
-  its rate at a switch (design review R23).
+- The bench's source follows a calendar switch `LOW_WM + 1` rounds before
+  R, as the specification's switch rule says a scheduler does. A scheduler
+  that changes a shrinking client's rate earlier can underrun it inside a
+  long packet, and the bench does not try that (design review R23).
+- The bench asks for 6.25 blocks a cycle on average at 200G too, twice
+  that PHY's average, so the `200g` runs have half the write margin that
+  the plan's reasoning assumes.
 - The bench expects no client to be behind between packets outside the
   pause runs, and books an Idle block that a behind client sends just
   before its start block as delivered. The RTL drops and counts it, as the
