@@ -60,7 +60,7 @@ is named.
 | Size | about 50,000 cells as placed | 122,501 synthesized, 151,634 placed and routed (fill and taps aside) | `final_grant_rules` |
 | Bench time | twelve runs under 40 s in Verilator | 33.1 s at sign-off for the bench of `1c0158a`. The mutant tests of `31e1e8f` add about 1.7 s by simulated time; sequential runs at a machine load of 4 took 38.1 s with them and 38.2 s without | bench |
 | Coverage | 90% of lines and branches | 98.4% of lines, 97.3% of branches | sign-off coverage, commit `5edb5d8` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 16 of 30, and 16 of 20 in control logic | sign-off mutants, commit `5edb5d8` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30, and 17 of 20 in control logic (16 of 30 in the sixth whole run, before the tests of `31e1e8f`) | sign-off mutants on the bench of `31e1e8f` |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (among them bench, coverage, gate-level runs, equivalence, RTL comparison, slack, the timing audit's four checks, electrical, power, LVS, DRC on 103 of 513 windows, routing, crossings and the throughput goal); IR drop stopped on stale feed points and passes alone with the new ones; mutants open | sign-off, sixth run |
 
 The block is one level, so flat timing across levels does not apply.
