@@ -136,6 +136,11 @@ every permitted beat. The scheduler delivers each client at its source rate,
 so ``cl_ready`` only guards against overflow and the fill that the rate
 adapter sees follows the rate offset of the client.
 
+The slot buffer has eight memories, each with its own write queue. The
+block of calendar position ``k`` is written through write queue ``k mod 8``,
+so two clients share a write queue when they own positions with the same
+``k mod 8`` in the calendar in use.
+
 Permission is handed out by calendar position. A grant pointer steps
 nine positions a cycle through the calendar in use, modulo ``NS``, so it
 visits every position once in ``NS`` cycles and spreads the grants of a
@@ -205,9 +210,12 @@ counted in ``CNT_PROTOCOL``. ``cl_ready[c]`` is low while the core is in
 reset and while client ``c`` is disabled.
 
 Each client has a fill, the distance in calendar rounds between the round
-that the reader is sending and the round of the client's next write. The
-slot buffer holds twelve rounds. Rate adaptation acts on idle blocks between
-packets only.
+that the reader is sending and the round of the client's next write. While a
+client does not write, its fill falls as the reader moves on and stays at 0
+once the reader has reached its next write. After a core reset every fill is
+0, so a client that has not written since then restarts with its first start
+block at the round that the Behind rule gives. The slot buffer holds twelve
+rounds. Rate adaptation acts on idle blocks between packets only.
 
 * **Deletion.** When a permitted beat arrives while the fill is at or above
   the client's ``HIGH_WM``, every Idle block of the beat that lies between

@@ -171,11 +171,14 @@ module olbia_fxs_tb;
   position_t       pipe_pos   [8][8];
 
   // REQUEST PATTERNS
-  typedef enum int {REQ_ZERO, REQ_AVERAGE, REQ_PEAK, REQ_RANDOM, REQ_ONE, REQ_JOINT} req_mode_t;
+  typedef enum int {REQ_ZERO, REQ_AVERAGE, REQ_PEAK, REQ_RANDOM, REQ_ONE, REQ_JOINT, REQ_LANE} req_mode_t;
   req_mode_t       req_mode      = REQ_ZERO;
   int              req_pattern [4];
   int              req_phase     = 0;
   logic [3:0]      req_driven    = '0;
+  int              lane_slot     = 0;       // calendar position held at one lane
+  int              lane_target   = 0;
+  int              lane_distance = -1;      // positions to its next block, -1 unknown
 
   // BEATS AND PROTOCOL ERRORS
   typedef enum int {BAD_NONE, BAD_NOT_PERMITTED, BAD_COUNT_ZERO, BAD_COUNT_HIGH, BAD_CLIENT} bad_beat_t;
@@ -676,6 +679,36 @@ module olbia_fxs_tb;
     return bench_random.range(1, 8);
   endfunction
 
+  // ONE CALENDAR POSITION AT ONE LANE
+  // Average requests, cut so that every block of calendar position lane_slot leaves at
+  // lane lane_target. The two requests before it share the way to that lane, so that the
+  // rate stays at the average.
+  function automatic int lane_request();
+    fxs_stream_model ahead;
+    position_t       p;
+    int              n;
+    if (lane_distance < 0) begin
+      ahead = model.clone();
+      for (int d = 0; d < 200 && lane_distance < 0; d++) begin
+        p = ahead.next_position();
+        if (p.kind == POS_SLOT && p.slot == lane_slot)
+          lane_distance = d;
+      end
+    end
+    n = average_request();
+    if (lane_distance > lane_target + 8 && lane_distance <= lane_target + 16)
+      n = (lane_distance - lane_target) / 2;
+    else if (lane_distance > lane_target && lane_distance <= lane_target + 8)
+      n = lane_distance - lane_target;
+    else if (lane_distance == lane_target && n <= lane_target)
+      n = lane_target + 1;
+    if (n > lane_distance)
+      lane_distance = -1;
+    else
+      lane_distance -= n;
+    return n;
+  endfunction
+
   // ONE CORE CYCLE: CHECK THE OUTPUTS OF THE LAST EDGE, DRIVE THE NEXT
   function automatic void core_cycle();
     longint      e;
@@ -1000,6 +1033,7 @@ module olbia_fxs_tb;
           n = 0;
       end
       REQ_JOINT:   n = joint_request();
+      REQ_LANE:    n = lane_request();
       default:     n = average_request();
     endcase
     req_driven = 4'(n);
@@ -2064,17 +2098,81 @@ module olbia_fxs_tb;
     final_accounting(1'b1);
   endtask
 
+  // RESTART OF A NEWLY ENABLED CLIENT WITH A HIGH LOW_WM
+  // The client is behind after it is enabled, so its first start block restarts it at
+  // jump_rounds(LOW_WM) rounds after the reader's, held to the landing limit of its slot
+  // count, or one round later as in underrun_then_resume. Its source then stops at the end
+  // of its packet.
+  task automatic landing_after_enable(int client, int low, int high);
+    client_source src;
+    int           slots;
+    int           limit;
+    int           want;
+    int           landing;
+    slots = slots_of(model.cal_in_use, client);
+    limit = 12 - (((48 + slots - 1) / slots < 8) ? (48 + slots - 1) / slots : 8);
+    want  = (jump_rounds(low) < limit) ? jump_rounds(low) : limit;
+    enable_client(client, low, high);
+    watch_client    = client;
+    watch_taken     = 1'b0;
+    watch_out_round = -1;
+    start_source(client, SRC_RATE);
+    for (int w = 0; w < 5000 && watch_out_round < 0; w++)
+      next_cycle();
+    watch_client = -1;
+    source[client].stopping = 1'b1;
+    if (watch_out_round < 0) begin
+      fail($sformatf("client %0d: its first start block %s within 5000 cycles of its enable", client,
+                     watch_taken ? "did not leave" : "was not taken"));
+      return;
+    end
+    landing = watch_out_round - watch_taken_round;
+    $display("client %0d of %0d slots, LOW_WM %0d: first start block taken in round %0d, sent in round %0d",
+             client, slots, low, watch_taken_round, watch_out_round);
+    if (landing < want || landing > want + 1)
+      fail($sformatf("client %0d: first start block after its enable left %0d rounds after it was taken, want %0d or %0d",
+                     client, landing, want, want + 1));
+
+    // A later phase with this client starts its traffic afresh.
+    src = source[client];
+    for (int w = 0; w < 5000 && (src.mode != SRC_OFF || src.backlog.size() > 0); w++)
+      next_cycle();
+    src.traffic = new(client, seed);
+  endtask
+
   // TEST 6: PAUSES BETWEEN AND INSIDE PACKETS
+  // Client 15 pauses inside a packet too, with every block of its one slot at lane 3, so
+  // that the reader's packet state of the client passes from request to request only
+  // through that lane. Its packets are short, so that it reaches its pause and its end soon.
+  // Client 5, of three slots, is enabled with LOW_WM 8 meanwhile, so that its restart is
+  // held to the landing limit. Both calendars get the entries of clients 5 and 15 here, so
+  // that they do not lengthen the copy before the switch.
   task automatic test_pauses();
     setup_phy(1'b0, 8, 163830);
     assign_slots(1'b0, 0, 0, 20);
     assign_slots(1'b0, 1, 20, 10);
     write_calendar(1'b0, 30, 2);
     assign_slots(1'b0, 3, 31, 4);
-    enable_and_start('{0, 1, 2, 3});
-    req_mode = REQ_AVERAGE;
-    wait_cycles(2000);
-    pause_source(0, 1, 30);
+    for (int cal = 0; cal < 2; cal++) begin
+      write_calendar(cal[0], 39, 15);
+      assign_slots(cal[0], 5, 40, 3, 10);
+    end
+    source[15].traffic.min_length = 8;
+    source[15].traffic.max_length = 8;
+    source[15].traffic.max_gap    = 2;
+    enable_and_start('{0, 1, 2, 3, 15});
+    lane_slot     = 39;
+    lane_target   = 3;
+    lane_distance = -1;
+    req_mode      = REQ_LANE;
+    fork
+      landing_after_enable(5, 8, 9);
+      wait_cycles(2000);
+    join
+    fork
+      pause_source(0, 1, 30);
+      pause_source(15, 2, 15);
+    join
     wait_cycles(300);
     fork
       pause_source(1, 2, 20);
@@ -2091,34 +2189,38 @@ module olbia_fxs_tb;
     final_accounting(1'b0);
     if (board[0].rx_errors != 0 || board[3].rx_errors != 0)
       fail("a pause between packets gave error blocks");
-    if (board[1].rx_errors != 1 || board[2].rx_errors != 1)
-      fail($sformatf("pauses inside packets gave %0d and %0d error blocks, want 1 each",
-                     board[1].rx_errors, board[2].rx_errors));
-    if (board[1].dropped == 0 || board[2].dropped == 0)
+    if (board[1].rx_errors != 1 || board[2].rx_errors != 1 || board[15].rx_errors != 1)
+      fail($sformatf("pauses inside packets gave %0d, %0d and %0d error blocks, want 1 each",
+                     board[1].rx_errors, board[2].rx_errors, board[15].rx_errors));
+    if (board[1].dropped == 0 || board[2].dropped == 0 || board[15].dropped == 0)
       fail("nothing was dropped after the pauses inside packets");
   endtask
 
   // One-slot clients 4 and 5 at 200G, alone in their banks beside a 40G client in two
   // others: client 4 pauses between packets, client 5 underruns inside packets.
+  // The 40G client's source runs 5% slow, so that it often writes three rounds ahead
+  // or less. A behind client waits only for such a client in its own write queues, so
+  // the restarts of client 5 must still be taken within one sweep of the pointer.
   task automatic phase_one_slot_pauses();
     next_phase("one-slot clients pausing and underrunning");
     setup_phy(1'b1, 1023, 163830);
     write_calendar(1'b0, 0, 4);
-    write_calendar(1'b0, 3, 5);
+    write_calendar(1'b0, 1, 5);
     for (int k = 0; k < 4; k++) begin
-      write_calendar(1'b0, 8 * k + 1, 6);
       write_calendar(1'b0, 8 * k + 2, 6);
+      write_calendar(1'b0, 8 * k + 3, 6);
     end
     source[5].traffic.odd_percent = 0;
     source[5].traffic.min_length  = 8;
     source[5].traffic.max_length  = 8;
     source[5].traffic.max_gap     = 2;
     enable_and_start('{4, 5, 6});
+    source[6].ppm = -50000;
     req_mode = REQ_AVERAGE;
     wait_cycles(300);
     fork
       pause_then_burst(4, 10, 10);
-      underrun_then_resume(5, 4);
+      underrun_then_resume(5, 12);
     join
     stop_and_drain();
     final_accounting(1'b0);
@@ -2677,6 +2779,18 @@ module olbia_fxs_tb;
       fail($sformatf("CNT_IDLE_INSERTED is %0d after a clear amid insertions, want %0d to %0d", data, least, most));
   endtask
 
+  // One-slot clients on neighbouring positions start together, so that their fills fall to 3
+  // at the same round starts and their urgent grants meet. Only one of them may be ready.
+  task automatic one_slot_neighbours(int first, int clients[$]);
+    foreach (clients[i]) begin
+      write_calendar(1'b0, first + i, clients[i]);
+      enable_client(clients[i], 3, high_limit(clients[i]));
+    end
+    wait_calendar_settled();
+    foreach (clients[i])
+      start_source(clients[i], SRC_RATE);
+  endtask
+
   // TEST 12: A 50G CLIENT BESIDE A 5G CLIENT IN ONE BANK
   // Client 6 owns positions 8, 12, ... 44, so four of its next eight blocks go to bank 0,
   // where client 7 owns position 0. Client 6 first sends nothing, then a full beat at
@@ -2691,6 +2805,7 @@ module olbia_fxs_tb;
     for (int k = 8; k <= 44; k += 4)
       write_calendar(1'b0, k, 6);
     write_calendar(1'b0, 0, 7);
+    one_slot_neighbours(1, '{13, 14, 15});
     enable_client(6, 3, 8);
     enable_client(7, 3, high_limit(7));
     wait_calendar_settled();
