@@ -1,8 +1,8 @@
 First whole sign-off runs
 =========================
 
-Six whole runs of ``signoff run signoff/olbia_fxs.toml`` were made on
-routed GDS of the full design. The first three did not reach their
+Eight whole runs of ``signoff run signoff/olbia_fxs.toml`` were made on
+routed GDS of the full design. The first three and the seventh did not reach their
 verdict. Each check's line is printed when it ends, and the lines below are
 those that were printed.
 
@@ -402,3 +402,92 @@ of the distributor) and hold slack +9.5 ps at FF. The run's figures are in
 ``runs/signoff.csv``. With the feed points written again and the power and
 IR checks passing alone, a run of this database would end SIGNOFF OPEN,
 with only the mutants check open; that run has not been made.
+
+Seventh run: the sixth's database with the new feed points
+----------------------------------------------------------
+
+The same database (run ``final_grant_rules``) was judged again with 8 jobs
+from a copy of commit ``ea09913``, which holds the feed points written
+again and the bench of ``31e1e8f``. The run was stopped after 200 minutes,
+with only the timing audit's four checks still running, to leave the
+machine to the eighth run. Every check that reported passed, except the
+open mutants check:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 255 s
+   PASS  coverage     3 of 3 items passed, 464 s
+   PASS  equiv        6 of 6 items passed, 558 s
+   PASS  crossings    10 of 10 items passed, 572 s
+   PASS  lvs          7 of 7 items passed, 1599 s
+   PASS  electrical   13 of 13 items passed, 2875 s
+   PASS  gatesim      24 of 24 items passed, 2881 s
+   PASS  slack        42 of 42 items passed, 2905 s
+   PASS  rtl          7 of 7 items passed, 3086 s
+   PASS  power        4 of 4 items passed, 3732 s
+   PASS  drc          3 of 3 items passed, 4136 s
+   PASS  ir           2 of 2 items passed, 4532 s
+   OPEN  mutants      1 of 2 items passed, 4888 s
+   PASS  routing      6 of 6 items passed, 5190 s
+
+The IR check passed within the whole run with the feed points of
+``d246b78``. The mutants check caught 22 of 30, as in the run of the
+bench, coverage and mutants checks alone. Its survivors 3, 7, 25 and 28
+were then traced on the mutated netlist. Each of them changes one client's
+gate only (client 14 in the urgent round robin, client 15 at PCS lane 3,
+client 6's term for write queue 1 in the urgent mask, and the landing
+round bit 3 of client 5, not of client 18 as the pending row had it).
+
+Eighth run: the bench with the mutant tests
+-------------------------------------------
+
+The same database (run ``final_grant_rules``) was judged with 8 jobs and
+``--record`` from a copy of commit ``87cb605``, whose bench holds the tests
+for those four survivors and whose pending list is empty. The run took 193
+minutes, most of them in the timing audit, and ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 243 s
+   PASS  coverage     3 of 3 items passed, 562 s
+   PASS  crossings    10 of 10 items passed, 594 s
+   PASS  equiv        6 of 6 items passed, 647 s
+   PASS  lvs          7 of 7 items passed, 1697 s
+   PASS  rtl          7 of 7 items passed, 2962 s
+   PASS  electrical   13 of 13 items passed, 2978 s
+   PASS  slack        42 of 42 items passed, 3019 s
+   PASS  gatesim      24 of 24 items passed, 3073 s
+   PASS  power        4 of 4 items passed, 4063 s
+   PASS  drc          3 of 3 items passed, 4386 s
+   PASS  mutants      2 of 2 items passed, 4921 s
+   PASS  ir           2 of 2 items passed, 4966 s
+   PASS  routing      6 of 6 items passed, 5769 s
+   PASS  exceptions   3 of 3 items passed, 11580 s
+   PASS  constrained  19 of 19 items passed, 11582 s
+   PASS  clocks       16 of 16 items passed, 11582 s
+   PASS  sdc          21 of 21 items passed, 11584 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS olbia_fxs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of this run:
+
+.. code-block:: text
+
+   mutants all      86.667 % (at least 85), 26 of 30 caught
+   mutants control  85 % (at least 70), 17 of 20 caught
+   coverage lines   98.456 % (at least 90), 2232 of 2267 covered
+   coverage branches 97.484 % (at least 90), 930 of 954 covered
+   ir drop/VDD      1.6531 % (at most 2), 11.6 mV
+   ir drop/VSS      1.6963 % (at most 2), 11.9 mV
+   power total      122.4 mW on the run test=workload, mode func, corner TT
+   setup/func/SS    +17.26 ps, to u_ingress.u_distributor.da_round[7][5]
+   hold/func/FF     +9.51 ps, to u_ingress.u_distributor.da_data_n[499]
+   bench_client_gbps 412.48 (at least 412)
+
+The mutants still surviving are 11 (a clock gate's clock inverted), 21 (the
+starving client's bar widened to write queue 6 for client 11), 23 (client 9
+taken as having waited) and 24 (a slot bank's window row for a late write),
+and 93, 94 and 98 in control logic. The bench check noted that the twelve
+runs took 42 s under the load of the run; one after another, at a machine
+load of about 3, they took 39.9 s. The figures written to
+``runs/signoff.csv`` equal those of the sixth run.

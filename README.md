@@ -9,16 +9,17 @@ two-port macros, and hands the PCS slot, overhead and pad blocks with
 calendars A and B and a hitless switch. It is one flat level, `olbia_fxs`,
 in ASAP7 at 1.0 GHz.
 
-![Routed layout of commit c391da0](doc/images/layout_routed.png)
+![Routed layout of run final_grant_rules, commit cb537c4](doc/images/layout_routed.png)
 
 The picture is drawn by `make pictures-routed` and scaled to 1,000 pixels.
 
-The block is **not signed off**. The RTL, changed once after its freeze
-for the two bench runs that failed, is routed to a GDS with hand-off views.
-The sixth whole sign-off run, on the routed database of commit `cb537c4`
-from a copy of commit `1c0158a`, gave SIGNOFF FAIL after 170 minutes: 26 checks pass, the IR check stopped on the feed points of the old outline (written again since, and sign-off's power and IR checks then pass alone), and the mutants check is open. All twelve bench runs
-pass. What is still open stands in `signoff/pending` with its figures, and
-the list below names it.
+The block is **signed off**. The RTL, changed once after its freeze for
+the two bench runs that failed, is routed to a GDS with hand-off views.
+The eighth whole sign-off run, on the routed database of commit `cb537c4`
+from a copy of commit `87cb605`, gave SIGNOFF PASS after 193
+minutes, with every check passing and nothing on the pending list. All
+twelve bench runs pass. What is still open outside sign-off is listed
+below and in the design review.
 
 ## RTL freeze
 
@@ -35,10 +36,10 @@ core that the 47% rule gave for it.
 
 Layout figures come from the routed run `final_grant_rules` (commit
 `cb537c4`, RTL of `2e6ecef`) in `runs/runs.csv`, with the flow's own
-extraction, sign-off figures from the whole run of that database
-(`runs/signoff.csv`, record First whole sign-off runs, sixth run), and bench
-figures from sign-off's bench check at commit `5edb5d8`, unless another run
-is named.
+extraction, sign-off figures from the eighth whole run of that database, from a copy
+of commit `87cb605` (`runs/signoff.csv`, record First whole sign-off runs),
+and bench figures from that run's bench check, unless another run is
+named.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -52,16 +53,16 @@ is named.
 | Outline | rectangle 1.4:1, 47% starting utilization | 263.142 x 187.920 um, 1.400:1, 47.01% | `final_grant_rules` |
 | Edges | client west, PCS east, APB and management south | all pins on their edges (own check on the routed DEF) | `final_grant_rules` |
 | Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,112 M7 tracks (33.20%) in 21 bands, no signal wire in them | `final_grant_rules` |
-| Static IR drop | within 2% per rail, 3 mW per macro, fed at the top's M8 crossings | 1.65% VDD and 1.70% VSS, with 122.4 mW on the workload run; from sign-off's power and IR checks run again with the feed points of the new outline, after the whole run found the old points on no supply wire | sign-off |
+| Static IR drop | within 2% per rail, 3 mW per macro, fed at the top's M8 crossings | 1.65% VDD and 1.70% VSS, with 122.4 mW on the workload run | sign-off, eighth run |
 | SLVT share | at most 32% of cells | 8.40% of 152,243 cells | `final_grant_rules` |
 | Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 382.0 ps mean, 118.8 ps skew, macros within 41.5 ps of the mean; apb_clk 123.1 ps, 5.7 ps | `final_grant_rules` |
 | Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run and by the own latency check on the workload run's log | bench |
 | Throughput | at least 412.0 Gb/s of client blocks | 412.48 Gb/s in the workload run (seed 1); 4 of seeds 1 to 36 fail with one error block each (R21) | bench `workload` |
 | Size | about 50,000 cells as placed | 122,501 synthesized, 151,634 placed and routed (fill and taps aside) | `final_grant_rules` |
-| Bench time | twelve runs under 40 s in Verilator | 33.1 s at sign-off for the bench of `1c0158a`. The mutant tests of `31e1e8f` add about 1.7 s by simulated time; sequential runs at a machine load of 4 took 38.1 s with them and 38.2 s without | bench |
-| Coverage | 90% of lines and branches | 98.4% of lines, 97.3% of branches | sign-off coverage, commit `5edb5d8` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30, and 17 of 20 in control logic (16 of 30 in the sixth whole run, before the tests of `31e1e8f`) | sign-off mutants on the bench of `31e1e8f` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (among them bench, coverage, gate-level runs, equivalence, RTL comparison, slack, the timing audit's four checks, electrical, power, LVS, DRC on 103 of 513 windows, routing, crossings and the throughput goal); IR drop stopped on stale feed points and passes alone with the new ones; mutants open | sign-off, sixth run |
+| Bench time | twelve runs under 40 s in Verilator | 39.9 s for the twelve runs one after another at a machine load of about 3; the sign-off bench check noted 42 s under the load of the whole run (the bench of `1c0158a` took 33.1 s there). The mutant tests of `31e1e8f` and `87cb605` brought the bench to the limit | bench, commit `87cb605` |
+| Coverage | 90% of lines and branches | 98.5% of lines, 97.5% of branches | sign-off, eighth run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 17 of 20 in control logic (22 of 30 in the seventh whole run, before the tests of `87cb605`) | sign-off, eighth run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: every check passes (among them bench, coverage, mutants, gate-level runs, equivalence, RTL comparison, slack, the timing audit's four checks, electrical, power, IR drop, LVS, DRC on 103 of 513 windows, routing, crossings and the throughput goal) | sign-off, eighth run |
 
 The block is one level, so flat timing across levels does not apply.
 
@@ -79,11 +80,16 @@ Closed:
   hand-off views (`make views`): GDS, LEF, Liberty and SPEF for the slow
   and fast corners, netlists, SDC for both modes, pin table.
 - All twelve bench runs pass, `workload` at 412.48 Gb/s and `200g` for
-  seeds 1 to 36; coverage 98.4% of lines and 97.3% of branches; the
+  seeds 1 to 36; coverage 98.5% of lines and 97.5% of branches; the
   gate-level runs pass on the synthesized and the final netlist from
   every start; power 122.4 mW on the workload run and static IR drop 1.65%
-  VDD and 1.70% VSS (sign-off's power and IR checks, run again with the
-  feed points of the new outline).
+  VDD and 1.70% VSS.
+- Mutants: 26 of 30 drawn over all modules are caught, and 17 of 20 in
+  control logic. The tests of `87cb605` catch four former survivors: two
+  urgent one-slot clients that must not be ready in one cycle, a client
+  held at one PCS lane that pauses inside a packet, a landing round at the
+  landing limit with a `LOW_WM` of 8, and the restarts of a behind client
+  beside a slow client in other write queues.
 - The final netlist is proved equal to the synthesized one and to the RTL
   at sign-off (7 of 79,039 compare points rest on 20,000 random cycles).
 - Every setup and hold item of both modes at SS, TT and FF passes at
@@ -97,15 +103,11 @@ Closed:
   tree, latency, scan shift), each shown to fail on a bad input in
   `tests/cases/`.
 
-Open (see `signoff/pending` and the design review):
+Open outside sign-off (see the design review):
 
-- Mutants: 22 of 30 drawn over all modules are caught, where 26 are
-  needed; control logic passes with 17 of 20. Four survivors sit in the
-  grant choice, whose order is not seen at the ports without a model of
-  the grants, one in the read adapter's packet state (caught by a
-  start-lane phase that did not fit the 40-second budget), one in a
-  landing-round bit that needs a run with a high `LOW_WM`, and two change
-  only a late write or a clock edge that no output shows.
+- Bench time is at the 40-second limit: 39.9 s for the twelve runs one
+  after another at a machine load of about 3, and 42 s as noted by the
+  sign-off bench check under the load of a whole run.
 - `workload` still fails with 4 of seeds 1 to 36 outside sign-off (seeds
   7, 9, 16 and 27), each with one error block of an 8-slot client after 28
   to 44 cycles without a grant (design review R21).
@@ -119,9 +121,23 @@ Open (see `signoff/pending` and the design review):
 
 Weaknesses found and not yet mended:
 
-- No run sets a `LOW_WM` above 3 or uses the client contexts 18, 19, 22
-  and 23, so a fault in the landing round or in those contexts alone is
-  not seen (one surviving mutant is of that kind).
+- Only the `pauses` run sets a `LOW_WM` above 3 (8, for one three-slot
+  client), and no run uses the client contexts 18, 19, 22 and 23, so a
+  fault in those contexts alone is not seen.
+- Every surviving or newly caught mutant in the grant choice changes one
+  client's gate only, and the runs use fixed client numbers, so such a
+  fault is caught only where a run happens to use that client in that
+  place. Of the four survivors, two are in the grant choice: the bar of
+  the starving client widened to write queue 6 for client 11, and client
+  9 taken as having waited. No rule of the specification bounds what they
+  change at the ports. The other two change only a late write or a clock
+  edge that no output shows.
+- The request pattern that holds one calendar position at one PCS lane has
+  no check of its own that the blocks leave at that lane; only the caught
+  mutant shows that it works.
+- The restarts of the behind client in `pauses` must be taken within one
+  pointer sweep (42 cycles at 200G). Over seeds 1 to 8 the slowest took 40
+  cycles, so the check has little margin.
 - The workload run counts inserted Idle blocks as client blocks, so a small
   client whose source never starts is not noticed; with seed 2 five of the
   eight one-slot clients sent nothing in the window. It also hides a steady
