@@ -424,19 +424,19 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        behind mark of R21, which lets beats granted before the round
        start be written, takes one to three cycles more.
      - moderate
-     - Fixed at 400G, open at 200G. Each write queue now writes the
-       block that the reader takes first. Because a bank reads one entry
-       a cycle, a block is then in time if it enters its queue four edges
-       before its read, whatever else the queue holds, and every write at
-       400G lands at least two edges before its read, at any queue depth
-       and request pattern (plan, Write margin). The first-in first-out
-       queue of depth 8 left a margin of -4 edges, a late write. At 200G
-       a beat granted at the round start reaches its macro nine edges
-       after it at the earliest, and position 0 of the next round is read
-       seven edges after it, in any order. A bound there
-       needs the Behind rule to take no beat in flight at 200G, which is
-       not changed. The order costs 12 flops and about 630 synthesized
-       cells a bank.
+     - Fixed. Each write queue now writes the block that the reader
+       takes first. Because a bank reads one entry a cycle, a block is
+       then in time if it enters its queue four edges before its read,
+       whatever else the queue holds, and every write at 400G lands at
+       least two edges before its read, at any queue depth and request
+       pattern (plan, Write margin). The first-in first-out queue of
+       depth 8 left a margin of -4 edges, a late write. At 200G a beat
+       granted at the round start reaches its macro nine edges after it
+       at the earliest, and position 0 of the next round is read seven
+       edges after it, so a beat in flight at a round start is written
+       into the next round only when its first position is read late
+       enough, and is otherwise dropped with the client marked behind.
+       The order costs 12 flops and about 630 synthesized cells a bank.
      - ``peak_writes`` at 400G and 200G, an own run that checks every
        write's margin at the bank ports; every bench run checks
        ``CNT_LATE``

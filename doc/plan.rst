@@ -359,17 +359,25 @@ limit is not needed for it. The bound holds as long as a is 1 or less.
 At 200G a round takes five cycles at the peak, less than the path from the
 grant to the macro. With a = 0 a beat granted at the round start reaches
 the macro at E + 9 at the earliest, after the reads of positions 0 to 22 of
-round R+1, so no write order helps. A margin of one edge needs a of -4 or
-less at 200G, that is, no beat in flight taken and the beat at the round
-start itself marked behind, as before attempt H. This is open (design
-review R24).
+round R+1, so no write order helps. The rate adapter therefore checks the
+first position p of each beat that is in flight at a round start and would
+write round R+1. With c the cycles from the edge that set the beat's ready
+to the round start (c = 3 for the beat in the writer loop, 2 to 0 for the
+beats counted in flight), its closest block is written
+``c - 4 + ceil((p + 2) / 8)`` edges before its read, so the beat is written
+only if p is at least 31 - 8c (7, 15, 23 and 31 for c = 3, 2, 1 and 0).
+Otherwise it is dropped and the client is marked behind. The first block is
+always the beat's earliest read, and every other beat starts two rounds or
+more after the reader's, so every write at 200G lands at least one edge
+before its read (run record Late writes at 200G under bursts at the request
+limit, Refinement).
 
 The ``peak_writes`` run (run record Write margin at the request limit)
 holds the PCS at that limit and drives a client into the closest writes.
-Over seeds 1 to 8 it saw no late write at 400G with this order, the
-closest 4 cycles before its read, where the first-in first-out queue had
-a late write and writes 1 cycle before their read. At 200G both orders
-had late writes, in 5 and 7 of the 8 seeds.
+Over seeds 1 to 8 it saw no late write at either PHY mode, the closest
+write 5 cycles before its read at 400G and 2 cycles at 200G. Seed 2 at
+400G fails on an underrun of a one-slot client in the drain, with no late
+write (design review R21).
 
 Permission by calendar position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
