@@ -7,8 +7,9 @@ set block [ord::get_db_block]
 # CHAIN 3 SKIPS ITS HUNDREDTH FLOP
 # The next flop takes its scan input from the net that fed the skipped one, so
 # the chain is one flop shorter than the stitching recorded.
-# The scan input is found behind any buffers and inverter pairs, the hold
-# buffers of the hop among them, by a search over their outputs.
+# The scan input is found behind any buffers, delay cells and inverter pairs
+# (hold buffers of the hop, clock-class inverters of timing repair), by a
+# search over their outputs.
 proc next_scan_input {net} {
   set nets [list $net]
   while {[llength $nets] > 0} {
@@ -19,7 +20,7 @@ proc next_scan_input {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return [list $iterm $net]
         }
-        if {[$iterm isInputSignal] && ([string match BUF* [$master getName]] || [string match INV* [$master getName]])} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
           lappend next [[[$iterm getInst] findITerm Y] getNet]
         }
       }
