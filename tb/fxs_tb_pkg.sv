@@ -172,6 +172,7 @@ package fxs_tb_pkg;
     int            ppm;
     int            prefill;
     bit            paused;
+    bit            whole_beats;     // sends only beats of eight blocks
     int            pause_request;   // 1 between packets, 2 inside a packet
     bit            stopping;
     bit            flush;
@@ -188,6 +189,7 @@ package fxs_tb_pkg;
       ppm             = 0;
       prefill         = 8;
       paused          = 1'b0;
+      whole_beats     = 1'b0;
       pause_request   = 0;
       stopping        = 1'b0;
       flush           = 1'b0;
@@ -202,6 +204,7 @@ package fxs_tb_pkg;
       mode     = SRC_OFF;
       credit   = 0;
       paused   = 1'b0;
+      whole_beats = 1'b0;
       pause_request = 0;
       stopping = 1'b0;
       flush    = 1'b0;
@@ -255,6 +258,8 @@ package fxs_tb_pkg;
     // Blocks for a beat when permitted. Permission comes by calendar position,
     // so a source sends what it holds rather than waiting for a full beat.
     function int beat_size();
+      if (whole_beats && backlog.size() < 8)
+        return 0;
       return (backlog.size() > 8) ? 8 : backlog.size();
     endfunction
   endclass

@@ -1511,8 +1511,9 @@ module olbia_fxs_tb;
     bit busy;
     for (int c = 0; c < NUM_CLIENTS; c++)
       if (source[c].mode != SRC_OFF) begin
-        source[c].paused   = 1'b0;
-        source[c].stopping = 1'b1;
+        source[c].paused      = 1'b0;
+        source[c].whole_beats = 1'b0;
+        source[c].stopping    = 1'b1;
         if (source[c].mode == SRC_GREEDY)
           source[c].mode = SRC_RATE;
         if (!source[c].started && source[c].backlog.size() == 0)
@@ -2230,8 +2231,6 @@ module olbia_fxs_tb;
     if (window_errors != 0)
       fail($sformatf("%0d of %0d slot positions in the window carried an error block (%s)",
                      window_errors, assigned_positions, error_clients()));
-    if (deferred_failure != "")
-      fail(deferred_failure);
     stop_and_drain();
     expect_no_underrun();
     final_accounting(1'b1);
@@ -2244,6 +2243,97 @@ module olbia_fxs_tb;
       return;
     $display("latency: %0d requests answered, each %0d edges after it was sampled", latency_answers, LATENCY);
     $display("FIGURE request_latency_cycles %0d", LATENCY);
+  endtask
+
+  // CLIENTS AT THEIR CALENDAR RATE IN WHOLE BEATS
+  // Ten clients of 40, 8, 8, 4, 4, 2, 2, 1, 1 and 1 slots are spread over the 80
+  // positions with the nine free ones among them, which puts the three one-slot clients
+  // in three different write queues. Each source makes blocks at exactly its calendar
+  // rate and sends only beats of eight, and the PCS asks for 6.25 blocks every cycle.
+  // Over 30,000 cycles no source may back up beyond its bound, no error block may leave
+  // and no client may be marked behind. A mark is seen as BEHIND, read from every client
+  // in turn, or as blocks dropped.
+  task automatic phase_calendar_rate_beats();
+    int          clients[$];
+    int          counts[$];
+    int          spread_clients[$];
+    int          spread_counts[$];
+    int          bank_of_single [8];
+    int          marks [NUM_CLIENTS];
+    longint      dropped0 [NUM_CLIENTS];
+    longint      counted_dropped;
+    longint      counted_underrun;
+    bit          polling;
+    logic [31:0] data;
+    string       text;
+    clients = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
+    counts  = '{40, 8, 8, 4, 4, 2, 2, 1, 1, 1};
+    take_roles(clients);
+    next_phase("clients at their calendar rate in whole beats");
+    setup_phy(1'b0, 1023, 163830);
+    spread_clients = clients;
+    spread_counts  = counts;
+    spread_clients.push_back(-1);
+    spread_counts.push_back(9);
+    spread_calendar(1'b0, 0, spread_clients, spread_counts);
+    foreach (bank_of_single[m])
+      bank_of_single[m] = 0;
+    for (int k = 0; k < 80; k++)
+      foreach (clients[i])
+        if (counts[i] == 1 && owner(1'b0, k) == clients[i])
+          bank_of_single[k % 8]++;
+    foreach (bank_of_single[m])
+      if (bank_of_single[m] > 1)
+        fail($sformatf("bench error: %0d one-slot clients share write queue %0d", bank_of_single[m], m));
+    foreach (clients[i])
+      enable_client(clients[i], 3, (counts[i] == 1) ? 4 : 8);
+    wait_calendar_settled();
+    foreach (clients[i]) begin
+      start_source(clients[i], SRC_RATE);
+      source[clients[i]].whole_beats = 1'b1;
+    end
+    req_mode = REQ_AVERAGE;
+    wait_cycles(2000);
+
+    // window
+    read_counters();
+    counted_dropped  = count_dropped;
+    counted_underrun = count_underrun;
+    foreach (clients[i]) begin
+      marks[clients[i]]    = 0;
+      dropped0[clients[i]] = board[clients[i]].dropped;
+    end
+    open_window();
+    polling = 1'b1;
+    fork
+      begin
+        wait_cycles(30000);
+        polling = 1'b0;
+      end
+      while (polling)
+        foreach (clients[i]) begin
+          read_reg(A_CLIENT_CFG + 12'(4 * clients[i]), data);
+          if (polling && data[16] === 1'b1)
+            marks[clients[i]]++;
+        end
+    join
+    measuring = 1'b0;
+    $display("calendar rate in whole beats: %0d cycles, %0d slot positions, %0d client blocks, %0d error blocks",
+             window_cycles, assigned_positions, window_blocks, window_errors);
+    check_client_rates();
+    read_counters();
+    text = "";
+    foreach (clients[i])
+      if (marks[clients[i]] != 0 || board[clients[i]].dropped != dropped0[clients[i]])
+        text = {text, $sformatf(" client %0d (%0d slots) read behind %0d times and dropped %0d blocks;", clients[i],
+                                counts[i], marks[clients[i]], board[clients[i]].dropped - dropped0[clients[i]])};
+    if (window_errors != 0)
+      fail_later($sformatf("calendar rate in whole beats: %0d error blocks (%s)", window_errors, error_clients()));
+    if (text != "" || count_dropped != counted_dropped || count_underrun != counted_underrun)
+      fail_later($sformatf("calendar rate in whole beats: behind marks:%s CNT_DROPPED rose by %0d, CNT_UNDERRUN by %0d",
+                           text, count_dropped - counted_dropped, count_underrun - counted_underrun));
+    stop_and_drain();
+    final_accounting(1'b0);
   endtask
 
   // TEST 2: ONE 400G CLIENT ON ALL 80 SLOTS
@@ -2620,6 +2710,115 @@ module olbia_fxs_tb;
     if (board[pausing].rx_errors != 0 || board[slow].rx_errors != 0)
       fail($sformatf("clients %0d and %0d saw %0d and %0d error blocks", pausing, slow, board[pausing].rx_errors,
                      board[slow].rx_errors));
+  endtask
+
+  // ONE-SLOT CLIENT BEHIND BESIDE IDLE CLIENTS
+  // A one-slot client on position 0 with LOW_WM 3 and HIGH_WM 4 underruns early in a long
+  // packet while the clients around it, one of four slots and three of 22 to 27, stay enabled
+  // but have stopped sending, so that the owner of every visited position is idle. The
+  // four-slot client holds position 71, which the grant pointer visits in the cycle before
+  // position 0, and puts two blocks of every beat into write queue 0 through position 8.
+  // After the pause the client sends the rest of the packet, which is dropped, and its
+  // next start block must restart it. The phase fails when its source holds blocks and
+  // cl_ready stays low for 3,000 cycles, about 37 sweeps of the grant pointer.
+  task automatic phase_behind_beside_idle();
+    int          single;
+    int          others[$];
+    bit          busy;
+    longint      last_ready;
+    longint      longest;
+    longint      grants;
+    longint      others_ready;
+    longint      resumed;
+    logic [31:0] data;
+    single = client_for(0);
+    others = '{1, 2, 3, 4};
+    take_roles(others);
+    next_phase("one-slot client behind beside idle clients");
+    setup_phy(1'b0, 1023, 163830);
+    write_calendar(1'b0, 0, single);
+    for (int k = 1; k < 80; k++)
+      if (k != 8 && k != 26 && k != 44 && k != 71)
+        write_calendar(1'b0, k, others[1 + k % 3]);
+    write_calendar(1'b0, 8, others[0]);
+    write_calendar(1'b0, 26, others[0]);
+    write_calendar(1'b0, 44, others[0]);
+    write_calendar(1'b0, 71, others[0]);
+    source[single].traffic.odd_percent = 0;
+    source[single].traffic.min_length  = 120;
+    source[single].traffic.max_length  = 120;
+    enable_client(single, 3, 4);
+    enable_and_start(others);
+    start_source(single, SRC_RATE);
+    req_mode = REQ_AVERAGE;
+    wait_cycles(1000);
+
+    // pause early in a packet, others stop at their packet ends
+    for (int w = 0; w < 3000 && !(source[single].traffic.in_packet && source[single].traffic.remaining >= 100); w++)
+      next_cycle();
+    source[single].pause_request = 2;
+    foreach (others[i])
+      source[others[i]].stopping = 1'b1;
+    for (int w = 0; w < 3000; w++) begin
+      busy = 1'b0;
+      foreach (others[i])
+        if (source[others[i]].mode != SRC_OFF || source[others[i]].backlog.size() > 0)
+          busy = 1'b1;
+      if (!busy)
+        break;
+      next_cycle();
+    end
+    if (busy)
+      fail("the clients beside the one-slot client did not stop sending within 3,000 cycles");
+
+    // underrun inside a packet
+    for (int w = 0; w < 5000 && !(source[single].paused && source[single].backlog.size() == 0); w++)
+      next_cycle();
+    if (!source[single].paused || source[single].backlog.size() > 0)
+      fail($sformatf("client %0d never reached its pause inside a packet", single));
+    wait_rounds(15);
+    read_reg(A_CLIENT_CFG + 12'(4 * single), data);
+    if (data[16] !== 1'b1 || data[17] !== 1'b1)
+      fail($sformatf("client %0d is not marked behind after its underrun (CLIENT_CFG %h)", single, data));
+
+    // rest of the packet, then the restart
+    source[single].paused = 1'b0;
+    resumed    = cyc;
+    last_ready = cyc;
+    longest    = 0;
+    grants     = 0;
+    others_ready = 0;
+    while (cyc - resumed < 12000 && board[single].drop_mode) begin
+      next_cycle();
+      foreach (others[i])
+        if (cl_ready[others[i]] === 1'b1)
+          others_ready++;
+      if (cl_ready[single] === 1'b1) begin
+        grants++;
+        last_ready = cyc;
+      end else if (source[single].backlog.size() == 0) begin
+        last_ready = cyc;
+      end
+      if (cyc - last_ready > longest)
+        longest = cyc - last_ready;
+      if (cyc - last_ready > 3000)
+        break;
+    end
+    $display("client %0d behind beside idle clients: %0d ready cycles in %0d after resuming (idle clients %0d), longest wait with blocks held %0d cycles, backlog %0d",
+             single, grants, cyc - resumed, others_ready, longest, source[single].backlog.size());
+    if (cyc - last_ready > 3000)
+      fail($sformatf("client %0d behind beside idle clients: cl_ready low for %0d cycles while its source holds %0d blocks",
+                     single, cyc - last_ready, source[single].backlog.size()));
+    if (board[single].drop_mode)
+      fail($sformatf("client %0d behind beside idle clients: no start block restarted it in %0d cycles",
+                     single, cyc - resumed));
+    stop_and_drain();
+    final_accounting(1'b0);
+    if (board[single].rx_errors != 1)
+      fail($sformatf("client %0d behind beside idle clients: %0d error blocks, want 1", single,
+                     board[single].rx_errors));
+    if (board[single].dropped == 0)
+      fail($sformatf("client %0d behind beside idle clients: nothing of the paused packet was dropped", single));
   endtask
 
   // Every running client with slots in the calendar in use is served at about its
@@ -3888,12 +4087,12 @@ module olbia_fxs_tb;
   // RUN SELECTION
   task automatic run_test(string name);
     case (name)
-      "workload":   begin watchdog_ns = 50000;  test_workload(); end
+      "workload":   begin watchdog_ns = 100000; test_workload(); phase_calendar_rate_beats(); end
       "one_client": begin watchdog_ns = 30000;  test_one_client(); end
       "sixteen":    begin watchdog_ns = 30000;  test_sixteen_clients(); end
       "two_200g":   begin watchdog_ns = 40000;  test_two_clients(); phase_limit_bursts_200g(5000); phase_mgmt_after_200g_change(); end
       "greedy":     begin watchdog_ns = 40000;  test_greedy(); phase_back_to_back(); end
-      "pauses":     begin watchdog_ns = 60000;  test_pauses(); phase_one_slot_pauses(); end
+      "pauses":     begin watchdog_ns = 60000;  test_pauses(); phase_one_slot_pauses(); phase_behind_beside_idle(); end
       "switches":   begin watchdog_ns = 50000;  test_switches(); phase_short_list_switches(); phase_one_slot_after_switch(); end
       "resets":     begin watchdog_ns = 50000;  test_resets(); end
       "ppm":        begin watchdog_ns = 70000; test_ppm(); end
