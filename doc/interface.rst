@@ -201,6 +201,15 @@ first cycle in which it does not fit. It stays the first urgent
 candidate, and the turn stays with it, until it is ready or is no longer
 urgent.
 
+A behind client is never urgent, so it is held for in its own way. When a
+behind client that is heavy is the owner of the visited position and does
+not fit, it is the first token holder candidate from the next cycle until
+it is ready or may no longer go. Meanwhile no other owner or token holder
+is ready that has a share in a queue in which it has one, and once it
+fits it goes before the owners. Urgent clients are not held back by it. A
+behind client of one slot is therefore granted again also while the
+owners of the visited positions send nothing.
+
 So a client of ``n`` slots has ``n`` tokens in every ``NS`` cycles, which
 is 1.28 times its calendar rate in full beats, and a client whose fill has
 fallen to 3 rounds is ready at most once in four cycles without a token,

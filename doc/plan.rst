@@ -532,6 +532,17 @@ Rule. From these:
   or less, which the queues reach on their own too seldom. An urgent
   client of the last group at a fill of 3 fits without emptying a queue
   and has one more round, so it is not held for.
+* A behind heavy client that does not fit at its own position is held
+  for from then until it is granted: it stays the first token candidate,
+  no owner or token candidate with a share in its queues is granted, and
+  once it fits it goes before the owners. The urgent candidates still go
+  first. The owners are tried first and are granted also when they send
+  nothing, so without this hold the owner visited just before a behind
+  one-slot client's position can keep its queue's bound above 1 at every
+  visit, and as a token candidate it loses every cycle to the owners. A
+  client that is not behind needs no such hold, since it becomes urgent
+  at a fill of 3 and is held for then if it is heavy, and a client that
+  is not heavy fits without emptying a queue.
 
 The candidates are chosen a cycle ahead, so that the grant cycle only
 checks their room, as before. That is why there are two of each kind.

@@ -259,8 +259,9 @@ module fxs_reserve
   assign pool_rest  = eligible & urgent & ~low_fill & ~heavy & ~ready_q & ~ready_last;
   assign pool_token = eligible & has_token & ~by_fill;
 
-  // A client held in this cycle stays the first urgent candidate.
+  // A client held in this cycle stays the first candidate of its kind.
   logic [NC-1:0] held_next;
+  logic [NC-1:0] held_token_next;
 
   function automatic logic [NC-1:0] first_of(input logic [NC-1:0] low, input logic [NC-1:0] heavy_pool,
                                               input logic [NC-1:0] rest, input logic [NC-1:0] last);
@@ -280,7 +281,11 @@ module fxs_reserve
       pick_u1 = first_of(pool_low, pool_heavy, pool_rest, urgent_last);
     end
     pick_u2 = first_of(pool_low & ~pick_u1, pool_heavy & ~pick_u1, pool_rest & ~pick_u1, urgent_last);
-    pick_k1 = next_turn(pool_token, token_last);
+    if (|(held_token_next & pool_token)) begin
+      pick_k1 = held_token_next;
+    end else begin
+      pick_k1 = next_turn(pool_token, token_last);
+    end
     pick_k2 = next_turn(pool_token & ~pick_k1, token_last);
   end
 
@@ -363,10 +368,23 @@ module fxs_reserve
   // one entry a cycle, so it fits within seven cycles. Holding only the
   // banks where it does not fit would let the others refill the rest in
   // turn.
+  //
+  // A heavy client fits only in a nearly empty queue, and the owners are
+  // tried first and granted also when they send nothing. The owner visited
+  // just before a heavy client's own position can therefore keep it from
+  // fitting at every visit, and as a token holder it loses every cycle to
+  // the owners. A client that is not behind falls to a fill of 3 and gets
+  // the hold above, but a behind client is never urgent. A behind heavy
+  // client that does not fit at its own position is therefore held for
+  // from then until it is granted: it stays the first token candidate, no
+  // owner or other token holder with a share in its queues is granted, and
+  // once it fits it goes before the owners. Urgent candidates still go
+  // first.
   logic [NX-1:0]        may_x;
   logic [NX-1:0]        ok_x;
   logic [NX-1:0]        granted_x;
   logic [NUM_BANKS-1:0] held;
+  logic [NUM_BANKS-1:0] held_token;
   logic [NC-1:0]        urgent_now;
 
   assign urgent_now = eligible & urgent & ~ready_q;
@@ -378,15 +396,55 @@ module fxs_reserve
   assign may_x[4] = |(hit_x[4] & eligible & has_token & ~by_fill);
   assign may_x[5] = |(hit_x[5] & eligible & has_token & ~by_fill);
 
-  logic holding;
+  logic          holding;
+  logic          hold_first_token;
+  logic          hold_owner;
+  logic          token_first;
+  logic [NX-1:0] token_exempt;
+  logic [NC-1:0] token_held;     // behind client held for as the first token candidate
 
   assign holding   = may_x[0] && !fit_x[0] && |(hit_x[0] & (low_fill | heavy));
   assign held      = holding ? (mask_x[0] | double_x[0]) : '0;
   assign held_next = holding ? hit_x[0] : '0;
 
+  assign hold_first_token = may_x[4] && |(hit_x[4] & token_held);
+  assign hold_owner       = may_x[2] && !fit_x[2] && |(hit_x[2] & heavy & behind);
+  assign token_first      = hold_first_token && fit_x[4] && ~|((mask_x[4] | double_x[4]) & held);
+
+  always_comb begin
+    held_token   = '0;
+    token_exempt = NX'(3);
+    if (hold_first_token) begin
+      held_token   = mask_x[4] | double_x[4];
+      token_exempt = NX'(3) | (NX'(1) << 4);
+    end else if (hold_owner) begin
+      held_token   = mask_x[2] | double_x[2];
+      token_exempt = NX'(3) | (NX'(1) << 2);
+    end
+  end
+
+  always_comb begin
+    held_token_next = '0;
+    if (hold_first_token && !granted_x[4]) begin
+      held_token_next = hit_x[4];
+    end else if (!hold_first_token && hold_owner) begin
+      held_token_next = hit_x[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      token_held <= '0;
+    end else begin
+      token_held <= held_token_next;
+    end
+  end
+
   always_comb begin
     for (int x = 0; x < NX; x++) begin
-      ok_x[x] = may_x[x] && fit_x[x] && ((x == 0) || ~|((mask_x[x] | double_x[x]) & held));
+      ok_x[x] = may_x[x] && fit_x[x] && ((x == 0) || ~|((mask_x[x] | double_x[x]) & held))
+                && (token_exempt[x] || ~|((mask_x[x] | double_x[x]) & held_token))
+                && ((x < 2) || (x == 4) || !token_first);
     end
     granted_x = '0;
     for (int x = NX - 1; x >= 0; x--) begin
@@ -424,6 +482,9 @@ module fxs_reserve
       assert ($onehot0(ready_next));
       for (int x = 1; x < NX; x++) begin
         assert (!granted_x[x] || ~|((mask_x[x] | double_x[x]) & held));
+      end
+      for (int x = 0; x < NX; x++) begin
+        assert (token_exempt[x] || !granted_x[x] || ~|((mask_x[x] | double_x[x]) & held_token));
       end
     end
   end
