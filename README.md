@@ -120,14 +120,9 @@ Closed:
 
 Open (`signoff/pending` lists each with its figure):
 
-- R21: with the derived grant rule the big clients still fall short of
-  their calendar rate in `workload` (client 0: 1.194 of 1.250 blocks a
-  cycle with seed 1), and the sweep passes 84 of 200 runs. The review's
-  cases R27 (urgent grants not paid from tokens) and R28 (the bus cycles
-  that holds cost) are open. Three further grant rules were tried in the
-  RTL and kept as patches, and none passes the bench: the best, grants by
-  credit at each client's calendar rate, passes 165 of the 200 sweep runs
-  but fails `ppm` (run record Grant derivation).
+- R21: `workload` fails, in its measurement and in its phase of clients
+  at their calendar rate, and the sweep passed 84 of 200 runs when it was
+  last run (see the weaknesses below).
 - R24 at 200G: late writes in 5 of seeds 1 to 8 of `peak_writes`, since the
   Behind rule still writes beats granted up to the round start.
 - Coverage, mutants, gate-level runs, power and IR drop need a passing
@@ -154,6 +149,25 @@ Open (`signoff/pending` lists each with its figure):
 
 Weaknesses found and not yet mended:
 
+- Clients at their calendar rate get too few grants (design review R21,
+  listed as a miss). The grant choice of `fxs_reserve` (the owner of the
+  visited position first, then two token holders in turn, tokens lost at
+  the cap, and a grant only while the bound of each of the client's
+  queues takes its share) does not turn a client's tokens into grants.
+  With seed 1, `workload` gives client 0 (16 slots) 1.181 of 1.250 blocks
+  a cycle in its measurement. In its phase of ten clients of 1 to 40
+  slots whose sources run at exactly their rate in beats of eight, the
+  40-slot client is granted 2.952 of 3.125 blocks a cycle and its source
+  backs up by 6,627 blocks over 30,000 cycles, and the one-slot clients
+  underrun and are marked behind (18 error blocks). The review's cases R27
+  (urgent grants not paid from tokens) and R28 (the bus cycles that holds
+  cost) belong to the same cause. Eight changes of the grant rules and the
+  write queues were tried, of which the eighth was taken into the RTL (run
+  record Grant rules: attempts at R21 and R22), then the rule derived from
+  the worst case of one write queue, which the RTL keeps, and three
+  further rules (run record Grant derivation, Further attempts), the best
+  of which passes 165 of 200 sweep runs but fails `ppm`. No further
+  redesign is made.
 - The second revision's patch is cut at base nets that match by simulated
   values as well as by structure, so its size depends on the patterns
   drawn (193 or 190 new cells with two sets), and only the equivalence of
