@@ -76,7 +76,7 @@ simulator at commit `c421cc2`.
 | Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run | bench |
 | Throughput | at least 412.0 Gb/s of client blocks | 400.41 Gb/s of client blocks that came over the bus and left at the PCS port (seed 1); client 0 had 1.194 blocks a cycle accepted against 1.250; the sweep passes 84 of 200 runs (`workload` 0 of 100, `200g` 84 of 100) | bench `workload`, `make sweep` |
 | Size | about 50,000 cells as placed | 124,897 synthesized, 145,546 placed and routed (fill and taps aside) | `final_batch` |
-| Bench time | twelve runs under 40 s in Verilator | 32.2 s one after another at a machine load of about 5 (196,000 core cycles against 236,000 for the bench of `87cb605`) | bench, commit `c421cc2` |
+| Bench time | twelve runs under 40 s in Verilator | 49 s in all in sign-off's bench check, over the target, since `workload` gained its phase of clients at their calendar rate (about 43,000 core cycles, the run 10 to 12 s alone); 32.2 s before it | bench check of `ce8adaa`; bench, commit `c421cc2` |
 | Coverage | 90% of lines and branches | not run on the batch (the check needs every bench run to pass); 98.5% of lines and 97.5% of branches on `87cb605` | eighth whole run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | not run on the batch (as coverage); 26 of 30 and 17 of 20 on `87cb605`; 19 of 30 and 14 of 20 with the client numbers drawn from the seed, on the RTL before the batch | eighth whole run; mutants check alone |
 | Sign-off | SIGNOFF PASS | not signed off on `final_batch`: SIGNOFF FAIL, 21 checks pass, bench, coverage, mutants, gate-level, power, IR and goals open on `workload`, record failed on the new wire length and the unmeasured bench and power figures, and the layout figures were then recorded alone. The eighth whole run gave SIGNOFF PASS on the database of `cb537c4` | ninth whole run (copy of `930d1a5`); eighth whole run |
@@ -154,8 +154,9 @@ Weaknesses found and not yet mended:
   visited position first, then two token holders in turn, tokens lost at
   the cap, and a grant only while the bound of each of the client's
   queues takes its share) does not turn a client's tokens into grants.
-  With seed 1, `workload` gives client 0 (16 slots) 1.181 of 1.250 blocks
-  a cycle in its measurement. In its phase of ten clients of 1 to 40
+  With seed 1 on the RTL of `ce8adaa`, `workload` gives client 0 (16
+  slots) 1.181 of 1.250 blocks a cycle in its measurement. In its phase
+  of ten clients of 1 to 40
   slots whose sources run at exactly their rate in beats of eight, the
   40-slot client is granted 2.952 of 3.125 blocks a cycle and its source
   backs up by 6,627 blocks over 30,000 cycles, and the one-slot clients
