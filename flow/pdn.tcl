@@ -50,6 +50,43 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
+# M7 OVER THE MACRO COLUMNS
+# The gap over each macro column holds two more pairs, one each side of the
+# core pair, since at SS most of a macro's drop lies along the M7 that carries
+# its current to the top's M8 crossings. They are core straps, so they become
+# supply pins and get feed points of their own.
+set core_width [expr {([[$block getCoreArea] xMax] - [[$block getCoreArea] xMin]) / double($dbu)}]
+set gap_centres {}
+foreach band $bands {
+  lappend gap_centres [expr {[lindex $band 0] / double($dbu) - ($band_pitch - $band_width) / 2.0}]
+}
+set macro_gaps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set nearest [lindex $gap_centres 0]
+  foreach gap $gap_centres {
+    if {abs($gap - $centre) < abs($nearest - $centre)} {
+      set nearest $gap
+    }
+  }
+  lappend macro_gaps $nearest
+}
+set macro_gaps [lsort -unique -real $macro_gaps]
+if {[llength $macro_gaps] == 0} {
+  error "no $macro_master column under an M7 gap"
+}
+foreach gap $macro_gaps {
+  foreach shift [list [expr {-$macro_m7_shift}] $macro_m7_shift] {
+    set offset [expr {$gap + $shift - $pair_width / 2.0 - $core_left}]
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $core_width -offset $offset
+  }
+}
+puts "PDN: [expr {2 * [llength $macro_gaps]}] M7 pairs added over [llength $macro_gaps] macro columns"
+
 # MACRO GRID
 # A macro draws several times the current of logic of its size, so its column
 # gets dense M5 over its M4 pins and M6 at half the core pitch.

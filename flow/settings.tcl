@@ -76,6 +76,7 @@ set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
 set m7_spacing 0.4
+set macro_m7_shift 2.304             ;# um, 36 tracks from the gap centre to each added pair
 set macro_m5_width 0.12
 set macro_m5_pitch 1.08
 set macro_m6_width 0.288
