@@ -25,7 +25,7 @@ FAST_SPEF := $(VIEWS)/olbia_fxs_fast.spef
 SCAN_DEF := $(BUILD)/scan/olbia_fxs_scan.def
 
 .PHONY: final-present views view-gds view-lef view-spef view-liberty-slow view-liberty-fast view-netlist view-sdc-func \
-  view-sdc-shift view-pins ir-sources own-checks check-slvt check-slvt-placed check-slvt-bad \
+  view-sdc-shift view-pins ir-sources ir-estimate ir-estimate-bad own-checks check-slvt check-slvt-placed check-slvt-bad \
   check-clock-tree check-clock-tree-bad check-floorplan-final check-floorplan-final-bad \
   check-latency check-latency-bad pin-table check-pins check-pins-bad
 
@@ -98,12 +98,31 @@ IR_SOURCES ?= signoff/olbia_fxs_sources.toml
 ir-sources: final
 	DB=$(FINAL_DB) OUT=$(IR_SOURCES) $(PNR_RUN) flow/ir_sources.tcl
 
+# IR DROP ESTIMATE
+# Sign-off's IR check takes its power from the workload run. This estimate
+# of the routed block at the limits' corner, with the same feed points and
+# macro power, stands in while that run fails.
+LIMITS := signoff/olbia_fxs.limits.toml
+IR_ESTIMATE_DIR := $(BUILD)/ir-estimate
+ir-estimate: final
+	@mkdir -p $(IR_ESTIMATE_DIR)
+	DB=$(FINAL_DB) SDC=$(FUNC_SDC) SOURCES=$(IR_SOURCES) LIMITS=$(LIMITS) OUT_DIR=$(IR_ESTIMATE_DIR) $(PNR_RUN) flow/ir_estimate.tcl \
+	  | tee $(IR_ESTIMATE_DIR)/ir_estimate.rpt | grep -E '^(PASS|FAIL|INFO)'; exit $${PIPESTATUS[0]}
+
+ir-estimate-bad: BAD_DIR := $(BUILD)/ir-estimate-bad
+ir-estimate-bad: final
+	@mkdir -p $(BAD_DIR)
+	DB=$(FINAL_DB) BAD_DB=$(BAD_DIR)/olbia_fxs_bad.odb $(PNR_RUN) tests/cases/ir_sparse_grid.tcl > $(BAD_DIR)/bad_db.log 2>&1
+	DB=$(BAD_DIR)/olbia_fxs_bad.odb OUT=$(BAD_DIR)/sources.toml $(PNR_RUN) flow/ir_sources.tcl > $(BAD_DIR)/sources.log 2>&1
+	$(call expect_failure,DB=$(BAD_DIR)/olbia_fxs_bad.odb SDC=$(FUNC_SDC) SOURCES=$(BAD_DIR)/sources.toml LIMITS=$(LIMITS) OUT_DIR=$(BAD_DIR) $(PNR_RUN) flow/ir_estimate.tcl,sparse_grid,VSS static IR drop)
+	@echo "ir-estimate-bad: the grid without the macro column pairs was caught"
+
 # OWN TARGET CHECKS
 # Targets of the specification that the sign-off command does not measure.
 # Each bad input must fail on the item that it breaks.
 own-checks: check-slvt check-slvt-bad check-clock-tree check-clock-tree-bad \
   check-floorplan-final check-floorplan-final-bad check-latency check-latency-bad \
-  check-pins check-pins-bad
+  check-pins check-pins-bad ir-estimate ir-estimate-bad
 
 check-slvt: final
 	NETLIST=$(FINAL_NETLIST) $(VIEW_RUN) flow/check_slvt.tcl | grep -E '^(PASS|FAIL|INFO)'; exit $${PIPESTATUS[0]}
