@@ -166,13 +166,14 @@ check in CI and the IR drop run at sign-off.
      - serious, in part
      - Feed points only at the modeled crossings of the top's M8 straps
        with our M7 straps, at the pitch that the integration notes give.
-       An M7 pair over each macro column, a denser M6 there, and M7 power
+       Three M7 pairs over each macro column, a denser M6 there, and M7 power
        only on our two thirds. The limit stays the specification's 2% for
        the block. The specification gives no split between levels and none
        is assumed, and the integration notes report the block's drop so
        that the top can take its share from the rest.
-     - IR drop run at sign-off with those feed points and 3 mW a macro,
-       worst location reported.
+     - IR drop run at sign-off at SS with those feed points and 3 mW a
+       macro, worst location reported. ``make ir-estimate`` stands in while
+       the workload run fails.
    * - R13
      - Changes of the interface specification against the plan:
 

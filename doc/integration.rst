@@ -151,9 +151,12 @@ Power
 -----
 
 The supply pins are the block's M7 straps. One VDD and one VSS strap, each
-0.544 um wide, stand between each two reserved bands, every 12.288 um, and
-run the full height of the core. The top joins them from its M8 power
-straps by vias wherever an M8 strap crosses an M7 strap of the same net.
+0.544 um wide and 0.4 um apart, stand in the middle of each gap between two
+reserved bands, every 12.288 um, and run the full height of the core. The
+gaps over the four macro columns hold two more pairs, 2.304 um either side
+of the middle one, so each macro column has three pairs. The top joins them
+from its M8 power straps by vias wherever an M8 strap crosses an M7 strap of
+the same net.
 
 We assume the following M8 grid over the block. The top must give the
 block this grid or a finer one.
@@ -175,55 +178,73 @@ block this grid or a finer one.
      - Nine pairs, centred on the block's height. The feed point table of
        the sign-off configuration gives each crossing.
 
-The pitch is set by the macro columns, which are the densest load. A macro
-draws 3 mW, about 4.3 mA at 0.7 V, which the M7 VDD strap over its column
-collects along its 33.6 um, about 0.13 mA per um. That strap has about
-0.74 ohm per um (0.544 um at about 0.4 ohm per square). Between two feed
-points a distance P apart its largest drop is i r P\ :sup:`2` / 8, and
-beyond the last feed point of a macro row at the north or south edge it is
-i r d\ :sup:`2` / 2. The specification's limit is 2% of the supply per
-rail, 14 mV at the typical corner's 0.7 V. The M5 and M6 straps next to a
-macro take about 1.1% of that, which leaves about 6 mV for M7, so P must
-stay under about 23 um and d under about 11 um. A pair pitch of 20 um with
-the pairs centred on the block gives d of 6 to 9 um from the core edge.
-Two 1.6 um straps every 20 um take 16% of the top's M8.
+The grid is set by the macro columns, which are the densest load. The
+specification's limit is 2% of the supply per rail at SS, 12.6 mV at
+0.63 V. Sign-off adds the specification's 3 mW to each macro's own Liberty
+power, about 5.5 mW, so a macro draws about 8.5 mW, or 13.5 mA at 0.63 V.
+The M7 over its column collects this along its 33.6 um, about 0.40 mA per
+um. One strap has about 0.74 ohm per um (0.544 um at about 0.4 ohm per
+square). Between two feed points a distance P apart its largest drop is
+i r P\ :sup:`2` / 8, and beyond the last feed point of a macro row it is
+i r d\ :sup:`2` / 2. With the M8 pairs centred on the block, d is about 13
+um from the south edge of a south-row macro to the first VSS crossing. A
+single pair would then drop about 26 mV there, twice the limit, of which
+the M6 straps spread only part to the neighbouring pairs. Three pairs share
+the current and have three times the feed points, which brings the figure
+to about 9 mV. At P = 20 um the drop between two crossings over a macro is
+about 5 mV for three pairs.
 
-An estimate with the router's grid analysis on the first routed block
-(netlist of commit ``bf83f6a``, an
-activity of 0.2 on every net, about 130 mW in all with 3 mW on each macro,
-the platform's layer resistances) gives the following. At 40 um less than
-0.3% of the limit would remain for the workload's own activity and for the
-error of the estimate, and at 10 um the drop hardly falls, since most of it
-is then below M7.
+An estimate with the router's grid analysis (``make ir-estimate``) on the
+routed block of run ``grid_macro_m7`` (commit ``ae7d096``) gives the
+following. It takes the slow corner's Liberty at 0.63 V, the flow's
+extraction, an activity of 0.2 on every net (139.7 mW in all, each macro
+at its Liberty power plus 3 mW) and the platform's layer resistances. The
+first row is the same flow before the added pairs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pair pitch
+   * - M7 over a macro column
+     - M8 pair pitch
      - Feed points per rail
      - VDD drop
      - VSS drop
-   * - 10 um
-     - 360
-     - 1.08%
-     - 1.09%
-   * - 20 um (assumed)
-     - 180
-     - 1.13%
-     - 1.18%
-   * - 40 um
-     - 100
-     - 1.74%
-     - 1.86%
+   * - One pair
+     - 20 um
+     - 189
+     - 2.66%
+     - 2.66%
+   * - Three pairs
+     - 10 um
+     - 522
+     - 1.04%
+     - 0.95%
+   * - Three pairs
+     - 20 um (assumed)
+     - 261
+     - 1.20%
+     - 1.21%
+   * - Three pairs
+     - 40 um
+     - 145
+     - 1.81%
+     - 1.73%
 
-These are estimates. Sign-off feeds the grid only at the modeled crossings
-of this M8 grid with our M7 straps, never over whole straps, with the
-workload's activity and 3 mW on each macro. The feed points are generated
-from the final database's M7 supply straps by the flow's feed point
-script, and the block's measured drop is recorded in the run records at
-sign-off. The top's drop down to those crossings adds to the block's, so
-the chip's budget is shared between the two levels, and the top's grid
-takes what remains of it.
+The worst pins are the north-east macro on VDD and the south-west macro on
+VSS. At a pair pitch of 40 um less than 0.3% of the limit would remain, so
+we keep 20 um. At TT the same estimate on the grid of one pair read
+154.7 mW, 2.16% on VDD and 2.16% on VSS, where sign-off's own check read
+122.4 mW, 1.65% and 1.70% with the workload's activity (eighth whole run),
+so the estimate errs on the safe side.
+
+These are estimates. Sign-off's check at SS has not run on this grid,
+since it takes its power from the workload run, which fails. Sign-off
+feeds the grid only at the modeled crossings of this M8 grid with our M7
+straps, never over whole straps, with the workload's activity and 3 mW
+added to each macro. The feed points are generated from the final
+database's M7 supply straps by the flow's feed point script. The top's drop
+down to those crossings adds to the block's, so the chip's budget is shared
+between the two levels, and the top's grid takes what remains of it.
 
 Scan
 ----

@@ -1085,13 +1085,14 @@ Power grid
 * M1 and M2 rails along the rows.
 * M5 and M6 straps, both denser over each macro column.
 * M7 straps on our two thirds of M7, which are the block's supply pins,
-  with a VDD and VSS pair over each macro column.
+  with a VDD and VSS pair in each gap and three pairs in the gap over each
+  macro column.
 
-A macro draws 3 mW, about 4.3 mA at the nominal 0.7 V, over
-281 um\ :sup:`2`, or 15 uA per um\ :sup:`2`, about seven times the
-logic's density. IR drop is judged against the specification's 2% per
-rail with feed points only where the top's M8 straps cross our M7 straps,
-at the pitch that the integration notes give, not over whole straps.
+A macro draws 3 mW on top of its own Liberty power, together about
+13.5 mA at SS's 0.63 V, over 281 um\ :sup:`2`, several times the logic's
+density. IR drop is judged at SS against the specification's 2% per rail
+with feed points only where the top's M8 straps cross our M7 straps, at
+the pitch that the integration notes give, not over whole straps.
 
 Clock entry
 ~~~~~~~~~~~

@@ -46,3 +46,4 @@ final_batch,c421cc2,final,0.0143,0.0,0.0100,0,0,24779,145546,"RTL batch after fr
 eco_layout,bab88c0,final,0.0143,0.0,0.0100,0,0,24788,145647,"Second revision as an ECO on the base's final database (base rebuilt from 9a2c1ec, figures as final_batch). Patch from the two synthesized netlists: 32 register inputs changed, 2 new flops, 190 new cells; 111 base cells removed, none moved; 352 nets routed again with 0 violations. Timing ECO: 20 hold buffers, 4 cells resized, 47 nets routed again with 0 violations. Worst paths are the base's; the new logic has +35.1 ps at SS. A first patch of 193 cells had +7.7 ps, through a copied AND5 where the final one uses the base's SLVT gate. Both corners from the flow's extraction. Recorded in Second revision: layout ECO on the base's routed database."
 paced_tokens_synthesis,9a2c1ec+,synthesis,0.004,,,,,21272,129506,"RTL of runs/grant_rules/paced_tokens.diff (reader-paced tokens and spare offers), the flow's synthesis with four threads: 4,609 cells above the final_batch netlist, the grant choice 11,775 cells. WNS is the layout estimate of the synthesis. Not placed. Recorded in Grant derivation: further attempts."
 credit_rate_synthesis,9a2c1ec+,synthesis,0.0108,,,,,21249,130035,"RTL of runs/grant_rules/credit_rate.diff (grants by credit at each client's calendar rate), the flow's synthesis with four threads: 25,964 registers, the grant choice 12,015 cells against 7,043. WNS is the layout estimate of the synthesis (in_client to a client's credit). Not placed. Recorded in Grant derivation: further attempts."
+grid_macro_m7,ae7d096,final,0.0008,0.0,0.0108,0,0,25396,153680,"RTL of 680d36e with two more M7 supply pairs in the gap over each macro column, built at four threads. Setup +0.8 ps at SS and hold +10.8 ps at FF in the flow, the worst setup path in the rate adapter. Global route 0 gcell edges over capacity at every route, 0 router violations. The same flow at four threads before the grid change had +6.8 ps setup and +9.0 ps hold at its final stage and one gcell edge one track over at the guides. IR drop estimate at SS 1.20% VDD and 1.21% VSS with 139.7 mW (2.66% on both before). Both corners from the flow's extraction. Recorded in Static IR drop at the slow corner."

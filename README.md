@@ -52,8 +52,10 @@ the limits hold as the die area goal. The batch fits it at 47.60%.
 
 Layout figures come from the routed run `final_batch` (RTL of `c421cc2`)
 in `runs/runs.csv`, with the flow's own extraction, and from the project's
-own checks on it. Sign-off figures of that database come from the ninth
-whole run, made on a copy of commit `930d1a5`; the others come from the eighth whole run on the database of
+own checks on it. The power grid has since gained two M7 pairs over each
+macro column (run `grid_macro_m7`, record Static IR drop at the slow
+corner), and only the IR drop row is of that layout. Sign-off figures of
+that database come from the ninth whole run, made on a copy of commit `930d1a5`; the others come from the eighth whole run on the database of
 `cb537c4` (`runs/signoff.csv`, record First whole sign-off runs), where the
 row says so. Bench figures come from the twelve runs on the compiled
 simulator at commit `c421cc2`.
@@ -70,7 +72,7 @@ simulator at commit `c421cc2`.
 | Outline | rectangle 1.4:1, 47% starting utilization, die fixed at freeze (at most 49,450 um2) | 263.142 x 187.920 um (49,450 um2), 1.400:1; the batch fills it to 47.60% | `final_batch` |
 | Edges | client west, PCS east, APB and management south | all pins on their edges (own check on the routed DEF) | `final_batch` |
 | Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,112 M7 tracks (33.20%) in 21 bands, no signal wire in them | `final_batch` |
-| Static IR drop | within 2% per rail, 3 mW per macro, fed at the top's M8 crossings | not run on `final_batch` (it needs a passing workload run); 1.65% VDD and 1.70% VSS with 122.4 mW on the database of `cb537c4` | eighth whole run |
+| Static IR drop | within 2% per rail at SS, 3 mW per macro, fed at the top's M8 crossings | estimate at SS (`make ir-estimate`, activity 0.2, each macro at its Liberty power plus 3 mW): 1.20% VDD and 1.21% VSS with 139.7 mW, both at macros, with three M7 pairs over each macro column (2.66% on both with one pair); sign-off's check at SS gives no figure while `workload` fails. At TT the estimate read 2.16% on both rails of the old grid, where sign-off read 1.65% VDD and 1.70% VSS with 122.4 mW | `grid_macro_m7`; sign-off run `ir_1`; eighth whole run |
 | SLVT share | at most 32% of cells | 6.54% of 146,105 cells | `final_batch` |
 | Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 316.6 ps mean, 108.0 ps skew, macros within 35.3 ps of the mean; apb_clk 168.9 ps, 6.5 ps | `final_batch` |
 | Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run | bench |
@@ -132,6 +134,8 @@ Open (`signoff/pending` lists each with its figure):
   Behind rule still writes beats granted up to the round start.
 - Coverage, mutants, gate-level runs, power and IR drop need a passing
   `workload` run, and netlist freeze waits for a whole run that passes.
+  Until then `make ir-estimate` judges IR drop at SS (1.20% VDD, 1.21% VSS
+  on `grid_macro_m7`) and fails the grid without the added M7 pairs.
 - The second revision (delayed switch) exists as patches in `eco/`, with
   its own bench runs (`delayed`, `delayed_200g`, `delayed_resets`) and a
   cycle-by-cycle compare of the PCS output against the base on the base's
@@ -194,6 +198,10 @@ Weaknesses found and not yet mended:
   the sequencer's count until a core reset (design review R39).
 - The eighth whole run's DRC, and the three extra draws, judged only part
   of the die; about half of it has not been judged by any draw.
+- The IR drop at SS is an estimate with an activity of 0.2 on every net,
+  not the workload's. It reads above sign-off at TT on the grid of one
+  pair (2.16% against 1.70%), and its 0.8 points of margin at SS rest on
+  that.
 
 ## Repository
 
@@ -234,6 +242,7 @@ command, which is the project's sign-off. The ASAP7 platform is read from
 | `make eco-views` | the second revision's hand-off views in `build/eco/views`, from the database in `ECO_FINAL_DIR` |
 | `make eco-signoff` | the second revision's whole sign-off run (`signoff/olbia_fxs_eco.toml`) and the pin check |
 | `make check-pins` | both revisions' pins and die against the committed pin order table and each other |
+| `make ir-estimate` | static IR drop of the routed block at the limits' corner, with the sign-off feed points; stands in for sign-off's IR check while `workload` fails |
 
 Stages are reused when the contents of their inputs are unchanged. Make
 `build/` a link to a folder outside the checkout to keep results between
