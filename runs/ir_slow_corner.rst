@@ -107,12 +107,22 @@ pair of the top left out (a 40 um pitch) the estimate reads 1.81% and
 removes the added pairs from a copy of the final database and fails
 (2.17% on VDD and 2.19% on VSS).
 
+Sign-off's grid and routing checks were run alone on the new layout (run
+``ir_grid_2``):
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 261 s
+   PASS  routing      6 of 6 items passed, 804 s
+   figures: wire_length_um=1.4917e+06
+
 Not checked
 -----------
 
 - Sign-off's power and IR checks at SS, which wait for a passing workload
   run. The estimate's activity is not the workload's.
 - The second revision's layout on the new base, and any sign-off check
-  other than power and IR on this layout.
+  other than grid, routing, power and IR on this layout (DRC and LVS of
+  the added straps among them).
 - Whether the 6 ps of setup lost come from the new pairs or from the
   build's spread; no second build of either grid was made.
