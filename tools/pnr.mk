@@ -17,6 +17,6 @@ VIEW_VERSION := $(shell $(VIEW_TOOL) -version 2>&1 | head -1)
 export REPAIR_DESIGN_ARGS := -case_ports
 
 # SCAN SHIFT SIMULATION
-# The simulator runs the stitched netlist with the kit's cell models and the
+# The simulator runs the delivered netlist with the kit's cell models and the
 # macro model of the testbench.
 SCAN_SHIFT := python3 tools/scan_shift.py --macro-model tb/models/fakeregfile_128x64.sv

@@ -40,11 +40,13 @@ def top_ports(netlist, top):
 
 
 # The kit's models are RVT only: run-time copies serve the LVT and SLVT cells
-# under their own names. The flops' outputs get 10 ps, so that no bit races a
+# under their own names, the empty tap, fill and decap cells of the delivered
+# netlist among them. The flops' outputs get 10 ps, so that no bit races a
 # clock tree of zero-delay buffers.
 def cell_models(kit_dir, out_dir):
     models = []
-    for source in sorted(glob.glob(os.path.join(kit_dir, "asap7sc7p5t_*_RVT_TT_*.v"))):
+    sources = sorted(glob.glob(os.path.join(kit_dir, "asap7sc7p5t_*_RVT_TT_*.v")))
+    for source in sources + [os.path.join(kit_dir, "empty.v")]:
         with open(source) as text:
             body = text.read()
         if "_SEQ_" in os.path.basename(source):
@@ -57,7 +59,6 @@ def cell_models(kit_dir, out_dir):
             with open(target, "w") as out:
                 out.write(copy)
             models.append(target)
-    models.append(os.path.join(kit_dir, "empty.v"))
     return models
 
 
