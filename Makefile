@@ -12,9 +12,8 @@ SIGNOFF_JOBS ?= 8
 # A plain name, so that make -n does not run the recipe of signoff.
 CHECK_MAKE := make --no-print-directory -k
 PLACED_DEF := $(BUILD)/place/olbia_fxs_placed.def
-CTS_DEF := $(BUILD)/cts/olbia_fxs_cts.def
 CHAIN_REPORT := $(BUILD)/stitch/olbia_fxs_chains.rpt
-SCAN_SHIFT_NETLIST ?= $(BUILD)/cts/olbia_fxs_cts.v
+SCAN_SHIFT_NETLIST ?= $(VIEWS)/olbia_fxs.v
 
 .PHONY: rebuild compare-builds compare-builds-bad signoff coverage mutants sweep sweep-bad all ci floorplan scan pdn place stitch cts groute droute timing-eco final route gds pictures pictures-routed check-floorplan check-floorplan-bad early signoff-ci xcheck scan-shift scan-shift-bad peak-writes grant-ledger
 
@@ -166,16 +165,18 @@ check-floorplan-bad: place
 	@echo "check-floorplan-bad: every bad input was caught"
 
 # SCAN SHIFT
-# A pattern goes through every chain of the netlist after the tree, which
-# orders the chains again and puts hold buffers in them. The bad input skips
-# one flop of chain 3 of that netlist, which must then fail.
-scan-shift: cts
+# A pattern goes through every chain of the delivered netlist, after the
+# timing ECO and the final stage, since the repairs after the tree put
+# buffers into the chains. The bad input skips one flop of chain 3 of the
+# final database, which must then fail.
+scan-shift: view-netlist
 	$(SCAN_SHIFT) --netlist $(SCAN_SHIFT_NETLIST) --chains $(CHAIN_REPORT) --out $(BUILD)/scan-shift
 
 SCAN_BAD_DIR := $(BUILD)/scan-shift-bad
-scan-shift-bad: cts
+scan-shift-bad: BAD_DIR := $(SCAN_BAD_DIR)
+scan-shift-bad: final
 	@mkdir -p $(SCAN_BAD_DIR)
-	FLOW_DIR=flow DEF=$(CTS_DEF) BAD_NETLIST=$(SCAN_BAD_DIR)/olbia_fxs_bad.v $(VIEW_RUN) tests/cases/scan_chain_broken.tcl > $(SCAN_BAD_DIR)/bad_netlist.log 2>&1
+	FLOW_DIR=flow DEF=$(FINAL_DEF) BAD_NETLIST=$(SCAN_BAD_DIR)/olbia_fxs_bad.v $(VIEW_RUN) tests/cases/scan_chain_broken.tcl > $(SCAN_BAD_DIR)/bad_netlist.log 2>&1
 	$(call expect_failure,$(SCAN_SHIFT) --netlist $(SCAN_BAD_DIR)/olbia_fxs_bad.v --chains $(CHAIN_REPORT) --out $(SCAN_BAD_DIR)/sim,broken_chain,chain 3:)
 	@echo "scan-shift-bad: the broken chain was caught"
 

@@ -898,7 +898,8 @@ output, and the chains therefore invert.
   ``scan_en``) on register banks with a common enable, such as the
   calendars, the client contexts, the queue entries and the configuration
   registers.
-* A scan shift simulation through each chain checks the stitched netlist.
+* A scan shift simulation through each chain checks the delivered netlist
+  of each revision, after the timing ECO and the final stage.
 
 Size
 ----

@@ -134,15 +134,16 @@ eco-moves-bad: eco-final
 	@echo "eco-moves-bad: every fault was caught"
 
 # SCAN SHIFT AND TARGETS
-# The base's checks on the revision's netlist, chain list and DEF.
-eco-scan-shift: eco-final
-	$(SCAN_SHIFT) --netlist $(ECO_FINAL_DIR)/olbia_fxs.v --chains $(ECO_CHAIN_REPORT) --out $(ECO_DIR)/scan-shift
+# The base's checks on the revision's netlist, chain list and DEF. The scan
+# shift runs on the revision's delivered netlist.
+eco-scan-shift: eco-view-netlist
+	$(SCAN_SHIFT) --netlist $(ECO_VIEWS)/olbia_fxs.v --chains $(ECO_CHAIN_REPORT) --out $(ECO_DIR)/scan-shift
 
 # The base's chain list must fail on the revision's netlist, since the new
 # flops lengthen the chains that took them.
 eco-scan-shift-bad: BAD_DIR := $(ECO_DIR)/scan-shift-bad
-eco-scan-shift-bad: eco-final
-	$(call expect_failure,$(SCAN_SHIFT) --netlist $(ECO_FINAL_DIR)/olbia_fxs.v --chains $(CHAIN_REPORT) --out $(BAD_DIR)/sim,base_chains,chain [0-9]+:)
+eco-scan-shift-bad: eco-view-netlist
+	$(call expect_failure,$(SCAN_SHIFT) --netlist $(ECO_VIEWS)/olbia_fxs.v --chains $(CHAIN_REPORT) --out $(BAD_DIR)/sim,base_chains,chain [0-9]+:)
 	@echo "eco-scan-shift-bad: the base's chain lengths were refused"
 
 eco-check-slvt: eco-final

@@ -10,7 +10,7 @@ ECO_FINAL_GDS ?= $(ECO_FINAL_DIR)/olbia_fxs.gds
 ECO_SYNTH_NETLIST ?= $(ECO_BUILD)/synth/olbia_fxs.v
 ECO_LAYOUT_TARGET ?= eco-gds
 
-.PHONY: eco-layout-present eco-views eco-design-file eco-signoff eco-signoff-ci
+.PHONY: eco-layout-present eco-views eco-view-netlist eco-design-file eco-signoff eco-signoff-ci
 
 eco-layout-present:
 	@for file in $(ECO_FINAL_DB) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS); do \
@@ -20,11 +20,18 @@ eco-layout-present:
 # HAND-OFF VIEWS
 # The base's view targets, made again with the revision's folder as the
 # build folder, on its database and its copy of the constraints.
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_VIEW_VARS = BUILD=$(ECO_BUILD) \
+  FINAL_DIR=$(ECO_FINAL_DIR) FINAL_DB=$(ECO_FINAL_DB) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_GDS=$(ECO_FINAL_GDS) \
+  FINAL_KEY=$(ECO_FINAL_DB) FINAL_TARGET=final-present GDS_TARGET=final-present \
+  FUNC_SDC=$(ECO_SRC)/constraints/olbia_fxs.sdc SHIFT_SDC=$(ECO_SRC)/constraints/olbia_fxs_shift.sdc
+
 eco-views: eco-src $(ECO_LAYOUT_TARGET)
-	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) \
-	  FINAL_DIR=$(ECO_FINAL_DIR) FINAL_DB=$(ECO_FINAL_DB) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_GDS=$(ECO_FINAL_GDS) \
-	  FINAL_KEY=$(ECO_FINAL_DB) FINAL_TARGET=final-present GDS_TARGET=final-present \
-	  FUNC_SDC=$(ECO_SRC)/constraints/olbia_fxs.sdc SHIFT_SDC=$(ECO_SRC)/constraints/olbia_fxs_shift.sdc
+	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
+
+# The netlist alone, for the scan shift simulation.
+eco-view-netlist: $(ECO_LAYOUT_TARGET)
+	$(MAKE) --no-print-directory view-netlist $(ECO_VIEW_VARS)
 
 # SIGN-OFF
 # The revision's design file points into its patched copy of the sources.

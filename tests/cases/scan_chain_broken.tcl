@@ -7,19 +7,30 @@ set block [ord::get_db_block]
 # CHAIN 3 SKIPS ITS HUNDREDTH FLOP
 # The next flop takes its scan input from the net that fed the skipped one, so
 # the chain is one flop shorter than the stitching recorded.
-# The scan input is found behind any buffers and inverter pairs, the hold
-# buffers of the hop among them, by a search over their outputs.
+# The scan input is found by a search over the outputs of the cells of one
+# input between two flops: the hold buffers of the hop, and the buffers and
+# inverters, clock inverters among them, that the repairs after the tree put
+# into a chain.
+proc single_input {master} {
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+  expr {$inputs == 1 && [$master findMTerm Y] ne "NULL"}
+}
+
 proc next_scan_input {net} {
   set nets [list $net]
   while {[llength $nets] > 0} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return [list $iterm $net]
         }
-        if {[$iterm isInputSignal] && ([string match BUF* [$master getName]] || [string match INV* [$master getName]])} {
+        if {[$iterm isInputSignal] && [single_input [[$iterm getInst] getMaster]]} {
           lappend next [[[$iterm getInst] findITerm Y] getNet]
         }
       }
