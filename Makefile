@@ -17,7 +17,7 @@ SCAN_SHIFT_NETLIST ?= $(VIEWS)/olbia_fxs.v
 
 .PHONY: rebuild compare-builds compare-builds-bad signoff coverage mutants sweep sweep-bad all ci floorplan scan pdn place stitch cts groute droute timing-eco final route gds pictures pictures-routed check-floorplan check-floorplan-bad early signoff-ci xcheck scan-shift scan-shift-bad peak-writes grant-ledger
 
-all: place pictures check-floorplan early stitch cts scan-shift scan-shift-bad route gds pictures-routed views ir-sources
+all: place pictures check-floorplan early stitch cts scan-shift scan-shift-bad route gds pictures-routed views ir-sources eco-views
 
 # What CI runs on every landing: the bench and lock checks, the flow through
 # global placement with its floorplan check, equivalence of the placed
@@ -187,13 +187,18 @@ early: place
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/olbia_fxs.ci
 
-# The whole sign-off run of the routed block, then the project's own checks
-# of the targets that it does not measure. Each part runs even when an
-# earlier one fails, and the target fails if any did.
-signoff: route gds views scan-shift
+# Both revisions are built to GDS and views first. Then come the whole
+# sign-off run of each, the base's own checks and the revision's. Each part
+# runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT := $(BUILD)/signoff/olbia_fxs
+BASE_CHECKS := scan-shift scan-shift-bad own-checks xcheck peak-writes sweep sweep-bad
+
+signoff: route gds views eco-views eco-design-file
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/olbia_fxs || status=1; \
-	$(CHECK_MAKE) scan-shift-bad own-checks sweep sweep-bad || status=1; \
+	rm -rf $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(CHECK_MAKE) $(BASE_CHECKS) $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 coverage:

@@ -95,7 +95,8 @@ ECO_CHAIN_REPORT := $(ECO_LAYOUT_DIR)/olbia_fxs_chains.rpt
 .PHONY: eco-diff eco-layout eco-timing-eco eco-final eco-route eco-gds eco-moves eco-moves-bad \
   eco-scan-shift eco-scan-shift-bad eco-check-slvt eco-check-floorplan eco-all
 
-eco-all: eco-gds eco-moves eco-moves-bad eco-scan-shift eco-scan-shift-bad eco-check-slvt eco-check-floorplan eco-equivalence
+ECO_LAYOUT_CHECKS := eco-moves eco-moves-bad eco-scan-shift eco-scan-shift-bad eco-check-slvt eco-check-floorplan
+eco-all: eco-gds $(ECO_LAYOUT_CHECKS) eco-equivalence
 
 eco-diff: final eco-synth
 	$(call stage,eco/diff,python3 flow/eco_patch.py --base $(SYNTH_NETLIST) --revision $(ECO_SYNTH_NETLIST) --layout $(FINAL_NETLIST) --out $(ECO_PATCH) --report $(ECO_DIR)/diff/olbia_fxs_patch.rpt,flow/eco_patch.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FINAL_NETLIST))

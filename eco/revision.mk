@@ -43,10 +43,17 @@ ECO_SIGNOFF_VARS = -D base_def=$(FINAL_DEF) -D eco_synth=$(ECO_SYNTH_NETLIST) -D
 eco-design-file: eco-src
 	python3 eco/design_file.py --source $(ECO_SRC) --config $(ECO_SIGNOFF_CONFIG) --out $(ECO_DESIGN_FILE)
 
+# The revision's own checks: its layout checks and equivalence jobs, the
+# PCS compare against the base, and the pin check of both revisions.
+# make signoff runs them after both whole runs, and eco-signoff after the
+# revision's alone.
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/olbia_fxs_eco
+ECO_CHECKS := $(ECO_LAYOUT_CHECKS) eco-equivalence eco-compare eco-compare-bad check-pins check-pins-bad
+
 eco-signoff: eco-design-file $(ECO_LAYOUT_TARGET) eco-views
 	@status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/olbia_fxs_eco || status=1; \
-	$(CHECK_MAKE) check-pins check-pins-bad || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(CHECK_MAKE) $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 eco-signoff-ci: eco-design-file

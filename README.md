@@ -223,8 +223,8 @@ command, which is the project's sign-off. The ASAP7 platform is read from
 | --- | --- |
 | `bash .ci/run` | the test command: each CI step, then a pass and fail count |
 | `make ci` | the CI steps side by side (`make -j 6 ci`): lock, design and bench checks, coverage, mutants, four-state check, flow through placement, floorplan checks, equivalence, early sign-off |
-| `make` | every result from committed files, through routing, GDS and the hand-off views |
-| `make signoff` | the whole sign-off run of the routed block, then the project's own checks |
+| `make` | every result from committed files, through routing, GDS and the hand-off views of both revisions |
+| `make signoff` | both revisions built to GDS and views, the whole sign-off run of each (`build/signoff/olbia_fxs`, `build/signoff/olbia_fxs_eco`), then every own check of both; it goes on past a failure and fails at the end if any part failed |
 | `make sweep` | `workload` and `200g` for seeds 1 to 100 on the compiled simulator, side by side (`SWEEP_JOBS`) |
 | `make peak-writes` | the bench at the PCS's request limit with a check of every slot buffer write's margin against its read |
 | `make eco-src` | the base's sources copied to `build/eco/src` with the second revision's patches applied |
@@ -232,7 +232,7 @@ command, which is the project's sign-off. The ASAP7 platform is read from
 | `make eco-gds` | the second revision's synthesis, patch, layout ECO on the base's final database, timing ECO, final stage and GDS in `build/eco` |
 | `make eco-all` | `eco-gds`, then the revision's own checks (moved cells, scan shift, SLVT share, floorplan) and its equivalence jobs |
 | `make eco-views` | the second revision's hand-off views in `build/eco/views`, from the database in `ECO_FINAL_DIR` |
-| `make eco-signoff` | the second revision's whole sign-off run (`signoff/olbia_fxs_eco.toml`) and the pin check |
+| `make eco-signoff` | the second revision's whole sign-off run (`signoff/olbia_fxs_eco.toml`) alone, then its own checks, the PCS compare and the pin check among them |
 | `make check-pins` | both revisions' pins and die against the committed pin order table and each other |
 
 Stages are reused when the contents of their inputs are unchanged. Make
