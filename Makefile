@@ -189,7 +189,9 @@ signoff-ci:
 
 # Both revisions are built to GDS and views first. Then come the whole
 # sign-off run of each, the base's own checks and the revision's. Each part
-# runs even when an earlier one fails, and the target fails if any did.
+# runs even when an earlier one fails, and the target fails if any did. The
+# latency check reads the workload log of the base's run made here, which
+# is removed first so that no earlier run's log can stand in for it.
 SIGNOFF_OUT := $(BUILD)/signoff/olbia_fxs
 BASE_CHECKS := scan-shift scan-shift-bad own-checks xcheck peak-writes sweep sweep-bad
 

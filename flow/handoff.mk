@@ -148,8 +148,9 @@ check-floorplan-final-bad: final
 	$(call expect_failure,START_DEF=$(SCAN_DEF) DEF=$(BAD_DIR)/olbia_fxs_bad.def $(VIEW_RUN) flow/check_floorplan.tcl,m7_band_wire,M7 signal wires)
 	@echo "check-floorplan-final-bad: the wire in the reserved band was caught"
 
-# The workload run's log comes from the sign-off's bench check.
-WORKLOAD_LOG ?= $(BUILD)/signoff/olbia_fxs.ci/bench/run.test=workload.log
+# The workload run's log comes from the bench check of the whole sign-off
+# run that make signoff makes, and the check fails without it.
+WORKLOAD_LOG ?= $(SIGNOFF_OUT)/bench/run.test=workload.log
 check-latency:
 	WORKLOAD_LOG='$(WORKLOAD_LOG)' MODEL_PKG=model/fxs_model_pkg.sv tclsh flow/check_latency.tcl
 
