@@ -98,6 +98,12 @@ Closed:
 - On `final_batch`: no global route overflow, 0 router violations, and the
   project's own checks of floorplan, scan, SLVT share and clock tree pass,
   each shown to fail on a bad input in `tests/cases/`.
+- `make signoff` builds both revisions to GDS and views, makes the whole
+  sign-off run of each and then runs every own check of both. The latency
+  check reads the `workload` log of the base's run made there. The scan
+  shift simulation runs on each revision's delivered netlist and passes
+  all 16 chains of both (run record Scan shift on the delivered netlists).
+  The whole of `make signoff` has not been run yet.
 - The bench counts only client blocks in its throughput figure, checks
   every configured client's accepted rate and source backlog in
   `workload` and `200g`, fails a client whose source sends nothing, and
