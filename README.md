@@ -150,9 +150,10 @@ Open (`signoff/pending` lists each with its figure):
   sign-off configuration is `signoff/olbia_fxs_eco.toml`, with the same
   limits, a `[frozen]` table on the base's routed database and its own
   bench runs, and its views come from the same scripts as the base's
-  (`make eco-views`). Both revisions' pins and die match the committed pin
-  order table (`make check-pins`). Sign-off's checks run alone on its
-  layout pass for size, structure, placement, grid, crossings, frozen, LVS,
+  (`make eco-views`). Both revisions' pins and die agree in every shape,
+  but on a build of `680d36e` 1,263 of the 1,290 pins differ from the
+  committed pin order table (`make check-pins`, on the pending list).
+  Sign-off's checks run alone on its layout pass for size, structure, placement, grid, crossings, frozen, LVS,
   equivalence, macros, electrical rules, parasitics, slack (+28.7 ps setup
   at SS, +9.4 ps hold at FF), corners, routing and the default DRC draw,
   with 0 base cells moved. No whole sign-off run of it has been made, and
