@@ -12,13 +12,12 @@ SIGNOFF_JOBS ?= 8
 # A plain name, so that make -n does not run the recipe of signoff.
 CHECK_MAKE := make --no-print-directory -k
 PLACED_DEF := $(BUILD)/place/olbia_fxs_placed.def
-CTS_DEF := $(BUILD)/cts/olbia_fxs_cts.def
 CHAIN_REPORT := $(BUILD)/stitch/olbia_fxs_chains.rpt
-SCAN_SHIFT_NETLIST ?= $(BUILD)/cts/olbia_fxs_cts.v
+SCAN_SHIFT_NETLIST ?= $(VIEWS)/olbia_fxs.v
 
 .PHONY: rebuild compare-builds compare-builds-bad signoff coverage mutants sweep sweep-bad all ci floorplan scan pdn place stitch cts groute droute timing-eco final route gds pictures pictures-routed check-floorplan check-floorplan-bad early signoff-ci xcheck scan-shift scan-shift-bad peak-writes grant-ledger
 
-all: place pictures check-floorplan early stitch cts scan-shift scan-shift-bad route gds pictures-routed views ir-sources
+all: place pictures check-floorplan early stitch cts scan-shift scan-shift-bad route gds pictures-routed views ir-sources eco-views
 
 # What CI runs on every landing: the bench and lock checks, the flow through
 # global placement with its floorplan check, equivalence of the placed
@@ -166,16 +165,18 @@ check-floorplan-bad: place
 	@echo "check-floorplan-bad: every bad input was caught"
 
 # SCAN SHIFT
-# A pattern goes through every chain of the netlist after the tree, which
-# orders the chains again and puts hold buffers in them. The bad input skips
-# one flop of chain 3 of that netlist, which must then fail.
-scan-shift: cts
+# A pattern goes through every chain of the delivered netlist, after the
+# timing ECO and the final stage, since the repairs after the tree put
+# buffers into the chains. The bad input skips one flop of chain 3 of the
+# final database, which must then fail.
+scan-shift: view-netlist
 	$(SCAN_SHIFT) --netlist $(SCAN_SHIFT_NETLIST) --chains $(CHAIN_REPORT) --out $(BUILD)/scan-shift
 
 SCAN_BAD_DIR := $(BUILD)/scan-shift-bad
-scan-shift-bad: cts
+scan-shift-bad: BAD_DIR := $(SCAN_BAD_DIR)
+scan-shift-bad: final
 	@mkdir -p $(SCAN_BAD_DIR)
-	FLOW_DIR=flow DEF=$(CTS_DEF) BAD_NETLIST=$(SCAN_BAD_DIR)/olbia_fxs_bad.v $(VIEW_RUN) tests/cases/scan_chain_broken.tcl > $(SCAN_BAD_DIR)/bad_netlist.log 2>&1
+	FLOW_DIR=flow DEF=$(FINAL_DEF) BAD_NETLIST=$(SCAN_BAD_DIR)/olbia_fxs_bad.v $(VIEW_RUN) tests/cases/scan_chain_broken.tcl > $(SCAN_BAD_DIR)/bad_netlist.log 2>&1
 	$(call expect_failure,$(SCAN_SHIFT) --netlist $(SCAN_BAD_DIR)/olbia_fxs_bad.v --chains $(CHAIN_REPORT) --out $(SCAN_BAD_DIR)/sim,broken_chain,chain 3:)
 	@echo "scan-shift-bad: the broken chain was caught"
 
@@ -186,13 +187,20 @@ early: place
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/olbia_fxs.ci
 
-# The whole sign-off run of the routed block, then the project's own checks
-# of the targets that it does not measure. Each part runs even when an
-# earlier one fails, and the target fails if any did.
-signoff: route gds views scan-shift
+# Both revisions are built to GDS and views first. Then come the whole
+# sign-off run of each, the base's own checks and the revision's. Each part
+# runs even when an earlier one fails, and the target fails if any did. The
+# latency check reads the workload log of the base's run made here, which
+# is removed first so that no earlier run's log can stand in for it.
+SIGNOFF_OUT := $(BUILD)/signoff/olbia_fxs
+BASE_CHECKS := scan-shift scan-shift-bad own-checks xcheck peak-writes sweep sweep-bad
+
+signoff: route gds views eco-views eco-design-file
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/olbia_fxs || status=1; \
-	$(CHECK_MAKE) scan-shift-bad own-checks sweep sweep-bad || status=1; \
+	rm -rf $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(CHECK_MAKE) $(BASE_CHECKS) $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 coverage:

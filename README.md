@@ -100,6 +100,12 @@ Closed:
 - On `final_batch`: no global route overflow, 0 router violations, and the
   project's own checks of floorplan, scan, SLVT share and clock tree pass,
   each shown to fail on a bad input in `tests/cases/`.
+- `make signoff` builds both revisions to GDS and views, makes the whole
+  sign-off run of each and then runs every own check of both. The latency
+  check reads the `workload` log of the base's run made there. The scan
+  shift simulation runs on each revision's delivered netlist and passes
+  all 16 chains of both (run record Scan shift on the delivered netlists).
+  The whole of `make signoff` has not been run yet.
 - The bench counts only client blocks in its throughput figure, checks
   every configured client's accepted rate and source backlog in
   `workload` and `200g`, fails a client whose source sends nothing, and
@@ -143,9 +149,10 @@ Open (`signoff/pending` lists each with its figure):
   sign-off configuration is `signoff/olbia_fxs_eco.toml`, with the same
   limits, a `[frozen]` table on the base's routed database and its own
   bench runs, and its views come from the same scripts as the base's
-  (`make eco-views`). Both revisions' pins and die match the committed pin
-  order table (`make check-pins`). Sign-off's checks run alone on its
-  layout pass for size, structure, placement, grid, crossings, frozen, LVS,
+  (`make eco-views`). Both revisions' pins and die agree in every shape,
+  but on a build of `680d36e` 1,263 of the 1,290 pins differ from the
+  committed pin order table (`make check-pins`, on the pending list).
+  Sign-off's checks run alone on its layout pass for size, structure, placement, grid, crossings, frozen, LVS,
   equivalence, macros, electrical rules, parasitics, slack (+28.7 ps setup
   at SS, +9.4 ps hold at FF), corners, routing and the default DRC draw,
   with 0 base cells moved. No whole sign-off run of it has been made, and
@@ -246,8 +253,8 @@ command, which is the project's sign-off. The ASAP7 platform is read from
 | --- | --- |
 | `bash .ci/run` | the test command: each CI step, then a pass and fail count |
 | `make ci` | the CI steps side by side (`make -j 6 ci`): lock, design and bench checks, coverage, mutants, four-state check, flow through placement, floorplan checks, equivalence, early sign-off |
-| `make` | every result from committed files, through routing, GDS and the hand-off views |
-| `make signoff` | the whole sign-off run of the routed block, then the project's own checks |
+| `make` | every result from committed files, through routing, GDS and the hand-off views of both revisions |
+| `make signoff` | both revisions built to GDS and views, the whole sign-off run of each (`build/signoff/olbia_fxs`, `build/signoff/olbia_fxs_eco`), then every own check of both; it goes on past a failure and fails at the end if any part failed |
 | `make sweep` | `workload` and `200g` for seeds 1 to 100 on the compiled simulator, side by side (`SWEEP_JOBS`) |
 | `make peak-writes` | the bench at the PCS's request limit with a check of every slot buffer write's margin against its read |
 | `make eco-src` | the base's sources copied to `build/eco/src` with the second revision's patches applied |
@@ -255,7 +262,7 @@ command, which is the project's sign-off. The ASAP7 platform is read from
 | `make eco-gds` | the second revision's synthesis, patch, layout ECO on the base's final database, timing ECO, final stage and GDS in `build/eco` |
 | `make eco-all` | `eco-gds`, then the revision's own checks (moved cells, scan shift, SLVT share, floorplan) and its equivalence jobs |
 | `make eco-views` | the second revision's hand-off views in `build/eco/views`, from the database in `ECO_FINAL_DIR` |
-| `make eco-signoff` | the second revision's whole sign-off run (`signoff/olbia_fxs_eco.toml`) and the pin check |
+| `make eco-signoff` | the second revision's whole sign-off run (`signoff/olbia_fxs_eco.toml`) alone, then its own checks, the PCS compare and the pin check among them |
 | `make check-pins` | both revisions' pins and die against the committed pin order table and each other |
 | `make ir-estimate` | static IR drop of the routed block at the limits' corner, with the sign-off feed points; stands in for sign-off's IR check while `workload` fails |
 
