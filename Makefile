@@ -91,8 +91,14 @@ define stage
 endef
 
 # LAYOUT STAGES
+# The floorplan takes the signal pins of the committed pin order. The supply
+# shapes of that table follow the grid, so they do not key the stage.
+PIN_ORDER := $(BUILD)/pin_order/signal_pins.txt
+
 floorplan: synth
-	$(call stage,floorplan,NETLIST=$(SYNTH_NETLIST) OUT_DIR=$(BUILD)/floorplan $(PNR_RUN) flow/floorplan.tcl,flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST))
+	@mkdir -p $(dir $(PIN_ORDER))
+	grep -v -E '^(VDD|VSS) ' $(PIN_TABLE) > $(PIN_ORDER)
+	$(call stage,floorplan,NETLIST=$(SYNTH_NETLIST) PIN_ORDER=$(PIN_ORDER) OUT_DIR=$(BUILD)/floorplan $(PNR_RUN) flow/floorplan.tcl,flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST) $(PIN_ORDER))
 
 scan: floorplan
 	$(call stage,scan,IN_DB=$(BUILD)/floorplan/olbia_fxs_floorplan.odb OUT_DIR=$(BUILD)/scan $(PNR_RUN) flow/scan.tcl,flow/scan.tcl $(FLOW_COMMON) $(BUILD)/floorplan/key)

@@ -308,23 +308,41 @@ foreach entry $unit_regions {
 }
 
 # PINS
-# Each interface is held to its own stretch of one edge.
-set edge_length(left) $die_height
-set edge_length(right) $die_height
-set edge_length(bottom) $die_width
-set edge_length(top) $die_width
-foreach entry $pin_sides {
-  lassign $entry patterns edge from to
-  set ports [get_ports $patterns]
-  if {[llength $ports] == 0} {
-    error "no port matches $patterns"
+# Every signal pin takes the shape that the committed pin order gives it, so
+# a new netlist keeps the pins that the top was given. Supply pins come from
+# the grid.
+set pin_file [open $::env(PIN_ORDER)]
+set placed 0
+while {[gets $pin_file line] >= 0} {
+  if {[regexp {^(#|die |port )} $line] || [string trim $line] eq ""} {
+    continue
   }
-  set begin [expr {$from * $edge_length($edge)}]
-  set end [expr {$to * $edge_length($edge)}]
-  set_io_pin_constraint -pin_names $ports -region $edge:$begin-$end
+  if {[llength $line] != 8} {
+    error "pin order: unread line '$line'"
+  }
+  lassign $line name direction edge layer_name x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin order: $name is no port of the netlist"
+  }
+  if {[$bterm getIoType] ne $direction} {
+    error "pin order: $name is [$bterm getIoType] in the netlist, $direction in the table"
+  }
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  $bpin setPlacementStatus FIRM
+  incr placed
 }
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
-  -min_distance $pin_min_distance -min_distance_in_tracks
+close $pin_file
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "pin order: port [$bterm getName] has no pin in the table"
+  }
+}
+puts "FLOORPLAN: $placed pins placed from the pin order"
 
 # CHECKPOINT
 write_db $out_dir/olbia_fxs_floorplan.odb

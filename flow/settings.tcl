@@ -45,9 +45,6 @@ set unit_regions {
 }
 
 # PINS
-set pin_hor_layers {M4 M6}
-set pin_ver_layers {M5}
-set pin_min_distance 2               ;# tracks
 # pattern, edge, start and end as shares of the edge
 set pin_sides {
   {{cl_*}                                     left   0.02 0.98}
