@@ -10,7 +10,7 @@ parser.add_argument("--cells", type=int, required=True, help="standard cells to 
 options = parser.parse_args()
 
 SITE = 54                            # database units, one placement site
-PLACE = re.compile(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+PLACE = re.compile(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)")
 
 
 def shifted(line, dx):
@@ -45,7 +45,7 @@ with open(options.source) as source, open(options.out, "w") as out:
                     and not name.startswith("clk") and cells_done < options.cells:
                 line = shifted(line, SITE)
                 cells_done += 1
-        elif section == "PINS" and "PLACED" in stripped and not pin_done:
+        elif section == "PINS" and PLACE.search(stripped) and not pin_done:
             line = shifted(line, 4 * SITE)
             pin_done = True
         elif section == "SPECIALNETS" and "SHAPE STRIPE (" in stripped and not strap_done:

@@ -16,7 +16,7 @@ while {[gets $in line] >= 0} {
   } elseif {$section eq "PINS" && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
     set in_pin [expr {$name eq $moved_pin}]
   }
-  if {$in_pin && [regexp {^(.*\+\s+(?:PLACED|FIXED)\s+\(\s*)(-?\d+)\s+(-?\d+)(\s*\).*)$} $line -> head x y tail]} {
+  if {$in_pin && [regexp {^(.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*)(-?\d+)\s+(-?\d+)(\s*\).*)$} $line -> head x y tail]} {
     set line "$head$x [expr {$y + $step}]$tail"
     incr moved
     set in_pin 0
