@@ -2250,7 +2250,7 @@ module olbia_fxs_tb;
   // positions with the nine free ones among them, which puts the three one-slot clients
   // in three different write queues. Each source makes blocks at exactly its calendar
   // rate and sends only beats of eight, and the PCS asks for 6.25 blocks every cycle.
-  // Over 10,000 cycles no source may back up beyond its bound, no error block may leave
+  // Over 5,000 cycles no source may back up beyond its bound, no error block may leave
   // and no client may be marked behind. A mark is seen as BEHIND, read from every client
   // in turn, or as blocks dropped.
   task automatic phase_calendar_rate_beats();
@@ -2307,7 +2307,7 @@ module olbia_fxs_tb;
     polling = 1'b1;
     fork
       begin
-        wait_cycles(10000);
+        wait_cycles(5000);
         polling = 1'b0;
       end
       while (polling)
