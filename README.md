@@ -9,79 +9,86 @@ two-port macros, and hands the PCS slot, overhead and pad blocks with
 calendars A and B and a hitless switch. It is one flat level, `olbia_fxs`,
 in ASAP7 at 1.0 GHz.
 
-![Routed layout of run final_batch, RTL of commit c421cc2](doc/images/layout_routed.png)
+![Routed layout of run final_mends, commit d5f8205](doc/images/layout_routed.png)
 
 The picture is drawn by `make pictures-routed` and scaled to 1,000 pixels.
 
-The block is **not signed off** at this commit. The eighth whole sign-off
-run (database of `cb537c4`, copy of `87cb605`) gave SIGNOFF PASS, but the
-bench then gained checks of each client's accepted rate and backlog, and
-sources that start at their first slot, and with them `workload` failed on
-that RTL. One batch of RTL changes followed (grant rule, write order, pad
-interval) and is routed to GDS in the fixed outline (run `final_batch`).
-On it `workload` has no error block, but a 16-slot client still falls
-short of its calendar rate, so the bench check, and with it coverage,
-mutants, gate-level runs, power and IR drop, are on the pending list. The
-ninth whole sign-off run judged this database: every layout, logic and
-timing check passes, the checks above stay open, and its record check
-failed, since the new database has 8% less wire than the one recorded and
-the failing `workload` run gives no bench or power figure. The layout
-figures were then recorded from the same database (record First whole
-sign-off runs, Ninth run). A second build gave an equal database. Netlist
-freeze is not declared, since no whole run of this database passes.
+The block is **not signed off** at this commit. A batch of mends of eight
+defects at the ports and of four sign-off steps was laid out once, as a new
+run of the whole flow (`final_mends`, commit `d5f8205`), and the second
+revision's layout ECO was applied to its final database. @@SO_STATUS@@
+The `workload` run fails, since clients at their calendar rate still get
+too few grants (design review R21, listed as a miss), and with it the bench
+check, coverage, mutants, the gate-level `workload` runs, power and IR drop
+stay on the pending list. Netlist freeze is not declared.
 
 ## RTL freeze and changes after it
 
 RTL freeze was declared at commit `e83d5a4`. From then on an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit message. Two changes have been made since:
+commit message. Three changes have been made since:
 
 - `2e6ecef`: grant rules and a behind mark that waits for beats in flight,
   for the failing `workload` and `200g` runs (design review R21 and R22,
   run record Grant rules: attempts at R21 and R22).
-- One batch, routed once: a pad pair lowers the pad count by the
-  `PAD_INTERVAL` that decided it (`364e0fe`, R25), each write queue writes
-  the block that the reader takes first (`b71d8a0`, R24), and the grant
-  rule derived from the worst case of one write queue (`6979c37`, R21 and
-  R26 to R37, run record Grant derivation).
+- One batch, routed once (`final_batch`): a pad pair lowers the pad count
+  by the `PAD_INTERVAL` that decided it (`364e0fe`, R25), each write queue
+  writes the block that the reader takes first (`b71d8a0`, R24), and the
+  grant rule derived from the worst case of one write queue (`6979c37`,
+  R21 and R26 to R37, run record Grant derivation).
+- The batch of mends, routed once (`final_mends`), each with a directed
+  bench phase that failed before it: slot lists leave out positions 40 to
+  79 at 200G and are derived again at a `PHY_MODE` change (`237486d`); a
+  write to the calendar in use empties the written position (`52741b4`);
+  only the management FIFOs of the instances in use hold `mgmt_ready`
+  (`ea81d92`); at 200G a beat in flight at a round start is written only
+  when its first position is read late enough (`eca92fd`, R24); the writer
+  loop places a beat that crosses the switch round itself (`a210428`) and
+  the own room is held to the client's window (`879af15`); a behind client
+  that does not fit at its own position is held for until it is granted
+  (`ce8adaa`). Run records: Slot lists at 200G, moved positions and the
+  management port; Late writes at 200G under bursts at the request limit;
+  Writer position and own room at a calendar switch.
 
 The outline is fixed since the first change: 263.142 x 187.920 um, which
-the limits hold as the die area goal. The batch fits it at 47.60%.
+the limits hold as the die area goal. The scan netlist and macros of the
+batch of mends fill it to 48.25%. Signal pins are fixed by the committed
+pin order table (`doc/olbia_fxs_pins.txt`), so a new netlist keeps them.
+
+No earlier ECO script or patch became unused with the new layout: the
+second revision's patch is cut anew from each base (`eco/`), and the
+timing ECO is a stage of the flow.
 
 ## Targets
 
-Layout figures come from the routed run `final_batch` (RTL of `c421cc2`)
+Layout figures come from the routed run `final_mends` (commit `d5f8205`)
 in `runs/runs.csv`, with the flow's own extraction, and from the project's
-own checks on it. The power grid has since gained two M7 pairs over each
-macro column (run `grid_macro_m7`, record Static IR drop at the slow
-corner), and only the IR drop row is of that layout. Sign-off figures of
-that database come from the ninth whole run, made on a copy of commit `930d1a5`; the others come from the eighth whole run on the database of
-`cb537c4` (`runs/signoff.csv`, record First whole sign-off runs), where the
-row says so. Bench figures come from the twelve runs on the compiled
-simulator at commit `c421cc2`.
+own checks on it (record Layout of the batch of mends). Sign-off figures
+come from the @@SO_RUN@@ (`runs/signoff.csv`, record First whole sign-off
+runs). Bench figures come from the twelve runs at commit `f112258`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +14.3 ps at SS in the flow; +28.6 ps at sign-off (func, to the sequencer's `pad_count_next[17]`) | `final_batch`, ninth whole run |
-| core_clk at placement | within 5% of the period (-50 ps) with estimated wires | +22.1 ps after the placement's setup repair | `final_batch` |
-| Hold | met at FF, 8 ps uncertainty | +10.0 ps in the flow; +9.7 ps at sign-off (a scan input of the CSR's calendar entries) | `final_batch`, ninth whole run |
-| apb_clk | 100 MHz, asynchronous | timed in both modes; crossings pass at sign-off (10 of 10) | `final_batch`, ninth whole run |
-| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | inputs of `core_clk` +27.1 ps setup at SS and +16.3 ps hold at FF in the flow, with the timing ECO padding each input only to the gap to sign-off's reference register (366 hold buffers, against 2,959 with the former fixed 50 ps; run record Timing ECO: port margins) | `final_batch` |
-| Modes | functional and scan shift at 100 MHz | both timed in the flow | `final_batch` |
-| Full scan, clock gating | 16 chains, gates on scan_en | 25,688 scan flops in 16 chains (14 of 1,707, one of 1,706 on core_clk, one of 84 on apb_clk); the shift simulation passes through every chain and fails on a broken one | `final_batch` |
-| Outline | rectangle 1.4:1, 47% starting utilization, die fixed at freeze (at most 49,450 um2) | 263.142 x 187.920 um (49,450 um2), 1.400:1; the batch fills it to 47.60% | `final_batch` |
-| Edges | client west, PCS east, APB and management south | all pins on their edges (own check on the routed DEF) | `final_batch` |
-| Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,112 M7 tracks (33.20%) in 21 bands, no signal wire in them | `final_batch` |
-| Static IR drop | within 2% per rail at SS, 3 mW per macro, fed at the top's M8 crossings | estimate at SS (`make ir-estimate`, activity 0.2, each macro at its Liberty power plus 3 mW): 1.20% VDD and 1.21% VSS with 139.7 mW, both at macros, with three M7 pairs over each macro column (2.66% on both with one pair); sign-off's check at SS gives no figure while `workload` fails. At TT the estimate read 2.16% on both rails of the old grid, where sign-off read 1.65% VDD and 1.70% VSS with 122.4 mW | `grid_macro_m7`; sign-off run `ir_1`; eighth whole run |
-| SLVT share | at most 32% of cells | 6.54% of 146,105 cells | `final_batch` |
-| Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 316.6 ps mean, 108.0 ps skew, macros within 35.3 ps of the mean; apb_clk 168.9 ps, 6.5 ps | `final_batch` |
-| Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run | bench |
-| Throughput | at least 412.0 Gb/s of client blocks | 400.41 Gb/s of client blocks that came over the bus and left at the PCS port (seed 1); client 0 had 1.194 blocks a cycle accepted against 1.250; the sweep passes 84 of 200 runs (`workload` 0 of 100, `200g` 84 of 100) | bench `workload`, `make sweep` |
-| Size | about 50,000 cells as placed | 124,897 synthesized, 145,546 placed and routed (fill and taps aside) | `final_batch` |
-| Bench time | twelve runs under 40 s in Verilator | 49 s in all in sign-off's bench check, over the target, since `workload` gained its phase of clients at their calendar rate (about 43,000 core cycles, the run 10 to 12 s alone); 32.2 s before it | bench check of `ce8adaa`; bench, commit `c421cc2` |
+| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +10.7 ps at SS in the flow; @@SO_SETUP@@ | `final_mends`, @@SO_SHORT@@ |
+| core_clk at placement | within 5% of the period (-50 ps) with estimated wires | +24.9 ps after the placement's setup repair | `final_mends` |
+| Hold | met at FF, 8 ps uncertainty | +9.5 ps in the flow; @@SO_HOLD@@ | `final_mends`, @@SO_SHORT@@ |
+| apb_clk | 100 MHz, asynchronous | timed in both modes; @@SO_CROSS@@ | `final_mends`, @@SO_SHORT@@ |
+| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | inputs of `core_clk` +10.7 ps setup at SS and +18.1 ps hold at FF in the flow, with the timing ECO padding each input only to the gap to sign-off's reference register (78 cells new or resized; run record Timing ECO: port margins) | `final_mends` |
+| Modes | functional and scan shift at 100 MHz | both timed in the flow and at sign-off | `final_mends`, @@SO_SHORT@@ |
+| Full scan, clock gating | 16 chains, gates on scan_en | 25,827 scan flops in 16 chains (15 of 1,716 or 1,717 on core_clk, one of 84 on apb_clk); the shift simulation on the delivered netlist passes through every chain of both revisions and fails on a broken one | `final_mends` |
+| Outline | rectangle 1.4:1, 47% starting utilization, die fixed at freeze (at most 49,450 um2) | 263.142 x 187.920 um (49,450 um2), 1.400:1; 48.25% by the scan netlist and macros | `final_mends` |
+| Edges | client west, PCS east, APB and management south | all pins on their edges and on the committed pin order, both revisions (own checks on the routed DEF) | `final_mends` |
+| Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,112 M7 tracks (33.20%) in 21 bands, no signal wire in them | `final_mends` |
+| Static IR drop | within 2% per rail at SS, 3 mW per macro, fed at the top's M8 crossings | estimate at SS (`make ir-estimate`, activity 0.2, each macro at its Liberty power plus 3 mW): 1.42% VDD (a clock buffer at the north-west corner) and 1.21% VSS (a south-row macro) with 139.3 mW, with three M7 pairs over each macro column (2.66% on both rails with one pair); sign-off's check at SS gives no figure while `workload` fails | `final_mends`; `grid_macro_m7` |
+| SLVT share | at most 32% of cells | 9.34% of 150,618 cells (second revision 9.33%) | `final_mends` |
+| Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 356.0 ps mean, 86.6 ps skew, macros within 23.8 ps of the mean; apb_clk 130.9 ps, 12.3 ps | `final_mends` |
+| Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run; the own latency check fails on the whole run's failing `workload` log | bench |
+| Throughput | at least 412.0 Gb/s of client blocks | not met (R21): client 0 had 1.181 blocks a cycle accepted against 1.250 in `workload` (seed 1); @@SWEEP@@ | bench `workload`, `make sweep` |
+| Size | about 50,000 cells as placed | 127,503 synthesized, 150,059 placed and routed (fill and taps aside) | `final_mends` |
+| Bench time | twelve runs under 40 s in Verilator | @@BENCHTIME@@ | bench, commit `f112258` |
 | Coverage | 90% of lines and branches | not run on the batch (the check needs every bench run to pass); 98.5% of lines and 97.5% of branches on `87cb605` | eighth whole run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | not run on the batch (as coverage); 26 of 30 and 17 of 20 on `87cb605`; 19 of 30 and 14 of 20 with the client numbers drawn from the seed, on the RTL before the batch | eighth whole run; mutants check alone |
-| Sign-off | SIGNOFF PASS | not signed off on `final_batch`: SIGNOFF FAIL, 21 checks pass, bench, coverage, mutants, gate-level, power, IR and goals open on `workload`, record failed on the new wire length and the unmeasured bench and power figures, and the layout figures were then recorded alone. The eighth whole run gave SIGNOFF PASS on the database of `cb537c4` | ninth whole run (copy of `930d1a5`); eighth whole run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | not run on the batch (as coverage); 26 of 30 and 17 of 20 on `87cb605`; 19 of 30 and 14 of 20 with the client numbers drawn from the seed, on the RTL before the first batch | eighth whole run; mutants check alone |
+| Sign-off | SIGNOFF PASS | @@SO_VERDICT@@ | @@SO_SHORT@@ |
 
 The block is one level, so flat timing across levels does not apply.
 
@@ -89,7 +96,7 @@ The block is one level, so flat timing across levels does not apply.
 
 Closed:
 
-- Specification (`doc/interface.rst`), plan, design review (R1 to R37,
+- Specification (`doc/interface.rst`), plan, design review (R1 to R39,
   E1 to E13) and integration notes; reference model and self-checking
   bench with twelve runs; a grant model (`model/grant_model.py`).
 - Full RTL at full size with the changes above; layout through scan
@@ -97,15 +104,33 @@ Closed:
   the routed database, fill and GDS, and the hand-off views (`make
   views`): GDS, LEF, Liberty and SPEF for the slow and fast corners,
   netlists, SDC for both modes, pin table.
-- On `final_batch`: no global route overflow, 0 router violations, and the
-  project's own checks of floorplan, scan, SLVT share and clock tree pass,
-  each shown to fail on a bad input in `tests/cases/`.
+- On `final_mends`: no global route overflow, 0 router violations, and the
+  project's own checks of floorplan, scan shift, SLVT share, clock tree,
+  pins and IR estimate pass, each shown to fail on a bad input in
+  `tests/cases/`.
+- The eight port defects of the batch are mended, each with a directed
+  phase in a sign-off bench run that failed on the RTL before its mend:
+  slot lists at 200G (`200g`), a position moved in the calendar in use
+  (`lockout`), the management port at 200G (`two_200g`), writes at 200G
+  under bursts at the request limit (`two_200g`), a short slot list that
+  changes length at a switch and a client left with one slot (`switches`),
+  and a behind one-slot client beside idle clients (`pauses`). Clients at
+  their calendar rate (R21) are listed as a miss below.
+- Write margin (R24): at 400G every write lands at least two cycles before
+  its read at any request pattern within the specification's limit, and at
+  200G at least one, by the first-position rule (plan, Write margin; run
+  records Write margin at the request limit and Late writes at 200G under
+  bursts at the request limit, `make peak-writes`).
+- Static IR drop is judged at SS, the limits' corner. The grid has three
+  M7 pairs over each macro column, and the own estimate reads 1.42% VDD
+  and 1.21% VSS on `final_mends` (record Static IR drop at the slow
+  corner). The integration notes give the slow corner's grid budget.
 - `make signoff` builds both revisions to GDS and views, makes the whole
   sign-off run of each and then runs every own check of both. The latency
   check reads the `workload` log of the base's run made there. The scan
   shift simulation runs on each revision's delivered netlist and passes
   all 16 chains of both (run record Scan shift on the delivered netlists).
-  The whole of `make signoff` has not been run yet.
+  The gate-level pending rows name only the `workload` items.
 - The bench counts only client blocks in its throughput figure, checks
   every configured client's accepted rate and source backlog in
   `workload` and `200g`, fails a client whose source sends nothing, and
@@ -116,47 +141,36 @@ Closed:
 - Pad interval (R25): the specification states from which boundary a
   `PAD_INTERVAL` written during traffic acts; the sequencer's early pad
   pair is fixed and the `overhead` run writes the register near boundaries.
-- Write margin (R24): at 400G every write lands at least two cycles before
-  its read at any request pattern within the specification's limit (run
-  record Write margin at the request limit, `make peak-writes`).
 - DRC reach: four draws judged 276 of the die's 513 windows of the
-  database of `cb537c4`, and four draws 278 of the batch database, every
-  marker in a stock rule (run record DRC reach).
+  database of `cb537c4`, and four draws 278 of the `final_batch` database,
+  every marker in a stock rule (run record DRC reach).
 - Repeatable builds: a second build of the committed sources at 8 threads
-  gave a final DEF equal to the first in every cell, place, pin, route and
-  supply wire (`make rebuild compare-builds`, run record Second build).
+  gave a final DEF equal to the first for `final_batch` (`make rebuild
+  compare-builds`, run record Second build); not repeated for
+  `final_mends`.
 
 Open (`signoff/pending` lists each with its figure):
 
-- R21: `workload` fails, in its measurement and in its phase of clients
-  at their calendar rate, and the sweep passed 84 of 200 runs when it was
-  last run (see the weaknesses below).
-- R24 at 200G: late writes in 5 of seeds 1 to 8 of `peak_writes`, since the
-  Behind rule still writes beats granted up to the round start.
-- Coverage, mutants, gate-level runs, power and IR drop need a passing
-  `workload` run, and netlist freeze waits for a whole run that passes.
-  Until then `make ir-estimate` judges IR drop at SS (1.20% VDD, 1.21% VSS
-  on `grid_macro_m7`) and fails the grid without the added M7 pairs.
+- R21, listed as a miss: `workload` fails, in its measurement and in its
+  phase of clients at their calendar rate, and @@SWEEP_OPEN@@
+- `peak_writes` at 400G seed 2: a one-slot client underruns in the drain
+  (R21), with no late write.
+- Coverage, mutants, the gate-level `workload` runs, power and IR drop
+  need a passing `workload` run, and netlist freeze waits for a whole run
+  that passes. Until then `make ir-estimate` judges IR drop at SS.
 - The second revision (delayed switch) exists as patches in `eco/`, with
   its own bench runs (`delayed`, `delayed_200g`, `delayed_resets`) and a
   cycle-by-cycle compare of the PCS output against the base on the base's
   twelve runs (`make eco-compare`). Its layout is an ECO on the base's
   final database (`make eco-gds`, run record Second revision: layout ECO
-  on the base's routed database): 190 new cells and 2 new flops on
-  existing clock leaves and chains, 111 base cells removed and none moved,
-  0 router violations, +14.3 ps setup at SS and +10.0 ps hold at FF in the
-  flow, and its final netlist is proved equal to the patched RTL. Its
-  sign-off configuration is `signoff/olbia_fxs_eco.toml`, with the same
-  limits, a `[frozen]` table on the base's routed database and its own
-  bench runs, and its views come from the same scripts as the base's
-  (`make eco-views`). Both revisions' pins and die agree in every shape,
-  but on a build of `680d36e` 1,263 of the 1,290 pins differ from the
-  committed pin order table (`make check-pins`, on the pending list).
-  Sign-off's checks run alone on its layout pass for size, structure, placement, grid, crossings, frozen, LVS,
-  equivalence, macros, electrical rules, parasitics, slack (+28.7 ps setup
-  at SS, +9.4 ps hold at FF), corners, routing and the default DRC draw,
-  with 0 base cells moved. No whole sign-off run of it has been made, and
-  release 1.0 waits for both revisions to pass one.
+  on the base's routed database). On `final_mends` it adds 175 cells and 2
+  flops on existing clock leaves and chains, removes 104 base cells and
+  moves none, has 0 router violations, +10.7 ps setup at SS and +9.6 ps
+  hold at FF in the flow, and its final netlist is proved equal to the
+  patched RTL. Its sign-off configuration is `signoff/olbia_fxs_eco.toml`,
+  with the same limits, a `[frozen]` table on the base's routed database
+  and its own bench runs. Both revisions' pins and die match the committed
+  pin order table in every shape (`make check-pins`). @@ECO_SO@@
 
 Weaknesses found and not yet mended:
 
@@ -165,21 +179,25 @@ Weaknesses found and not yet mended:
   visited position first, then two token holders in turn, tokens lost at
   the cap, and a grant only while the bound of each of the client's
   queues takes its share) does not turn a client's tokens into grants.
-  With seed 1 on the RTL of `ce8adaa`, `workload` gives client 0 (16
-  slots) 1.181 of 1.250 blocks a cycle in its measurement. In its phase
-  of ten clients of 1 to 40
-  slots whose sources run at exactly their rate in beats of eight, the
-  40-slot client is granted 2.952 of 3.125 blocks a cycle and its source
-  backs up by 6,627 blocks over 30,000 cycles, and the one-slot clients
-  underrun and are marked behind (18 error blocks). The review's cases R27
-  (urgent grants not paid from tokens) and R28 (the bus cycles that holds
-  cost) belong to the same cause. Eight changes of the grant rules and the
-  write queues were tried, of which the eighth was taken into the RTL (run
-  record Grant rules: attempts at R21 and R22), then the rule derived from
-  the worst case of one write queue, which the RTL keeps, and three
-  further rules (run record Grant derivation, Further attempts), the best
-  of which passes 165 of 200 sweep runs but fails `ppm`. No further
-  redesign is made.
+  With seed 1 at commit `f112258`, `workload` gives client 0 (16 slots)
+  1.181 of 1.250 blocks a cycle in its measurement. In its phase of ten
+  clients of 1 to 40 slots whose sources run at exactly their rate in
+  beats of eight, the 40-slot client's source backs up by 2,978 blocks in
+  5,402 cycles against a bound of 1,554; with a window of 10,204 cycles
+  the same phase also gave 6 error blocks and a one-slot client marked
+  behind. The review's cases R27 (urgent grants not paid from tokens) and
+  R28 (the bus cycles that holds cost) belong to the same cause. Eight
+  changes of the grant rules and the write queues were tried, of which the
+  eighth was taken into the RTL (run record Grant rules: attempts at R21
+  and R22), then the rule derived from the worst case of one write queue,
+  which the RTL keeps, and three further rules (run record Grant
+  derivation, Further attempts), the best of which passes 165 of 200 sweep
+  runs but fails `ppm`. No further redesign is made.
+- The hold for a behind client that does not fit at its own position
+  (`ce8adaa`) stops the owners and token holders that share its write
+  queues until it is granted. It took client 0 of `workload` from 1.200 to
+  1.181 blocks a cycle, and the bench does not measure how often it holds
+  other clients.
 - The second revision's patch is cut at base nets that match by simulated
   values as well as by structure, so its size depends on the patterns
   drawn (193 or 190 new cells with two sets), and only the equivalence of
@@ -218,12 +236,17 @@ Weaknesses found and not yet mended:
   `2e6ecef`, `CNT_DROPPED` read 584 where the bench expected 583.
 - A `PHY_MODE` write during traffic can put the overhead block number off
   the sequencer's count until a core reset (design review R39).
-- The eighth whole run's DRC, and the three extra draws, judged only part
-  of the die; about half of it has not been judged by any draw.
+- @@DRC_WEAK@@
 - The IR drop at SS is an estimate with an activity of 0.2 on every net,
   not the workload's. It reads above sign-off at TT on the grid of one
-  pair (2.16% against 1.70%), and its 0.8 points of margin at SS rest on
-  that.
+  pair (2.16% against 1.70%), and its 0.58 points of margin on VDD at SS
+  rest on that.
+- A `HIGH_WM` above 12 acts as 12, which the register table does not say.
+  Blocks that the flush of a written calendar position drops are counted
+  in no counter, and a write of the same value to a position of the
+  calendar in use still empties it. A `PHY_MODE` change while a calendar
+  switch is pending derives the slot lists again, and no bench run tries
+  it.
 
 ## Repository
 
