@@ -357,7 +357,7 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        adapter fills the gap with Idle blocks, and clients 0, 1 and 4
        underrun when a packet outlasts their fill.
      - serious
-     - Open, fixed in part. At commit ``2e6ecef`` the last of eight measured
+     - Open, a miss. At commit ``2e6ecef`` the last of eight measured
        changes (run record Grant rules: attempts at R21 and R22) left 4 of
        seeds 1 to 36 of ``workload`` failing. The rule was then derived
        from the worst case of one write queue (plan, Grant rule from the
@@ -380,9 +380,15 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        ``workload`` failing, the sweep at 165 of 200) and that rule with
        spare cycles for a fast source (``workload`` failing in seeds 1 to
        3). The RTL keeps the derived rule (run record Grant derivation,
-       Further attempts).
-     - ``workload`` and ``200g``, seeds 1 to 100 outside sign-off; the
-       grant model; the grant ledger (``make grant-ledger``)
+       Further attempts), and R21 is listed as a miss. A phase of
+       ``workload`` with ten clients at exactly their calendar rate in
+       beats of eight backs the 40-slot client's source up beyond its
+       bound. The hold for a behind client that does not fit at its own
+       position (``ce8adaa``), which keeps such a client's grants going,
+       took client 0 of ``workload`` from 1.200 to 1.181 blocks a cycle.
+     - ``workload`` with its calendar-rate phase, and ``200g``, seeds 1 to
+       100 outside sign-off; the grant model; the grant ledger (``make
+       grant-ledger``)
    * - R22
      - The starvation bar in the RTL starts two cycles after the starving
        client is chosen and ends the cycle after its grant, where the
