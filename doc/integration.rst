@@ -231,7 +231,9 @@ first row is the same flow before the added pairs.
      - 1.73%
 
 The worst pins are the north-east macro on VDD and the south-west macro on
-VSS. At a pair pitch of 40 um less than 0.3% of the limit would remain, so
+VSS. On the delivered layout (run ``final_mends``, commit ``d5f8205``) the
+20 um grid reads 1.42% on VDD, at a clock buffer in the north-west corner,
+and 1.21% on VSS, at a south-row macro, with 139.3 mW. At a pair pitch of 40 um less than 0.3% of the limit would remain, so
 we keep 20 um. At TT the same estimate on the grid of one pair read
 154.7 mW, 2.16% on VDD and 2.16% on VSS, where sign-off's own check read
 122.4 mW, 1.65% and 1.70% with the workload's activity (eighth whole run),
