@@ -83,7 +83,7 @@ runs). Bench figures come from the twelve runs at commit `f112258`.
 | SLVT share | at most 32% of cells | 9.34% of 150,618 cells (second revision 9.33%) | `final_mends` |
 | Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 356.0 ps mean, 86.6 ps skew, macros within 23.8 ps of the mean; apb_clk 130.9 ps, 12.3 ps | `final_mends` |
 | Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run; the own latency check fails on the whole run's failing `workload` log | bench |
-| Throughput | at least 412.0 Gb/s of client blocks | not met (R21): client 0 had 1.181 blocks a cycle accepted against 1.250 in `workload` (seed 1); @@SWEEP@@ | bench `workload`, `make sweep` |
+| Throughput | at least 412.0 Gb/s of client blocks | not met (R21): client 0 had 1.181 blocks a cycle accepted against 1.250 in `workload` (seed 1); the sweep passes 79 of 200 runs (`workload` 0 of 100, `200g` 79 of 100) | bench `workload`, `make sweep` |
 | Size | about 50,000 cells as placed | 127,503 synthesized, 150,059 placed and routed (fill and taps aside) | `final_mends` |
 | Bench time | twelve runs under 40 s in Verilator | @@BENCHTIME@@ | bench, commit `f112258` |
 | Coverage | 90% of lines and branches | not run on the batch (the check needs every bench run to pass); 98.5% of lines and 97.5% of branches on `87cb605` | eighth whole run |
@@ -152,7 +152,9 @@ Closed:
 Open (`signoff/pending` lists each with its figure):
 
 - R21, listed as a miss: `workload` fails, in its measurement and in its
-  phase of clients at their calendar rate, and @@SWEEP_OPEN@@
+  phase of clients at their calendar rate, and `make sweep` passes 79 of
+  200 runs, with a block loss in 3 `workload` seeds (see the weaknesses
+  below).
 - `peak_writes` at 400G seed 2: a one-slot client underruns in the drain
   (R21), with no late write.
 - Coverage, mutants, the gate-level `workload` runs, power and IR drop
@@ -197,7 +199,11 @@ Weaknesses found and not yet mended:
   (`ce8adaa`) stops the owners and token holders that share its write
   queues until it is granted. It took client 0 of `workload` from 1.200 to
   1.181 blocks a cycle, and the bench does not measure how often it holds
-  other clients.
+  other clients. With it, `make sweep` loses blocks in 3 of 100 `workload`
+  seeds (10, 43 and 47): a one-slot client that underruns in the
+  calendar-rate phase has 37 to 52 of its blocks never leave the PCS port,
+  with `CNT_LATE` 0. With the grant choice before the hold the same seeds
+  lose nothing. The cause is not yet found.
 - The second revision's patch is cut at base nets that match by simulated
   values as well as by structure, so its size depends on the patterns
   drawn (193 or 190 new cells with two sets), and only the equivalence of
