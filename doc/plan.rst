@@ -374,10 +374,10 @@ limit, Refinement).
 
 The ``peak_writes`` run (run record Write margin at the request limit)
 holds the PCS at that limit and drives a client into the closest writes.
-Over seeds 1 to 8 it saw no late write at either PHY mode, the closest
-write 5 cycles before its read at 400G and 2 cycles at 200G. Seed 2 at
-400G fails on an underrun of a one-slot client in the drain, with no late
-write (design review R21).
+Over seeds 1 to 8 at commit ``f112258`` it saw no late write at either
+PHY mode, the closest write 4 cycles before its read at 400G and 1 cycle
+at 200G. Seed 5 at 400G and seed 7 at 200G lose a client's blocks with no
+late write, which is open.
 
 Permission by calendar position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
