@@ -538,3 +538,44 @@ synthesized cells (124,889), cell area (22,348 um2) and wire length
 (1.341 million um) of this database. The setup and hold slack recorded
 from the eighth run are within the record's 20 ps of this run's, and the
 bench and power figures stay until a run measures them.
+
+Tenth run: the batch of mends
+-----------------------------
+
+The database of run ``final_mends`` (commit ``d5f8205``: the batch of mends
+of the port defects, three M7 pairs over each macro column, signal pins
+from the committed pin order) was judged with 8 jobs and ``--record`` from
+a copy of that commit in 70 minutes, with other jobs on the machine.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1062 s
+   OPEN  power        0 of 1 items passed, 1297 s
+   OPEN  ir           0 of 1 items passed, 1297 s
+   OPEN  gatesim      22 of 24 items passed, 1830 s
+   PASS  drc          3 of 3 items passed, 2160 s
+   PASS  routing      6 of 6 items passed, 2322 s
+   PASS  sdc          21 of 21 items passed, 3733 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/measured: nothing fails under the pending row
+           olbia_fxs:record:measured: remove the row
+   SIGNOFF FAIL olbia_fxs (not signed off): 21 passed; failed: record; open:
+     bench, coverage, mutants, gatesim, power, ir, goals
+
+Every layout, logic and timing check passed. Setup slack is +14.6 ps at SS
+in the functional mode, from the ``mgmt_channel`` input to a level register
+of a management FIFO, and hold slack +8.6 ps at FF, between two scan flops
+of the CSR's calendar entries. The drc check drew 103 of the die's 513
+windows and passed. The open checks all follow from ``workload``, in which
+client 0 (16 slots) takes 1.181 blocks a cycle against its calendar rate of
+1.250, on the RTL as on the synthesized and the final netlist, so power and
+IR drop give no figure.
+
+With ``--record`` the run wrote its twelve layout and timing figures to
+``runs/signoff.csv`` in place of the older ones (wire length 1.427 million
+um against 1.341, synthesized cells 127,495, setup and hold slack above)
+and dropped the bench and power figures that it did not measure. The
+record check then failed only on the pending row that had waited for
+those figures, which is removed, so a run of this database would end
+SIGNOFF OPEN on the checks that follow from ``workload``.
