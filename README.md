@@ -16,7 +16,10 @@ The picture is drawn by `make pictures-routed` and scaled to 1,000 pixels.
 The block is **not signed off** at this commit. A batch of mends of eight
 defects at the ports and of four sign-off steps was laid out once, as a new
 run of the whole flow (`final_mends`, commit `d5f8205`), and the second
-revision's layout ECO was applied to its final database. @@SO_STATUS@@
+revision's layout ECO was applied to its final database. The tenth whole sign-off run judged the base's database: every layout,
+logic and timing check passes, and it ended SIGNOFF FAIL only on its record
+check, whose stale pending row is removed, so a run now ends SIGNOFF OPEN.
+@@ECO_STATUS@@
 The `workload` run fails, since clients at their calendar rate still get
 too few grants (design review R21, listed as a miss), and with it the bench
 check, coverage, mutants, the gate-level `workload` runs, power and IR drop
@@ -64,17 +67,17 @@ timing ECO is a stage of the flow.
 Layout figures come from the routed run `final_mends` (commit `d5f8205`)
 in `runs/runs.csv`, with the flow's own extraction, and from the project's
 own checks on it (record Layout of the batch of mends). Sign-off figures
-come from the @@SO_RUN@@ (`runs/signoff.csv`, record First whole sign-off
+come from the tenth whole run, made with `--record` on a copy of `d5f8205` (`runs/signoff.csv`, record First whole sign-off
 runs). Bench figures come from the twelve runs at commit `f112258`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +10.7 ps at SS in the flow; @@SO_SETUP@@ | `final_mends`, @@SO_SHORT@@ |
+| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +10.7 ps at SS in the flow; +14.6 ps at sign-off (func, from `mgmt_channel` to a management FIFO's level register) | `final_mends`, tenth whole run |
 | core_clk at placement | within 5% of the period (-50 ps) with estimated wires | +24.9 ps after the placement's setup repair | `final_mends` |
-| Hold | met at FF, 8 ps uncertainty | +9.5 ps in the flow; @@SO_HOLD@@ | `final_mends`, @@SO_SHORT@@ |
-| apb_clk | 100 MHz, asynchronous | timed in both modes; @@SO_CROSS@@ | `final_mends`, @@SO_SHORT@@ |
+| Hold | met at FF, 8 ps uncertainty | +9.5 ps in the flow; +8.6 ps at sign-off (between two scan flops of the CSR's calendar entries) | `final_mends`, tenth whole run |
+| apb_clk | 100 MHz, asynchronous | timed in both modes; crossings pass at sign-off (10 of 10) | `final_mends`, tenth whole run |
 | Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | inputs of `core_clk` +10.7 ps setup at SS and +18.1 ps hold at FF in the flow, with the timing ECO padding each input only to the gap to sign-off's reference register (78 cells new or resized; run record Timing ECO: port margins) | `final_mends` |
-| Modes | functional and scan shift at 100 MHz | both timed in the flow and at sign-off | `final_mends`, @@SO_SHORT@@ |
+| Modes | functional and scan shift at 100 MHz | both timed in the flow and at sign-off | `final_mends`, tenth whole run |
 | Full scan, clock gating | 16 chains, gates on scan_en | 25,827 scan flops in 16 chains (15 of 1,716 or 1,717 on core_clk, one of 84 on apb_clk); the shift simulation on the delivered netlist passes through every chain of both revisions and fails on a broken one | `final_mends` |
 | Outline | rectangle 1.4:1, 47% starting utilization, die fixed at freeze (at most 49,450 um2) | 263.142 x 187.920 um (49,450 um2), 1.400:1; 48.25% by the scan netlist and macros | `final_mends` |
 | Edges | client west, PCS east, APB and management south | all pins on their edges and on the committed pin order, both revisions (own checks on the routed DEF) | `final_mends` |
@@ -85,10 +88,10 @@ runs). Bench figures come from the twelve runs at commit `f112258`.
 | Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run; the own latency check fails on the whole run's failing `workload` log | bench |
 | Throughput | at least 412.0 Gb/s of client blocks | not met (R21): client 0 had 1.181 blocks a cycle accepted against 1.250 in `workload` (seed 1); the sweep passes 79 of 200 runs (`workload` 0 of 100, `200g` 79 of 100) | bench `workload`, `make sweep` |
 | Size | about 50,000 cells as placed | 127,503 synthesized, 150,059 placed and routed (fill and taps aside) | `final_mends` |
-| Bench time | twelve runs under 40 s in Verilator | @@BENCHTIME@@ | bench, commit `f112258` |
+| Bench time | twelve runs under 40 s in Verilator | not met: 47.3 s one after another at a machine load of about 9, for 274,000 core cycles (sign-off's bench check gave 46 s at `-j 4`). The directed phases of the batch add about 30,000 cycles (the calendar-rate phase of `workload` and the behind phase of `pauses`), and the runs simulate about 5,800 core cycles a second against 6,700 for the bench of `c421cc2` (32.2 s) | bench, commit `f112258` |
 | Coverage | 90% of lines and branches | not run on the batch (the check needs every bench run to pass); 98.5% of lines and 97.5% of branches on `87cb605` | eighth whole run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | not run on the batch (as coverage); 26 of 30 and 17 of 20 on `87cb605`; 19 of 30 and 14 of 20 with the client numbers drawn from the seed, on the RTL before the first batch | eighth whole run; mutants check alone |
-| Sign-off | SIGNOFF PASS | @@SO_VERDICT@@ | @@SO_SHORT@@ |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 21 checks pass; bench, coverage, mutants, gate-level, power, IR and goals open on `workload`; record failed only on the pending row that waited for measured figures, which is removed | tenth whole run |
 
 The block is one level, so flat timing across levels does not apply.
 
@@ -155,8 +158,11 @@ Open (`signoff/pending` lists each with its figure):
   phase of clients at their calendar rate, and `make sweep` passes 79 of
   200 runs, with a block loss in 3 `workload` seeds (see the weaknesses
   below).
-- `peak_writes` at 400G seed 2: a one-slot client underruns in the drain
-  (R21), with no late write.
+- `peak_writes` loses a client's blocks in 400G seed 5 and 200G seed 7,
+  with no late write, as three `workload` seeds of the sweep do (see the
+  weaknesses below).
+- The twelve bench runs take 47 s, over the 40 s target (Targets, Bench
+  time).
 - Coverage, mutants, the gate-level `workload` runs, power and IR drop
   need a passing `workload` run, and netlist freeze waits for a whole run
   that passes. Until then `make ir-estimate` judges IR drop at SS.
@@ -242,7 +248,8 @@ Weaknesses found and not yet mended:
   `2e6ecef`, `CNT_DROPPED` read 584 where the bench expected 583.
 - A `PHY_MODE` write during traffic can put the overhead block number off
   the sequencer's count until a core reset (design review R39).
-- @@DRC_WEAK@@
+- The tenth whole run's DRC drew 103 of the die's 513 windows, and no
+  draw has judged about half of the die.
 - The IR drop at SS is an estimate with an activity of 0.2 on every net,
   not the workload's. It reads above sign-off at TT on the grid of one
   pair (2.16% against 1.70%), and its 0.58 points of margin on VDD at SS
