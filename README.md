@@ -153,8 +153,8 @@ Open (`signoff/pending` lists each with its figure):
 
 - R21, listed as a miss: `workload` fails, in its measurement and in its
   phase of clients at their calendar rate, and `make sweep` passes 79 of
-  200 runs, with a block loss in 3 `workload` seeds (see the weaknesses
-  below).
+  200 runs. Three of the failing `workload` seeds end with a behind
+  client's dropped tail (see the weaknesses below).
 - `peak_writes` at 400G seed 2: a one-slot client underruns in the drain
   (R21), with no late write.
 - Coverage, mutants, the gate-level `workload` runs, power and IR drop
@@ -199,11 +199,14 @@ Weaknesses found and not yet mended:
   (`ce8adaa`) stops the owners and token holders that share its write
   queues until it is granted. It took client 0 of `workload` from 1.200 to
   1.181 blocks a cycle, and the bench does not measure how often it holds
-  other clients. With it, `make sweep` loses blocks in 3 of 100 `workload`
-  seeds (10, 43 and 47): a one-slot client that underruns in the
-  calendar-rate phase has 37 to 52 of its blocks never leave the PCS port,
-  with `CNT_LATE` 0. With the grant choice before the hold the same seeds
-  lose nothing. The cause is not yet found.
+  other clients.
+- In 3 of 100 `workload` seeds of `make sweep` (10, 43 and 47) a one-slot
+  client of the calendar-rate phase is still behind when its source stops,
+  and the testbench reports the 37 to 52 blocks of its last packet, which
+  the Behind rule drops and `CNT_DROPPED` counts, as never sent. None is
+  written into the slot buffer. The grant choice before the hold fails 3
+  other seeds the same way (run record A behind one-slot client's last
+  packet in the calendar-rate phase).
 - The second revision's patch is cut at base nets that match by simulated
   values as well as by structure, so its size depends on the patterns
   drawn (193 or 190 new cells with two sets), and only the equivalence of
