@@ -112,11 +112,24 @@ with its start block in lane 5 keeps three blocks at fill 7, urgent grants
 carry no beat, the client is behind at fill 1, underruns, and its last 29
 blocks are dropped with no start block after them.
 
+To check that nothing else is missing, we ran the three seeds once more
+on a probe build whose end-of-run check first takes a behind client's
+unsent blocks up to its next start block as dropped (not committed)::
+
+  seed 10: PROBE client 0: 52 blocks of its tail taken as dropped
+  seed 43: PROBE client 7: 37 blocks of its tail taken as dropped
+  seed 47: PROBE client 21: 50 blocks of its tail taken as dropped
+
+The block sum against the counters (sent less deleted and dropped, plus
+inserted, equals delivered) and the ``CNT_DROPPED`` bound then pass, and
+each run ends on a failure kind it had already: client 9 (16 slots) at
+1.184 blocks a cycle in seed 10, client 8 (1 slot) with a backlog of 18
+over its bound of 16 in seed 43, client 19 (16 slots) at 1.179 in seed 47.
+
 No change was made to the RTL, since nothing in it loses a block here.
 Mending the behind marks is the work on the calendar-rate phase. The
-testbench could count a behind client's tail up to its next start block
-as dropped at the end of a run and hold it to ``CNT_DROPPED`` through the
-block sum, but that changes a check and was not done.
+end-of-run change of the probe would make the bench match the Behind
+rule, but it changes a check and is left to be decided.
 
 Figures
 -------
