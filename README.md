@@ -212,7 +212,12 @@ Weaknesses found and not yet mended:
   the Behind rule drops and `CNT_DROPPED` counts, as never sent. None is
   written into the slot buffer. The grant choice before the hold fails 3
   other seeds the same way (run record A behind one-slot client's last
-  packet in the calendar-rate phase).
+  packet in the calendar-rate phase). The bench's end-of-run check matches
+  a behind client's drops only against a later start block, so it cannot
+  tell such a tail from a lost block. With whole-beat sources, a one-slot
+  client at a `HIGH_WM` of 4 loses its margin when a token grant comes at
+  a fill of 4, and a restart whose start block is late in its beat keeps
+  too few blocks to last until the next beat.
 - The second revision's patch is cut at base nets that match by simulated
   values as well as by structure, so its size depends on the patterns
   drawn (193 or 190 new cells with two sets), and only the equivalence of
