@@ -133,7 +133,10 @@ Closed:
   check reads the `workload` log of the base's run made there. The scan
   shift simulation runs on each revision's delivered netlist and passes
   all 16 chains of both (run record Scan shift on the delivered netlists).
-  The gate-level pending rows name only the `workload` items.
+  The gate-level pending rows name only the `workload` items. The whole
+  of `make signoff` has not been run as one command: both whole runs were
+  made on copies of the committed sources with the build's layouts, and
+  the own checks by their make targets.
 - The bench counts only client blocks in its throughput figure, checks
   every configured client's accepted rate and source backlog in
   `workload` and `200g`, fails a client whose source sends nothing, and
