@@ -579,3 +579,30 @@ and dropped the bench and power figures that it did not measure. The
 record check then failed only on the pending row that had waited for
 those figures, which is removed, so a run of this database would end
 SIGNOFF OPEN on the checks that follow from ``workload``.
+
+First whole run of the second revision
+--------------------------------------
+
+The second revision's layout ECO on the database of ``final_mends`` was
+judged with ``signoff/olbia_fxs_eco.toml``, 8 jobs and ``--record`` from a
+copy of commit ``b9bc665`` in 68 minutes, after the tenth run.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 534 s
+   PASS  slack        42 of 42 items passed, 1272 s
+   OPEN  gatesim      22 of 24 items passed, 1422 s
+   PASS  drc          3 of 3 items passed, 1735 s
+   PASS  routing      6 of 6 items passed, 4066 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   N/A   record       12 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN olbia_fxs_eco (not signed off): 22 passed; open: bench,
+     coverage, mutants, gatesim, power, ir, goals
+
+The frozen check found no base cell moved (185 added, 104 removed, 6
+resized, within the clock tree's two allowed changes). Setup slack is
++14.8 ps at SS, on the same ``mgmt_channel`` input as the base's, and hold
+slack +8.6 ps at FF. The revision's three delayed bench runs pass on the
+RTL and on both netlists, and every open check follows from ``workload``,
+as in the base. Its twelve figures are the first rows of the revision in
+``runs/signoff.csv``.

@@ -19,7 +19,9 @@ run of the whole flow (`final_mends`, commit `d5f8205`), and the second
 revision's layout ECO was applied to its final database. The tenth whole sign-off run judged the base's database: every layout,
 logic and timing check passes, and it ended SIGNOFF FAIL only on its record
 check, whose stale pending row is removed, so a run now ends SIGNOFF OPEN.
-@@ECO_STATUS@@
+The first whole sign-off run of the second revision, on its layout ECO of
+that database, ended SIGNOFF OPEN: 22 checks pass, the frozen check among
+them, and the same checks stay open on `workload`.
 The `workload` run fails, since clients at their calendar rate still get
 too few grants (design review R21, listed as a miss), and with it the bench
 check, coverage, mutants, the gate-level `workload` runs, power and IR drop
@@ -181,7 +183,12 @@ Open (`signoff/pending` lists each with its figure):
   patched RTL. Its sign-off configuration is `signoff/olbia_fxs_eco.toml`,
   with the same limits, a `[frozen]` table on the base's routed database
   and its own bench runs. Both revisions' pins and die match the committed
-  pin order table in every shape (`make check-pins`). @@ECO_SO@@
+  pin order table in every shape (`make check-pins`). Its first whole sign-off run (copy of `b9bc665`, `-j 8`, `--record`, 68
+  minutes) ended SIGNOFF OPEN: 22 checks pass, frozen among them (0 base
+  cells moved; 185 added, 104 removed, 6 resized), +14.8 ps setup at SS
+  and +8.6 ps hold at FF, and bench, coverage, mutants, gate-level, power,
+  IR and goals stay open on `workload` as in the base. Release 1.0 waits
+  for both revisions to pass.
 
 Weaknesses found and not yet mended:
 
