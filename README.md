@@ -16,16 +16,16 @@ The picture is drawn by `make pictures-routed` and scaled to 1,000 pixels.
 The block is **not signed off** at this commit. A batch of mends of eight
 defects at the ports and of four sign-off steps was laid out once, as a new
 run of the whole flow (`final_mends`, commit `d5f8205`), and the second
-revision's layout ECO was applied to its final database. The tenth whole sign-off run judged the base's database: every layout,
-logic and timing check passes, and it ended SIGNOFF FAIL only on its record
-check, whose stale pending row is removed, so a run now ends SIGNOFF OPEN.
-The first whole sign-off run of the second revision, on its layout ECO of
-that database, ended SIGNOFF OPEN: 22 checks pass, the frozen check among
-them, and the same checks stay open on `workload`.
-The `workload` run fails, since clients at their calendar rate still get
+revision's layout ECO was applied to its final database. The tenth whole
+sign-off run judged the base: every layout, logic and timing check passes,
+and it ended SIGNOFF FAIL only on its record check, whose stale pending row
+is now removed. The first whole sign-off run of the second revision ended
+SIGNOFF OPEN, with 22 checks passing, the frozen check among them. In both,
+the `workload` run fails, since clients at their calendar rate still get
 too few grants (design review R21, listed as a miss), and with it the bench
-check, coverage, mutants, the gate-level `workload` runs, power and IR drop
-stay on the pending list. Netlist freeze is not declared.
+check, coverage, mutants, the gate-level `workload` runs, power, IR drop
+and the throughput goal stay on the pending list. Netlist freeze is not
+declared.
 
 ## RTL freeze and changes after it
 
@@ -93,7 +93,7 @@ runs). Bench figures come from the twelve runs at commit `f112258`.
 | Bench time | twelve runs under 40 s in Verilator | not met: 47.3 s one after another at a machine load of about 9, for 274,000 core cycles (sign-off's bench check gave 46 s at `-j 4`). The directed phases of the batch add about 30,000 cycles (the calendar-rate phase of `workload` and the behind phase of `pauses`), and the runs simulate about 5,800 core cycles a second against 6,700 for the bench of `c421cc2` (32.2 s) | bench, commit `f112258` |
 | Coverage | 90% of lines and branches | not run on the batch (the check needs every bench run to pass); 98.5% of lines and 97.5% of branches on `87cb605` | eighth whole run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | not run on the batch (as coverage); 26 of 30 and 17 of 20 on `87cb605`; 19 of 30 and 14 of 20 with the client numbers drawn from the seed, on the RTL before the first batch | eighth whole run; mutants check alone |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 21 checks pass; bench, coverage, mutants, gate-level, power, IR and goals open on `workload`; record failed only on the pending row that waited for measured figures, which is removed | tenth whole run |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 21 checks pass; bench, coverage, mutants, gate-level, power, IR and goals open on `workload`; record failed only on the pending row that waited for measured figures, which is removed. Second revision: SIGNOFF OPEN, 22 checks pass, the same seven open | tenth whole run; first whole run of the revision |
 
 The block is one level, so flat timing across levels does not apply.
 
