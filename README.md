@@ -51,9 +51,9 @@ commit message. Three changes have been made since:
   loop places a beat that crosses the switch round itself (`a210428`) and
   the own room is held to the client's window (`879af15`); a behind client
   that does not fit at its own position is held for until it is granted
-  (`ce8adaa`). Run records: Slot lists at 200G, moved positions and the
-  management port; Late writes at 200G under bursts at the request limit;
-  Writer position and own room at a calendar switch.
+  (`ce8adaa`). The run records are Configuration changes in traffic, Late
+  writes at 200G under bursts at the request limit, and Writer position and
+  own room at a calendar switch.
 
 The outline is fixed since the first change: 263.142 x 187.920 um, which
 the limits hold as the die area goal. The scan netlist and macros of the
@@ -69,8 +69,8 @@ timing ECO is a stage of the flow.
 Layout figures come from the routed run `final_mends` (commit `d5f8205`)
 in `runs/runs.csv`, with the flow's own extraction, and from the project's
 own checks on it (record Layout of the batch of mends). Sign-off figures
-come from the tenth whole run, made with `--record` on a copy of `d5f8205` (`runs/signoff.csv`, record First whole sign-off
-runs). Bench figures come from the twelve runs at commit `f112258`.
+come from the tenth whole run, made with `--record` on a copy of
+`d5f8205` (`runs/signoff.csv`, record First whole sign-off runs). Bench figures come from the twelve runs at commit `f112258`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
