@@ -251,7 +251,8 @@ rounds. Rate adaptation acts on idle blocks between packets only.
   are both held to at most ``12 - min(8, ceil(48 / n))`` rounds after the
   reader's (4 for up to six slots, 6 for eight, 9 for sixteen, 11 for 48 or
   more). ``n`` is taken in the calendar in use and, while a switch is
-  scheduled, also in the new one, the smaller limit applying. For a client
+  scheduled, also in the new one, the smaller limit applying. In the first
+  round of that stretch and in round R, either limit may apply. For a client
   of seven slots or more, the entries from the landing round to the end of
   the window then hold six beats, the most that can be granted and not yet
   placed.
