@@ -82,7 +82,7 @@
  
 --- a/tb/olbia_fxs_tb.sv
 +++ b/tb/olbia_fxs_tb.sv
-@@ -635,6 +635,8 @@
+@@ -641,6 +641,8 @@
        return;
      ready_count = $countones(cl_ready);
      other       = switch_window || model.switch_fixed || model.switch_pending;
@@ -91,7 +91,7 @@
      if (ready_count > (other ? 2 : 1))
        fail($sformatf("%0d clients are ready in one cycle (cl_ready %h)", ready_count, cl_ready));
      for (int c = 0; c < NUM_CLIENTS; c++)
-@@ -1792,14 +1794,21 @@
+@@ -1807,14 +1809,21 @@
    // Requests a switch to the calendar that is not in use and waits until it is done.
    // A client that the new calendar removes can be stopped with the request: it keeps
    // its slots up to round R, so it must be served until its last packet has ended.
@@ -117,7 +117,7 @@
      wait_until_cycle(switch_allowed_at);
      if (pause_pcs) begin
        req_mode = REQ_ZERO;
-@@ -1809,30 +1818,44 @@
+@@ -1824,30 +1833,44 @@
          next_cycle();
      end
      switch_window = 1'b1;
@@ -170,7 +170,7 @@
    endtask
  
    // Copies the bench's copy of one calendar into the other, writing changed entries only.
-@@ -3127,7 +3150,7 @@
+@@ -3680,7 +3703,7 @@
      write_reg(A_PAD_INTERVAL, 32'hFFFF_FFFF);
      expect_reg(A_PAD_INTERVAL, 32'h0003_FFFF);
      write_reg(A_CAL_CTRL, 32'hFFFF_FFF7);
@@ -179,7 +179,7 @@
      write_reg(A_CAL_A + 12'(4 * 79), 32'hFFFF_FFFF);
      expect_reg(A_CAL_A + 12'(4 * 79), 32'h0000_00BF);
      write_reg(A_CAL_B + 12'(4 * 3), 32'hFFFF_FF7F);
-@@ -3644,6 +3667,209 @@
+@@ -4199,6 +4222,209 @@
      final_accounting(1'b1);
    endtask
  
@@ -389,8 +389,8 @@
    // RUN SELECTION
    task automatic run_test(string name);
      case (name)
-@@ -3659,6 +3885,10 @@
-       "200g":       begin watchdog_ns = 40000;  test_200g(); phase_200g_after_400g_setup(); end
+@@ -4214,6 +4440,10 @@
+       "200g":       begin watchdog_ns = 50000;  test_200g(); phase_200g_after_400g_setup(); phase_mode_write_switches(); end
        "overhead":   begin watchdog_ns = 70000;  test_overhead(); calendar_after_reset(); end
        "lockout":    begin watchdog_ns = 30000;  test_lockout(); phase_owner_moved_in_use(); end
 +      "delayed":    begin watchdog_ns = 40000;  test_delayed(); end

@@ -254,6 +254,12 @@ module olbia_fxs_tb;
   int              pad_old_offsets [$];      // closing request to setup phase, target used the old value
   int              pad_new_offsets [$];
 
+  // STREAM AFTER A PHY_MODE WRITE IN TRAFFIC
+  bit              free_stream      = 1'b0;  // requests that the stream model does not follow
+  bit              pipe_free [8];
+  bit              free_recording   = 1'b0;
+  logic [65:0]     free_blocks [$];          // output lanes of free requests in stream order
+
   // RESTART WATCH
   int              watch_client      = -1;
   logic [65:0]     watch_block;
@@ -845,7 +851,10 @@ module olbia_fxs_tb;
     // request sampled at this edge
     slot = int'(e % 8);
     pipe_cycle[slot] = e;
-    if (served) begin
+    pipe_free[slot]  = free_stream;
+    if (served && free_stream) begin
+      pipe_count[slot] = (req_driven > 4'd8) ? 8 : int'(req_driven);
+    end else if (served) begin
       model.serve(int'(req_driven));
       pipe_count[slot] = model.served_count;
       pipe_lane[slot]  = req_lane_driven;
@@ -935,6 +944,11 @@ module olbia_fxs_tb;
           pad_blocks.push_back(block);
           continue;
         end
+        if (pipe_free[slot]) begin
+          if (free_recording)
+            free_blocks.push_back(block);
+          continue;
+        end
         p = pipe_pos[slot][j];
         case (p.kind)
           POS_OVERHEAD: begin
@@ -1014,7 +1028,7 @@ module olbia_fxs_tb;
     // rate-locked production, one block for each slot that the reader passes
     // Each owner of the slot in either calendar is credited while its own landing round
     // lies in that calendar, so that production follows a switch as the writers reach R.
-    if (served) begin
+    if (served && !free_stream) begin
       for (int j = 0; j < model.served_count; j++) begin
         p = model.served[j];
         if (p.kind != POS_SLOT)
@@ -3435,6 +3449,107 @@ module olbia_fxs_tb;
     mgmt_auto_instances = 4;
   endtask
 
+  // SWITCHES AFTER A PHY_MODE WRITE IN TRAFFIC
+  // Requests stop with part of an overhead group requested, PHY_MODE changes and
+  // requests go on, so that the group is cut between the two modes. The stream model
+  // does not follow that, so the switch after it is judged at the PCS port alone.
+  // Calendar B owns position 0 and A does not, and no client sends, so a round of B
+  // starts with an Idle block and a round of A with an error block.
+  function automatic bit is_block0(logic [65:0] block);
+    return block[1:0] == SYNC_CTRL && block[9:2] == 8'h4B && block[37:34] == 4'h5;
+  endfunction
+
+  // One request of one block is driven already when the task sees the model.
+  task automatic stop_inside_group(int blocks);
+    req_mode = REQ_ONE;
+    for (int w = 0; w < 2000; w++) begin
+      next_cycle();
+      if (blocks == 1 && model.stage == AT_BOUNDARY && model.round == model.next_group_round)
+        break;
+      if (blocks > 1 && model.stage == IN_OVERHEAD && model.ordinal == blocks - 1)
+        break;
+    end
+    req_mode    = REQ_ZERO;
+    free_stream = 1'b1;
+  endtask
+
+  task automatic switch_after_mode_write(bit start_200g, int blocks);
+    string       name;
+    logic [31:0] value;
+    int          size;
+    int          period;
+    int          first;
+    int          groups;
+    int          switch_group;
+    bit          block0;
+    bit          round_b;
+    name = $sformatf("PHY_MODE %0d with %0d blocks of an overhead group requested", !start_200g, blocks);
+    next_phase($sformatf("switch after %s", name));
+    setup_phy(start_200g, 1, 262143);
+    assign_slots(1'b1, client_for(0), 0, 4);
+    req_mode = REQ_AVERAGE;
+    wait_cycles(200);
+    stop_inside_group(blocks);
+    write_reg(A_CONFIG, {31'h0, !start_200g});
+    wait_cycles(LATENCY);
+    req_mode = REQ_AVERAGE;
+
+    // slot lists of both calendars derived again
+    wait_until_cycle(apb_done_cycle + 2048);
+    free_blocks.delete();
+    free_recording = 1'b1;
+    write_reg(A_CAL_CTRL, 32'h0000_0008);
+    value = 32'h20;
+    for (int w = 0; w < 20 && value[5]; w++)
+      read_reg(A_CAL_CTRL, value);
+    wait_cycles(LATENCY + 2);
+    free_recording = 1'b0;
+    req_mode       = REQ_ZERO;
+    wait_cycles(LATENCY + 2);
+    free_stream = 1'b0;
+    if (value[5] || !value[0])
+      fail($sformatf("after %s the switch to calendar B did not end (CAL_CTRL %h)", name, value));
+
+    // Every round follows a group, since CAL_REPEAT is 1.
+    size   = start_200g ? 4 : 2;
+    period = size + (start_200g ? 80 : 40);
+    first  = 1;
+    while (first < free_blocks.size() && !(is_block0(free_blocks[first]) && !is_block0(free_blocks[first - 1])))
+      first++;
+    groups       = 0;
+    switch_group = -1;
+    for (int at = first; at + period <= free_blocks.size(); at += period) begin
+      block0  = is_block0(free_blocks[at]);
+      round_b = !is_error(free_blocks[at + size]);
+      for (int i = 1; i < size; i++)
+        if (is_block0(free_blocks[at + i]) != block0)
+          fail($sformatf("after %s an overhead group mixes block 0 with other blocks", name));
+      if (block0 != (groups % 8 == 0))
+        fail($sformatf("after %s block 0 groups are not 8 groups apart (group %0d)", name, groups));
+      if (block0 && free_blocks[at][10] != round_b)
+        fail($sformatf("after %s a block 0 group carries C %b before a round of calendar %s", name,
+                       free_blocks[at][10], round_b ? "B" : "A"));
+      if (round_b && switch_group < 0) begin
+        switch_group = groups;
+        if (!block0)
+          fail($sformatf("after %s round R of the switch to calendar B follows block %0d of its frame, not block 0",
+                         name, groups % 8));
+      end
+      groups++;
+    end
+    if (switch_group < 0)
+      fail($sformatf("after %s no round of calendar B in %0d groups", name, groups));
+    else if (!finished)
+      $display("%s: round R follows a block 0 group with C 1, %0d groups judged", name, groups);
+  endtask
+
+  // A group cut after three of four blocks, or after two of two, is the case where
+  // a group size taken from the new mode ends the group zero times, or twice.
+  task automatic phase_mode_write_switches();
+    switch_after_mode_write(1'b0, 3);
+    switch_after_mode_write(1'b1, 2);
+  endtask
+
   // POSITION MOVED IN THE CALENDAR IN USE
   // Within 2,048 cycles of such a write every slot may carry Idle or error blocks, but
   // never the blocks of a client other than the owner of its position.
@@ -4096,7 +4211,7 @@ module olbia_fxs_tb;
       "switches":   begin watchdog_ns = 50000;  test_switches(); phase_short_list_switches(); phase_one_slot_after_switch(); end
       "resets":     begin watchdog_ns = 50000;  test_resets(); end
       "ppm":        begin watchdog_ns = 70000; test_ppm(); end
-      "200g":       begin watchdog_ns = 40000;  test_200g(); phase_200g_after_400g_setup(); end
+      "200g":       begin watchdog_ns = 50000;  test_200g(); phase_200g_after_400g_setup(); phase_mode_write_switches(); end
       "overhead":   begin watchdog_ns = 70000;  test_overhead(); calendar_after_reset(); end
       "lockout":    begin watchdog_ns = 30000;  test_lockout(); phase_owner_moved_in_use(); end
       "peak_writes": begin watchdog_ns = 40000; test_peak_writes(); end
