@@ -71,7 +71,6 @@ module fxs_egress
   logic [2:0]         plan_oh;
   logic [2:0]         plan_group_next;
   logic [2:0]         plan_oh_next;
-  logic [1:0]         plan_last_inst;
   logic [ROUND_W-1:0] plan_round;
   logic [ROUND_W-1:0] plan_round_next;
   logic               plan_cal;
@@ -100,7 +99,6 @@ module fxs_egress
     .plan_oh          (plan_oh),
     .plan_group_next  (plan_group_next),
     .plan_oh_next     (plan_oh_next),
-    .plan_last_inst   (plan_last_inst),
     .plan_round       (plan_round),
     .plan_round_next  (plan_round_next),
     .plan_cal         (plan_cal),
@@ -133,7 +131,6 @@ module fxs_egress
     .plan_oh         (plan_oh),
     .plan_group_next (plan_group_next),
     .plan_oh_next    (plan_oh_next),
-    .plan_last_inst  (plan_last_inst),
     .plan_round      (plan_round),
     .plan_round_next (plan_round_next),
     .plan_cal        (plan_cal),

@@ -14,7 +14,6 @@ module fxs_position_decode
   input  logic [2:0]                 plan_oh,
   input  logic [2:0]                 plan_group_next,
   input  logic [2:0]                 plan_oh_next,
-  input  logic [1:0]                 plan_last_inst,
   input  logic [ROUND_W-1:0]         plan_round,
   input  logic [ROUND_W-1:0]         plan_round_next,
   input  logic                       plan_cal,
@@ -89,6 +88,7 @@ module fxs_position_decode
       logic       in_group;
       logic       in_oh;
       logic [1:0] group_index;
+      logic [2:0] last_index;    // instance of the group's last overhead block
       logic [2:0] slot_low;
 
       in_next     = remain <= 7'(j);
@@ -98,11 +98,13 @@ module fxs_position_decode
         in_group    = far_offset < group_size_next;
         in_oh       = far_offset < oh_size_next;
         group_index = far_offset[1:0];
+        last_index  = oh_size_next - 3'd1;
         slot_low    = far_offset - group_size_next;
       end else begin
         in_group    = plan_pos[6:3] == 4'd0 && near_offset < {1'b0, group_size};
         in_oh       = plan_pos[6:3] == 4'd0 && near_offset < {1'b0, oh_size};
         group_index = near_offset[1:0];
+        last_index  = oh_size - 3'd1;
         slot_low    = slot_base[2:0] + 3'(j);
       end
 
@@ -118,7 +120,7 @@ module fxs_position_decode
       bank_d[j] = slot_low;
       inst_d[j] = group_index;
       cal_d[j]  = in_next ? plan_cal_next : plan_cal;
-      end_d[j]  = kind_d[j] == KIND_OVERHEAD && group_index == plan_last_inst;
+      end_d[j]  = kind_d[j] == KIND_OVERHEAD && {1'b0, group_index} == last_index;
     end
   end
 

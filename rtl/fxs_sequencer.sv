@@ -30,7 +30,6 @@ module fxs_sequencer
   output logic [2:0]         plan_oh,         // overhead blocks of the segment
   output logic [2:0]         plan_group_next, // the same for the following segment
   output logic [2:0]         plan_oh_next,
-  output logic [1:0]         plan_last_inst,  // instance of the last overhead block
   output logic [ROUND_W-1:0] plan_round,
   output logic [ROUND_W-1:0] plan_round_next,
   output logic               plan_cal,
@@ -41,7 +40,11 @@ module fxs_sequencer
   // followed by the NS slot blocks of one round. The loop keeps only the
   // position inside the segment. The group of the following segment is
   // decided a few cycles ahead by the side logic below, since a segment
-  // lasts at least five cycles.
+  // lasts at least five cycles. A PHY_MODE change reaches the loop at a wrap,
+  // with the decision of the following segment, or before the segment's
+  // first request, so that no overhead group is cut between two group sizes.
+  // The remain left from the old length after such a change is harmless,
+  // since a segment is longer than any request.
 
   localparam int SWITCH_MARGIN = 13;
 
@@ -50,7 +53,6 @@ module fxs_sequencer
   logic [9:0]  repeat_count;     // CAL_REPEAT, 0 taken as 1
   logic [17:0] pad_interval;     // PAD_INTERVAL, at least 128
   logic [2:0]  instances;
-  logic [6:0]  slots;
   logic [3:0]  repeat_settle;
 
   always_ff @(posedge clk) begin
@@ -72,7 +74,6 @@ module fxs_sequencer
   end
 
   assign instances = mode ? 3'd2 : 3'd4;
-  assign slots     = mode ? 7'd40 : 7'd80;
 
   // The switch frame is chosen from values that follow the repetition
   // count through a pipeline, so a new count holds off a switch until the
@@ -109,12 +110,14 @@ module fxs_sequencer
   logic [6:0]         remain;         // positions left in the segment
   logic               seg_oh;
   logic               seg_pad;
+  logic               seg_mode;       // PHY mode of the segment
   logic               sw_enter;       // the next wrap enters round R
   logic [ROUND_W-1:0] round_inc;
 
   // NEXT SEGMENT, FROM THE SIDE LOGIC
   logic               next_oh;
   logic               next_pad;
+  logic               next_mode;
   logic [6:0]         next_length;
 
   // LOOP
@@ -145,7 +148,7 @@ module fxs_sequencer
 
   logic [6:0] cur_length;
 
-  assign cur_length = segment_length(mode, seg_oh, seg_pad);
+  assign cur_length = segment_length(seg_mode, seg_oh, seg_pad);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -153,16 +156,20 @@ module fxs_sequencer
       remain   <= 7'd84;
       seg_oh   <= 1'b1;
       seg_pad  <= 1'b0;
+      seg_mode <= 1'b0;
       rd_round <= '0;
     end else if (wrap) begin
       pos      <= {3'b0, over};
       remain   <= next_length - {3'b0, over};
       seg_oh   <= next_oh;
       seg_pad  <= next_pad;
+      seg_mode <= next_mode;
       rd_round <= round_inc;
     end else begin
       pos      <= pos_sum;
       remain   <= cur_length - pos_sum;
+      if (pos == 7'd0 && req_count == 4'd0)
+        seg_mode <= mode;
     end
   end
 
@@ -198,8 +205,8 @@ module fxs_sequencer
   logic [2:0] group_size;
   logic [2:0] group_size_next;
 
-  assign oh_size         = seg_oh ? instances : 3'd0;
-  assign oh_size_next    = next_oh ? instances : 3'd0;
+  assign oh_size         = !seg_oh ? 3'd0 : seg_mode ? 3'd2 : 3'd4;
+  assign oh_size_next    = !next_oh ? 3'd0 : next_mode ? 3'd2 : 3'd4;
   assign group_size      = oh_size + (seg_pad ? 3'd2 : 3'd0);
   assign group_size_next = oh_size_next + (next_pad ? 3'd2 : 3'd0);
 
@@ -213,7 +220,6 @@ module fxs_sequencer
       plan_oh         <= 3'd4;
       plan_group_next <= 3'd0;
       plan_oh_next    <= 3'd0;
-      plan_last_inst  <= 2'd3;
       plan_round      <= '0;
       plan_round_next <= ROUND_W'(1);
       plan_cal        <= 1'b0;
@@ -227,7 +233,6 @@ module fxs_sequencer
       plan_oh         <= oh_size;
       plan_group_next <= group_size_next;
       plan_oh_next    <= oh_size_next;
-      plan_last_inst  <= mode ? 2'd1 : 2'd3;
       plan_round      <= rd_round;
       plan_round_next <= round_inc;
       plan_cal        <= cur_cal;
@@ -275,26 +280,12 @@ module fxs_sequencer
   // The step of the pad count over the segment's blocks. With PAD_INTERVAL
   // at least 128 the count stays below 2 x PAD_INTERVAL.
   logic [19:0] pad_step;
-  logic [19:0] step_plain;        // slots alone
-  logic [19:0] step_oh;           // slots and overhead
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      step_plain <= 20'd80;
-      step_oh    <= 20'd84;
-    end else begin
-      step_plain <= 20'(slots);
-      step_oh    <= 20'(slots) + 20'(instances);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset)
       pad_step <= '0;
-    else if (seg_oh)
-      pad_step <= step_oh;
     else
-      pad_step <= step_plain;
+      pad_step <= 20'(segment_length(seg_mode, seg_oh, 1'b0));
   end
 
   // NEXT SEGMENT, SECOND STAGE
@@ -326,7 +317,8 @@ module fxs_sequencer
 
   // NEXT SEGMENT, THIRD STAGE
   // The compare and next_taken read the same pad_interval, so a write in
-  // the cycle of a decision acts on it whole or not at all.
+  // the cycle of a decision acts on it whole or not at all. The mode goes
+  // along with the length that it gave.
   logic        pad_due;
   logic [17:0] pad_interval_oh;   // PAD_INTERVAL less the overhead group
   logic [6:0]  due_length;
@@ -339,11 +331,13 @@ module fxs_sequencer
     if (reset) begin
       next_oh     <= 1'b0;
       next_pad    <= 1'b0;
+      next_mode   <= 1'b0;
       next_taken  <= '0;
       next_length <= 7'd80;
     end else begin
       next_oh     <= oh_due;
       next_pad    <= pad_due;
+      next_mode   <= mode;
       next_taken  <= pad_due ? pad_interval : '0;
       next_length <= due_length;
     end
