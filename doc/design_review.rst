@@ -864,7 +864,7 @@ Cases from the specification's wording
 --------------------------------------
 
 Stating exactly what a ``PHY_MODE`` write during traffic does gave one
-more case. It is not fixed.
+more case.
 
 .. list-table::
    :header-rows: 1
@@ -886,7 +886,12 @@ more case. It is not fixed.
        a probe of 8 seeds with 60 such writes each, the sequencer's segment
        assertion (a request with no position left) stopped 4 runs.
      - serious
-     - Open. The specification states the behaviour (Registers,
-       ``PHY_MODE``), where the field is a setup field.
-     - No bench run writes ``PHY_MODE`` during traffic. The probe was a
-       simulator run outside the bench and is not kept.
+     - Fixed. The sequencer takes a new mode at the end of a segment, with
+       the group decided for the next one, or before a segment's first
+       request, so every overhead group has the size of one mode. The
+       position decode ends a group at the last instance of that size, so
+       both units count each group once.
+     - ``200g``, phase of switches after a ``PHY_MODE`` write in traffic.
+       Requests stop after three of four overhead blocks (400G to 200G) and
+       after two of two (200G to 400G), and round R of the next switch must
+       follow a block 0 group that carries the new C.

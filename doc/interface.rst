@@ -792,12 +792,11 @@ is sampled after the write has completed on the APB. From that boundary on
 it follows the Stream order of the new mode, starting from a pad count
 below twice ``PAD_INTERVAL``, and its slot blocks are free for the first 12
 rounds. The block number b of the overhead groups can skip or repeat a
-value at the change. Until the next core reset, round R of a later switch
-can then follow a group other than block 0, and the new C first appears in
-the first block 0 group after R, so that switch is not hitless. A pending
-switch is not cancelled by the write. The switch takes place after the
-count of rounds set when the request was taken, in rounds of the new mode,
-and ``PENDING`` clears after that round.
+value at the change and counts on from there, so round R of a switch
+requested after the change follows a block 0 group. A pending switch is
+not cancelled by the write. The switch takes place after the count of
+rounds set when the request was taken, in rounds of the new mode, and
+``PENDING`` clears after that round.
 
 At 200G only positions 0 to 39 are used. An entry naming a client at or
 above ``NUM_CLIENTS`` is taken as unassigned. A write to the calendar in use

@@ -264,8 +264,6 @@ Weaknesses found and not yet mended:
   start block as delivered. The RTL drops and counts it, as the
   specification's Behind rule says; in `workload` with seed 1 on the RTL of
   `2e6ecef`, `CNT_DROPPED` read 584 where the bench expected 583.
-- A `PHY_MODE` write during traffic can put the overhead block number off
-  the sequencer's count until a core reset (design review R39).
 - The tenth whole run's DRC drew 103 of the die's 513 windows, and no
   draw has judged about half of the die.
 - The IR drop at SS is an estimate with an activity of 0.2 on every net,
