@@ -386,6 +386,10 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        bound. The hold for a behind client that does not fit at its own
        position (``ce8adaa``), which keeps such a client's grants going,
        took client 0 of ``workload`` from 1.200 to 1.181 blocks a cycle.
+       Grants that carry no beat take the cycles that the 40-slot client
+       needs. A choice that serves first the clients whose last beat was
+       full passes that phase but not ``workload`` and is not taken (run
+       record Grant choice by the last beat).
      - ``workload`` with its calendar-rate phase, and ``200g``, seeds 1 to
        100 outside sign-off; the grant model; the grant ledger (``make
        grant-ledger``)

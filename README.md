@@ -210,7 +210,14 @@ Weaknesses found and not yet mended:
   and R22), then the rule derived from the worst case of one write queue,
   which the RTL keeps, and three further rules (run record Grant
   derivation, Further attempts), the best of which passes 165 of 200 sweep
-  runs but fails `ppm`. No further redesign is made.
+  runs but fails `ppm`. The grant ledger of the phase finds 1,216 of its
+  5,402 cycles spent on grants that carry no beat, mostly to owners and
+  to clients urgent at a fill of 3, while the 40-slot client loses 1,123
+  tokens at its cap. A choice that serves first the clients whose last
+  beat was full passes the phase and brings client 0 to its rate with
+  seed 1, but leaves the other 16-slot client over its backlog bound and
+  error blocks in more sweep seeds, so it is kept as a patch only (run
+  record Grant choice by the last beat).
 - The hold for a behind client that does not fit at its own position
   (`ce8adaa`) stops the owners and token holders that share its write
   queues until it is granted. It took client 0 of `workload` from 1.200 to
