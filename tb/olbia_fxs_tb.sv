@@ -2821,6 +2821,113 @@ module olbia_fxs_tb;
       fail($sformatf("client %0d behind beside idle clients: nothing of the paused packet was dropped", single));
   endtask
 
+  // TWO BEHIND ONE-SLOT CLIENTS HELD ONE AFTER ANOTHER
+  // At 200G the grant pointer visits positions 31, 0, 9 and 18 in four cycles in a row.
+  // Two-slot owners on 31 and 8 and on 9 and 10 put four blocks of a beat into write
+  // queues 0 and 2 in the cycles before one-slot clients on 0 and 18 are visited, so
+  // neither fits at its own position. The client on 0 has no source and stays behind,
+  // so it is held for at every pass. The client on 18 is behind after it is enabled and
+  // again after it underruns inside a packet, and must be held for after the other one
+  // both times until a start block restarts it. With one other behind heavy client and
+  // no urgent client, its wait with blocks held, or before its source has started, is at
+  // most NS + 15 cycles.
+  task automatic held_until_restart(int client, int first, string step);
+    longint start;
+    longint last_ready;
+    longint longest;
+    longint grants;
+    longint first_ready;
+    start       = cyc;
+    last_ready  = cyc;
+    longest     = 0;
+    grants      = 0;
+    first_ready = 0;
+    while (cyc - start < 3000 && board[client].drop_mode) begin
+      next_cycle();
+      if (cl_ready[first] === 1'b1)
+        first_ready++;
+      if (cl_ready[client] === 1'b1) begin
+        grants++;
+        last_ready = cyc;
+      end else if (source[client].started && source[client].backlog.size() == 0) begin
+        last_ready = cyc;
+      end
+      if (cyc - last_ready > longest)
+        longest = cyc - last_ready;
+    end
+    $display("client %0d held after client %0d, %s: %0d ready cycles in %0d (client %0d: %0d), longest wait with blocks held %0d cycles, backlog %0d",
+             client, first, step, grants, cyc - start, first, first_ready, longest, source[client].backlog.size());
+    if (longest > 40 + 15)
+      fail($sformatf("client %0d held after client %0d, %s: cl_ready low for %0d cycles with blocks held, bound %0d",
+                     client, first, step, longest, 40 + 15));
+    if (board[client].drop_mode)
+      fail($sformatf("client %0d held after client %0d, %s: no start block restarted it in %0d cycles", client, first,
+                     step, cyc - start));
+  endtask
+
+  task automatic phase_two_behind_heavy();
+    int          stopped;
+    int          underrunning;
+    int          fillers[$];
+    int          pairs[$];
+    logic [31:0] data;
+    stopped      = client_for(0);
+    underrunning = client_for(1);
+    pairs        = '{2, 3};
+    fillers      = '{4, 5, 6};
+    take_roles(pairs);
+    take_roles(fillers);
+    next_phase("two behind one-slot clients held one after another");
+    setup_phy(1'b1, 1023, 163830);
+    write_calendar(1'b0, 0, stopped);
+    write_calendar(1'b0, 18, underrunning);
+    write_calendar(1'b0, 31, pairs[0]);
+    write_calendar(1'b0, 8, pairs[0]);
+    write_calendar(1'b0, 9, pairs[1]);
+    write_calendar(1'b0, 10, pairs[1]);
+    for (int k = 1; k < 40; k++)
+      if (!(k inside {8, 9, 10, 18, 31}))
+        write_calendar(1'b0, k, fillers[k % 3]);
+    source[underrunning].traffic.odd_percent = 0;
+    source[underrunning].traffic.min_length  = 32;
+    source[underrunning].traffic.max_length  = 32;
+    enable_client(stopped, 3, 4);
+    enable_client(underrunning, 3, 4);
+    foreach (pairs[i])
+      enable_drawn(pairs[i]);
+    foreach (fillers[i])
+      enable_drawn(fillers[i]);
+    wait_calendar_settled();
+    start_source(underrunning, SRC_RATE);
+    req_mode = REQ_AVERAGE;
+    held_until_restart(underrunning, stopped, "after its enable");
+
+    // underrun early in a packet
+    for (int w = 0; w < 1000 && !(source[underrunning].traffic.in_packet && source[underrunning].traffic.remaining >= 24); w++)
+      next_cycle();
+    source[underrunning].pause_request = 2;
+    for (int w = 0; w < 1000 && !(source[underrunning].paused && source[underrunning].backlog.size() == 0); w++)
+      next_cycle();
+    if (!source[underrunning].paused || source[underrunning].backlog.size() > 0)
+      fail($sformatf("client %0d never reached its pause inside a packet", underrunning));
+    wait_rounds(8);
+    read_reg(A_CLIENT_CFG + 12'(4 * underrunning), data);
+    if (data[16] !== 1'b1 || data[17] !== 1'b1)
+      fail($sformatf("client %0d is not marked behind after its underrun (CLIENT_CFG %h)", underrunning, data));
+
+    // rest of the packet, then the restart
+    source[underrunning].paused = 1'b0;
+    held_until_restart(underrunning, stopped, "after its underrun");
+    stop_and_drain();
+    final_accounting(1'b0);
+    if (board[underrunning].rx_errors != 1)
+      fail($sformatf("client %0d held after client %0d: %0d error blocks, want 1", underrunning, stopped,
+                     board[underrunning].rx_errors));
+    if (board[underrunning].dropped == 0)
+      fail($sformatf("client %0d held after client %0d: nothing of the paused packet was dropped", underrunning,
+                     stopped));
+  endtask
+
   // Every running client with slots in the calendar in use is served at about its
   // rate over the wait, since it is offered about n grants in every NS cycles.
   task automatic expect_served(longint cycles);
@@ -4092,7 +4199,7 @@ module olbia_fxs_tb;
       "sixteen":    begin watchdog_ns = 30000;  test_sixteen_clients(); end
       "two_200g":   begin watchdog_ns = 40000;  test_two_clients(); phase_limit_bursts_200g(5000); phase_mgmt_after_200g_change(); end
       "greedy":     begin watchdog_ns = 40000;  test_greedy(); phase_back_to_back(); end
-      "pauses":     begin watchdog_ns = 60000;  test_pauses(); phase_one_slot_pauses(); phase_behind_beside_idle(); end
+      "pauses":     begin watchdog_ns = 60000;  test_pauses(); phase_one_slot_pauses(); phase_behind_beside_idle(); phase_two_behind_heavy(); end
       "switches":   begin watchdog_ns = 50000;  test_switches(); phase_short_list_switches(); phase_one_slot_after_switch(); end
       "resets":     begin watchdog_ns = 50000;  test_resets(); end
       "ppm":        begin watchdog_ns = 70000; test_ppm(); end
