@@ -210,6 +210,20 @@ fits it goes before the owners. Urgent clients are not held back by it. A
 behind client of one slot is therefore granted again also while the
 owners of the visited positions send nothing.
 
+One client is held for this way at a time. A behind heavy owner that does
+not fit while another client is held for waits, and is held for from the
+cycle after the hold before it ends. The waiting clients are taken in turn
+of client number after the client held for last, and a client stops
+waiting when it is ready or may no longer go. The queues of a held client
+take no beat other than urgent ones and drain one block a cycle from at
+most 8, so without urgent clients it is ready at the latest 7 cycles after
+its hold starts. With ``k`` other behind heavy clients, each is held for
+at most once before it, so such an owner is ready within ``8k + 7`` cycles
+of its visit. Each cycle in which an urgent client is ready, or an urgent
+candidate is held for in one of the held client's queues, lengthens a hold
+by one cycle, and an urgent beat lengthens it by its share in those
+queues.
+
 So a client of ``n`` slots has ``n`` tokens in every ``NS`` cycles, which
 is 1.28 times its calendar rate in full beats, and a client whose fill has
 fallen to 3 rounds is ready at most once in four cycles without a token,

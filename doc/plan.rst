@@ -541,7 +541,7 @@ Rule. From these:
   client of the last group at a fill of 3 fits without emptying a queue
   and has one more round, so it is not held for.
 * A behind heavy client that does not fit at its own position is held
-  for from then until it is granted: it stays the first token candidate,
+  for until it is granted: it stays the first token candidate,
   no owner or token candidate with a share in its queues is granted, and
   once it fits it goes before the owners. The urgent candidates still go
   first. The owners are tried first and are granted also when they send
@@ -550,7 +550,10 @@ Rule. From these:
   visit, and as a token candidate it loses every cycle to the owners. A
   client that is not behind needs no such hold, since it becomes urgent
   at a fill of 3 and is held for then if it is heavy, and a client that
-  is not heavy fits without emptying a queue.
+  is not heavy fits without emptying a queue. One client is held this way
+  at a time, and a behind heavy owner that needs the hold meanwhile waits
+  for it, so that every such client is held for in turn and its wait is
+  bounded (interface specification, Client bus).
 
 The candidates are chosen a cycle ahead, so that the grant cycle only
 checks their room, as before. That is why there are two of each kind.

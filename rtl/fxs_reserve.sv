@@ -215,6 +215,7 @@ module fxs_reserve
   logic [NC-1:0] pool_heavy;
   logic [NC-1:0] pool_rest;
   logic [NC-1:0] pool_token;
+  logic [NC-1:0] token_soon;   // holds a token in the next cycle, counting this cycle's visit
   logic [NC-1:0] urgent_last;
   logic [NC-1:0] token_last;
   logic [NC-1:0] pick_u1;
@@ -258,6 +259,7 @@ module fxs_reserve
   assign pool_heavy = eligible & urgent & ~low_fill & heavy & ~ready_q & ~ready_last;
   assign pool_rest  = eligible & urgent & ~low_fill & ~heavy & ~ready_q & ~ready_last;
   assign pool_token = eligible & has_token & ~by_fill;
+  assign token_soon = eligible & ~by_fill & (has_token | hit_cur | hit_sw);
 
   // A client held in this cycle stays the first candidate of its kind.
   logic [NC-1:0] held_next;
@@ -281,7 +283,7 @@ module fxs_reserve
       pick_u1 = first_of(pool_low, pool_heavy, pool_rest, urgent_last);
     end
     pick_u2 = first_of(pool_low & ~pick_u1, pool_heavy & ~pick_u1, pool_rest & ~pick_u1, urgent_last);
-    if (|(held_token_next & pool_token)) begin
+    if (|(held_token_next & token_soon)) begin
       pick_k1 = held_token_next;
     end else begin
       pick_k1 = next_turn(pool_token, token_last);
@@ -376,10 +378,9 @@ module fxs_reserve
   // the owners. A client that is not behind falls to a fill of 3 and gets
   // the hold above, but a behind client is never urgent. A behind heavy
   // client that does not fit at its own position is therefore held for
-  // from then until it is granted: it stays the first token candidate, no
-  // owner or other token holder with a share in its queues is granted, and
-  // once it fits it goes before the owners. Urgent candidates still go
-  // first.
+  // until it is granted: it stays the first token candidate, no owner or
+  // other token holder with a share in its queues is granted, and once it
+  // fits it goes before the owners. Urgent candidates still go first.
   logic [NX-1:0]        may_x;
   logic [NX-1:0]        ok_x;
   logic [NX-1:0]        granted_x;
@@ -423,20 +424,37 @@ module fxs_reserve
     end
   end
 
+  // WAITING OWNERS
+  // An owner that needs the hold while another client has it waits. The
+  // waiting owners are held one after another, in turn after the client
+  // held last, also when a hold ends in the cycle of their visit.
+  logic [NC-1:0] token_waiting;   // behind heavy owners waiting for the hold
+  logic [NC-1:0] waiting_next;
+  logic [NC-1:0] held_last;
+
   always_comb begin
+    waiting_next = token_waiting | (hit_x[2] & {NC{hold_owner}});
+    waiting_next = waiting_next & eligible & ~by_fill & ~ready_next;
     held_token_next = '0;
     if (hold_first_token && !granted_x[4]) begin
       held_token_next = hit_x[4];
-    end else if (!hold_first_token && hold_owner) begin
-      held_token_next = hit_x[2];
+    end else begin
+      held_token_next = next_turn(waiting_next & token_soon, held_last);
     end
+    waiting_next = waiting_next & ~held_token_next;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      token_held <= '0;
+      token_held    <= '0;
+      token_waiting <= '0;
+      held_last     <= NC'(1) << (NC - 1);
     end else begin
-      token_held <= held_token_next;
+      token_held    <= held_token_next;
+      token_waiting <= waiting_next;
+      if (|held_token_next) begin
+        held_last <= held_token_next;
+      end
     end
   end
 
