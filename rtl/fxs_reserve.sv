@@ -428,20 +428,28 @@ module fxs_reserve
   // An owner that needs the hold while another client has it waits. The
   // waiting owners are held one after another, in turn after the client
   // held last, also when a hold ends in the cycle of their visit.
+  // The next held client is chosen beside the grant, not after it, to keep
+  // the grant out of the path into pick_k1. A choice that is granted in
+  // this cycle is dropped, and the next one is taken a cycle later.
   logic [NC-1:0] token_waiting;   // behind heavy owners waiting for the hold
   logic [NC-1:0] waiting_next;
   logic [NC-1:0] held_last;
+  logic [NC-1:0] next_waiting;
+  logic [NC-1:0] next_with_owner;
+
+  assign next_waiting    = next_turn(token_waiting & token_soon, held_last);
+  assign next_with_owner = next_turn((token_waiting | hit_x[2]) & token_soon, held_last);
 
   always_comb begin
-    waiting_next = token_waiting | (hit_x[2] & {NC{hold_owner}});
-    waiting_next = waiting_next & eligible & ~by_fill & ~ready_next;
-    held_token_next = '0;
     if (hold_first_token && !granted_x[4]) begin
       held_token_next = hit_x[4];
+    end else if (hold_owner) begin
+      held_token_next = next_with_owner & ~ready_next;
     end else begin
-      held_token_next = next_turn(waiting_next & token_soon, held_last);
+      held_token_next = next_waiting & ~ready_next;
     end
-    waiting_next = waiting_next & ~held_token_next;
+    waiting_next = (token_waiting | (hit_x[2] & {NC{hold_owner}})) & eligible & ~by_fill & ~ready_next
+                   & ~held_token_next;
   end
 
   always_ff @(posedge clk) begin
