@@ -9,6 +9,9 @@ BUILD := build
 FLOW_COMMON := flow/settings.tcl flow/views.tcl
 SIGNOFF_CONFIG := signoff/olbia_fxs.toml
 SIGNOFF_JOBS ?= 8
+# make signoff SIGNOFF_RECORD=--record writes the runs' main figures to
+# runs/signoff.csv, after a layout change that moves them.
+SIGNOFF_RECORD ?=
 # A plain name, so that make -n does not run the recipe of signoff.
 CHECK_MAKE := make --no-print-directory -k
 PLACED_DEF := $(BUILD)/place/olbia_fxs_placed.def
@@ -204,8 +207,8 @@ BASE_CHECKS := scan-shift scan-shift-bad own-checks xcheck peak-writes sweep swe
 signoff: route gds views eco-views eco-design-file
 	@status=0; \
 	rm -rf $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(CHECK_MAKE) $(BASE_CHECKS) $(ECO_CHECKS) || status=1; \
 	exit $$status
 
