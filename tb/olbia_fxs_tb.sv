@@ -2561,6 +2561,60 @@ module olbia_fxs_tb;
     final_accounting(1'b1);
   endtask
 
+  // RESTART WITH A JUMP AFTER THE CLIENT IS ENABLED AGAIN
+  // A two-slot client at 200G on positions 9 and 28 stops, is disabled once the reader has
+  // passed its writes, and is enabled again, then sends a full beat at every permission.
+  // Its room has grown to the whole window meanwhile, and its first start block restarts
+  // it with a jump that leaves room for about one more beat. Beats granted while that
+  // jump is still on its way to the room counter must fit the room after it. A greedy
+  // client shares both of its write queues. Each turn enables it five cycles later
+  // against the 40-cycle sweep of the grant pointer.
+  task automatic phase_restart_jump();
+    int          jumping;
+    int          others [2];
+    int          queue_mates[$];
+    queue_mates = '{17, 25, 33, 12, 20, 36};
+    jumping   = client_for(10);
+    others[0] = client_for(11);
+    others[1] = client_for(12);
+    next_phase("a client enabled again restarting with a jump");
+    setup_phy(1'b1, 1023, 163830);
+    write_calendar(1'b0, 9, jumping);
+    write_calendar(1'b0, 28, jumping);
+    assign_slots(1'b0, others[0], 0, 8);
+    foreach (queue_mates[i])
+      write_calendar(1'b0, queue_mates[i], others[1]);
+    enable_client(others[0], 3, 8);
+    enable_client(others[1], 3, 8);
+    enable_client(jumping, 3, 8);
+    wait_calendar_settled();
+    foreach (others[i]) begin
+      start_source(others[i], SRC_GREEDY);
+      source[others[i]].whole_beats = 1'b1;
+    end
+    req_mode = REQ_AVERAGE;
+    for (int turn = 0; turn < 8; turn++) begin
+      start_source(jumping, SRC_GREEDY);
+      source[jumping].whole_beats = 1'b1;
+      wait_cycles(40);
+      source[jumping].whole_beats = 1'b0;
+      source[jumping].stopping    = 1'b1;
+      for (int w = 0; w < 2000 && (source[jumping].mode != SRC_OFF || source[jumping].backlog.size() > 0); w++)
+        next_cycle();
+      wait_rounds(13);
+      disable_client(jumping);
+      while (cyc % 40 != 5 * turn)
+        next_cycle();
+      enable_client(jumping, 3, 8);
+    end
+    stop_and_drain();
+    read_counters();
+    if (count_late != 0 || board[jumping].rx_errors != 0)
+      fail($sformatf("restart with a jump: CNT_LATE %0d, client %0d had %0d error blocks", count_late, jumping,
+                     board[jumping].rx_errors));
+    final_accounting(1'b0);
+  endtask
+
   // RESTART OF A NEWLY ENABLED CLIENT WITH A HIGH LOW_WM
   // The client is behind after it is enabled, so its first start block restarts it at
   // LOW_WM + 1 rounds after the reader's, held to the landing limit of its slot count, or
@@ -4091,7 +4145,7 @@ module olbia_fxs_tb;
       "one_client": begin watchdog_ns = 30000;  test_one_client(); end
       "sixteen":    begin watchdog_ns = 30000;  test_sixteen_clients(); end
       "two_200g":   begin watchdog_ns = 40000;  test_two_clients(); phase_limit_bursts_200g(5000); phase_mgmt_after_200g_change(); end
-      "greedy":     begin watchdog_ns = 40000;  test_greedy(); phase_back_to_back(); end
+      "greedy":     begin watchdog_ns = 40000;  test_greedy(); phase_back_to_back(); phase_restart_jump(); end
       "pauses":     begin watchdog_ns = 60000;  test_pauses(); phase_one_slot_pauses(); phase_behind_beside_idle(); end
       "switches":   begin watchdog_ns = 50000;  test_switches(); phase_short_list_switches(); phase_one_slot_after_switch(); end
       "resets":     begin watchdog_ns = 50000;  test_resets(); end
