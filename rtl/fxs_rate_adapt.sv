@@ -1480,36 +1480,14 @@ module fxs_rate_adapt
   // cycle's grant and chosen by it. Beats in flight move one stage on at
   // the edge, and the beats in both room stages leave together with at
   // most eight blocks of room each, so the room check is made against the
-  // room less those beats. A jump or a skip sets the room anew, and the
-  // room counter still holds the room from before it until the beat has
-  // passed both room stages. While such a beat is in the loop or a room
-  // stage, the beats after the latest one are checked against the room
-  // that it leaves instead, so a client that restarts with a room well
-  // below its window is not granted on its old room.
-  logic [11:0] loop_left_skip;      // room after a skip in the loop
-  logic [11:0] loop_left_restart;   // room after a restart jump in the loop
-  logic [11:0] room_jump_left;
-  logic [8:0]  loop_fits;           // loop_fits[k]: the room after the jump in the loop takes k beats
-  logic [8:0]  room_fits;           // the same for the first room stage
-  logic [8:0]  jump_fits;           // the same for the last room stage
+  // room less those beats. A jump sets the room anew, so for the client
+  // whose jump is counted in this cycle the room after the edge is taken
+  // from the last room stage itself.
+  logic [8:0]  jump_fits;    // jump_fits[k]: the room after the jump takes k beats
 
-  // A restart keeps the beat from its start block on, a skip keeps all of it.
-  assign loop_left_skip    = {1'b0, jump_room_now} - {8'd0, s1_count};
-  assign loop_left_restart = {1'b0, jump_room_now} - {8'd0, s1_count - {1'b0, s1_first_start}};
-  assign room_jump_left    = {1'b0, s2_jump_room} - {8'd0, s2_kept};
-
-  assign loop_fits[0] = 1'b1;
-  assign room_fits[0] = 1'b1;
   assign jump_fits[0] = 1'b1;
 
   for (genvar k = 1; k < 9; k++) begin : g_jump_fits
-    logic skip_fits;
-    logic restart_fits;
-
-    assign skip_fits    = !loop_left_skip[11] && (loop_left_skip[10:0] >= 11'(8 * k));
-    assign restart_fits = !loop_left_restart[11] && (loop_left_restart[10:0] >= 11'(8 * k));
-    assign loop_fits[k] = restart_jump ? restart_fits : skip_fits;
-    assign room_fits[k] = !room_jump_left[11] && (room_jump_left[10:0] >= 11'(8 * k));
     assign jump_fits[k] = (s3_room >= 10'(8 * k));
   end
 
@@ -1537,32 +1515,13 @@ module fxs_rate_adapt
     assign need_more  = {1'b0, beats_more} + {3'd0, room_hit} + {3'd0, taken_hit};
     assign shortcut   = behind_q[c] && (fill_q[c] < 4'd3);
 
-    logic loop_jump;
-    logic room_jump;
-    logic taken_jump;
+    logic jumped;
     logic room_ok;
     logic room_ok_more;
 
-    // Latest jump first: the loop beat itself, then the room stages.
-    assign loop_jump  = loop_hit && do_jump;
-    assign room_jump  = room_hit && s2_jump;
-    assign taken_jump = taken_hit && s3_jump;
-
-    always_comb begin
-      if (loop_jump) begin
-        room_ok      = loop_fits[staying];
-        room_ok_more = loop_fits[staying + 3'd1];
-      end else if (room_jump) begin
-        room_ok      = room_fits[beats];
-        room_ok_more = room_fits[beats_more];
-      end else if (taken_jump) begin
-        room_ok      = jump_fits[need - 4'd1];
-        room_ok_more = jump_fits[need_more - 4'd1];
-      end else begin
-        room_ok      = room_q[c][9:3] >= {3'd0, need};
-        room_ok_more = room_q[c][9:3] >= {3'd0, need_more};
-      end
-    end
+    assign jumped       = taken_hit && s3_jump;
+    assign room_ok      = jumped ? jump_fits[need - 4'd1] : (room_q[c][9:3] >= {3'd0, need});
+    assign room_ok_more = jumped ? jump_fits[need_more - 4'd1] : (room_q[c][9:3] >= {3'd0, need_more});
 
     assign settled   = cfg_client_enable[c] && lists_ok_q && view_some[c] && !force_behind[c];
     assign stay      = settled && (shortcut || room_ok)

@@ -272,13 +272,6 @@ Weaknesses found and not yet mended:
   not the workload's. It reads above sign-off at TT on the grid of one
   pair (2.16% against 1.70%), and its 0.58 points of margin on VDD at SS
   rest on that.
-- The eligibility judges a jump or a skip in the writer loop or the first
-  room stage by the room that it leaves, where it read the room from
-  before the jump. No bench phase has shown the old check fail at the
-  ports: the `greedy` phase of a two-slot client enabled again passes with
-  either check. With the new one, the calendar-rate phase of `workload`
-  (seed 1) gives a one-slot client 3 error blocks and 115 dropped blocks,
-  where it gave none before. This is not traced.
 - A `HIGH_WM` above 12 acts as 12, which the register table does not say.
   Blocks that the flush of a written calendar position drops are counted
   in no counter, and a write of the same value to a position of the
