@@ -2562,38 +2562,41 @@ module olbia_fxs_tb;
   endtask
 
   // RESTART WITH A JUMP AFTER THE CLIENT IS ENABLED AGAIN
-  // A two-slot client at 200G on positions 9 and 28 stops, is disabled once the reader has
-  // passed its writes, and is enabled again, then sends a full beat at every permission.
-  // Its room has grown to the whole window meanwhile, and its first start block restarts
-  // it with a jump that leaves room for about one more beat. Beats granted while that
-  // jump is still on its way to the room counter must fit the room after it. A greedy
-  // client shares both of its write queues. Each turn enables it five cycles later
-  // against the 40-cycle sweep of the grant pointer.
+  // A two-slot client at 200G on positions 9 and 28, with CAL_REPEAT 23 and PAD_INTERVAL
+  // 2427, is disabled once the reader has passed its writes and enabled again at eight
+  // cycles of the 40-cycle sweep of the grant pointer, beside two eight-slot clients at
+  // their rate. It then sends a full beat at every permission. Its room has grown to the
+  // whole window meanwhile, and its first start block restarts it with a jump that leaves
+  // room for about one more beat. Beats granted while that jump is still on its way to
+  // the room counter must fit the room after it.
   task automatic phase_restart_jump();
-    int          jumping;
-    int          others [2];
-    int          queue_mates[$];
-    queue_mates = '{17, 25, 33, 12, 20, 36};
-    jumping   = client_for(10);
-    others[0] = client_for(11);
-    others[1] = client_for(12);
+    int jumping;
+    int others [2];
+    jumping   = client_for(2);
+    others[0] = client_for(0);
+    others[1] = client_for(1);
     next_phase("a client enabled again restarting with a jump");
-    setup_phy(1'b1, 1023, 163830);
+    setup_phy(1'b1, 23, 2427);
     write_calendar(1'b0, 9, jumping);
     write_calendar(1'b0, 28, jumping);
     assign_slots(1'b0, others[0], 0, 8);
-    foreach (queue_mates[i])
-      write_calendar(1'b0, queue_mates[i], others[1]);
-    enable_client(others[0], 3, 8);
-    enable_client(others[1], 3, 8);
+    assign_slots(1'b0, others[1], 30, 8);
+    foreach (others[i])
+      enable_client(others[i], 3, 8);
     enable_client(jumping, 3, 8);
     wait_calendar_settled();
     foreach (others[i]) begin
-      start_source(others[i], SRC_GREEDY);
+      start_source(others[i], SRC_RATE);
       source[others[i]].whole_beats = 1'b1;
     end
     req_mode = REQ_AVERAGE;
+    wait_rounds(13);
+    disable_client(jumping);
     for (int turn = 0; turn < 8; turn++) begin
+      wait_rounds(2);
+      while (cyc % 40 != 5 * turn)
+        next_cycle();
+      enable_client(jumping, 3, 8);
       start_source(jumping, SRC_GREEDY);
       source[jumping].whole_beats = 1'b1;
       wait_cycles(40);
@@ -2603,9 +2606,6 @@ module olbia_fxs_tb;
         next_cycle();
       wait_rounds(13);
       disable_client(jumping);
-      while (cyc % 40 != 5 * turn)
-        next_cycle();
-      enable_client(jumping, 3, 8);
     end
     stop_and_drain();
     read_counters();
