@@ -272,6 +272,15 @@ Weaknesses found and not yet mended:
   not the workload's. It reads above sign-off at TT on the grid of one
   pair (2.16% against 1.70%), and its 0.58 points of margin on VDD at SS
   rest on that.
+- While a client's restart jump is in the first room stage, its
+  eligibility still reads the room counter, which holds the room from
+  before the jump. A two-slot client enabled again at 200G (positions 9
+  and 28, `CAL_REPEAT` 23, `PAD_INTERVAL` 2427, `LOW_WM` 3, `HIGH_WM` 8) that
+  is granted once at its restart and twice more five cycles later has both
+  later beats granted on its old room of 24 blocks where the jump left 9.
+  `CNT_LATE` then reads 3 and an error block goes out inside its packet.
+  The `greedy` phase of a client enabled again does not yet reach that
+  grant pattern and passes.
 - A `HIGH_WM` above 12 acts as 12, which the register table does not say.
   Blocks that the flush of a written calendar position drops are counted
   in no counter, and a write of the same value to a position of the
