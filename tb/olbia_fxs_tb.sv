@@ -2564,14 +2564,19 @@ module olbia_fxs_tb;
   // RESTART WITH A JUMP AFTER THE CLIENT IS ENABLED AGAIN
   // A two-slot client at 200G on positions 9 and 28, with CAL_REPEAT 23 and PAD_INTERVAL
   // 2427, is disabled once the reader has passed its writes and enabled again at eight
-  // cycles of the 40-cycle sweep of the grant pointer, beside two eight-slot clients at
-  // their rate. It then sends a full beat at every permission. Its room has grown to the
-  // whole window meanwhile, and its first start block restarts it with a jump that leaves
-  // room for about one more beat. Beats granted while that jump is still on its way to
-  // the room counter must fit the room after it.
+  // cycles of the 40-cycle sweep of the grant pointer. Two greedy eight-slot clients keep
+  // out of its write queues (1 and 4), so that its queues never hold a grant back. It
+  // sends a full beat at every permission, and its first start block restarts it with a
+  // jump that leaves room for about one beat, far below the window that its room has
+  // grown to. At enable cycle 7 it is granted again while that jump is in the
+  // first room stage, and such beats must fit the room after the jump.
   task automatic phase_restart_jump();
     int jumping;
     int others [2];
+    int spots[$];
+    int offsets[$];
+    spots   = '{0, 2, 3, 5, 6, 7, 8, 10};
+    offsets = '{0, 1, 2, 3, 4, 5, 6, 7};
     jumping   = client_for(2);
     others[0] = client_for(0);
     others[1] = client_for(1);
@@ -2579,22 +2584,24 @@ module olbia_fxs_tb;
     setup_phy(1'b1, 23, 2427);
     write_calendar(1'b0, 9, jumping);
     write_calendar(1'b0, 28, jumping);
-    assign_slots(1'b0, others[0], 0, 8);
-    assign_slots(1'b0, others[1], 30, 8);
+    foreach (spots[i]) begin
+      write_calendar(1'b0, spots[i], others[0]);
+      write_calendar(1'b0, spots[i] + 16, others[1]);
+    end
     foreach (others[i])
       enable_client(others[i], 3, 8);
     enable_client(jumping, 3, 8);
     wait_calendar_settled();
     foreach (others[i]) begin
-      start_source(others[i], SRC_RATE);
+      start_source(others[i], SRC_GREEDY);
       source[others[i]].whole_beats = 1'b1;
     end
     req_mode = REQ_AVERAGE;
     wait_rounds(13);
     disable_client(jumping);
-    for (int turn = 0; turn < 8; turn++) begin
+    foreach (offsets[turn]) begin
       wait_rounds(2);
-      while (cyc % 40 != 5 * turn)
+      while (cyc % 40 != offsets[turn])
         next_cycle();
       enable_client(jumping, 3, 8);
       start_source(jumping, SRC_GREEDY);
