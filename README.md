@@ -279,8 +279,10 @@ Weaknesses found and not yet mended:
   is granted once at its restart and twice more five cycles later has both
   later beats granted on its old room of 24 blocks where the jump left 9.
   `CNT_LATE` then reads 3 and an error block goes out inside its packet.
-  The `greedy` phase of a client enabled again does not yet reach that
-  grant pattern and passes.
+  The `greedy` phase of a client enabled again shows it (`CNT_LATE` 2, one
+  error block). Judging the jump in that stage by the room that it leaves
+  passes the phase, but gives a one-slot client of the calendar-rate phase
+  of `workload` 3 error blocks, so it is not taken.
 - A `HIGH_WM` above 12 acts as 12, which the register table does not say.
   Blocks that the flush of a written calendar position drops are counted
   in no counter, and a write of the same value to a position of the
