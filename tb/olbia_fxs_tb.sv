@@ -2575,6 +2575,67 @@ module olbia_fxs_tb;
     final_accounting(1'b1);
   endtask
 
+  // RESTART WITH A JUMP AFTER THE CLIENT IS ENABLED AGAIN
+  // A two-slot client at 200G on positions 9 and 28, with CAL_REPEAT 23 and PAD_INTERVAL
+  // 2427, is disabled once the reader has passed its writes and enabled again at eight
+  // cycles of the 40-cycle sweep of the grant pointer. Two greedy eight-slot clients keep
+  // out of its write queues (1 and 4), so that its queues never hold a grant back. It
+  // sends a full beat at every permission, and its first start block restarts it with a
+  // jump that leaves room for about one beat, far below the window that its room has
+  // grown to. At enable cycle 7 it is granted again while that jump is in the
+  // first room stage, and such beats must fit the room after the jump.
+  task automatic phase_restart_jump();
+    int jumping;
+    int others [2];
+    int spots[$];
+    int offsets[$];
+    spots   = '{0, 2, 3, 5, 6, 7, 8, 10};
+    offsets = '{0, 1, 2, 3, 4, 5, 6, 7};
+    jumping   = client_for(2);
+    others[0] = client_for(0);
+    others[1] = client_for(1);
+    next_phase("a client enabled again restarting with a jump");
+    setup_phy(1'b1, 23, 2427);
+    write_calendar(1'b0, 9, jumping);
+    write_calendar(1'b0, 28, jumping);
+    foreach (spots[i]) begin
+      write_calendar(1'b0, spots[i], others[0]);
+      write_calendar(1'b0, spots[i] + 16, others[1]);
+    end
+    foreach (others[i])
+      enable_client(others[i], 3, 8);
+    enable_client(jumping, 3, 8);
+    wait_calendar_settled();
+    foreach (others[i]) begin
+      start_source(others[i], SRC_GREEDY);
+      source[others[i]].whole_beats = 1'b1;
+    end
+    req_mode = REQ_AVERAGE;
+    wait_rounds(13);
+    disable_client(jumping);
+    foreach (offsets[turn]) begin
+      wait_rounds(2);
+      while (cyc % 40 != offsets[turn])
+        next_cycle();
+      enable_client(jumping, 3, 8);
+      start_source(jumping, SRC_GREEDY);
+      source[jumping].whole_beats = 1'b1;
+      wait_cycles(40);
+      source[jumping].whole_beats = 1'b0;
+      source[jumping].stopping    = 1'b1;
+      for (int w = 0; w < 2000 && (source[jumping].mode != SRC_OFF || source[jumping].backlog.size() > 0); w++)
+        next_cycle();
+      wait_rounds(13);
+      disable_client(jumping);
+    end
+    stop_and_drain();
+    read_counters();
+    if (count_late != 0 || board[jumping].rx_errors != 0)
+      fail($sformatf("restart with a jump: CNT_LATE %0d, client %0d had %0d error blocks", count_late, jumping,
+                     board[jumping].rx_errors));
+    final_accounting(1'b0);
+  endtask
+
   // RESTART OF A NEWLY ENABLED CLIENT WITH A HIGH LOW_WM
   // The client is behind after it is enabled, so its first start block restarts it at
   // LOW_WM + 1 rounds after the reader's, held to the landing limit of its slot count, or
@@ -4313,7 +4374,7 @@ module olbia_fxs_tb;
       "one_client": begin watchdog_ns = 30000;  test_one_client(); end
       "sixteen":    begin watchdog_ns = 30000;  test_sixteen_clients(); end
       "two_200g":   begin watchdog_ns = 40000;  test_two_clients(); phase_limit_bursts_200g(5000); phase_mgmt_after_200g_change(); end
-      "greedy":     begin watchdog_ns = 40000;  test_greedy(); phase_back_to_back(); end
+      "greedy":     begin watchdog_ns = 40000;  test_greedy(); phase_back_to_back(); phase_restart_jump(); end
       "pauses":     begin watchdog_ns = 60000;  test_pauses(); phase_one_slot_pauses(); phase_behind_beside_idle(); phase_two_behind_heavy(); end
       "switches":   begin watchdog_ns = 50000;  test_switches(); phase_short_list_switches(); phase_one_slot_after_switch(); end
       "resets":     begin watchdog_ns = 50000;  test_resets(); end
