@@ -31,7 +31,7 @@ declared.
 
 RTL freeze was declared at commit `e83d5a4`. From then on an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit message. Three changes have been made since:
+commit message. Four changes have been made since:
 
 - `2e6ecef`: grant rules and a behind mark that waits for beats in flight,
   for the failing `workload` and `200g` runs (design review R21 and R22,
@@ -54,10 +54,21 @@ commit message. Three changes have been made since:
   (`ce8adaa`). The run records are Configuration changes in traffic, Late
   writes at 200G under bursts at the request limit, and Writer position and
   own room at a calendar switch.
+- The second batch of mends, routed once (`final_mends_2`), each with a
+  directed bench phase that failed before it: a behind heavy owner that
+  does not fit while another client is held for waits and is held for
+  next (`14c6983`, `1333f2b`, phase of two behind clients held one after
+  another in `pauses`), and a `PHY_MODE` change takes effect at a segment
+  boundary, so that every overhead group has one size and a later switch
+  follows a block 0 group (`587f937`, R39, phase of switches after a
+  `PHY_MODE` write in `200g`). Two further defects at the ports are not
+  mended, and their directed phases fail as listed misses: clients at
+  their calendar rate (R21, `workload`) and a restart jump judged on the
+  room from before it (`greedy`).
 
 The outline is fixed since the first change: 263.142 x 187.920 um, which
 the limits hold as the die area goal. The scan netlist and macros of the
-batch of mends fill it to 48.25%. Signal pins are fixed by the committed
+second batch of mends fill it to 48.41%. Signal pins are fixed by the committed
 pin order table (`doc/olbia_fxs_pins.txt`), so a new netlist keeps them.
 
 No earlier ECO script or patch became unused with the new layout: the
