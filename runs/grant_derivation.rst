@@ -517,3 +517,324 @@ Commands of this section, with at most four processes::
 
   make grant-ledger LEDGER_FOCUS=0
   git apply runs/grant_rules/credit_rate.diff && make signoff-ci sweep SIGNOFF_JOBS=4 SWEEP_JOBS=4
+
+Clients short of a beat
+-----------------------
+
+The phase of ``workload`` with ten clients at exactly their calendar rate
+in beats of eight failed on the 40-slot client's source backlog (2,978
+blocks against 1,554 in 5,402 cycles). We counted its window with the
+grant ledger (seed 1, RTL of ``ab5a9b6``, window cycles 41,760 to 47,162).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use of the bus cycle
+     - Cycles
+     - Blocks
+     - Blocks a grant
+   * - Token grant of the pointer's owner
+     - 2,513
+     - 15,840
+     - 6.30
+   * - Urgent grant, fill 3
+     - 1,154
+     - 6,040
+     - 5.23
+   * - Token grant of another token holder
+     - 905
+     - 4,968
+     - 5.49
+   * - No grant, a candidate did not fit
+     - 511
+     -
+     -
+   * - Urgent grant, heavy or fill 2 or less
+     - 195
+     - 1,560
+     - 8.00
+   * - Hold, no grant
+     - 124
+     -
+     -
+
+The 40-slot client sent full beats only and took 1,915 grants against the
+2,110 it needed. It lost 1,123 of its 2,701 tokens at its cap of 7, so its
+tokens were not the limit. About 1,216 grants (22.5% of the cycles)
+carried no beat. They went to clients at their rate that had no full beat
+yet, as owners (client 11, 4 slots, 266 token grants with 58 beats) and as
+urgent clients at a fill of 3, granted every four cycles (client 18, 8
+slots, 355 urgent grants, 197 of them empty). Tokens come at 1.28 times
+the calendar rate, so about a fifth of a rate-locked source's grants find
+no full beat. The beats needed take 69.3% of the cycles, and the cycles
+left after the empty grants and the 635 unused ones held 3,551 beats
+against 3,746.
+
+In the main window of ``workload`` (sources that send what they hold)
+the same count put 9.1% of the cycles into candidates that did not fit,
+mostly the 16-slot clients as owner or token candidates, and 5.7% into
+holds, beside the short beats.
+
+Trial rule (form A). A grant whose beat is short or missing marks its client short until
+one of its grants carries eight blocks. A short owner yields to a token
+candidate that is not short, and a short urgent client at a fill of 3
+that is not heavy comes after the others and yields to any owner or token
+candidate that is not short. Token candidates are chosen first among the
+holders that are not short and fit with one block fewer in every queue.
+The RTL does not hold this rule. Its last form (C, below) is kept as a
+patch against the RTL of ``9c5b743``.
+
+.. list-table:: ``workload`` seed 1, sign-off bench check
+   :header-rows: 1
+
+   * - Figure
+     - Before (``ab5a9b6``)
+     - After (form A)
+   * - Client 0 (16 slots), blocks for 24,999 positions
+     - 23,623
+     - 25,047
+   * - Client 12 (16 slots), blocks for 24,999 positions
+     - 23,088
+     - 24,944
+   * - Client blocks of the measurement
+     - 399.27 Gb/s
+     - 406.03 Gb/s
+   * - 40-slot client of the phase, blocks for its positions
+     - 15,320 of 16,882
+     - 17,160 of 16,881
+   * - Its largest source backlog (bound)
+     - 2,978 (1,554)
+     - 386 (492)
+   * - First failing check
+     - client 0 at 1.181 blocks a cycle
+     - client 23 (8 slots), source backlog 63 against 62
+   * - Bench runs passing, time of the twelve
+     - 11 of 12, 47 s
+     - 11 of 12, 41 s
+
+Forms that we tried on the way and dropped, each on seed 1: a short urgent
+client of fill 3 kept in its place (the phase's 40-slot client backlog
+1,661 against 1,035), clients at their token cap first among the token
+holders (a one-slot client marked behind in the phase), a mark that ends
+at the client's next visit (behind marks in the phase), and a short beat
+taken as fewer than four blocks (``two_200g`` failed). A short owner that
+yielded to any token candidate kept a client from being granted during
+the final drain of ``200g`` (an error block), so it yields only to one
+that is not short.
+
+Not run or not checked: synthesis, mutants, coverage, gate-level runs,
+``make eco-compare`` and the revision's bench. The grant model does not
+hold the rule.
+
+Urgent clients whose last grant carried no beat
+-----------------------------------------------
+
+Merged with the queue of waiting behind owners, the rule above passed 49
+of 100 sweep runs (seeds 1 to 50 of ``workload`` and ``200g``), and 34 of
+them sent an error block somewhere in the run, against 23 on the present
+RTL. We traced the error blocks with the grant ledger and a second trace
+of the short, held and behind marks.
+
+* ``200g`` seed 9. Client 17 (4 slots, not heavy) became urgent at a fill
+  of 3 at cycle 10,233. Its source sends what it holds, so its last beat
+  was short. It yielded for nine cycles to owners, token holders and other
+  urgent clients, was granted at a fill of 2 at cycle 10,242 with a short
+  beat, was marked behind, and the next empty entry of its open packet left
+  as an error block at cycle 10,256.
+* ``workload`` seeds 16 and 17, and most error runs of every rule. A
+  one-slot client of the calendar-rate phase, whose source sends only
+  beats of eight at exactly its rate, is granted by a token at its cap at a
+  fill of 4. The beat arrives at its ``HIGH_WM`` of 4, its Idle blocks are
+  deleted, and its source next holds eight blocks only at a fill of 1. Its
+  urgent grants at fills of 3 and 2 carry nothing and it is marked behind
+  (seed 16, client 15: token grant at cycle 43,371, empty urgent grants
+  from 43,430, behind at 43,457, error block at 43,476). Tokens come at
+  1.28 times its rate, so the cap is reached at exactly its rate too.
+
+The first cause is the short mark's. A source that sends what it holds has
+a short beat at most urgent grants, so the mark delayed clients of 2 to 8
+slots at their low watermark, their beats arrived at a fill of 2, inserted
+Idle blocks and raised their backlog, and some were marked behind. The
+calendar-rate phase needs the yield only for grants that carried no beat
+at all. The second cause is the token cap of one-slot clients, which no
+rule here changes.
+
+Two changes to form A (forms B and C):
+
+* A second mark is set by a grant that carried no beat and cleared by one
+  that carried any. The yield of an urgent client at a fill of 3 that is
+  not heavy takes this mark (form B). The owner yield and the order
+  of the token candidates keep the short mark.
+* Synthesis of that form missed the clock estimate by 302 ps, against 50
+  ps on the present RTL, on two paths of the rule: the urgent order with
+  the marked clients last, in front of both urgent choices, and the room
+  check of the token candidates in front of both token choices. The
+  urgent clients now go in turn within their group as on the present RTL,
+  and the room check is registered and used a cycle later (form C).
+
+We compared the forms on one build, with each part switched by a run
+option. A run counts as losing data when an error block leaves anywhere
+in it. Counted by first failure instead, as the records above do, the
+present RTL loses data in 3 runs of seeds 1 to 50, because most of its
+runs stop on the 16-slot clients' rate before the calendar-rate phase.
+
+.. list-table:: Seeds 1 to 50 (``workload`` only where marked)
+   :header-rows: 1
+   :widths: 34 12 12 14 14 14
+
+   * - Rule
+     - ``workload`` passing
+     - ``200g`` passing
+     - Runs with an error block
+     - 16-slot clients over their bound
+     - Client blocks (Gb/s, mean)
+   * - Present RTL (``9c5b743``)
+     - 0
+     - 42
+     - 23
+     - 50
+     - 399.96
+   * - Short marks of form A
+     - 12
+     - 37
+     - 34
+     - 6
+     - 407.40
+   * - Short urgent client yields to owners only
+     - 11
+     - 48
+     - 24
+     - 5
+     - 407.46
+   * - Urgent yield by the no-beat mark (form B)
+     - 10
+     - 46
+     - 20
+     - 10
+     - 407.50
+   * - The same, urgent clients in plain turn
+     - 9
+     - 46
+     - 19
+     - 8
+     - 407.51
+   * - The same, token room check registered, one drain (form C)
+     - 15
+     - 49
+     - 12
+     - 6
+     - 407.60
+   * - form C with the token holders that fit but are short taken
+       among the rest
+     - 4
+     - 46
+     - 24
+     - 9
+     - 407.29
+   * - The same with two drains and the marked urgent order
+     - 7
+     - 48
+     - 20
+     - 23
+     - 407.06
+   * - The same with three drains (``workload`` only)
+     - 1
+     -
+     - 23 of 50
+     - 43
+     -
+
+Over seeds 1 to 100, run from the sign-off bench build of form C,
+127 of 200 runs pass (``workload`` 31, ``200g`` 96) against 79 on the
+present RTL (``workload`` 0). An error block leaves in 31 runs against 45,
+and counted by first failure in 13 against 4. A one-slot client of the
+calendar-rate phase sends one in 25 of them, the 40-slot client in 6 and
+the final drain of ``200g`` in 3.
+
+In the calendar-rate phase the present RTL sends an error block of the
+starved 40-slot client in 20 runs of seeds 1 to 50 and of a one-slot
+client in 8. With
+form B the 40-slot client keeps its rate and errs in 5 runs, but a
+one-slot client errs in 18, since the bus is then full and its urgent
+grants wait longer for their queue.
+
+Synthesis (``make synth``, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Clock estimate with layout
+     - Worst ideal slack
+     - Total negative slack
+     - Cells
+   * - Present RTL (``9c5b743``)
+     - missed by 50 ps
+     - -375.0 ps
+     - -373,133 ps
+     - 128,672
+   * - form B
+     - missed by 302 ps
+     - -508.3 ps
+     - -1,222,111 ps
+     - 131,144
+   * - form B with urgent clients in plain turn
+     - missed by 187 ps
+     - -459.9 ps
+     - -950,107 ps
+     - not read
+   * - form C
+     - missed by 98 ps
+     - -345.9 ps
+     - -448,977 ps
+     - 134,432
+   * - form C with the token holders that fit but are short taken
+       among the rest
+     - missed by 51 ps
+     - -369.9 ps
+     - -449,135 ps
+     - not read
+
+The worst path of form C runs from the hit register of the owner
+through the grant and the held client into ``hit_k2``, as on the present
+RTL, and is 48 ps longer in the estimate. Without the middle group of the
+token order the estimate comes back to that of the present RTL, but
+``workload`` seed 1 then fails on a 16-slot client's backlog (244 against
+202) and the sweep loses data in 24 runs, so the branch keeps the three
+groups. Whether placement and the timing repair close the 48 ps is not
+known, since no layout was run.
+
+With form C the sign-off bench check passes ``workload`` with seed 1:
+client 0 (16 slots) takes 24,961 blocks for 24,999 positions, client 12
+24,974, and the client blocks give 406.11 Gb/s against the goal's 412.0.
+In the calendar-rate phase the 40-slot client takes 16,872 blocks for
+16,880 positions with a backlog of 81 against 330, with no error block
+and no behind mark. The eleven other runs pass but ``greedy``, whose
+restart phase is a listed miss of the present RTL.
+
+The phase of two behind one-slot clients in ``pauses`` read
+``CLIENT_CFG`` 8 rounds after the underrunning client's source stopped.
+With form B that client's last beat landed further ahead, and the
+read came between its Behind mark and its error block (``CLIENT_CFG``
+``00014301``). A one-slot client can write twelve rounds ahead of the
+reader, so with the trial rule the phase has to wait 15 rounds, as the
+phase before it does. The bench in the tree still waits 8 rounds.
+
+Most failing ``workload`` seeds have a one-slot client over its backlog
+bound (22 of 35 with form C, 28 of 50 on the present RTL). Such a
+client is urgent at a fill of 3, which is its lowest ``LOW_WM``, so a
+beat granted at once still arrives at a fill of 2 when a round start
+passes in the four cycles to its context, and the insertion that follows
+raises the backlog by a block or two. The bench's bound counts that rise
+as grants falling short, as the plan derives it, and we leave it as it
+is.
+
+``make eco-compare`` on the RTL of form C finds the PCS output of
+the base and the second revision equal in all twelve runs, with
+``greedy`` failing on both builds as on the present RTL.
+
+Not run or not checked: the grant ledger's counts for the fix, the
+24-client full calendar and the ``NUM_CLIENTS`` 48 throughput cases,
+mutants, coverage, gate-level runs, placement timing and the revision's
+own sign-off bench. The rule is kept as ``runs/grant_rules/short_beats.diff`` (``git
+diff`` of ``rtl/`` against ``9c5b743``).
