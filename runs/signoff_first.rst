@@ -606,3 +606,35 @@ slack +8.6 ps at FF. The revision's three delayed bench runs pass on the
 RTL and on both netlists, and every open check follows from ``workload``,
 as in the base. Its twelve figures are the first rows of the revision in
 ``runs/signoff.csv``.
+
+Eleventh run: the second batch of mends, in one make signoff
+-------------------------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` was run as one command in a clean
+checkout of ``2c87647`` with an empty build folder. It built both
+revisions to GDS and views (``final_mends_2``), made the base's whole run
+with 8 jobs in 85 minutes, then the revision's, then every own check of
+both. The base's run:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   OPEN  bench        14 of 16 items passed, 662 s
+   OPEN  gatesim      20 of 24 items passed, 1663 s
+   PASS  drc          3 of 3 items passed, 2124 s
+   PASS  sdc          21 of 21 items passed, 5118 s
+   SIGNOFF OPEN olbia_fxs (not signed off): 20 passed; open: bench,
+     coverage, mutants, gatesim, power, ir, goals; not applicable: lock,
+     frozen, antenna, rebuilt, levels, faults, record
+
+Every layout, logic and timing check passed. Setup slack is +18.1 ps at
+SS, from the reserve's queue bound (``bound_part``) to a token counter,
+and hold slack +10.1 ps at FF, into a write queue register of the
+distributor. The lock check had nothing to compare, since the checkout had
+no copy of the locked limits beside it; ``--only lock`` on the same files
+in the working tree passes. The open checks follow from ``workload`` (R21)
+and from ``greedy``, whose phase of a client restarting with a jump fails
+on the RTL and on both netlists (``CNT_LATE`` 2, one error block). The
+bench's twelve runs took 48 s for 292,000 core cycles. With ``--record``
+the run wrote its twelve figures to ``runs/signoff.csv`` (wire length
+1.390 million um, 128,660 synthesized cells).
