@@ -638,3 +638,26 @@ on the RTL and on both netlists (``CNT_LATE`` 2, one error block). The
 bench's twelve runs took 48 s for 292,000 core cycles. With ``--record``
 the run wrote its twelve figures to ``runs/signoff.csv`` (wire length
 1.390 million um, 128,660 synthesized cells).
+
+The revision's run in that ``make signoff`` was stopped by the machine's
+out-of-memory killer after 8 minutes, while a CI dry run ran beside it. It
+was made again alone with the same command line, ``--record`` and output
+folder, in 82 minutes, while the own checks of the ``make signoff`` went
+on:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 450 s
+   OPEN  bench        14 of 16 items passed, 455 s
+   PASS  routing      6 of 6 items passed, 4937 s
+   SIGNOFF OPEN olbia_fxs_eco (not signed off): 22 passed; open: bench,
+     coverage, mutants, gatesim, power, ir, goals
+
+The frozen check found no change of ports, pins, pin order, outline or
+clock tree. Setup and hold slack are those of the base (+18.1 ps, +10.1
+ps), on the same paths. The revision's bench fails on ``workload`` and
+``greedy`` as the base's does, and its three delayed runs pass on the RTL
+and on both netlists. The own checks of both revisions passed except the
+listed latency, ``peak_writes`` (200G seed 7) and sweep (79 of 200)
+misses, so ``make signoff`` ended with a failure, after 2 h 41 min.
