@@ -1480,15 +1480,32 @@ module fxs_rate_adapt
   // cycle's grant and chosen by it. Beats in flight move one stage on at
   // the edge, and the beats in both room stages leave together with at
   // most eight blocks of room each, so the room check is made against the
-  // room less those beats. A jump sets the room anew, so for the client
-  // whose jump is counted in this cycle the room after the edge is taken
-  // from the last room stage itself.
-  logic [8:0]  jump_fits;    // jump_fits[k]: the room after the jump takes k beats
+  // room less those beats. A jump or a skip sets the room anew, and the
+  // counter holds the room from before it until the beat has left the last
+  // room stage. The beats granted after the jump are checked as follows.
+  // - Writer loop: the jump beat still counts among the beats in flight,
+  //   which the cap of beats a jump has room for bounds.
+  // - First room stage: they must fit the room that the last stage will
+  //   hold, as well as the counter.
+  // - Last room stage: the room after the edge is that stage's own.
+  // The counter's check stays in the first stage because releasing a client
+  // that restarts from behind (counter at 0) a cycle earlier moves the
+  // grant order, to which one-slot clients at their calendar rate are
+  // sensitive (design review R21).
+  logic [11:0] jump_left;
+  logic [11:0] jump_ahead;   // room_ahead of a jump, off the path through end_room
+  logic [8:0]  ahead_fits;   // ahead_fits[k]: the room after a jump in the first stage takes k beats
+  logic [8:0]  jump_fits;    // the same for a jump in the last stage
 
-  assign jump_fits[0] = 1'b1;
+  assign jump_left  = {1'b0, s2_jump_room} - {8'd0, s2_kept};
+  assign jump_ahead = (jump_left[11] ? 12'd0 : jump_left) + (round_start ? {5'd0, s2_n_last} : 12'd0);
+
+  assign ahead_fits[0] = 1'b1;
+  assign jump_fits[0]  = 1'b1;
 
   for (genvar k = 1; k < 9; k++) begin : g_jump_fits
-    assign jump_fits[k] = (s3_room >= 10'(8 * k));
+    assign ahead_fits[k] = (jump_ahead >= 12'(8 * k));
+    assign jump_fits[k]  = (s3_room >= 10'(8 * k));
   end
 
   for (genvar c = 0; c < NC; c++) begin : g_ready
@@ -1515,13 +1532,19 @@ module fxs_rate_adapt
     assign need_more  = {1'b0, beats_more} + {3'd0, room_hit} + {3'd0, taken_hit};
     assign shortcut   = behind_q[c] && (fill_q[c] < 4'd3);
 
+    logic jumping;
     logic jumped;
+    logic counted_ok;
+    logic counted_ok_more;
     logic room_ok;
     logic room_ok_more;
 
-    assign jumped       = taken_hit && s3_jump;
-    assign room_ok      = jumped ? jump_fits[need - 4'd1] : (room_q[c][9:3] >= {3'd0, need});
-    assign room_ok_more = jumped ? jump_fits[need_more - 4'd1] : (room_q[c][9:3] >= {3'd0, need_more});
+    assign jumping         = room_hit && s2_jump;
+    assign jumped          = taken_hit && s3_jump;
+    assign counted_ok      = jumped ? jump_fits[need - 4'd1] : (room_q[c][9:3] >= {3'd0, need});
+    assign counted_ok_more = jumped ? jump_fits[need_more - 4'd1] : (room_q[c][9:3] >= {3'd0, need_more});
+    assign room_ok         = counted_ok && (!jumping || ahead_fits[beats]);
+    assign room_ok_more    = counted_ok_more && (!jumping || ahead_fits[beats_more]);
 
     assign settled   = cfg_client_enable[c] && lists_ok_q && view_some[c] && !force_behind[c];
     assign stay      = settled && (shortcut || room_ok)
