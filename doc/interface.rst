@@ -182,8 +182,21 @@ It is the first that fits of these candidates, in this order:
    group in turn after the urgent client granted last;
 #. the owner of the position visited in the cycle before, and near a
    switch the owner in the new calendar;
-#. two clients that hold a token, in turn after the last one granted
-   this way.
+#. two clients that hold a token: first those that are not short and
+   would have fitted with one block fewer in every queue in the cycle
+   before the choice, then the others that would have fitted so, then the
+   rest, each group in turn after the last one granted this way.
+
+A client is short from a grant whose beat carries fewer than eight blocks,
+or none, until a grant whose beat carries eight. It is unused from a grant
+that carries no beat until a grant that carries one. Both marks act on
+``cl_ready`` from the fourth cycle after the ``cl_ready`` of that grant,
+and a behind client has neither. A short owner is passed over while a
+token holder candidate that is not short fits. An unused urgent client
+that has a fill of 3 and is not heavy is passed over while an owner or
+token holder candidate that is not short fits. Tokens come at 1.28 times
+the calendar rate, so a source at its rate has no full beat at about a
+fifth of its grants, and those cycles go to clients that have one.
 
 The candidates are chosen in the cycle before, and each must still be
 eligible in the cycle of the grant. A grant spends one of the client's

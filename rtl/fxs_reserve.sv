@@ -81,7 +81,9 @@ module fxs_reserve
 
   // ROOM OF EACH BANK
   // room_ok[m][p]: a bound of p blocks fits in bank m in this cycle.
-  logic [8:0] room_ok [NUM_BANKS];
+  // room_ahead[m][p]: it fits after one more drain.
+  logic [8:0] room_ok    [NUM_BANKS];
+  logic [8:0] room_ahead [NUM_BANKS];
 
   for (genvar m = 0; m < NUM_BANKS; m++) begin : g_room
     logic [4:0] level;
@@ -89,7 +91,8 @@ module fxs_reserve
     assign level = {1'b0, bound_part[m]} + {1'b0, newest[m]};
 
     for (genvar p = 0; p <= 8; p++) begin : g_step
-      assign room_ok[m][p] = (level + 5'(p) <= 5'd9);
+      assign room_ok[m][p]    = (level + 5'(p) <= 5'd9);
+      assign room_ahead[m][p] = (level + 5'(p) <= 5'd10);
     end
   end
 
@@ -215,6 +218,9 @@ module fxs_reserve
   logic [NC-1:0] pool_heavy;
   logic [NC-1:0] pool_rest;
   logic [NC-1:0] pool_token;
+  logic [NC-1:0] pool_busy;    // token holders that are not short and fit after one drain
+  logic [NC-1:0] fit_ahead;
+  logic [NC-1:0] fit_soon;     // fit_ahead of the cycle before
   logic [NC-1:0] token_soon;   // holds a token in the next cycle, counting this cycle's visit
   logic [NC-1:0] urgent_last;
   logic [NC-1:0] token_last;
@@ -255,11 +261,76 @@ module fxs_reserve
     assign heavy[c] = (demand_peak[c*4 +: 4] >= 4'd5);
   end
 
+  // CLIENTS SHORT OF A BEAT
+  // A grant whose beat is short or missing marks its client short until a
+  // grant of it carries a full beat. A short owner that is not behind
+  // yields to a token holder that is not short, and a short token holder
+  // is the last choice among the token holders. Tokens come at 1.28 times
+  // the calendar rate, so a source at its rate has no full beat at about a
+  // fifth of its grants, and those grants would take the cycles that the
+  // other clients need.
+  //
+  // An urgent client at a fill of 3 yields only after a grant that carried
+  // no beat at all. A source that sends what it holds has a short beat at
+  // most urgent grants, and such a client must not be passed over near its
+  // low watermark.
+  logic [NC-1:0] ready_third;  // grants of cycle n-3
+  logic [NC-1:0] short_last;
+  logic [NC-1:0] short_now;
+  logic [NC-1:0] unused_last;  // last grant carried no beat
+  logic [NC-1:0] unused_now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_third <= '0;
+      short_last  <= '0;
+      unused_last <= '0;
+    end else begin
+      ready_third <= ready_last;
+      short_last  <= (ready_third & (grant_unused | {NC{beat_count < 4'd8}})) | (~ready_third & short_last);
+      unused_last <= (ready_third & grant_unused) | (~ready_third & unused_last);
+    end
+  end
+
+  assign short_now  = short_last & ~behind;
+  assign unused_now = unused_last & ~behind;
+
   assign pool_low   = eligible & urgent & low_fill & ~ready_q & ~ready_last;
   assign pool_heavy = eligible & urgent & ~low_fill & heavy & ~ready_q & ~ready_last;
   assign pool_rest  = eligible & urgent & ~low_fill & ~heavy & ~ready_q & ~ready_last;
   assign pool_token = eligible & has_token & ~by_fill;
+  assign pool_busy  = pool_token & ~short_now & fit_soon;
   assign token_soon = eligible & ~by_fill & (has_token | hit_cur | hit_sw);
+
+  // Token holders that fit after one drain are chosen first, because a
+  // candidate that does not fit leaves the cycle unused. The check is
+  // registered and used a cycle later, to keep the queue room out of the
+  // path into the choice.
+  always_comb begin
+    for (int c = 0; c < NC; c++) begin
+      logic [NUM_BANKS-1:0] mask;
+      logic [NUM_BANKS-1:0] double;
+      logic [3:0]           peak;
+      mask         = demand_mask[c*NUM_BANKS +: NUM_BANKS];
+      double       = demand_double[c*NUM_BANKS +: NUM_BANKS];
+      peak         = demand_peak[c*4 +: 4];
+      fit_ahead[c] = 1'b1;
+      for (int m = 0; m < NUM_BANKS; m++) begin
+        if ((mask[m] && double[m] && !((peak <= 4'd8) && room_ahead[m][peak]))
+            || (!mask[m] && double[m] && !room_ahead[m][2])) begin
+          fit_ahead[c] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fit_soon <= '0;
+    end else begin
+      fit_soon <= fit_ahead;
+    end
+  end
 
   // A client held in this cycle stays the first candidate of its kind.
   logic [NC-1:0] held_next;
@@ -286,9 +357,9 @@ module fxs_reserve
     if (|(held_token_next & token_soon)) begin
       pick_k1 = held_token_next;
     end else begin
-      pick_k1 = next_turn(pool_token, token_last);
+      pick_k1 = first_of(pool_busy, pool_token & fit_soon, pool_token, token_last);
     end
-    pick_k2 = next_turn(pool_token & ~pick_k1, token_last);
+    pick_k2 = first_of(pool_busy & ~pick_k1, pool_token & fit_soon & ~pick_k1, pool_token & ~pick_k1, token_last);
   end
 
   logic [NC-1:0] pass_cur;
@@ -361,8 +432,9 @@ module fxs_reserve
   // GRANT ORDER
   // One client is ready a cycle: the first candidate that may go and fits,
   // in the order urgent, urgent, owner, owner in the new calendar, token,
-  // token. The candidates are still checked against this cycle's state,
-  // since they were chosen a cycle ago.
+  // token, except that a short client yields as given above. The
+  // candidates are still checked against this cycle's state, since they
+  // were chosen a cycle ago.
   //
   // Hold: while the first urgent candidate does not fit and must be
   // granted now, no other candidate is granted that has blocks for a bank
@@ -382,6 +454,7 @@ module fxs_reserve
   // other token holder with a share in its queues is granted, and once it
   // fits it goes before the owners. Urgent candidates still go first.
   logic [NX-1:0]        may_x;
+  logic [NX-1:0]        busy_x;   // candidate is not short
   logic [NX-1:0]        ok_x;
   logic [NX-1:0]        granted_x;
   logic [NUM_BANKS-1:0] held;
@@ -389,6 +462,10 @@ module fxs_reserve
   logic [NC-1:0]        urgent_now;
 
   assign urgent_now = eligible & urgent & ~ready_q;
+
+  for (genvar x = 0; x < NX; x++) begin : g_busy
+    assign busy_x[x] = ~|(hit_x[x] & short_now);
+  end
 
   assign may_x[0] = |(hit_x[0] & urgent_now);
   assign may_x[1] = |(hit_x[1] & urgent_now);
@@ -471,6 +548,16 @@ module fxs_reserve
       ok_x[x] = may_x[x] && fit_x[x] && ((x == 0) || ~|((mask_x[x] | double_x[x]) & held))
                 && (token_exempt[x] || ~|((mask_x[x] | double_x[x]) & held_token))
                 && ((x < 2) || (x == 4) || !token_first);
+    end
+    for (int x = 0; x < 2; x++) begin
+      if (|(hit_x[x] & unused_now & ~low_fill & ~heavy) && |(ok_x[NX-1:2] & busy_x[NX-1:2])) begin
+        ok_x[x] = 1'b0;
+      end
+    end
+    for (int x = 2; x < 4; x++) begin
+      if (|(hit_x[x] & short_now) && |(ok_x[5:4] & busy_x[5:4])) begin
+        ok_x[x] = 1'b0;
+      end
     end
     granted_x = '0;
     for (int x = NX - 1; x >= 0; x--) begin

@@ -2985,7 +2985,7 @@ module olbia_fxs_tb;
       next_cycle();
     if (!source[underrunning].paused || source[underrunning].backlog.size() > 0)
       fail($sformatf("client %0d never reached its pause inside a packet", underrunning));
-    wait_rounds(8);
+    wait_rounds(15);
     read_reg(A_CLIENT_CFG + 12'(4 * underrunning), data);
     if (data[16] !== 1'b1 || data[17] !== 1'b1)
       fail($sformatf("client %0d is not marked behind after its underrun (CLIENT_CFG %h)", underrunning, data));
