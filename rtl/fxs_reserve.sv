@@ -347,19 +347,40 @@ module fxs_reserve
     end
   endfunction
 
+  // The held client only steers a last choice between the first two of the
+  // plain order, so that the grant, which decides the hold, stays off the
+  // path through the turn logic.
+  logic [NC-1:0] urgent_first;
+  logic [NC-1:0] urgent_second;
+  logic [NC-1:0] token_first_pick;
+  logic [NC-1:0] token_second_pick;
+  logic          urgent_held;
+  logic          token_held_pick;
+
   always_comb begin
-    if (|(held_next & (pool_low | pool_heavy | pool_rest))) begin
+    urgent_first      = first_of(pool_low, pool_heavy, pool_rest, urgent_last);
+    urgent_second     = first_of(pool_low & ~urgent_first, pool_heavy & ~urgent_first, pool_rest & ~urgent_first,
+                                 urgent_last);
+    token_first_pick  = first_of(pool_busy, pool_token & fit_soon, pool_token, token_last);
+    token_second_pick = first_of(pool_busy & ~token_first_pick, pool_token & fit_soon & ~token_first_pick,
+                                 pool_token & ~token_first_pick, token_last);
+    urgent_held       = |(held_next & (pool_low | pool_heavy | pool_rest));
+    token_held_pick   = |(held_token_next & token_soon);
+
+    if (urgent_held) begin
       pick_u1 = held_next;
+      pick_u2 = |(urgent_first & held_next) ? urgent_second : urgent_first;
     end else begin
-      pick_u1 = first_of(pool_low, pool_heavy, pool_rest, urgent_last);
+      pick_u1 = urgent_first;
+      pick_u2 = urgent_second;
     end
-    pick_u2 = first_of(pool_low & ~pick_u1, pool_heavy & ~pick_u1, pool_rest & ~pick_u1, urgent_last);
-    if (|(held_token_next & token_soon)) begin
+    if (token_held_pick) begin
       pick_k1 = held_token_next;
+      pick_k2 = |(token_first_pick & held_token_next) ? token_second_pick : token_first_pick;
     end else begin
-      pick_k1 = first_of(pool_busy, pool_token & fit_soon, pool_token, token_last);
+      pick_k1 = token_first_pick;
+      pick_k2 = token_second_pick;
     end
-    pick_k2 = first_of(pool_busy & ~pick_k1, pool_token & fit_soon & ~pick_k1, pool_token & ~pick_k1, token_last);
   end
 
   logic [NC-1:0] pass_cur;
