@@ -581,8 +581,8 @@ candidate that is not short, and a short urgent client at a fill of 3
 that is not heavy comes after the others and yields to any owner or token
 candidate that is not short. Token candidates are chosen first among the
 holders that are not short and fit with one block fewer in every queue.
-The RTL does not hold this rule. Its last form (C, below) is kept as a
-patch against the RTL of ``9c5b743``.
+Its last form (C, below) is in the RTL from ``d7733f9``, and the patch
+against the RTL of ``9c5b743`` is kept.
 
 .. list-table:: ``workload`` seed 1, sign-off bench check
    :header-rows: 1
@@ -818,7 +818,7 @@ With form B that client's last beat landed further ahead, and the
 read came between its Behind mark and its error block (``CLIENT_CFG``
 ``00014301``). A one-slot client can write twelve rounds ahead of the
 reader, so with the trial rule the phase has to wait 15 rounds, as the
-phase before it does. The bench in the tree still waits 8 rounds.
+phase before it does. The bench waits 15 rounds from ``d7733f9``.
 
 Most failing ``workload`` seeds have a one-slot client over its backlog
 bound (22 of 35 with form C, 28 of 50 on the present RTL). Such a
@@ -838,3 +838,54 @@ Not run or not checked: the grant ledger's counts for the fix, the
 mutants, coverage, gate-level runs, placement timing and the revision's
 own sign-off bench. The rule is kept as ``runs/grant_rules/short_beats.diff`` (``git
 diff`` of ``rtl/`` against ``9c5b743``).
+
+Held client as a last choice
+----------------------------
+
+Form C went into the RTL (``d7733f9``) with the mend of the restart-jump
+room. A trial layout of both (eight threads) missed the clock on one path
+family, from the queue bound (``bound_part``) through the room check, the
+grant and the held client into ``hit_k2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Synthesis estimate
+     - Placement
+     - Clock tree
+     - After the flow's repair
+   * - form C and the jump room
+     - missed by 117 ps
+     - -53.2 ps
+     - -86.7 ps
+     - -107.5 ps
+   * - the same, held client as a last choice (``76737ef``)
+     - missed by 1.2%
+     - +17.1 ps
+     - +1.6 ps
+     - +7.8 ps
+
+The held client (``held_next``, ``held_token_next``) is decided by this
+cycle's grant, and it was both the first candidate of its kind and the
+client left out of the choice of the second. The second choice therefore
+ran through the turn logic after the grant. Now the first and second
+candidates of the plain order are worked out from the pools alone, and
+the held client only selects among them in a last multiplexer. With a
+held client, the first pick is the held one and the second is the first
+plain candidate, or the second plain candidate where the first is the
+held one. Removing a client from the pools moves the first plain
+candidate only when it is that client, so both forms choose the same.
+
+``runs/grant_rules/pick_proof/check.sh`` proves this with a SAT miter of
+both forms for 32 clients, the held client one-hot or absent as its
+registers hold it (``pick_turn_pkg.sv`` holds a copy of the two turn
+functions of ``fxs_reserve``). It proves the pair equal in 40 s and
+finds a counterexample for a bad form that drops the swap. An induction of the
+whole ``fxs_reserve`` in Yosys (``equiv_induct``) left the 64 bits of
+``pick_u2`` and ``pick_k2`` unproven after 29 minutes, since in
+unreached states the held registers need not be one-hot. We did not
+strengthen it. The twelve bench runs of the sign-off bench check give
+the same logs with and without the change, apart from paths and run
+times.
+

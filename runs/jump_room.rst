@@ -62,9 +62,9 @@ way, and gives the same grants in every cycle and the same figures.
 Mend
 ----
 
-The mend is kept as a patch and is not in the RTL laid out as
-``final_mends_2``, whose ``greedy`` run fails on this phase as a listed
-miss. It waits for the next layout of the block.
+The mend is in the RTL from ``2559e95`` and was first laid out in
+``final_mends_3``. The patch below is the same change against the RTL of
+``61a96f9``.
 
 In the first stage the mend checks the beats granted after the jump against the
 room that the last stage will hold, and keeps the counter's check beside
@@ -172,9 +172,16 @@ on a path of the grant choice, whose RTL is the same in all three. There
 synthesis found the clock out of reach and stopped working towards it, so
 its netlist has fewer cells and far fewer SLVT cells. The figures of
 ``61a96f9`` and of the kept form were the same in a second run from the
-same sources. Whether the layout's repair
-closes that path as it did for ``final_mends`` is not known until the
-block is laid out again.
+same sources.
+
+A trial layout of the kept form alone (RTL of ``ab927cd`` with the patch,
+eight threads) did not close that path. It gave +22.4 ps at placement,
+-12.7 ps after clock tree synthesis and -16.2 ps after the flow's repair,
+all from ``hit_cur`` to ``hit_k2``. The path runs through the grant and
+the held client into the choice of the second token candidate. With the
+held client steering only a last choice between the first two candidates
+(run record Grant derivation, Held client as a last choice) the same
+trial gave +29.8 ps at placement and +6.3 ps after the flow.
 
 Left out and not run
 --------------------
@@ -183,7 +190,8 @@ Left out and not run
   out. It moves the grant order of ``workload``, whose one-slot clients at
   their calendar rate then fail in seed 1 as above (design review R21),
   while the sweep totals move only within their spread.
-- Layout, the flow's equivalence check and the whole sign-off run.
+- In the kept patch's own runs: the flow's equivalence check and the
+  whole sign-off run, which came with the layout ``final_mends_3``.
   ``make eco-src`` still applies the second revision's patches, and
   ``make eco-compare`` finds the PCS output of both revisions equal in all
   twelve runs, each with the same verdict.
