@@ -889,3 +889,144 @@ strengthen it. The twelve bench runs of the sign-off bench check give
 the same logs with and without the change, apart from paths and run
 times.
 
+One-slot clients granted at their token cap
+-------------------------------------------
+
+With form C, 12 runs of seeds 1 to 50 lose data. In the 11 of them from
+``workload`` (seeds 14, 16, 19, 20, 21, 22, 26, 38, 39, 46 and 48) a
+one-slot client of the calendar-rate phase sends an error block, in two
+of them beside the 40-slot client. The twelfth is the final drain of
+``200g`` seed 31. In seed 16 client 15 (one slot) took 66 inserted
+Idle blocks, was read behind twice, dropped 58 blocks and sent 2 error
+blocks, while the phase deleted 447 Idle blocks of sources that all run
+at exactly their rate.
+
+We worked the case out from the specification's figures at 400G:
+
+* A round is 80 positions at 6.25 blocks a cycle, 12.8 cycles. A one-slot
+  client writes one block a round, so a beat of eight lasts 102.4 cycles.
+* The client gets one token a visit, once in 80 cycles, and keeps 2.
+  Fill-driven grants come at the reader's pace, one per 102.4 cycles
+  whatever the source does, so the tokens gain 0.28 a beat and stay at
+  the cap at exactly the rate. After an urgent grant at a fill of 3 the
+  beat lifts the fill to 11, and it is back at 4 after 89.6 cycles, by
+  which time the next visit has refilled the cap.
+* The client's room takes a beat only at a fill of 4 or less, and its
+  ``HIGH_WM`` can only be 4 (above ``LOW_WM``, at most 12 - 8). So every
+  grant that is not urgent is made at a fill of 4, and unless a round
+  start passes before the beat reaches its context (4 of 12.8 cycles),
+  the beat arrives at ``HIGH_WM`` and every Idle between its packets is
+  deleted.
+* Take T as the client's fill plus its source backlog, in blocks (rounds
+  for one slot). At exactly the rate T only changes by deletion (down)
+  and insertion (up). An urgent grant at 3 has a full beat when T is 11
+  or more, a grant at 4 when T is 12 or more. A beat with d Idle blocks
+  deleted leaves T at 12 - d, so for d of 2 the urgent grant at 3 carries
+  nothing and for d of 3 the source next holds eight blocks at a fill of
+  1, which is what seed 16 showed.
+
+Neither the tokens nor the fill tell a source that is faster than its
+slot. Both see grants at the reader's pace, and a +100 ppm one-slot source
+gains one round of T in 10,000 blocks, 128,000 cycles. The only sign is a
+full beat at a grant at 4, which a source at its rate also has once an
+insertion or its start has put T at 12. The deletion itself is what
+overshoots: a surplus of one or two rounds is taken back as all the Idle
+blocks of a beat, up to eight rounds for a one-slot client. We leave the
+Deletion rule as the specification gives it.
+
+First attempt (``runs/grant_rules/one_slot_cap.diff``): a one-slot client that
+is not behind is never ready as owner or token holder, only as an urgent
+client. The calendar-rate phase then loses no data in any of the 50
+runs, but every ``workload`` run fails on a one-slot client's source
+backlog in the main window (seed 1, client 3: 26 blocks against 18, with
+10 Idle blocks inserted, against 15 with form C). Without grants at 4,
+insertions raise T and nothing lowers it again, so the backlog climbs by
+a block or two at each insertion. For the same reason a fast one-slot
+source would back up without bound. The ``ppm`` run does not show this,
+because its fast client has 20 slots.
+
+.. list-table:: Seeds 1 to 50, sweep build
+   :header-rows: 1
+
+   * - Rule
+     - ``workload`` passing
+     - ``200g`` passing
+     - Runs with an error block
+     - One-slot error runs
+     - Runs with a one-slot client over its bound
+     - 16-slot clients over their bound
+     - Client blocks (Gb/s, mean)
+   * - form C
+     - 15
+     - 49
+     - 12
+     - 11
+     - 22
+     - 6
+     - 407.60
+   * - one-slot clients by fill only
+     - 0
+     - 47
+     - 3
+     - 1
+     - 50
+     - 12
+     - 407.90
+   * - granted by a token once after each insertion
+     - 0
+     - 47
+     - 2
+     - 0
+     - 50
+     - 13
+     - 407.84
+
+With the first attempt the three error runs are the final drains of ``200g``
+seeds 1 and 26 (clients of 4 and 5 slots) and of ``workload`` seed 21
+(client 15, one slot), none in the calendar-rate phase. The calendar-rate
+window still deletes 124 Idle blocks a run on average (163 with form C),
+from the clients of more than one slot.
+
+The sign-off bench check of the first attempt fails three runs. ``workload``
+stops on the one-slot backlog above, ``200g`` sends an error block of
+client 10 in its final drain, and ``greedy`` finds no Idle deleted for its
+greedy one-slot client above its high watermark. That client is the
+fast source of the bench, and it needs the grants at 4 that the attempt
+takes away.
+
+Second attempt (``runs/grant_rules/one_slot_insertion.diff``): the rate
+adapter reports each beat that the Insertion rule moved on, and a one-slot
+client that is not behind is granted by a token, with its tokens at the
+cap, only once after such a beat. A grant at 4 should then take back only
+what an insertion put in. No ``workload`` run loses data, and the two
+error runs are the final drains of ``200g`` seeds 1 and 26 as with the
+first attempt, but every ``workload`` run still fails on a one-slot
+backlog. Seed 1 gives the same figures as the first attempt (client 3,
+26 blocks against 18 after 10 inserted Idle blocks), so the grant after
+an insertion seldom comes in the main window, and the source's start
+lead and a fast source's surplus are never taken back either. Its
+sign-off bench check fails the same three runs as the first attempt's,
+``greedy`` included.
+
+The RTL keeps form C. Neither attempt is a mend, since both trade the
+data loss of the calendar-rate phase for one-slot source backlogs over
+their bound that nothing lowers again.
+
+A bench phase of one-slot clients at their rate with blocks in hand, for
+``one_client``, shows the cause directly. Three one-slot clients send
+short packets in beats of eight at exactly their rate from sources that
+start with 20 blocks. With form C the window of 2,000 cycles deletes 9
+Idle blocks, with either attempt none. The phase adds about 11,400 cycles to
+``one_client`` (21,672 against about 10,240), most of them the calendar
+writes, their settling time and the drain. It checks that no Idle block
+of those clients is deleted, which the Deletion rule as specified does
+not promise, so it is not in the sign-off bench. It is kept as
+``runs/grant_rules/one_slot_phase.diff``, and the two attempts as diffs
+of ``rtl/`` against the RTL of ``d7733f9``. The data loss that it
+precedes shows in the sweep (``make sweep``).
+
+Not run or not checked: synthesis of either attempt, ``make eco-compare``,
+the grant ledger of the cases above, seeds 51 to 100, the 24-client full
+calendar and the ``NUM_CLIENTS`` 48 throughput cases, mutants, coverage
+and gate-level runs. No bench phase has a one-slot source faster than its
+slot by a FlexE offset, so the fast case was judged by ``greedy`` alone.
