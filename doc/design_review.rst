@@ -389,9 +389,23 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        Grants that carry no beat take the cycles that the 40-slot client
        needs. A choice that serves first the clients whose last beat was
        full passes that phase but not ``workload`` and is not taken (run
-       record Grant choice by the last beat).
+       record Grant choice by the last beat). From ``d7733f9`` a client is
+       short after a grant whose beat is short or missing and unused after
+       one without a beat. Short owners and unused urgent clients at a fill
+       of 3 give way to clients with a full beat, and token holders that
+       are not short and fitted a cycle before come first (run record Grant
+       derivation, Clients short of a beat). ``workload`` passes with seed
+       1 (client 0 at 24,961 of 24,999 blocks, 406.11 Gb/s of client blocks
+       against the goal's 412.0), and in the calendar-rate phase the
+       40-slot client keeps its rate. R21 stays open. A one-slot client at
+       exactly its rate reaches its token cap, is granted at a fill of 4,
+       loses Idle blocks to the Deletion rule and then lacks a full beat at
+       its urgent grants, so it is marked behind in some sweep seeds. Two
+       rules that stop those grants leave one-slot backlogs over their bound
+       and are not taken (run record Grant derivation, One-slot clients
+       granted at their token cap).
      - ``workload`` with its calendar-rate phase, and ``200g``, seeds 1 to
-       100 outside sign-off; the grant model; the grant ledger (``make
+       100 (``make sweep``); the grant model; the grant ledger (``make
        grant-ledger``)
    * - R22
      - The starvation bar in the RTL starts two cycles after the starving

@@ -520,11 +520,23 @@ Rule. From these:
   urgent client is granted again only once its last beat has moved its
   fill.
 * A one-slot client that is not behind is granted by a token only with
-  its tokens at the cap. It spends a token with each urgent grant, so it
-  reaches the cap only when its fill calls for fewer grants than its
-  visits give, that is when its source is faster than its slot. That grant
-  arrives at a fill of 4, and its Idle blocks between packets are deleted,
-  as the rate adaptation intends.
+  its tokens at the cap. It spends a token with each urgent grant, but its
+  visits give 1.28 tokens for each beat at its rate, so it reaches the cap
+  with a faster source and at exactly its rate as well. That grant
+  arrives at a fill of 4, and its Idle blocks between packets are
+  deleted. For a faster source this is the rate adaptation. At exactly
+  the rate the deleted blocks leave the source short of a full beat at
+  its next urgent grants, which is open (design review R21).
+* A grant whose beat is short or missing marks its client short until a
+  grant carries eight blocks, and one without a beat marks it unused
+  until a grant carries any. Tokens come at 1.28 times the calendar rate,
+  so a source at its rate has no full beat at about a fifth of its
+  grants, and those grants take cycles that clients with a full beat
+  need. A short owner gives way to a token candidate that is not short,
+  an unused urgent client at a fill of 3 that is not heavy gives way to an
+  owner or token candidate that is not short, and the token candidates
+  that are not short and fitted after one more drain in the cycle before
+  come first (interface specification, Client bus).
 * The grant of a cycle goes to the first of these candidates that fits:
   two urgent clients, then the owner of the pointer's position (near a
   switch the owners in both calendars), then the next two clients in turn
