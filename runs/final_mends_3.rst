@@ -71,3 +71,9 @@ against 8.7 um before. Before its timing ECO the sequencer's
 ``target_after`` missed by 1,059 ps at 127 endpoints, and the repair
 inserted 244 buffers, resized 135 cells and moved 7, within the 300 that
 the revision's limits allow. Its final setup margin in the flow is 2.1 ps.
+
+That patch is also wrong. The revision's sign-off run without the timing
+audit and the flow's own equivalence job of its routed netlist found the
+next state of ``switch_delay`` different from the revision's RTL (run
+record First whole sign-off runs, Twelfth run), so the second revision is
+not deliverable on this base.

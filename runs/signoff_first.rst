@@ -661,3 +661,88 @@ ps), on the same paths. The revision's bench fails on ``workload`` and
 and on both netlists. The own checks of both revisions passed except the
 listed latency, ``peak_writes`` (200G seed 7) and sweep (79 of 200)
 misses, so ``make signoff`` ended with a failure, after 2 h 41 min.
+
+Twelfth run: the grant order and restart-jump mends
+---------------------------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` was started in a clean checkout
+of ``5871dca`` with an empty build folder and a copy of the locked limits
+beside it. It built both revisions to GDS and views (``final_mends_3``)
+and made the base's whole run with 8 jobs:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 204 s
+   PASS  coverage     3 of 3 items passed, 282 s
+   PASS  gatesim      24 of 24 items passed, 1726 s
+   PASS  power        4 of 4 items passed, 1765 s
+   PASS  ir           2 of 2 items passed, 2233 s
+   OPEN  mutants      0 of 2 items passed, 3282 s
+   PASS  sdc          21 of 21 items passed, 7373 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF OPEN olbia_fxs (not signed off): 26 passed; open: mutants,
+     goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every layout, logic and timing check passed, and with ``workload`` and
+``greedy`` passing, the bench, coverage (99.1% of lines, 98.4% of
+branches), the gate-level runs from all four starts on both netlists,
+power (117.2 mW at SS on the ``workload`` activity) and static IR drop
+(1.62% VDD, 1.23% VSS) were judged for the first time on a layout of the
+full grant rule. Setup slack is +14.3 ps at SS, from the owner's hit
+register of the grant choice to the rate adapter's ``view_peak``, and
+hold slack +9.9 ps at FF. The mutants check caught 19 of 30 (13 of 20 in
+control logic), and the throughput goal read 406.11 Gb/s against 412.0.
+The bench's twelve runs took 47 s. With ``--record`` the run wrote its
+figures to ``runs/signoff.csv`` (wire length 1.556 million um, 133,882
+synthesized cells). Its rows of the revision are still those of the
+second whole run of the revision, on ``final_mends_2``.
+
+The timing audit's port traces took 123 minutes against 85 in the
+eleventh run, on a netlist 7% larger, with the run's mutants check beside it and,
+in its last half hour, the own checks. The revision's whole run would then have ended
+after the time this stop had, so ``make signoff`` was stopped two minutes
+into it. The revision was run with the same variables and every check
+but the four of the timing audit (``clocks``, ``sdc``, ``constrained``,
+``exceptions``), and every own check of both revisions ran by hand with
+the targets that ``make signoff`` names, on the same build.
+
+The revision's run without the timing audit, in the same build folder:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 596 s
+   PASS  bench        16 of 16 items passed, 316 s
+   FAIL  equiv        5 of 6 items passed, 1088 s
+           fail registers: 1 of 25946 registers' next states differ from
+           the synthesised netlist: u_csr.switch_delay
+   FAIL  gatesim      21 of 24 items passed, 1460 s
+           fail final/test=delayed: register 020 reads 00000032, want 00000072
+   FAIL  rtl          5 of 6 items passed, 2889 s
+   OPEN  mutants      0 of 2 items passed
+   SIGNOFF FAIL olbia_fxs_eco
+
+The frozen check found no change of ports, pins, pin order, outline or
+clock tree, with 79 cells moved against the 300 allowed. Setup slack is
++9.2 ps at SS, into the grant choice's ``hit_k2``, and hold slack +9.9 ps
+at FF. Power (117.3 mW) and IR drop (1.62% VDD) pass as in the base. The
+mutants check caught 19 of 30 and 14 of 20 in control logic.
+
+The layout ECO is wrong on this base. The patch is cut between the two
+synthesized netlists, and each net of a changed sink is traced back to a
+base net of the same structure or of the same simulated values. One of
+those matches in the logic of ``switch_delay``, the register behind bit 6
+of register 020, is not equal to the revision's net, so the final netlist
+reads that bit as 0 where the RTL and the synthesized netlist give 1. The
+flow's own equivalence job of the routed netlist against the patched RTL
+found the differing points (``apb_prdata[6]`` among them) and ended
+INCONCLUSIVE, and ``make eco-equivalence`` failed, but the ECO build does
+not stop on it. The patch was not cut again (another pattern seed, or
+matches by structure only, were not tried), so the revision is not
+deliverable on ``final_mends_3``.
+
+The own checks of both revisions, run by hand in 78 minutes, passed
+except ``peak_writes`` (3 of 16 seeds, a dropped tail that the bench
+reports as never sent), the sweep (127 of 200) and the routed
+equivalence job of the revision above. ``make eco-compare`` found the PCS
+output of both revisions' RTL equal in all twelve runs.
