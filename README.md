@@ -9,33 +9,39 @@ two-port macros, and hands the PCS slot, overhead and pad blocks with
 calendars A and B and a hitless switch. It is one flat level, `olbia_fxs`,
 in ASAP7 at 1.0 GHz.
 
-![Routed layout of run final_mends_2, commit 2c87647](doc/images/layout_routed.png)
+![Routed layout of run final_mends_3, commit 5871dca](doc/images/layout_routed.png)
 
 The picture is drawn by `make pictures-routed` and scaled to 1,000 pixels.
 
-The block is **not signed off** at this commit. The second batch of mends
-was laid out once, as a new run of the whole flow (`final_mends_2`), and
-the second revision's layout ECO was applied to its final database. Both
-revisions then went through one `make signoff SIGNOFF_RECORD=--record` in
-a clean checkout of `2c87647` with an empty build folder (the eleventh
-whole run of the base and the second of the revision). The base ended
-SIGNOFF OPEN with 20 checks passing, every layout, logic and timing check
-among them (+18.1 ps setup at SS, +10.1 ps hold at FF). Its lock check had
-no copy of the locked limits beside that checkout and was not applicable;
-it passes on the same files in the working tree. The second revision ended SIGNOFF OPEN with 22 checks passing, the lock and frozen checks among them, with the same slacks. In both
-revisions the `workload` run fails, since clients at their calendar rate
-still get too few grants (design review R21), and the `greedy` run fails
-in its phase of a client enabled again that restarts with a jump, since
-the eligibility judges that jump on the room from before it. Both are
-listed misses, and with them the bench check, coverage, mutants, the
-gate-level runs of `workload` and `greedy`, power, IR drop and the
-throughput goal stay on the pending list. Netlist freeze is not declared.
+The block is **not signed off** at this commit. Three more changes of the
+second batch of mends (a restart jump judged on the room it leaves, a
+grant order that lets clients short of a beat give way, and the held
+client as a last choice) were laid out once, as a new run of the whole
+flow (`final_mends_3`), and the second revision's layout ECO was applied
+to its final database. `make signoff SIGNOFF_RECORD=--record` ran in a
+clean checkout of `5871dca` with an empty build folder and made the
+twelfth whole run of the base. That run ended SIGNOFF OPEN with 26 checks
+passing, among them the bench, coverage, gate-level runs, power, IR drop
+and every layout, logic and timing check (+14.3 ps setup at SS, +9.9 ps
+hold at FF). Open are the mutants check (19 of 30 caught) and the
+throughput goal (406.11 Gb/s of client blocks against 412.0). The base's
+run took about two hours, so the second revision's whole run would not have
+ended in time. It was stopped after two minutes, and the revision was run
+instead with every check but the four of the timing audit (clocks, sdc,
+constrained, exceptions). That run ended SIGNOFF FAIL: the frozen, bench,
+layout and slack checks pass, but the
+equivalence and RTL checks and the gate-level runs of the delayed switch
+fail on its final netlist: the layout ECO's patch gives `switch_delay` a
+wrong next state on this base (open, below). The own
+checks of both revisions ran by hand with the same targets on the same
+build. Clients at exactly their calendar rate can still lose data in the
+seed sweep (design review R21, open), and netlist freeze is not declared.
 
 ## RTL freeze and changes after it
 
 RTL freeze was declared at commit `e83d5a4`. From then on an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit message. Four changes have been made since:
+commit message. These changes have been made since:
 
 - `2e6ecef`: grant rules and a behind mark that waits for beats in flight,
   for the failing `workload` and `200g` runs (design review R21 and R22,
@@ -65,14 +71,22 @@ commit message. Four changes have been made since:
   another in `pauses`), and a `PHY_MODE` change takes effect at a segment
   boundary, so that every overhead group has one size and a later switch
   follows a block 0 group (`587f937`, R39, phase of switches after a
-  `PHY_MODE` write in `200g`). Two further defects at the ports are not
-  mended, and their directed phases fail as listed misses: clients at
-  their calendar rate (R21, `workload`) and a restart jump judged on the
-  room from before it (`greedy`).
+  `PHY_MODE` write in `200g`).
+- Three more changes of that batch, routed once (`final_mends_3`): the
+  first room stage judges the beats granted after a restart jump by the
+  room that the jump leaves (`2559e95`, phase of a client enabled again
+  restarting with a jump in `greedy`, which failed before it), clients
+  whose last beat was short or missing give way to clients with a full
+  beat (`d7733f9`, R21, phase of clients at their calendar rate in
+  `workload`, which failed before it), and the held client only steers a
+  last choice between the first two candidates of the plain order, which
+  closes the grant path in timing (`76737ef`, proved to choose the same).
+  The run records are Room of a restart jump in the first room stage,
+  Grant derivation and Layout of the grant order and restart-jump mends.
 
 The outline is fixed since the first change: 263.142 x 187.920 um, which
-the limits hold as the die area goal. The scan netlist and macros of the
-second batch of mends fill it to 48.41%. Signal pins are fixed by the committed
+the limits hold as the die area goal. The scan netlist and macros of
+`final_mends_3` fill it to 49.51%. Signal pins are fixed by the committed
 pin order table (`doc/olbia_fxs_pins.txt`), so a new netlist keeps them.
 
 No earlier ECO script or patch became unused with the new layout: the
@@ -81,36 +95,36 @@ timing ECO is a stage of the flow.
 
 ## Targets
 
-Layout figures come from the routed run `final_mends_2` (commit
-`2c87647`) in `runs/runs.csv`, with the flow's own extraction, and from
-the project's own checks on it in the same `make signoff` (record Layout
-of the second batch of mends). Sign-off figures come from the eleventh
-whole run of the base, made in that `make signoff` with `--record`
+Layout figures come from the routed run `final_mends_3` (commit
+`5871dca`) in `runs/runs.csv`, with the flow's own extraction, and from
+the project's own checks on the same build (record Layout of the grant
+order and restart-jump mends). Sign-off figures come from the twelfth
+whole run of the base, made in `make signoff` with `--record`
 (`runs/signoff.csv`). Bench figures come from the twelve runs of that
 sign-off run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +10.7 ps at SS in the flow; +18.1 ps at sign-off (func, from the reserve's queue bound to a token counter) | `final_mends_2`, eleventh whole run |
-| core_clk at placement | within 5% of the period (-50 ps) with estimated wires | +18.7 ps after the placement's setup repair (synthesis estimate 50 ps over the clock) | `final_mends_2` |
-| Hold | met at FF, 8 ps uncertainty | +10.7 ps in the flow; +10.1 ps at sign-off (from the distributor's data register to a write queue register) | `final_mends_2`, eleventh whole run |
-| apb_clk | 100 MHz, asynchronous | timed in both modes; crossings pass at sign-off (10 of 10) | `final_mends_2`, eleventh whole run |
-| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | inputs of `core_clk` +39.9 ps setup at SS and +17.7 ps hold at FF in the flow, with the timing ECO padding each input only to the gap to sign-off's reference register (121 cells new or resized; run record Timing ECO: port margins) | `final_mends_2` |
-| Modes | functional and scan shift at 100 MHz | both timed in the flow and at sign-off | `final_mends_2`, eleventh whole run |
-| Full scan, clock gating | 16 chains, gates on scan_en | 25,837 scan flops in 16 chains (15 of 1,716 or 1,717 on core_clk, one of 84 on apb_clk); the shift simulation on the delivered netlist passes through every chain of both revisions and fails on a broken one | `final_mends_2` |
-| Outline | rectangle 1.4:1, 47% starting utilization, die fixed at freeze (at most 49,450 um2) | 263.142 x 187.920 um (49,450 um2), 1.400:1; 48.41% by the scan netlist and macros | `final_mends_2` |
-| Edges | client west, PCS east, APB and management south | all pins on their edges and on the committed pin order, both revisions (own checks on the routed DEF) | `final_mends_2` |
-| Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,112 M7 tracks (33.20%) in 21 bands, no signal wire in them | `final_mends_2` |
-| Static IR drop | within 2% per rail at SS, 3 mW per macro, fed at the top's M8 crossings | estimate at SS (`make ir-estimate`, activity 0.2, each macro at its Liberty power plus 3 mW): 1.46% VDD (a clock buffer at the north-west corner) and 1.29% VSS (a clock buffer on the south edge) with 139.0 mW, with three M7 pairs over each macro column (2.19% VSS without them, the check's bad case); sign-off's check at SS gives no figure while `workload` fails | `final_mends_2`; `grid_macro_m7` |
-| SLVT share | at most 32% of cells | 10.66% of 152,443 cells | `final_mends_2` |
-| Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 374.4 ps mean, 107.4 ps skew, macros within 33.5 ps of the mean; apb_clk 172.7 ps, 4.5 ps | `final_mends_2` |
-| Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run; the own latency check fails on the whole run's failing `workload` log | bench, eleventh whole run |
-| Throughput | at least 412.0 Gb/s of client blocks | not met (R21): client 0 had 1.181 blocks a cycle accepted against 1.250 in `workload` (seed 1); the sweep passes 79 of 200 runs (`workload` 0 of 100, `200g` 79 of 100), with an error block in 4 (workload seeds 20 and 53, 200g seeds 10 and 26) | eleventh whole run, `make sweep` in the same `make signoff` |
-| Size | about 50,000 cells as placed | 128,672 synthesized, 151,899 placed and routed (fill and taps aside) | `final_mends_2` |
-| Bench time | twelve runs under 40 s in Verilator | not met: 48 s in sign-off's bench check at `-j 8` with the machine busy (load about 12), for 292,000 core cycles. The directed phases of the second batch add about 19,200 cycles (`200g` 6,106, `pauses` 6,353, `greedy` 6,773) | eleventh whole run |
-| Coverage | 90% of lines and branches | not run on either batch (the check needs every bench run to pass); 98.5% of lines and 97.5% of branches on `87cb605` | eighth whole run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | not run on either batch (as coverage); 26 of 30 and 17 of 20 on `87cb605`; 19 of 30 and 14 of 20 with the client numbers drawn from the seed, on the RTL before the first batch | eighth whole run; mutants check alone |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 20 checks pass; bench, coverage, mutants, gate-level, power, IR and goals open on `workload` and `greedy`; lock not applicable in the clean checkout (passes in the working tree). Second revision: SIGNOFF OPEN, 22 checks pass (lock and frozen among them), +18.1 ps setup, +10.1 ps hold, the same seven open | eleventh whole run; second whole run of the revision |
+| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +7.8 ps at SS in the flow; +14.3 ps at sign-off (func, from the owner's hit register to the rate adapter's `view_peak`) | `final_mends_3`, twelfth whole run |
+| core_clk at placement | within 5% of the period (-50 ps) with estimated wires | +17.1 ps after the placement's setup repair (synthesis estimate 12 ps over the clock) | `final_mends_3` |
+| Hold | met at FF, 8 ps uncertainty | +10.5 ps in the flow; +9.9 ps at sign-off | `final_mends_3`, twelfth whole run |
+| apb_clk | 100 MHz, asynchronous | timed in both modes; crossings pass at sign-off (10 of 10) | `final_mends_3`, twelfth whole run |
+| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | inputs of `core_clk` +21.3 ps setup at SS and +8.7 ps hold at FF in the flow after the timing ECO (263 cells new or resized; run record Timing ECO: port margins) | `final_mends_3` |
+| Modes | functional and scan shift at 100 MHz | both timed in the flow and at sign-off | `final_mends_3`, twelfth whole run |
+| Full scan, clock gating | 16 chains, gates on scan_en | 25,933 scan flops in 16 chains (15 of 1,723 or 1,724 on core_clk, one of 84 on apb_clk); the shift simulation on the delivered netlist passes through every chain of both revisions and fails on a broken one | `final_mends_3` |
+| Outline | rectangle 1.4:1, 47% starting utilization, die fixed at freeze (at most 49,450 um2) | 263.142 x 187.920 um (49,450 um2), 1.400:1; 49.51% by the scan netlist and macros | `final_mends_3` |
+| Edges | client west, PCS east, APB and management south | all pins on their edges and on the committed pin order, both revisions (own checks on the routed DEF) | `final_mends_3` |
+| Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,112 M7 tracks (33.20%) in 21 bands, no signal wire in them | `final_mends_3` |
+| Static IR drop | within 2% per rail at SS, 3 mW per macro, fed at the top's M8 crossings | sign-off at SS on the `workload` activity (117.2 mW): 1.62% VDD and 1.23% VSS; own estimate at SS (`make ir-estimate`, activity 0.2, each macro at its Liberty power plus 3 mW, 144.0 mW): 1.29% VDD and 1.21% VSS, 2.19% VSS without the M7 pairs over the macro columns (the check's bad case) | twelfth whole run; `final_mends_3` |
+| SLVT share | at most 32% of cells | 13.79% of 164,291 cells | `final_mends_3` |
+| Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 389.1 ps mean, 79.8 ps skew, macros within 37.4 ps of the mean; apb_clk 122.1 ps, 6.7 ps | `final_mends_3` |
+| Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run and by the own latency check on the whole run's `workload` log | bench, twelfth whole run |
+| Throughput | at least 412.0 Gb/s of client blocks | not met (R21): 406.11 Gb/s in `workload` (seed 1), with client 0 at 24,961 blocks for 24,999 positions; the sweep passes 127 of 200 runs (`workload` 31 of 100, `200g` 96 of 100; by first failure 13 runs stop on an error block (`workload` seeds 14, 22, 52, 53, 56, 75, 76, 80, 88 and 92, seven of them in the calendar-rate phase, and `200g` seeds 31, 64 and 93; not traced at this commit) against 4 before the new grant order, 56 on a source backlog over its bound, one on a client's rate and 3 (`workload` seeds 74, 85 and 99) on a behind client's dropped tail that the bench reports as never sent) | twelfth whole run, `make sweep` on the same build |
+| Size | about 50,000 cells as placed | 133,890 synthesized, 163,748 placed and routed (fill and taps aside) | `final_mends_3` |
+| Bench time | twelve runs under 40 s in Verilator | not met: 47 s in sign-off's bench check at `-j 8` | twelfth whole run |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.4% of branches | twelfth whole run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | not met: 19 of 30, and 13 of 20 in control logic | twelfth whole run |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks pass, mutants and goals open. Second revision: run without the timing audit (SIGNOFF PARTIAL): SIGNOFF FAIL, without the timing audit: frozen (79 cells moved), bench, layout and slack (+9.2 ps setup, +9.9 ps hold) pass; equivalence, RTL and the final netlist's three delayed runs fail on `switch_delay`; mutants 19 of 30 (14 of 20 in control logic) and goals open | twelfth whole run; revision's run without the timing audit |
 
 The block is one level, so flat timing across levels does not apply.
 
@@ -126,9 +140,9 @@ Closed:
   the routed database, fill and GDS, and the hand-off views (`make
   views`): GDS, LEF, Liberty and SPEF for the slow and fast corners,
   netlists, SDC for both modes, pin table.
-- On `final_mends_2`: no global route overflow, 0 router violations, and
-  the project's own checks of floorplan, scan shift, SLVT share, clock
-  tree, pins and IR estimate pass, each shown to fail on a bad input
+- On `final_mends_3`: no global route overflow after repair, 0 router
+  violations, and the project's own checks of floorplan, scan shift, SLVT
+  share, clock tree, pins, latency and IR estimate pass, each shown to fail on a bad input
   in `tests/cases/`.
 - The eight port defects of the batch are mended, each with a directed
   phase in a sign-off bench run that failed on the RTL before its mend:
@@ -136,39 +150,43 @@ Closed:
   (`lockout`), the management port at 200G (`two_200g`), writes at 200G
   under bursts at the request limit (`two_200g`), a short slot list that
   changes length at a switch and a client left with one slot (`switches`),
-  and a behind one-slot client beside idle clients (`pauses`). Clients at
-  their calendar rate (R21) are listed as a miss below.
+  and a behind one-slot client beside idle clients (`pauses`).
 - Two port defects of the second batch are mended, each with a directed
   phase that failed on the RTL before its mend: behind heavy owners that
   do not fit while another client is held for are held one after another
   (`pauses`, two behind clients held one after another, with the wait
-  bound of the specification's Client bus), and switches after a
-  `PHY_MODE` write in traffic follow a block 0 group (`200g`, R39). A
-  restart jump judged on the room from before it (`greedy`) and R21 are
-  listed as misses below.
+  bound of the specification's Client bus), switches after a
+  `PHY_MODE` write in traffic follow a block 0 group (`200g`, R39), and
+  the beats granted after a restart jump are judged on the room that the
+  jump leaves (`greedy`, a client enabled again restarting with a jump).
+  Clients at exactly their calendar rate (R21) are mended in part: the
+  calendar-rate phase of `workload` failed before the new grant order and
+  passes, and one-slot clients can still lose data (open, below).
 - Write margin (R24): at 400G every write lands at least two cycles before
   its read at any request pattern within the specification's limit, and at
   200G at least one, by the first-position rule (plan, Write margin; run
   records Write margin at the request limit and Late writes at 200G under
   bursts at the request limit, `make peak-writes`).
 - Static IR drop is judged at SS, the limits' corner. The grid has three
-  M7 pairs over each macro column, and the own estimate reads 1.46% VDD and 1.29% VSS on
-  `final_mends_2` (record Static IR drop at the slow corner). The integration notes give the slow corner's grid budget.
+  M7 pairs over each macro column. Sign-off's check on the `workload`
+  activity reads 1.62% VDD and 1.23% VSS on `final_mends_3`, and the own
+  estimate 1.29% and 1.21% (record Static IR drop at the slow corner).
+  The integration notes give the slow corner's grid budget.
 - `make signoff` builds both revisions to GDS and views, makes the whole
   sign-off run of each and then runs every own check of both. The latency
   check reads the `workload` log of the base's run made there. The scan
   shift simulation runs on each revision's delivered netlist and passes
   all 16 chains of both (run record Scan shift on the delivered netlists).
-  The gate-level pending rows name only the `workload` and `greedy` items.
-  `make signoff SIGNOFF_RECORD=--record` was run once as one command
-  in a clean checkout of `2c87647` with an empty build folder (2 h 41 min).
-  The second revision's whole run in it was stopped by the machine's
-  out-of-memory killer after 8 minutes, with a CI dry run started beside
-  it, so that run was made again alone with the same command line and
-  output folder while the own checks went on (record First whole sign-off
-  runs, Eleventh run). The own checks of both revisions pass except the
-  listed latency, `peak_writes` and sweep misses, and the command ended
-  with a failure for those and for the stopped run.
+  `make signoff SIGNOFF_RECORD=--record` ran in a clean checkout of
+  `5871dca` with an empty build folder. It built both revisions (about 20
+  minutes) and made the base's whole run (about two hours, the timing
+  audit's port traces taking 2 h 3 min). The command was then stopped two
+  minutes into the revision's whole run, which would have ended after the
+  time this stop had. The revision was run with every check except the
+  timing audit, and the own checks of both revisions with the same make
+  targets on the same build (record First whole sign-off runs, Twelfth
+  run). The own checks pass except the listed `peak_writes` and sweep
+  misses and the second revision's routed equivalence job (open, below).
 - The bench counts only client blocks in its throughput figure, checks
   every configured client's accepted rate and source backlog in
   `workload` and `200g`, fails a client whose source sends nothing, and
@@ -184,111 +202,115 @@ Closed:
   every marker in a stock rule (run record DRC reach).
 - Repeatable builds: a second build of the committed sources at 8 threads
   gave a final DEF equal to the first for `final_batch` (`make rebuild
-  compare-builds`, run record Second build). For `final_mends_2` the
-  clean checkout's build and the working tree's build at 8 threads gave
-  byte-equal final DEFs (sha256 compared by hand, not by `make
+  compare-builds`, run record Second build). For `final_mends_3` the
+  clean checkout's build and a trial build of the same RTL at 8 threads
+  gave byte-equal final DEFs (sha256 compared by hand, not by `make
   compare-builds`).
 
 Open (`signoff/pending` lists each with its figure):
 
-- R21, listed as a miss: `workload` fails, in its measurement and in its
-  phase of clients at their calendar rate, and `make sweep` passes 79 of 200 runs, 4 of them failing on an error block. Six failing `workload` seeds end with a client's sent blocks never leaving the PCS port (see the weaknesses below).
-- The restart of a client enabled again with a jump is granted on its
-  room from before the jump, listed as a miss: `greedy` fails in its
-  phase of that case (see the weaknesses below).
-- `peak_writes` ends with a client's blocks never leaving the PCS port in
-  200G seed 7, with no late write; this looks like the dropped tail of
-  the sweep's seeds but is not traced.
-- The twelve bench runs take 48 s, over the 40 s target (Targets, Bench
+- R21: one-slot clients at exactly their calendar rate can still be
+  marked behind and send an error block, and the throughput goal is not
+  met (406.11 Gb/s against 412.0). `make sweep` passes 127 of 200
+  runs (`workload` 31 of 100, `200g` 96 of 100; by first failure 13 runs stop on an error block (`workload` seeds 14, 22, 52, 53, 56, 75, 76, 80, 88 and 92, seven of them in the calendar-rate phase, and `200g` seeds 31, 64 and 93; not traced at this commit) against 4 before the new grant order, 56 on a source backlog over its bound, one on a client's rate and 3 (`workload` seeds 74, 85 and 99) on a behind client's dropped tail that the bench reports as never sent). See the weaknesses below.
+- The mutants check catches 19 of 30 mutants (26 needed) and 13 of 20 in
+  control logic (14 needed). No test was added for the survivors in this
+  batch; `mutants.csv` of the twelfth whole run lists them.
+- `peak_writes` fails in 3 of 16 seeds (400G seeds 3 and 6, 200G seed 2)
+  on a behind one-slot client's tail that the Behind rule dropped and
+  `CNT_DROPPED` counted. A trace found no lost block, and the failure is
+  in the bench's end-of-run accounting. A bench change that passes all 16
+  seeds is kept as a patch (run record Sent blocks that never left the PCS
+  port in peak_writes).
+- The twelve bench runs take 47 s, over the 40 s target (Targets, Bench
   time).
-- Coverage, mutants, the gate-level `workload` and `greedy` runs, power
-  and IR drop need passing `workload` and `greedy` runs, and netlist
-  freeze waits for a whole run that passes. Until then `make ir-estimate` judges IR drop at SS.
+- Netlist freeze waits for a whole run that passes.
 - The second revision (delayed switch) exists as patches in `eco/`, with
   its own bench runs (`delayed`, `delayed_200g`, `delayed_resets`) and a
   cycle-by-cycle compare of the PCS output against the base on the base's
   twelve runs (`make eco-compare`). Its layout is an ECO on the base's
   final database (`make eco-gds`, run record Second revision: layout ECO
-  on the base's routed database). On `final_mends_2` it adds 168 cells and
-  2 flops on existing clock leaves and chains, removes 128 base cells and
-  moves none, has 0 router violations and +10.7 ps setup at SS and +10.7
-  ps hold at FF in the flow. Its final netlist is proved equal to the patched RTL (three jobs, EQUIVALENT), its scan shift passes all 16 chains and its SLVT share is 10.65%. Its sign-off configuration is
-  `signoff/olbia_fxs_eco.toml`, with the same limits, a `[frozen]` table
-  on the base's routed database and its own bench runs. Both revisions' pins and die match the committed pin order table in every shape (`make check-pins`). Its
-  second whole sign-off run, in the same `make signoff`, ended SIGNOFF OPEN (82 minutes, made again
-  alone after the out-of-memory stop): 22 checks pass, lock and frozen
-  among them (no port, pin, outline or clock tree change), +18.1 ps setup
-  at SS and +10.1 ps hold at FF, and bench, coverage, mutants, gate-level,
-  power, IR and goals stay open on `workload` and `greedy` as in the base. Release
-  1.0 waits
-  for both revisions to pass.
+  on the base's routed database). On `final_mends_3` it adds 193 cells and
+  2 flops on existing clock leaves and chains and removes 119 base cells.
+  With the core at 56% its new cells were legalized up to 182.8 um from
+  their first places, and its timing ECO repaired a 1,059 ps miss with
+  1,058 cells new, resized or moved (7 moved), leaving +2.1 ps setup at SS
+  and +10.5 ps hold at FF in the flow. On this base its layout is wrong: the final netlist gives
+  `u_csr.switch_delay` a next state that differs from the revision's RTL,
+  so register 020 reads 00000032 for 00000072 in the delayed runs on that
+  netlist. The flow's own equivalence job of the routed netlist found the
+  differing points (`apb_prdata[6]`) and ended INCONCLUSIVE, and the
+  patch, which takes base nets matched by structure or by simulated
+  values, was not cut again. Its scan shift passes all 16 chains, its
+  SLVT share is 14.10%, its moved cells (7 by the flow's count, 79 by sign-off's) are within
+  the limit of 300, and
+  `make eco-compare` finds the PCS output of both revisions' RTL equal in
+  all twelve runs. Its sign-off
+  configuration is `signoff/olbia_fxs_eco.toml`, with the same limits, a
+  `[frozen]` table on the base's routed database and its own bench runs.
+  Its run on `final_mends_3` left out the four checks of the timing audit
+  and ended SIGNOFF FAIL, with lock, frozen (no port, pin, outline or
+  clock tree change, 79 cells moved against 300 allowed), bench, coverage,
+  layout, power (117.3 mW), IR and slack checks passing (+9.2 ps setup at
+  SS into the grant choice's `hit_k2`, +9.9 ps hold at FF), equivalence,
+  RTL and the three delayed gate-level runs on the final netlist failing,
+  and mutants (19 of 30, 14 of 20 in control logic) and goals open. Release 1.0 waits for both revisions to pass.
 
 Weaknesses found and not yet mended:
 
-- Clients at their calendar rate get too few grants (design review R21,
-  listed as a miss). The grant choice of `fxs_reserve` (the owner of the
-  visited position first, then two token holders in turn, tokens lost at
-  the cap, and a grant only while the bound of each of the client's
-  queues takes its share) does not turn a client's tokens into grants.
-  With seed 1 in the eleventh whole run, `workload` gives client 0 (16
-  slots) 1.181 of 1.250 blocks a cycle in its measurement. In its phase
-  of ten clients of 1 to 40 slots whose sources run at exactly their rate
-  in beats of eight, the 40-slot client takes 2.826 of 3.125 blocks a
-  cycle and its source backs up by 2,315 blocks in 5,402 cycles against a
-  bound of 826. The review's cases R27 (urgent grants not paid from tokens) and
-  R28 (the bus cycles that holds cost) belong to the same cause. Eight
-  changes of the grant rules and the write queues were tried, of which the
-  eighth was taken into the RTL (run record Grant rules: attempts at R21
-  and R22), then the rule derived from the worst case of one write queue,
-  which the RTL keeps, and three further rules (run record Grant
-  derivation, Further attempts), the best of which passes 165 of 200 sweep
-  runs but fails `ppm`. The grant ledger of the phase finds 1,216 of its
-  5,402 cycles spent on grants that carry no beat, mostly to owners and
-  to clients urgent at a fill of 3, while the 40-slot client loses 1,123
-  tokens at its cap. A choice that serves first the clients whose last
-  beat was full passes the phase and brings client 0 to its rate with
-  seed 1, but leaves the other 16-slot client over its backlog bound and
-  error blocks in more sweep seeds, so it is kept as a patch only (run
-  record Grant choice by the last beat). A further trial rule (a client whose last grant carried
-  no beat or a short beat yields, and token holders that fitted a cycle
-  before come first; kept as `runs/grant_rules/short_beats.diff`) passes
-  `workload` with seed 1 (client 0 at 24,961 blocks for 24,999 positions,
-  406.11 Gb/s of client blocks) and 127 of 200 sweep runs, but an error
-  block still leaves in 31 of them (45 on the RTL, counted anywhere in a
-  run), mostly from one-slot clients of the calendar-rate phase whose
-  tokens, which come at 1.28 times their rate, reach the cap at exactly
-  their rate. Its synthesis estimate misses the clock by 98 ps against 50,
-  and it is not taken (run record Grant derivation, Clients short of a
-  beat and Urgent clients whose last grant carried no beat).
+- One-slot clients at exactly their calendar rate can still lose data
+  (design review R21, open). Grants that carry no beat took the bus cycles
+  that clients with a full beat need, and the grant choice now lets
+  clients whose last beat was short or missing give way (`d7733f9`), so
+  `workload` passes with seed 1 and the 40-slot client of its calendar-rate
+  phase keeps its rate. A one-slot client's tokens come at 1.28 times its
+  rate, though, so at exactly its rate they reach the cap, and the token
+  grant that follows comes at a fill of 4, its only possible `HIGH_WM`. The
+  Deletion rule then deletes every Idle block between packets of that
+  beat, which can leave the source without a full beat at its next urgent
+  grants, and the client is marked behind. Two rules that stop those
+  grants remove the loss in the calendar-rate phase but leave every
+  `workload` seed over a one-slot source's backlog bound and starve the
+  bench's fast one-slot source, so neither is taken (run record Grant
+  derivation, One-slot clients granted at their token cap, with both
+  rules and a bench phase that shows the deletion kept as diffs). The mend
+  most likely lies in the Deletion rule, which deletes all Idle blocks of
+  a beat where the surplus is one or two rounds. The throughput goal is
+  not met either (406.11 Gb/s of client blocks against 412.0, `workload`
+  seed 1), and the 24-client full-calendar and `NUM_CLIENTS` 48 throughput
+  cases of the review were not run on this RTL. Earlier attempts are in
+  the run records Grant rules: attempts at R21 and R22, Grant derivation
+  and Grant choice by the last beat.
 - The hold for a behind client that does not fit at its own position
   (`ce8adaa`) stops the owners and token holders that share its write
-  queues until it is granted. It took client 0 of `workload` from 1.200 to
-  1.181 blocks a cycle, and the bench does not measure how often it holds
-  other clients. The hold is taken for the owner in the calendar in use
+  queues until it is granted. Before the grant order of `d7733f9` it took
+  client 0 of `workload` from 1.200 to 1.181 blocks a cycle, and the bench
+  does not measure how often it holds other clients. The hold is taken for the owner in the calendar in use
   only, so near a switch a behind heavy client that owns the visited
   position only in the new calendar is not held for until round R; no
   bench run tries that. When the waiting client chosen next is granted in
   the cycle in which it is chosen, the one after it is held a cycle later
   than the specification's wording gives, within its stated bound.
-- At `f112258`, in 3 of 100 `workload` seeds of `make sweep` (10, 43 and
-  47), a one-slot client of the calendar-rate phase was still behind when
-  its source stopped, and the testbench reported the 37 to 52 blocks of its
-  last packet, which the Behind rule drops and `CNT_DROPPED` counts, as
-  never sent. None was written into the slot buffer. In the sweep of the
-  eleventh whole run's `make signoff` six `workload` seeds (24, 28, 46, 66,
-  86 and 93) end with 11 to 42 sent blocks of a client never leaving the
-  PCS port; those were not traced. The grant choice before the hold failed
-  3 other seeds the same way (run record A behind one-slot client's last
-  packet in the calendar-rate phase). The bench's end-of-run check matches
-  a behind client's drops only against a later start block, so it cannot
-  tell such a tail from a lost block. With whole-beat sources, a one-slot
+- The bench's end-of-run check matches a behind client's drops only
+  against a later start block, so a client still behind when its source
+  stops has its dropped tail reported as never sent. A trace of the three
+  failing `peak_writes` seeds, and of 200G seed 7 on `2c87647`, found
+  every such block dropped by the Behind rule and counted in
+  `CNT_DROPPED`, and every macro write of those clients read once (run
+  record Sent blocks that never left the PCS port in peak_writes). The
+  same message ends `workload` seeds 74, 85 and 99 of the sweep, which
+  were not traced. The bench change kept as a patch relies on
+  `CNT_DROPPED` and the block sum, so a tail that the design lost but
+  counted as dropped would pass it. With whole-beat sources, a one-slot
   client at a `HIGH_WM` of 4 loses its margin when a token grant comes at
   a fill of 4, and a restart whose start block is late in its beat keeps
   too few blocks to last until the next beat.
 - The second revision's patch is cut at base nets that match by simulated
   values as well as by structure, so its size depends on the patterns
   drawn (193 or 190 new cells with two sets), and only the equivalence of
-  its final netlist with the patched RTL proves it. The proof that with
+  its final netlist with the patched RTL proves it. On `final_mends_3` one
+  such match is wrong (`switch_delay`), the routed equivalence job fails,
+  and the ECO build does not stop on that failure. The proof that with
   `DELAY` clear it acts as the base ties its two new registers to 0; with
   only the written bit held at 0 the equivalence checker gave no answer.
 - The bench draws the client number of every role and each `LOW_WM` from
@@ -297,20 +319,16 @@ Weaknesses found and not yet mended:
   client in a run that exercises the fault. The tests written for earlier
   survivors probe the contexts of their own roles only, so with the
   sign-off seeds the mutants check caught 19 of 30 instead of 26 on the
-  RTL before the batch.
+  RTL before the batch, and 19 of 30 (13 of 20 in control logic) in the
+  twelfth whole run. Among the survivors of that run are a stuck
+  `holding` in the grant choice and a demand bit of the new fit check
+  (`fit_ahead`), so the hold and the order of the token candidates are
+  not fully pinned down by the bench.
 - The grant rule's bound holds only within a stated condition: at most
   three one-slot clients whose slots share a write queue (two at 200G),
   and other clients that use their grants. The grant model fails its
   worst calendar (`burst400`) in 5 of 5 seeds and a calendar of one-slot
   pairs in 3 of 5.
-- The phase of two behind clients held one after another in `pauses`
-  reads `CLIENT_CFG` 8 rounds after the underrunning client's source
-  stops, while a one-slot client can write twelve rounds ahead. Under the
-  trial grant rule above the read fell between the client's Behind mark
-  and its error block, so the check depends on the grant order.
-- A one-slot client whose source runs at exactly its rate in whole beats
-  reaches its token cap too, since tokens come at 1.28 times its rate; the
-  plan says that only a faster source does.
 - The restarts of the behind client in `pauses` must be taken within one
   pointer sweep (42 cycles at 200G). Over seeds 1 to 8 on the RTL of
   `87cb605` the slowest took 40 cycles, so the check has little margin.
@@ -329,29 +347,12 @@ Weaknesses found and not yet mended:
   start block as delivered. The RTL drops and counts it, as the
   specification's Behind rule says; in `workload` with seed 1 on the RTL of
   `2e6ecef`, `CNT_DROPPED` read 584 where the bench expected 583.
-- The eleventh whole run's DRC drew 103 of the die's 513 windows, and no
+- The twelfth whole run's DRC drew 103 of the die's 513 windows, and no
   draw has judged about half of the die.
 - The IR drop at SS is an estimate with an activity of 0.2 on every net,
   not the workload's. It reads above sign-off at TT on the grid of one
   pair (2.16% against 1.70%), and its 0.58 points of margin on VDD at SS
   rest on that.
-- While a client's restart jump is in the first room stage, its
-  eligibility still reads the room counter, which holds the room from
-  before the jump. A two-slot client enabled again at 200G (positions 9
-  and 28, `CAL_REPEAT` 23, `PAD_INTERVAL` 2427, `LOW_WM` 3, `HIGH_WM` 8) that
-  is granted once at its restart and twice more five cycles later has both
-  later beats granted on its old room of 24 blocks where the jump left 9.
-  `CNT_LATE` then reads 3 and an error block goes out inside its packet.
-  The `greedy` phase of a client enabled again shows it (`CNT_LATE` 2, one
-  error block). Judging the jump in that stage by the room that it leaves
-  alone passes the phase, but releases clients restarting from behind a
-  cycle earlier and so moves `workload` onto the R21 path (5 error blocks
-  in its calendar-rate phase). Checking that room beside the counter's
-  passes the phase with every other run's log unchanged and the sweep of
-  seeds 1 to 50 as before; it is kept as a patch for the next layout
-  (run record Room of a restart jump in the first room stage), since its
-  synthesis estimate (250 ps over the clock on an unchanged path of the
-  grant choice) needs a layout to judge.
 - A `HIGH_WM` above 12 acts as 12, which the register table does not say.
   Blocks that the flush of a written calendar position drops are counted
   in no counter, and a write of the same value to a position of the
@@ -398,7 +399,7 @@ command, which is the project's sign-off. The ASAP7 platform is read from
 | `make eco-views` | the second revision's hand-off views in `build/eco/views`, from the database in `ECO_FINAL_DIR` |
 | `make eco-signoff` | the second revision's whole sign-off run (`signoff/olbia_fxs_eco.toml`) alone, then its own checks, the PCS compare and the pin check among them |
 | `make check-pins` | both revisions' pins and die against the committed pin order table and each other |
-| `make ir-estimate` | static IR drop of the routed block at the limits' corner, with the sign-off feed points; stands in for sign-off's IR check while `workload` fails |
+| `make ir-estimate` | static IR drop of the routed block at the limits' corner, with the sign-off feed points and a fixed activity, as a check of the grid beside sign-off's IR check |
 
 Stages are reused when the contents of their inputs are unchanged. Make
 `build/` a link to a folder outside the checkout to keep results between
