@@ -225,7 +225,9 @@ owners of the visited positions send nothing.
 
 One client is held for this way at a time. A behind heavy owner that does
 not fit while another client is held for waits, and is held for from the
-cycle after the hold before it ends. The waiting clients are taken in turn
+first or second cycle after the hold before it ends, and one cycle later
+for each further waiting client that is ready in the cycle in which it is
+chosen to be held next. The waiting clients are taken in turn
 of client number after the client held for last, and a client stops
 waiting when it is ready or may no longer go. The queues of a held client
 take no beat other than urgent ones and drain one block a cycle from at

@@ -288,9 +288,7 @@ Weaknesses found and not yet mended:
   does not measure how often it holds other clients. The hold is taken for the owner in the calendar in use
   only, so near a switch a behind heavy client that owns the visited
   position only in the new calendar is not held for until round R; no
-  bench run tries that. When the waiting client chosen next is granted in
-  the cycle in which it is chosen, the one after it is held a cycle later
-  than the specification's wording gives, within its stated bound.
+  bench run tries that.
 - The bench's end-of-run check matches a behind client's drops only
   against a later start block, so a client still behind when its source
   stops has its dropped tail reported as never sent. A trace of the three
