@@ -116,8 +116,8 @@ A change of the bench takes, at the end of a run, the blocks of a
 client still behind that never left the PCS port as dropped, up to its
 next start block, before it looks for blocks that never left. It is kept
 as ``runs/peak_write_loss/drop_tail.diff`` (against the bench of
-``d82366e``) and is not in the bench yet, since the whole sign-off run
-of ``5871dca`` was made with the bench as it stands. Those drops then count
+``d82366e``). The whole sign-off run of ``5871dca`` was made without it,
+and the bench takes it from the batch that follows. Those drops then count
 in the bench's own drop total, which ``CNT_DROPPED`` must reach, and the
 block sum against the counters is unchanged. A start block that never
 left, or any block after it, still fails the run.

@@ -417,6 +417,13 @@ package fxs_tb_pkg;
         end
     endfunction
 
+    // A behind client whose source stops before its next start block has
+    // the rest of its blocks dropped.
+    function void drop_tail();
+      while (drop_mode && sent.size() > 0 && !is_start(sent[0]))
+        pop_head(1'b1);
+    endfunction
+
     // Blocks sent but never seen, once everything written has been read.
     function string leftover();
       for (int k = 0; k < sent.size(); k++)

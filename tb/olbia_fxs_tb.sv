@@ -10,9 +10,11 @@
 //   beats, overflow and throughput are judged by the scoreboard and by rates with margins.
 // - Idle deletion and insertion are matched per client in order, but the fill is not seen at
 //   the ports, so which Idle is deleted and the counters are checked as totals and bounds.
-// - Blocks dropped by a behind client are found by search up to its next start block. A client
-//   marked behind between packets drops Idle blocks that match inserted ones, so the runs with
-//   pauses hold CNT_DROPPED only to at least the drops seen.
+// - Blocks dropped by a behind client are found by search up to its next start block. At the
+//   end of a run, a client still behind has its blocks that never left taken as dropped up to
+//   its next start block, since its source may stop before sending one. A client marked behind
+//   between packets drops Idle blocks that match inserted ones, so the runs with pauses hold
+//   CNT_DROPPED only to at least the drops seen.
 // - The ppm run bounds the deleted and inserted counts by what the clients can hold between
 //   source and reader (derived at the test), about a third of the counts expected.
 // - The switch round is derived from the rounds at the setup and 64 cycles after the request;
@@ -1598,6 +1600,7 @@ module olbia_fxs_tb;
     tx_idles      = 0;
     rx_idles      = 0;
     for (int c = 0; c < NUM_CLIENTS; c++) begin
+      board[c].drop_tail();
       reason = board[c].leftover();
       if (reason != "")
         fail($sformatf("client %0d: %s", c, reason));
