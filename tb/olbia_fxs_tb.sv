@@ -2353,6 +2353,127 @@ module olbia_fxs_tb;
     final_accounting(1'b0);
   endtask
 
+  // EVERY POSITION ASSIGNED
+  // Each phase below fills the 80 positions with twenty-four clients of 19, 11, 11,
+  // 4 x 4, 2 x 6 and 1 x 11 slots, at most three one-slot clients in a write queue, and
+  // the PCS asks for 6.25 blocks every cycle.
+  localparam longint FULL_LEAD   = 1500;      // cycles from the first request to the window
+  localparam longint FULL_WINDOW = 5000;
+
+  function automatic string client_name(int client);
+    int slots;
+    slots = slots_of(1'b0, client);
+    if (slots == 1)
+      return $sformatf("client %0d (1 slot)", client);
+    return $sformatf("client %0d (%0d slots)", client, slots);
+  endfunction
+
+  task automatic enable_full_calendar(int clients[$]);
+    foreach (clients[i])
+      enable_client(clients[i], 3, (slots_of(1'b0, clients[i]) == 1) ? 4 : 8);
+    wait_calendar_settled();
+  endtask
+
+  // Fails on an error block, a behind or new underrun mark, or a rise of CNT_DROPPED or
+  // CNT_UNDERRUN over the window. The marks are read from every client in turn.
+  task automatic watch_full_calendar(string name, int clients[$], longint cycles);
+    int          behind_marks [NUM_CLIENTS];
+    int          underrun_marks [NUM_CLIENTS];
+    bit          underrun_before [NUM_CLIENTS];
+    longint      dropped0 [NUM_CLIENTS];
+    longint      counted_dropped;
+    longint      counted_underrun;
+    bit          polling;
+    logic [31:0] data;
+    string       text;
+    read_counters();
+    counted_dropped  = count_dropped;
+    counted_underrun = count_underrun;
+    foreach (clients[i]) begin
+      read_reg(A_CLIENT_CFG + 12'(4 * clients[i]), data);
+      underrun_before[clients[i]] = data[17];
+      behind_marks[clients[i]]    = 0;
+      underrun_marks[clients[i]]  = 0;
+      dropped0[clients[i]]        = board[clients[i]].dropped;
+    end
+    open_window();
+    polling = 1'b1;
+    fork
+      begin
+        wait_cycles(cycles);
+        polling = 1'b0;
+      end
+      while (polling)
+        foreach (clients[i]) begin
+          read_reg(A_CLIENT_CFG + 12'(4 * clients[i]), data);
+          if (polling && data[16] === 1'b1)
+            behind_marks[clients[i]]++;
+          if (polling && data[17] === 1'b1 && !underrun_before[clients[i]])
+            underrun_marks[clients[i]]++;
+        end
+    join
+    measuring = 1'b0;
+    $display("%s: %0d cycles, %0d slot positions, %0d client blocks, %0d Idle blocks inserted, %0d error blocks",
+             name, window_cycles, assigned_positions, window_blocks, window_inserted, window_errors);
+    read_counters();
+    text = "";
+    foreach (clients[i])
+      if (behind_marks[clients[i]] != 0 || underrun_marks[clients[i]] != 0 || board[clients[i]].dropped != dropped0[clients[i]])
+        text = {text, $sformatf(" %s read behind %0d and underrun %0d times and dropped %0d blocks;",
+                                client_name(clients[i]), behind_marks[clients[i]], underrun_marks[clients[i]],
+                                board[clients[i]].dropped - dropped0[clients[i]])};
+    if (window_errors != 0)
+      fail_later($sformatf("%s: %0d error blocks (%s)", name, window_errors, error_clients()));
+    if (text != "" || count_dropped != counted_dropped || count_underrun != counted_underrun)
+      fail_later($sformatf("%s: marks:%s CNT_DROPPED rose by %0d, CNT_UNDERRUN by %0d",
+                           name, text, count_dropped - counted_dropped, count_underrun - counted_underrun));
+  endtask
+
+  // A 19-SLOT CLIENT WITH A FULL BEAT AT EVERY GRANT
+  // The clients take the fixed layout below, and every source holds a full beat at every
+  // grant, in packets of up to 40 blocks with Idle gaps. Over the window each client must
+  // be granted at least its calendar rate. Its fill can fall by at most its twelve rounds
+  // of entries and one beat in flight, so that is the margin against the blocks read from
+  // its slots, about 3% of the positions of the 11- and 19-slot clients.
+  localparam int FULL_LAYOUT [80] = '{          // roles
+    4,  8, 21, 13, 17,  4, 22, 23,  8,  4, 21,  1,  3,  6,  4,  9, 10,  8, 21,  4,
+    19, 0,  4,  2,  8, 21,  4, 13, 17, 22, 23,  4,  8, 21,  5,  4,  7, 11, 12,  4,
+    8, 21, 14, 15,  4, 16, 18, 20,  8,  4, 21, 13, 17,  4, 22, 23,  8, 21,  4,  1,
+    3,  4,  8, 21,  6,  4,  9, 10, 19,  4,  8, 21, 13, 17,  4, 22, 23,  8, 21,  4};
+
+  task automatic phase_full_beat_at_every_grant();
+    int     clients[$];
+    longint margin;
+    for (int role = 0; role < NUM_CLIENTS; role++)
+      clients.push_back(client_for(role));
+    next_phase("a 19-slot client with a full beat at every grant");
+    setup_phy(1'b0, 1023, 163830);
+    for (int k = 0; k < 80; k++)
+      write_calendar(1'b0, k, client_for(FULL_LAYOUT[k]));
+    enable_full_calendar(clients);
+    foreach (clients[i]) begin
+      start_source(clients[i], SRC_GREEDY);
+      source[clients[i]].whole_beats        = 1'b1;
+      source[clients[i]].traffic.max_length = 38;
+    end
+    req_mode = REQ_AVERAGE;
+    wait_cycles(FULL_LEAD);
+    watch_full_calendar("full beat at every grant", clients, FULL_WINDOW);
+
+    // grants against the calendar rate
+    foreach (clients[i]) begin
+      margin = 8 + 12 * slots_of(1'b0, clients[i]);
+      $display("%s: %0d grants, %0d blocks accepted for %0d positions (margin %0d)", client_name(clients[i]),
+               window_beats[clients[i]], window_accepted[clients[i]], window_positions[clients[i]], margin);
+      if (window_accepted[clients[i]] < window_positions[clients[i]] - margin)
+        fail_later($sformatf("full beat at every grant: %s had %0d grants and %0d blocks accepted for %0d positions, below its calendar rate (margin %0d)",
+                             client_name(clients[i]), window_beats[clients[i]], window_accepted[clients[i]],
+                             window_positions[clients[i]], margin));
+    end
+    stop_and_drain();
+    final_accounting(1'b0);
+  endtask
+
   // TEST 2: ONE 400G CLIENT ON ALL 80 SLOTS
   task automatic test_one_client();
     int client;
@@ -4373,7 +4494,7 @@ module olbia_fxs_tb;
   // RUN SELECTION
   task automatic run_test(string name);
     case (name)
-      "workload":   begin watchdog_ns = 100000; test_workload(); phase_calendar_rate_beats(); end
+      "workload":   begin watchdog_ns = 100000; test_workload(); phase_calendar_rate_beats(); phase_full_beat_at_every_grant(); end
       "one_client": begin watchdog_ns = 30000;  test_one_client(); end
       "sixteen":    begin watchdog_ns = 30000;  test_sixteen_clients(); end
       "two_200g":   begin watchdog_ns = 40000;  test_two_clients(); phase_limit_bursts_200g(5000); phase_mgmt_after_200g_change(); end
