@@ -1678,8 +1678,8 @@ module olbia_fxs_tb;
     write_reg(A_PHY_NUMBER, 32'(phy_number));
   endtask
 
-  // Spreads clients over positions first to first+total-1 in proportion to their slot counts.
-  task automatic spread_calendar(bit cal, int first, int clients[$], int counts[$]);
+  // Index of the client at each position, in proportion to the slot counts.
+  function automatic void spread_order(int counts[$], ref int order[$]);
     int given[$];
     int total;
     int best;
@@ -1690,6 +1690,7 @@ module olbia_fxs_tb;
       total += counts[i];
       given.push_back(0);
     end
+    order.delete();
     for (int k = 0; k < total; k++) begin
       best         = 0;
       best_deficit = -1000000;
@@ -1701,8 +1702,16 @@ module olbia_fxs_tb;
         end
       end
       given[best]++;
-      write_calendar(cal, first + k, clients[best]);
+      order.push_back(best);
     end
+  endfunction
+
+  // Spreads clients over positions first to first+total-1 in proportion to their slot counts.
+  task automatic spread_calendar(bit cal, int first, int clients[$], int counts[$]);
+    int order[$];
+    spread_order(counts, order);
+    foreach (order[k])
+      write_calendar(cal, first + k, clients[order[k]]);
   endtask
 
   // WATERMARKS
@@ -2470,6 +2479,78 @@ module olbia_fxs_tb;
                              client_name(clients[i]), window_beats[clients[i]], window_accepted[clients[i]],
                              window_positions[clients[i]], margin));
     end
+    stop_and_drain();
+    final_accounting(1'b0);
+  endtask
+
+  // EVERY POSITION ASSIGNED AT THE SOURCES' OWN RATES
+  // The slot mix above is given to the clients in an order that the seed shuffles and
+  // spread over the positions, until no write queue holds more than three one-slot
+  // clients. Each source runs 0 to 100 ppm above its calendar rate and sends a beat
+  // whenever it holds eight blocks. Over the window no error block, underrun or behind
+  // mark may show, and the client blocks leaving the PCS port must come to at least
+  // 400.41 Gb/s.
+  localparam int     FULL_COUNTS [NUM_CLIENTS] = '{1, 2, 1, 2, 19, 1, 2, 1, 11, 2, 2, 1,
+                                                   1, 4, 1, 1, 1, 4, 1, 2, 1, 11, 4, 4};   // by role
+  localparam real    FULL_GBPS_FLOOR  = 400.41;
+  localparam longint FULL_RATE_WINDOW = 2000;
+
+  task automatic phase_full_calendar_rates();
+    int  clients[$];
+    int  counts[$];
+    int  order[$];
+    int  swap_at;
+    int  swap_value;
+    int  queue_singles [8];
+    bit  crowded;
+    real gbps;
+    for (int role = 0; role < NUM_CLIENTS; role++) begin
+      clients.push_back(client_for(role));
+      counts.push_back(FULL_COUNTS[role]);
+    end
+    next_phase("every position assigned at the sources' own rates");
+    setup_phy(1'b0, 1023, 163830);
+
+    // layout
+    crowded = 1'b1;
+    for (int attempt = 0; attempt < 100 && crowded; attempt++) begin
+      for (int k = NUM_CLIENTS - 1; k > 0; k--) begin
+        swap_at          = setup_random.range(0, k);
+        swap_value       = clients[k];
+        clients[k]       = clients[swap_at];
+        clients[swap_at] = swap_value;
+        swap_value       = counts[k];
+        counts[k]        = counts[swap_at];
+        counts[swap_at]  = swap_value;
+      end
+      spread_order(counts, order);
+      foreach (queue_singles[m])
+        queue_singles[m] = 0;
+      foreach (order[k])
+        if (counts[order[k]] == 1)
+          queue_singles[k % 8]++;
+      crowded = 1'b0;
+      foreach (queue_singles[m])
+        if (queue_singles[m] > 3)
+          crowded = 1'b1;
+    end
+    if (crowded)
+      fail("bench error: no layout with at most three one-slot clients in a write queue");
+    foreach (order[k])
+      write_calendar(1'b0, k, clients[order[k]]);
+
+    enable_full_calendar(clients);
+    foreach (clients[i]) begin
+      start_source(clients[i], SRC_RATE, setup_random.range(0, 100));
+      source[clients[i]].whole_beats = 1'b1;
+    end
+    req_mode = REQ_AVERAGE;
+    wait_cycles(FULL_LEAD);
+    watch_full_calendar("every position assigned", clients, FULL_RATE_WINDOW);
+    gbps = real'(window_blocks) * 66.0 / (real'(window_cycles) * period_ns);
+    $display("FIGURE full_calendar_gbps %0.2f", gbps);
+    if (gbps < FULL_GBPS_FLOOR)
+      fail_later($sformatf("every position assigned: %0.2f Gb/s of client blocks, below %0.2f", gbps, FULL_GBPS_FLOOR));
     stop_and_drain();
     final_accounting(1'b0);
   endtask
@@ -4502,7 +4583,7 @@ module olbia_fxs_tb;
       "pauses":     begin watchdog_ns = 60000;  test_pauses(); phase_one_slot_pauses(); phase_behind_beside_idle(); phase_two_behind_heavy(); end
       "switches":   begin watchdog_ns = 50000;  test_switches(); phase_short_list_switches(); phase_one_slot_after_switch(); end
       "resets":     begin watchdog_ns = 50000;  test_resets(); end
-      "ppm":        begin watchdog_ns = 70000; test_ppm(); end
+      "ppm":        begin watchdog_ns = 70000; test_ppm(); phase_full_calendar_rates(); end
       "200g":       begin watchdog_ns = 50000;  test_200g(); phase_200g_after_400g_setup(); phase_mode_write_switches(); end
       "overhead":   begin watchdog_ns = 70000;  test_overhead(); calendar_after_reset(); end
       "lockout":    begin watchdog_ns = 30000;  test_lockout(); phase_owner_moved_in_use(); end
