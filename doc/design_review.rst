@@ -403,10 +403,14 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        its urgent grants, so it is marked behind in some sweep seeds. Two
        rules that stop those grants leave one-slot backlogs over their bound
        and are not taken (run record Grant derivation, One-slot clients
-       granted at their token cap).
-     - ``workload`` with its calendar-rate phase, and ``200g``, seeds 1 to
-       100 (``make sweep``); the grant model; the grant ledger (``make
-       grant-ledger``)
+       granted at their token cap). With all 80 positions assigned, a
+       19-slot client whose source always has a full beat gets about 89%
+       of its calendar rate and underruns, and sources 0 to 100 ppm above
+       their rate underrun, so the full-beat phase of ``workload`` and the
+       full-calendar phase of ``ppm`` fail.
+     - ``workload`` with its calendar-rate and full-beat phases, ``ppm``
+       with its full-calendar phase, and ``200g``, seeds 1 to 100 (``make
+       sweep``); the grant model; the grant ledger (``make grant-ledger``)
    * - R22
      - The starvation bar in the RTL starts two cycles after the starving
        client is chosen and ends the cycle after its grant, where the
