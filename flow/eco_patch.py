@@ -7,7 +7,10 @@ import hashlib
 import os
 import random
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 from collections import Counter
 
 PATTERNS = 16384
@@ -17,6 +20,13 @@ CLOCK_PINS = {"CLK", "wclk", "rclk"}
 # share of the patterns either way, so that a nearly constant net never
 # stands in for another.
 BALANCE = 1.0 / 64
+# Candidates tried for one revision net, and the time the solver may spend on
+# one of them. A match that is not proven within it is refused.
+CANDIDATES = 4
+PROOF_SECONDS = 60
+# Master given to an assign of the layout's netlist, which the model treats
+# as a buffer.
+ALIAS = "assign"
 
 
 # LIBRARY
@@ -122,8 +132,16 @@ class Netlist:
                     bits = ["%s[%d]" % (name, index) for index in range(int(high), int(low) - step, -step)]
                 (self.inputs if kind == "input" else self.outputs).extend(bits)
                 continue
+            alias = re.match(r"assign\s+(\S+)\s*=\s*(\S+)$", statement)
+            if alias:
+                target, source = (odb_name(word) for word in alias.groups())
+                self.cells["%s %s" % (ALIAS, target)] = (ALIAS, [("A", source), ("Y", target)])
+                continue
             words = list(tokens(statement))
             master, instance = words[0], words[1]
+            # Taps, fill and decaps of a layout have no pins.
+            if master not in library and words[2:] == ["(", ")"]:
+                continue
             if words[2] != "(" or master not in library:
                 sys.exit("%s: cannot read the statement %r" % (path, statement[:80]))
             self.cells[odb_name(instance)] = (master, self.connections(words[3:], master, library))
@@ -178,7 +196,7 @@ class Model:
                 self.kind[name] = "state"
             elif master.startswith("TIEHI") or master.startswith("TIELO"):
                 self.kind[name] = "tie"
-            elif master.startswith("BUF"):
+            elif master.startswith("BUF") or master == ALIAS:
                 self.kind[name] = "buffer"
             else:
                 self.kind[name] = "logic"
@@ -276,6 +294,63 @@ class Model:
         return memo[net]
 
 
+# PROOF
+def cone_text(model, net, prefix, cuts, lines):
+    """Write the cone of a net down to its cut points as Verilog assigns."""
+    names = {}
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in names:
+            stack.pop()
+            continue
+        key = model.key(current)
+        if key is not None:
+            names[current] = cuts.setdefault(key, "cut%d" % len(cuts))
+            stack.pop()
+            continue
+        source, pin = model.driver[current]
+        master, pins = model.netlist.cells[source]
+        if model.kind[source] == "tie":
+            names[current] = "1'b1" if master.startswith("TIEHI") else "1'b0"
+            stack.pop()
+            continue
+        inputs = [(p, n) for p, n in pins if p in model.library[master]["inputs"]]
+        missing = [n for _, n in inputs if n not in names]
+        if missing:
+            stack.extend(missing)
+            continue
+        scope = {p: names[n] for p, n in inputs}
+        function = model.library[master]["outputs"][pin]
+        expression = re.sub(r"[A-Za-z_]\w*", lambda word: scope[word.group(0)], function)
+        expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+        names[current] = "%s%d" % (prefix, len(lines))
+        lines.append("  wire %s = %s;" % (names[current], expression))
+        stack.pop()
+    return names[net]
+
+
+def proven(revision, net, layout, layout_net, folder):
+    """A SAT proof that two nets are equal functions of the shared cut points."""
+    cuts = {}
+    lines = []
+    left = cone_text(revision, net, "revision", cuts, lines)
+    right = cone_text(layout, layout_net, "layout", cuts, lines)
+    ports = ", ".join(["input %s" % name for name in cuts.values()] + ["output differ"])
+    with open(os.path.join(folder, "miter.v"), "w") as text:
+        text.write("module miter(%s);\n%s\n  assign differ = %s ^ %s;\nendmodule\n" % (
+            ports, "\n".join(lines), left, right))
+    try:
+        result = subprocess.run(["yosys", "-p", "read_verilog miter.v; sat -prove differ 0 -verify -timeout %d miter"
+                                 % PROOF_SECONDS], cwd=folder, capture_output=True, text=True,
+                                timeout=PROOF_SECONDS + 60)
+    except subprocess.TimeoutExpired:
+        return False
+    except FileNotFoundError:
+        sys.exit("no SAT solver: yosys is not on PATH")
+    return result.returncode == 0 and "no model found: SUCCESS!" in result.stdout
+
+
 def cut_value(seed):
     def draw(key):
         digest = hashlib.sha256(("%s %s" % (seed, key)).encode()).digest()
@@ -325,6 +400,7 @@ def main():
             paths += sorted(glob.glob("%s/asap7sc7p5t_%s_%s_SS_nldm_2*.lib*" % (lib_dir, group, vt)))
     macro_lib = os.path.join(lib_dir, "fakeregfile_128x64.lib")
     library = read_liberty(paths + [macro_lib])
+    library[ALIAS] = {"outputs": {"Y": "A"}, "inputs": {"A"}, "sequential": False}
     macros = {"fakeregfile_128x64"}
 
     base_netlist = Netlist(options.base, library)
@@ -376,32 +452,45 @@ def main():
     # BASE NETS BY STRUCTURE AND BY VALUE
     # Only nets whose driver is still in the base's layout can serve: the
     # router's repair has resized many gates and replaced a few.
-    surviving = set()
-    with open(options.layout) as text:
-        for line in text:
-            found = re.match(r"\s*[A-Za-z]\w*\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", line)
-            if found:
-                surviving.add(odb_name(found.group(1)))
-    missing = [name for name in base_state.values() if name not in surviving]
+    layout_netlist = Netlist(options.layout, library)
+    layout = Model(layout_netlist, library, macros)
+    missing = [name for name in base_state.values() if name not in layout_netlist.cells]
     if missing:
         sys.exit("%d state elements of the base are not in its layout, such as %s" % (len(missing), missing[:3]))
     by_structure = {}
     by_value = {}
     for net, (source, pin) in base.driver.items():
-        if source != "port" and (base.kind[source] == "buffer" or source not in surviving):
+        if source != "port" and (base.kind[source] == "buffer" or source not in layout_netlist.cells):
             continue
-        by_structure.setdefault(base.structure(net, base_memo), net)
+        found = by_structure.setdefault(base.structure(net, base_memo), [])
+        if len(found) < CANDIDATES:
+            found.append(net)
         value = base.value(net, draw)
         ones = bin(value).count("1")
         if BALANCE * PATTERNS <= ones <= (1 - BALANCE) * PATTERNS:
-            by_value.setdefault(value, net)
+            found = by_value.setdefault(value, [])
+            if len(found) < CANDIDATES:
+                found.append(net)
 
     # PATCH CONE
     # Each net of a changed sink is traced back until it meets a base net of
-    # the same structure, or of the same values, or a cut point.
+    # the same structure, or of the same values, or a cut point. Either kind
+    # of match is only a candidate. It is taken when a SAT check proves the
+    # revision's cone equal to the cone of that driver in the base's layout,
+    # since the repair may keep a gate's name and change its function (an
+    # inverter moved across it). Without a proof the revision's own logic is
+    # used.
     references = {}
     new_cells = {}
     matches = Counter()
+    refused = []
+    proof_folder = tempfile.mkdtemp(prefix="eco_proof_")
+
+    def layout_net(old):
+        source, pin = base.driver[old]
+        if source == "port":
+            return pin
+        return dict(layout_netlist.cells[source][1]).get(pin)
 
     def reference(net):
         net = revision.root(net)
@@ -421,15 +510,14 @@ def main():
                 sys.exit("undriven net %s in the cone of a changed sink" % net)
             references[net] = result
             return result
-        structure = revision.structure(net, revision_memo)
-        if structure in by_structure:
-            old = by_structure[structure]
-            matches["structure"] += 1
-        else:
-            old = by_value.get(revision.value(net, draw))
-            if old is not None:
-                matches["value"] += 1
-        if old is not None:
+        candidates = [(old, "structure") for old in by_structure.get(revision.structure(net, revision_memo), [])]
+        candidates += [(old, "value") for old in by_value.get(revision.value(net, draw), [])]
+        for old, kind in candidates:
+            target = layout_net(old)
+            if target is None or not proven(revision, net, layout, target, proof_folder):
+                refused.append((net, kind, old))
+                continue
+            matches[kind] += 1
             source, pin = base.driver[old]
             result = ("port", pin) if source == "port" else ("driver", source, pin)
             references[net] = result
@@ -498,8 +586,8 @@ def main():
         out.write("\n".join(lines) + "\n")
 
     # CHECK
-    # The base with the patch applied must give every sink the revision's
-    # values.
+    # The base's layout with the patch applied must give every sink the
+    # revision's values.
     patched = {}
 
     def patched_value(net):
@@ -508,7 +596,7 @@ def main():
             return patched[net]
         result = references[net]
         if result[0] == "driver":
-            value = base.value(dict(base_netlist.cells[result[1]][1])[result[2]], draw)
+            value = layout.value(dict(layout_netlist.cells[result[1]][1])[result[2]], draw)
         elif result[0] == "port":
             value = draw("port " + result[1])
         elif result[0] == "constant":
@@ -532,6 +620,7 @@ def main():
     if wrong:
         sys.exit("the patch misses the revision at %s" % wrong[:4])
 
+    shutil.rmtree(proof_folder)
     units = Counter(name.rpartition(".")[0] for name in new_cells)
     masters = Counter(re.sub(r"_ASAP7.*", "", revision_netlist.cells[name][0]) for name in new_cells)
     with open(options.report, "w") as report:
@@ -550,6 +639,9 @@ def main():
         for master, count in sorted(masters.items()):
             report.write("  master %s: %d\n" % (master, count))
         report.write("cone cut at base nets: %s\n" % ", ".join("%d by %s" % (count, kind) for kind, count in sorted(matches.items())))
+        report.write("matches refused without a proof in the layout: %d\n" % len(refused))
+        for net, kind, old in refused:
+            report.write("  refused %s (%s) for %s at %s\n" % (old, kind, net, " ".join(base.driver[old])))
     print("ECO PATCH: %d sinks changed, %d new state elements, %d new cells" % (
         len(changed), len(new_state), len(new_cells)))
 
