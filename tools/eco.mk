@@ -34,12 +34,12 @@ eco-equivalence: eco-equivalence-synth eco-equivalence-routed eco-equivalence-ba
 eco-equivalence-synth: $(ECO_SYNTH_STAMP)
 	python3 tools/eqcheck_job.py --folder $(EQCHECK_ROOT)/eco_synth --netlist $(ECO_SYNTH_NETLIST) \
 	  --stages $(ECO_SYNTH_DIR)/stages --top $(DESIGN_TOP) --wall $(EQCHECK_WALL) $(ECO_FILES)
-	cd $(EQCHECK_ROOT)/eco_synth && eqcheck --config job.yaml
+	$(call eqcheck_run,$(EQCHECK_ROOT)/eco_synth)
 
 eco-equivalence-routed: $(ECO_SYNTH_STAMP) eco-final
 	python3 tools/eqcheck_job.py --folder $(EQCHECK_ROOT)/eco_routed --netlist $(ECO_FINAL_NETLIST) \
 	  --stages $(ECO_SYNTH_DIR)/stages --top $(DESIGN_TOP) --wall $(EQCHECK_WALL) $(ECO_FILES)
-	cd $(EQCHECK_ROOT)/eco_routed && eqcheck --config job.yaml
+	$(call eqcheck_run,$(EQCHECK_ROOT)/eco_routed)
 
 # The revision's synthesized netlist against the base's RTL, with both new
 # registers tied to 0, in which state the revision must act as the base.
@@ -49,4 +49,23 @@ eco-equivalence-base: $(ECO_SYNTH_STAMP)
 	python3 tools/eqcheck_job.py --folder $(EQCHECK_ROOT)/eco_base --netlist $(ECO_SYNTH_NETLIST) \
 	  --stages $(ECO_SYNTH_DIR)/stages --top $(DESIGN_TOP) --wall $(EQCHECK_WALL) \
 	  --tie 'u_csr.cfg_delay$$_DFFE_PP_=0' --tie 'u_csr.switch_delay$$_DFFE_PP_=0' $(DESIGN_FILES)
-	cd $(EQCHECK_ROOT)/eco_base && eqcheck --config job.yaml
+	$(call eqcheck_run,$(EQCHECK_ROOT)/eco_base)
+
+# A wrong netlist and a job without a result must both fail. The bad netlist
+# is the revision's final one with the data inputs of two read data registers
+# swapped. Its job runs with a short budget, since no answer fails too.
+EQCHECK_BAD_WALL ?= 600
+ECO_BAD_REGISTERS := 'u_csr.u_apb_if.apb_prdata[6]$$_DFF_P_' 'u_csr.u_apb_if.apb_prdata[9]$$_DFF_P_'
+
+.PHONY: eco-equivalence-bad
+eco-equivalence-bad: BAD_DIR := $(ECO_DIR)/equivalence-bad
+eco-equivalence-bad: $(ECO_SYNTH_STAMP) eco-final
+	@mkdir -p $(BAD_DIR)
+	python3 tests/cases/netlist_swapped_inputs.py --netlist $(ECO_FINAL_NETLIST) --out $(BAD_DIR)/olbia_fxs_bad.v \
+	  --registers $(ECO_BAD_REGISTERS)
+	python3 tools/eqcheck_job.py --folder $(EQCHECK_ROOT)/eco_bad --netlist $(BAD_DIR)/olbia_fxs_bad.v \
+	  --stages $(ECO_SYNTH_DIR)/stages --top $(DESIGN_TOP) --wall $(EQCHECK_BAD_WALL) $(ECO_FILES)
+	$(call expect_failure,$(call eqcheck_run,$(EQCHECK_ROOT)/eco_bad),wrong_netlist,equivalence eco_bad: (eqcheck exited|verdict))
+	rm -f $(EQCHECK_ROOT)/eco_bad/out/report.json
+	$(call expect_failure,python3 tools/eqcheck_verdict.py --folder $(EQCHECK_ROOT)/eco_bad --status 0,missing_result,equivalence eco_bad: no result)
+	@echo "eco-equivalence-bad: the wrong netlist and the missing result were caught"

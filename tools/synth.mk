@@ -33,11 +33,20 @@ EQCHECK_ROOT ?= $(shell readlink -f build)/eqcheck
 PLACED_NETLIST ?= build/place/olbia_fxs_placed.v
 EQCHECK_WALL ?= 3600
 
+# Only a proof passes. eqcheck exits 2 when it has no answer, and the verdict
+# script also wants an EQUIVALENT report of this run, so that a crash, a kill
+# at the time limit or a missing result fail the target as well.
+# Argument: the job's folder.
+define eqcheck_run
+	(cd $(1) && timeout -k 60 $$(( $(EQCHECK_WALL) + 600 )) eqcheck --config job.yaml); \
+	python3 tools/eqcheck_verdict.py --folder $(1) --status $$?
+endef
+
 .PHONY: equivalence equivalence-synth
 equivalence: $(SYNTH_STAMP) $(PLACED_NETLIST)
 	python3 tools/eqcheck_job.py --folder $(EQCHECK_ROOT)/placed --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages --top $(DESIGN_TOP) --wall $(EQCHECK_WALL) $(DESIGN_FILES)
-	cd $(EQCHECK_ROOT)/placed && eqcheck --config job.yaml
+	$(call eqcheck_run,$(EQCHECK_ROOT)/placed)
 
 equivalence-synth: $(SYNTH_STAMP)
 	python3 tools/eqcheck_job.py --folder $(EQCHECK_ROOT)/synth --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages --top $(DESIGN_TOP) --wall $(EQCHECK_WALL) $(DESIGN_FILES)
-	cd $(EQCHECK_ROOT)/synth && eqcheck --config job.yaml
+	$(call eqcheck_run,$(EQCHECK_ROOT)/synth)
