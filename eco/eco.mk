@@ -85,7 +85,10 @@ include tools/eco.mk
 # SECOND REVISION LAYOUT
 # The patch is found between the two synthesized netlists and applied to the
 # base's final database. The timing ECO and the final stage then run on the
-# result as on the base, each in a folder of its own.
+# result as on the base, each in a folder of its own. The patch is cut only
+# from a revision netlist proved equal to its RTL, and the GDS is written only
+# after the final netlist is proved too, so that a failed or undecided
+# equivalence job stops the build.
 ECO_PATCH := $(ECO_DIR)/diff/olbia_fxs_patch.txt
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 ECO_FINAL_DIR := $(ECO_DIR)/final
@@ -96,9 +99,9 @@ ECO_CHAIN_REPORT := $(ECO_LAYOUT_DIR)/olbia_fxs_chains.rpt
   eco-scan-shift eco-scan-shift-bad eco-check-slvt eco-check-floorplan eco-all
 
 ECO_LAYOUT_CHECKS := eco-moves eco-moves-bad eco-scan-shift eco-scan-shift-bad eco-check-slvt eco-check-floorplan
-eco-all: eco-gds $(ECO_LAYOUT_CHECKS) eco-equivalence
+eco-all: eco-gds $(ECO_LAYOUT_CHECKS) eco-equivalence eco-equivalence-bad
 
-eco-diff: final eco-synth
+eco-diff: final eco-synth eco-equivalence-synth
 	$(call stage,eco/diff,python3 flow/eco_patch.py --base $(SYNTH_NETLIST) --revision $(ECO_SYNTH_NETLIST) --layout $(FINAL_NETLIST) --out $(ECO_PATCH) --report $(ECO_DIR)/diff/olbia_fxs_patch.rpt,flow/eco_patch.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FINAL_NETLIST))
 
 eco-layout: final eco-diff
@@ -112,7 +115,7 @@ eco-final: eco-timing-eco
 
 eco-route: eco-final
 
-eco-gds: eco-final
+eco-gds: eco-final eco-equivalence-routed
 	$(call stage,eco/gds,DEF=$(ECO_FINAL_DEF) GDS=$(ECO_FINAL_DIR)/olbia_fxs.gds $(PYTHON_EXE) flow/gds.py,flow/gds.py $(ECO_DIR)/final/key)
 
 # FROZEN BASE

@@ -48,7 +48,7 @@ eco-design-file: eco-src
 # make signoff runs them after both whole runs, and eco-signoff after the
 # revision's alone.
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/olbia_fxs_eco
-ECO_CHECKS := $(ECO_LAYOUT_CHECKS) eco-equivalence eco-compare eco-compare-bad check-pins check-pins-bad
+ECO_CHECKS := $(ECO_LAYOUT_CHECKS) eco-equivalence eco-equivalence-bad eco-compare eco-compare-bad check-pins check-pins-bad
 
 eco-signoff: eco-design-file $(ECO_LAYOUT_TARGET) eco-views
 	@status=0; \
