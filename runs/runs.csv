@@ -50,3 +50,4 @@ grid_macro_m7,ae7d096,final,0.0008,0.0,0.0108,0,0,25396,153680,"RTL of 680d36e w
 final_mends,d5f8205,final,0.0107,0.0,0.0095,0,0,25265,150059,"RTL of the batch of mends (writer position and own room at a switch, slot lists at 200G, flush of the calendar in use, management ready, 200G first-position write rule, grants for a behind client), three M7 supply pairs over each macro column, signal pins fixed from the committed pin order, built at eight threads. Synthesis 127,503 cells with an estimate 5 ps inside the clock; +24.9 ps after the placement's setup repair; 0 gcell edges over capacity at the first and repaired global routes, one edge one track over at the guides route (limit 20), 0 router violations; timing ECO 78 cells; +10.7 ps setup at SS and +9.5 ps hold at FF in the flow, 53% utilization. IR estimate at SS 1.42% VDD, 1.21% VSS with 139.3 mW. The second revision's ECO on it: 175 cells and 2 flops added, 104 removed, 0 moved, +10.7 ps and +9.6 ps. Recorded in Layout of the batch of mends."
 final_mends_2,2c87647,final,0.0107,0.0,0.0107,0,0,25406,151899,"RTL of the second batch of mends (behind heavy owners held one after another, a PHY_MODE change at a segment boundary), built at eight threads from a clean checkout by make signoff; the final DEF is byte-equal to the one built in the working tree. Synthesis 128,672 cells with an estimate 50 ps over the clock (sw_valid to the reserve's second token candidate); +18.7 ps after the placement's setup repair; 0 gcell edges over capacity at the guides, first and repaired global routes, 0 router violations; timing ECO 121 cells; +10.7 ps setup at SS and +10.7 ps hold at FF in the flow, 53% utilization (48.41% by the scan netlist and macros). The second revision's ECO on it: 168 cells and 2 flops added, 128 removed, 0 moved, +10.7 ps and +10.7 ps. Recorded in Layout of the second batch of mends."
 final_mends_3,5871dca,final,0.0078,0.0,0.0105,0,0,26477,163748,"RTL of the grant order and restart-jump mends (clients short of a beat give way to clients with a full beat, the held client as a last choice, a restart jump judged on the room it leaves), built at eight threads from a clean checkout by make signoff; a trial build of the same RTL gave a byte-equal final DEF. Synthesis 133,890 cells with an estimate 12 ps over the clock; +17.1 ps after the placement's setup repair; 0 gcell edges over capacity at the guides and after repair (one edge one track over at the first global route), 0 router violations; timing ECO 263 cells; +7.8 ps setup at SS and +10.5 ps hold at FF in the flow, 56% utilization. The second revision's ECO on it: 193 cells and 2 flops added, 119 removed, 0 moved, then a timing ECO of 1,058 cells (7 moved), +2.1 ps and +10.5 ps. Recorded in Layout of the grant order and restart-jump mends."
+eco_proved,96593d1,ECO final,0.0020,0.0,0.0105,,0,26498,164084,"Second revision on the final database of final_mends_3 with every match of the patch cut proved in the base's layout, ECO stages at four threads. 193 cells and 2 flops added, 119 removed, one match refused (_3294_/Y, inverted in the layout); timing ECO 1,094 cells (4 moved); +2.0 ps setup at SS and +10.5 ps hold at FF in the flow; routed netlist proved equal to the patched RTL. Recorded in Second revision: a patch cut proved against the base's layout."

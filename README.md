@@ -31,8 +31,12 @@ instead with every check but the four of the timing audit (clocks, sdc,
 constrained, exceptions). That run ended SIGNOFF FAIL: the frozen, bench,
 layout and slack checks pass, but the
 equivalence and RTL checks and the gate-level runs of the delayed switch
-fail on its final netlist: the layout ECO's patch gives `switch_delay` a
-wrong next state on this base (open, below). The own
+failed on its final netlist, where the layout ECO's patch gave
+`switch_delay` a wrong next state. The patch is now cut only at base nets
+proved equal in the base's layout, and with it the revision's final netlist
+on the same base passes sign-off's equivalence and RTL checks (run with
+`--only`, run record Second revision: a patch cut proved against the
+base's layout). The own
 checks of both revisions ran by hand with the same targets on the same
 build. Clients at exactly their calendar rate can still lose data in the
 seed sweep (design review R21, open), and netlist freeze is not declared.
@@ -235,13 +239,18 @@ Open (`signoff/pending` lists each with its figure):
   With the core at 56% its new cells were legalized up to 182.8 um from
   their first places, and its timing ECO repaired a 1,059 ps miss with
   1,058 cells new, resized or moved (7 moved), leaving +2.1 ps setup at SS
-  and +10.5 ps hold at FF in the flow. On this base its layout is wrong: the final netlist gives
-  `u_csr.switch_delay` a next state that differs from the revision's RTL,
-  so register 020 reads 00000032 for 00000072 in the delayed runs on that
-  netlist. The flow's own equivalence job of the routed netlist found the
-  differing points (`apb_prdata[6]`) and ended INCONCLUSIVE, and the
-  patch, which takes base nets matched by structure or by simulated
-  values, was not cut again. Its scan shift passes all 16 chains, its
+  and +10.5 ps hold at FF in the flow. That patch was wrong: one matched
+  base gate (`_3294_`) computes the complement in the layout, since the
+  router's repair moved an inverter across it, so `u_csr.switch_delay`
+  took a wrong next state and register 020 read 00000032 for 00000072 in
+  the delayed runs on the final netlist. Every match of the cut is now
+  proved in the base's layout by a SAT check of both cones. On the same
+  base the mended patch refuses that match and keeps 193 cells and 2
+  flops, its timing ECO has 1,094 cells (4 moved, +2.0 ps setup at SS,
+  +10.5 ps hold at FF in the flow, at four threads), and its final netlist
+  is proved equal to the patched RTL by the flow's job and by sign-off's
+  equivalence and RTL checks (run record Second revision: a patch cut
+  proved against the base's layout). Its scan shift passes all 16 chains, its
   SLVT share is 14.10%, its moved cells (7 by the flow's count, 79 by sign-off's) are within
   the limit of 300, and
   `make eco-compare` finds the PCS output of both revisions' RTL equal in
@@ -303,12 +312,14 @@ Weaknesses found and not yet mended:
   client at a `HIGH_WM` of 4 loses its margin when a token grant comes at
   a fill of 4, and a restart whose start block is late in its beat keeps
   too few blocks to last until the next beat.
-- The second revision's patch is cut at base nets that match by simulated
-  values as well as by structure, so its size depends on the patterns
-  drawn (193 or 190 new cells with two sets), and only the equivalence of
-  its final netlist with the patched RTL proves it. On `final_mends_3` one
-  such match is wrong (`switch_delay`), the routed equivalence job fails,
-  and the ECO build does not stop on that failure. The proof that with
+- The second revision's patch looks for base nets by simulated values as
+  well as by structure, so its size depends on the patterns drawn (193 or
+  190 new cells with two sets). Each match is proved in the base's layout
+  against registers and ports paired by name, which rests on the whole
+  netlist's equivalence job for the pairing. A match that the solver
+  cannot prove in 60 s is refused, so a harder base can give a larger
+  patch. The bad input of `make eco-equivalence-bad` ends INCONCLUSIVE on
+  its budget (9 minutes) rather than with a difference found. The proof that with
   `DELAY` clear it acts as the base ties its two new registers to 0; with
   only the written bit held at 0 the equivalence checker gave no answer.
 - The bench draws the client number of every role and each `LOW_WM` from
@@ -392,8 +403,8 @@ command, which is the project's sign-off. The ASAP7 platform is read from
 | `make peak-writes` | the bench at the PCS's request limit with a check of every slot buffer write's margin against its read |
 | `make eco-src` | the base's sources copied to `build/eco/src` with the second revision's patches applied |
 | `make eco-compare` | the base's twelve bench runs on both revisions, with the PCS output compared in every cycle |
-| `make eco-gds` | the second revision's synthesis, patch, layout ECO on the base's final database, timing ECO, final stage and GDS in `build/eco` |
-| `make eco-all` | `eco-gds`, then the revision's own checks (moved cells, scan shift, SLVT share, floorplan) and its equivalence jobs |
+| `make eco-gds` | the second revision's synthesis, patch, layout ECO on the base's final database, timing ECO, final stage and GDS in `build/eco`; the patch waits for the proof of the synthesized netlist and the GDS for the proof of the final netlist, so a failed or undecided equivalence job stops it |
+| `make eco-all` | `eco-gds`, then the revision's own checks (moved cells, scan shift, SLVT share, floorplan), its equivalence jobs and their bad-input check |
 | `make eco-views` | the second revision's hand-off views in `build/eco/views`, from the database in `ECO_FINAL_DIR` |
 | `make eco-signoff` | the second revision's whole sign-off run (`signoff/olbia_fxs_eco.toml`) alone, then its own checks, the PCS compare and the pin check among them |
 | `make check-pins` | both revisions' pins and die against the committed pin order table and each other |
