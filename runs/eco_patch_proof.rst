@@ -88,7 +88,7 @@ four threads for this trial (the flow's default is eight).
      - pass
    * - Gate-level runs on the final netlist
      - ``delayed``, ``delayed_200g``, ``delayed_resets`` fail
-     - RESULT_GATESIM
+     - pass, from all four starts
 
 Sign-off's ``equiv`` and ``rtl`` checks of the revision ran alone on this
 build (``signoff run signoff/olbia_fxs_eco.toml --only equiv,rtl``, 25
@@ -100,6 +100,14 @@ which no longer had a failure under it and was removed::
   FAIL  rtl          7 of 8 items passed, 1452 s
           fail pending/*: nothing fails under the pending row olbia_fxs_eco:rtl: remove the row
           note: not a full proof: 23 of 79597 compare points rest on 20000 random cycles (u_egress.cnt_late[2], ...)
+
+Sign-off's ``gatesim`` check of the revision ran alone too (14 minutes).
+Its 24 runs pass, among them ``delayed``, ``delayed_200g`` and
+``delayed_resets`` on the final netlist from all four starts, and the rows
+of those three on the pending list were removed::
+
+  FAIL  gatesim      24 of 27 items passed, 843 s
+          fail pending/final/test=delayed: nothing fails under the pending row olbia_fxs_eco:gatesim:final/test=delayed: remove the row
 
 Not run
 -------

@@ -34,8 +34,8 @@ equivalence and RTL checks and the gate-level runs of the delayed switch
 failed on its final netlist, where the layout ECO's patch gave
 `switch_delay` a wrong next state. The patch is now cut only at base nets
 proved equal in the base's layout, and with it the revision's final netlist
-on the same base passes sign-off's equivalence and RTL checks (run with
-`--only`, run record Second revision: a patch cut proved against the
+on the same base passes sign-off's equivalence and RTL checks and its
+gate-level runs, the delayed ones among them (each run with `--only`, run record Second revision: a patch cut proved against the
 base's layout). The own
 checks of both revisions ran by hand with the same targets on the same
 build. Clients at exactly their calendar rate can still lose data in the
@@ -128,7 +128,7 @@ sign-off run.
 | Bench time | twelve runs under 40 s in Verilator | not met: 47 s in sign-off's bench check at `-j 8` | twelfth whole run |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.4% of branches | twelfth whole run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | not met: 19 of 30, and 13 of 20 in control logic | twelfth whole run |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks pass, mutants and goals open. Second revision: run without the timing audit (SIGNOFF PARTIAL): SIGNOFF FAIL, without the timing audit: frozen (79 cells moved), bench, layout and slack (+9.2 ps setup, +9.9 ps hold) pass; equivalence, RTL and the final netlist's three delayed runs fail on `switch_delay`; mutants 19 of 30 (14 of 20 in control logic) and goals open | twelfth whole run; revision's run without the timing audit |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks pass, mutants and goals open. Second revision: run without the timing audit (SIGNOFF PARTIAL): SIGNOFF FAIL, without the timing audit: frozen (79 cells moved), bench, layout and slack (+9.2 ps setup, +9.9 ps hold) pass; equivalence, RTL and the final netlist's three delayed runs fail on `switch_delay`, and pass with the mended patch (checks run alone); mutants 19 of 30 (14 of 20 in control logic) and goals open | twelfth whole run; revision's run without the timing audit |
 
 The block is one level, so flat timing across levels does not apply.
 
@@ -249,7 +249,7 @@ Open (`signoff/pending` lists each with its figure):
   flops, its timing ECO has 1,094 cells (4 moved, +2.0 ps setup at SS,
   +10.5 ps hold at FF in the flow, at four threads), and its final netlist
   is proved equal to the patched RTL by the flow's job and by sign-off's
-  equivalence and RTL checks (run record Second revision: a patch cut
+  equivalence and RTL checks, and its delayed gate-level runs pass (run record Second revision: a patch cut
   proved against the base's layout). Its scan shift passes all 16 chains, its
   SLVT share is 14.10%, its moved cells (7 by the flow's count, 79 by sign-off's) are within
   the limit of 300, and
