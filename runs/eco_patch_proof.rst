@@ -109,10 +109,28 @@ of those three on the pending list were removed::
   FAIL  gatesim      24 of 27 items passed, 843 s
           fail pending/final/test=delayed: nothing fails under the pending row olbia_fxs_eco:gatesim:final/test=delayed: remove the row
 
+``make eco-gds`` then ran the routed job again through the new gate
+(``PASS equivalence eco_routed: EQUIVALENT``) before it wrote the GDS
+(6 minutes in all). The base's checks of the frozen layout also pass on
+the mended layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``eco-moves``
+     - 84 moved and 119 removed of 170,623 base cells (limit 300), no
+       macro, clock tree cell, pin, die or supply change, 2 clock sinks
+       added
+   * - ``eco-check-slvt``
+     - 14.10% of 164,627 cells, limit 32%
+   * - ``eco-check-floorplan``
+     - passes, ECO room 36.9% (CSR) and 34.4% (sequencer) against 50%, 16 chains
+       with every scan flop
+
 Not run
 -------
 
-- The revision's GDS was not written again, and the layout checks of
-  ``eco-all`` (moved cells, scan shift, SLVT share, floorplan) were not
-  run on the mended layout.
+- The scan shift simulation of the mended layout's netlist.
 - A whole sign-off run of the revision.
