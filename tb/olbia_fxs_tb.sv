@@ -2353,6 +2353,98 @@ module olbia_fxs_tb;
     final_accounting(1'b0);
   endtask
 
+  // ONE-SLOT CLIENTS AT THEIR CALENDAR RATE
+  // Ten clients of 8, 1, 2, 40, 1, 8, 2, 4, 4 and 1 slots are spread over the 80
+  // positions with nine free ones. Each source makes blocks at exactly its calendar rate
+  // from its first slot on and sends only beats of eight, the first opening a packet, with
+  // HIGH_WM 4 for one slot. A one-slot client's first beat lands at a fill of 4 and lifts
+  // fill and source backlog together to 12 rounds. Its grants that are not urgent come at
+  // HIGH_WM with a full beat, and an Idle block deleted beyond one round leaves its next
+  // urgent grant short. Over 12,000 cycles from the first request no error block may leave
+  // and no client may be marked behind or take an underrun.
+  task automatic phase_one_slot_rate();
+    int          clients[$];
+    int          counts[$];
+    int          spread_clients[$];
+    int          spread_counts[$];
+    int          marks [NUM_CLIENTS];
+    longint      errors0 [NUM_CLIENTS];
+    longint      start_cycle;
+    longint      first_error;
+    int          first_round;
+    longint      counted_dropped;
+    longint      counted_underrun;
+    longint      counted_deleted;
+    bit          polling;
+    logic [31:0] data;
+    string       text;
+    clients = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
+    counts  = '{8, 1, 2, 40, 1, 8, 2, 4, 4, 1};
+    take_roles(clients);
+    next_phase("one-slot clients at their calendar rate");
+    setup_phy(1'b0, 1023, 163830);
+    spread_clients = clients;
+    spread_counts  = counts;
+    spread_clients.push_back(-1);
+    spread_counts.push_back(9);
+    spread_calendar(1'b0, 0, spread_clients, spread_counts);
+    foreach (clients[i])
+      enable_client(clients[i], 3, (counts[i] == 1) ? 4 : 8);
+    wait_calendar_settled();
+    read_counters();
+    counted_dropped  = count_dropped;
+    counted_underrun = count_underrun;
+    counted_deleted  = count_deleted;
+    foreach (clients[i]) begin
+      marks[clients[i]]   = 0;
+      errors0[clients[i]] = board[clients[i]].rx_errors;
+      start_source(clients[i], SRC_RATE);
+      source[clients[i]].whole_beats       = 1'b1;
+      source[clients[i]].traffic.start_next = 1'b1;
+    end
+    req_mode    = REQ_AVERAGE;
+    start_cycle = cyc;
+    first_error = -1;
+    first_round = -1;
+    open_window();
+    polling = 1'b1;
+    fork
+      begin
+        while (cyc < start_cycle + 12000) begin
+          next_cycle();
+          if (first_error < 0 && window_errors != 0) begin
+            first_error = cyc;
+            first_round = model.current_round();
+          end
+        end
+        polling = 1'b0;
+      end
+      while (polling)
+        foreach (clients[i]) begin
+          read_reg(A_CLIENT_CFG + 12'(4 * clients[i]), data);
+          if (polling && (data[16] === 1'b1 || data[17] === 1'b1))
+            marks[clients[i]]++;
+        end
+    join
+    measuring = 1'b0;
+    read_counters();
+    $display("one-slot clients at their rate: %0d cycles, %0d client blocks, %0d error blocks, %0d Idle blocks deleted, %0d inserted",
+             window_cycles, window_blocks, window_errors, count_deleted - counted_deleted, window_inserted);
+    text = "";
+    foreach (clients[i])
+      if (marks[clients[i]] != 0 || board[clients[i]].rx_errors != errors0[clients[i]])
+        text = {text, $sformatf(" client %0d (%0d slots) read behind or underrun %0d times with %0d error blocks;",
+                                clients[i], counts[i], marks[clients[i]], board[clients[i]].rx_errors - errors0[clients[i]])};
+    if (window_errors != 0)
+      fail_later($sformatf("one-slot clients at their rate: first error block %0d cycles after the first request (round %0d),%s",
+                           first_error - start_cycle, first_round, text));
+    else if (text != "" || count_dropped != counted_dropped || count_underrun != counted_underrun)
+      fail_later($sformatf("one-slot clients at their rate:%s CNT_DROPPED rose by %0d, CNT_UNDERRUN by %0d",
+                           text, count_dropped - counted_dropped, count_underrun - counted_underrun));
+    stop_and_drain();
+    final_accounting(1'b0);
+  endtask
+
   // TEST 2: ONE 400G CLIENT ON ALL 80 SLOTS
   task automatic test_one_client();
     int client;
@@ -4373,7 +4465,7 @@ module olbia_fxs_tb;
   // RUN SELECTION
   task automatic run_test(string name);
     case (name)
-      "workload":   begin watchdog_ns = 100000; test_workload(); phase_calendar_rate_beats(); end
+      "workload":   begin watchdog_ns = 100000; test_workload(); phase_calendar_rate_beats(); phase_one_slot_rate(); end
       "one_client": begin watchdog_ns = 30000;  test_one_client(); end
       "sixteen":    begin watchdog_ns = 30000;  test_sixteen_clients(); end
       "two_200g":   begin watchdog_ns = 40000;  test_two_clients(); phase_limit_bursts_200g(5000); phase_mgmt_after_200g_change(); end
