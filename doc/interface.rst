@@ -266,8 +266,12 @@ gives. The slot buffer holds twelve
 rounds. Rate adaptation acts on idle blocks between packets only.
 
 * **Deletion.** When a permitted beat arrives while the fill is at or above
-  the client's ``HIGH_WM``, every Idle block of the beat that lies between
-  packets is deleted and counted in ``CNT_IDLE_DELETED``.
+  the client's ``HIGH_WM``, the first ``n`` Idle blocks of the beat that
+  lie between packets are deleted and counted in ``CNT_IDLE_DELETED``, for
+  a client of ``n`` slots. So a beat loses at most one round of the
+  client's blocks, and a client of eight slots or more loses every such
+  Idle block. ``n`` is taken as for the landing limit, the smaller count
+  applying while a switch is scheduled.
 * **Insertion.** When a beat begins between packets while the fill is below
   the client's ``LOW_WM``, the client's writes move on to the first slot of
   the round ``LOW_WM + 1`` rounds after the reader's, or of the round 11

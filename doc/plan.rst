@@ -523,10 +523,12 @@ Rule. From these:
   its tokens at the cap. It spends a token with each urgent grant, but its
   visits give 1.28 tokens for each beat at its rate, so it reaches the cap
   with a faster source and at exactly its rate as well. That grant
-  arrives at a fill of 4, and its Idle blocks between packets are
-  deleted. For a faster source this is the rate adaptation. At exactly
-  the rate the deleted blocks leave the source short of a full beat at
-  its next urgent grants, which is open (design review R21).
+  arrives at a fill of 4, and the Deletion rule takes at most one Idle
+  block of its beat, one round of the client's blocks. For a faster
+  source this is the rate adaptation. At exactly the rate that beat is
+  full only when fill and source backlog together come to 12 rounds or
+  more, so after one round is deleted the source still holds a full beat
+  at its next urgent grant at a fill of 3.
 * A grant whose beat is short or missing marks its client short until a
   grant carries eight blocks, and one without a beat marks it unused
   until a grant carries any. Tokens come at 1.28 times the calendar rate,

@@ -471,11 +471,10 @@ module fxs_rate_adapt
   logic [LANES-1:0] lane_idle;
   logic [LANES:0]   state_out;   // packet state before each lane, beat begun outside
   logic [LANES:0]   state_in;    // the same, beat begun inside a packet
-  logic [LANES-1:0] keep_out;
-  logic [LANES-1:0] keep_in;
+  logic [LANES-1:0] idle_out;    // Idle between packets, beat begun outside
+  logic [LANES-1:0] idle_in;     // the same, beat begun inside a packet
   logic [LANES-1:0] keep_restart;
-  logic [3:0]       count_out;
-  logic [3:0]       count_in;
+  logic [3:0]       lane_count;
   logic [2:0]       first_start;
   logic             has_start;
 
@@ -516,19 +515,17 @@ module fxs_rate_adapt
 
   assign has_start = |lane_start;
 
-  for (genvar j = 0; j < LANES; j++) begin : g_keep
-    assign keep_out[j] = lane_valid[j] && !(lane_idle[j] && !state_out[j]);
-    assign keep_in[j]  = lane_valid[j] && !(lane_idle[j] && !state_in[j]);
+  for (genvar j = 0; j < LANES; j++) begin : g_between
+    assign idle_out[j] = lane_idle[j] && !state_out[j];
+    assign idle_in[j]  = lane_idle[j] && !state_in[j];
   end
 
   assign keep_restart = lane_valid & ~((8'd1 << first_start) - 8'd1);
 
   always_comb begin
-    count_out = '0;
-    count_in  = '0;
+    lane_count = '0;
     for (int j = 0; j < LANES; j++) begin
-      count_out = count_out + {3'd0, keep_out[j]};
-      count_in  = count_in + {3'd0, keep_in[j]};
+      lane_count = lane_count + {3'd0, lane_valid[j]};
     end
   end
 
@@ -677,6 +674,33 @@ module fxs_rate_adapt
       rd_land_use = rd_limit_sw;
       rd_land_up  = rd_limit_sw + 4'd1;
     end
+  end
+
+  // IDLE BLOCKS THAT A DELETION TAKES
+  // At most one round of the client's blocks goes, the first Idle blocks of
+  // the beat that lie between packets. The masks are registered here, so the
+  // fill compare in the loop only selects them.
+  logic [3:0]       round_blocks;
+  logic [LANES-1:0] keep_out;
+  logic [LANES-1:0] keep_in;
+  logic [3:0]       count_out;
+  logic [3:0]       count_in;
+  logic [3:0]       seen_out;
+  logic [3:0]       seen_in;
+
+  assign round_blocks = (rd_n_min >= 7'd8) ? 4'd8 : rd_n_min[3:0];
+
+  always_comb begin
+    seen_out = '0;
+    seen_in  = '0;
+    for (int j = 0; j < LANES; j++) begin
+      keep_out[j] = lane_valid[j] && !(idle_out[j] && (seen_out < round_blocks));
+      keep_in[j]  = lane_valid[j] && !(idle_in[j] && (seen_in < round_blocks));
+      seen_out    = seen_out + {3'd0, idle_out[j]};
+      seen_in     = seen_in + {3'd0, idle_in[j]};
+    end
+    count_out = lane_count - ((seen_out < round_blocks) ? seen_out : round_blocks);
+    count_in  = lane_count - ((seen_in < round_blocks) ? seen_in : round_blocks);
   end
 
   // LOOP STAGE REGISTERS
