@@ -269,7 +269,13 @@ package fxs_tb_pkg;
   class client_board;
     int          client;
     logic [65:0] sent[$];
+    bit          sent_spare[$];     // an Idle that the Deletion rule may take
     bit          tx_in;             // writer packet state at the head of sent
+    bit          tail_in;           // writer packet state after the last block sent
+    int          beat_spare;        // Idle blocks of the present beat that may still go
+    longint      gap_spare;         // Idle blocks of the present gap that may go
+    longint      gap_skipped;       // and those that went
+    bit          gap_unchecked;     // blocks of the gap were dropped while behind
     bit          rx_in;             // reader packet state
     bit          drop_mode;         // behind: sent blocks may go missing up to the next start
     bit          idle_since_match;
@@ -292,7 +298,13 @@ package fxs_tb_pkg;
 
     function void clear_all();
       sent.delete();
+      sent_spare.delete();
       tx_in              = 1'b0;
+      tail_in            = 1'b0;
+      beat_spare         = 0;
+      gap_spare          = 0;
+      gap_skipped        = 0;
+      gap_unchecked      = 1'b0;
       rx_in              = 1'b0;
       drop_mode          = 1'b1;
       idle_since_match   = 1'b0;
@@ -314,8 +326,19 @@ package fxs_tb_pkg;
       drop_mode = 1'b1;
     endfunction
 
+    // A beat loses at most the first spare Idle blocks that lie between packets.
+    function void begin_beat(int spare);
+      beat_spare = spare;
+    endfunction
+
     function void push_sent(logic [65:0] block);
+      bit spare;
+      spare = is_idle(block) && !tail_in && beat_spare > 0;
+      if (spare)
+        beat_spare--;
+      tail_in = packet_state_after(tail_in, block);
       sent.push_back(block);
+      sent_spare.push_back(spare);
       sent_total++;
       if (is_idle(block))
         sent_idles++;
@@ -324,16 +347,26 @@ package fxs_tb_pkg;
     function void pop_head(bit count_as_drop);
       logic [65:0] head;
       head  = sent.pop_front();
+      if (sent_spare.pop_front() && !tx_in)
+        gap_spare++;
       tx_in = packet_state_after(tx_in, head);
       if (is_idle(head))
         tx_idles_consumed++;
-      if (count_as_drop)
+      if (count_as_drop) begin
         dropped++;
+        gap_unchecked = 1'b1;
+      end else if (!is_idle(head)) begin
+        gap_spare     = 0;
+        gap_skipped   = 0;
+        gap_unchecked = 1'b0;
+      end
     endfunction
 
     // Returns an empty string when the block is allowed, else the reason.
     function string receive(logic [65:0] block);
-      int found;
+      int    found;
+      string excess;
+      excess = "";
       rx_total++;
       if (is_error(block)) begin
         rx_errors++;
@@ -377,6 +410,7 @@ package fxs_tb_pkg;
         while (sent.size() > 0 && is_idle(sent[0]) && !tx_in) begin
           pop_head(1'b0);
           skipped_idles++;
+          gap_skipped++;
         end
         if (sent.size() == 0)
           return $sformatf("block %h was never sent", block);
@@ -398,11 +432,14 @@ package fxs_tb_pkg;
             pop_head(1'b1);
         end
       end
+      if (gap_skipped > gap_spare && !gap_unchecked)
+        excess = $sformatf("%0d Idle blocks deleted between packets where its beats may lose %0d", gap_skipped,
+                           gap_spare);
       pop_head(1'b0);
       matched++;
       rx_in            = packet_state_after(rx_in, block);
       idle_since_match = 1'b0;
-      return "";
+      return excess;
     endfunction
 
     // Debug aid: after a reported mismatch, continue from the received block if it was sent.

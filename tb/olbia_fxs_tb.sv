@@ -9,7 +9,9 @@
 //   with slots and to enabled ones. The grant order of kept grants is not modelled, so lost
 //   beats, overflow and throughput are judged by the scoreboard and by rates with margins.
 // - Idle deletion and insertion are matched per client in order, but the fill is not seen at
-//   the ports, so which Idle is deleted and the counters are checked as totals and bounds.
+//   the ports, so which Idle is deleted is not checked. The Idle blocks deleted between two
+//   packets are held to a round of the client's blocks for each beat that carried them, and
+//   the counters are checked as totals and bounds.
 // - Blocks dropped by a behind client are found by search up to its next start block. At the
 //   end of a run, a client still behind has its blocks that never left taken as dropped up to
 //   its next start block, since its source may stop before sending one. A client marked behind
@@ -438,6 +440,17 @@ module olbia_fxs_tb;
     if (client < 0 || client >= NUM_CLIENTS)
       return 0;
     return slot_counts[cal][client];
+  endfunction
+
+  // The Idle blocks that one beat may lose: a round of the client's blocks. The larger
+  // count of the two calendars is taken, and a whole beat while a write to the calendar in
+  // use settles.
+  function automatic int round_blocks(int client);
+    int most;
+    if (cyc < cal_quiet_until || owners_only())
+      return 8;
+    most = (slots_of(1'b0, client) > slots_of(1'b1, client)) ? slots_of(1'b0, client) : slots_of(1'b1, client);
+    return (most == 0 || most > 8) ? 8 : most;
   endfunction
 
   // CORE RESET OF THE BENCH STATE
@@ -883,6 +896,7 @@ module olbia_fxs_tb;
         if (verbose && e > verbose_from && e < verbose_from + 400)
           for (int j = 0; j < beat_count; j++)
             $display("cycle %0d: beat of client %0d lane %0d: %h", e, beat_client, j, beat_blocks[j]);
+        board[beat_client].begin_beat(round_blocks(beat_client));
         for (int j = 0; j < beat_count; j++)
           board[beat_client].push_sent(beat_blocks[j]);
         if (beat_client == watch_client)
@@ -2422,7 +2436,8 @@ module olbia_fxs_tb;
       while (polling)
         foreach (clients[i]) begin
           read_reg(A_CLIENT_CFG + 12'(4 * clients[i]), data);
-          if (polling && (data[16] === 1'b1 || data[17] === 1'b1))
+          // A client is behind from its enabling until its first start block.
+          if (polling && (data[17] === 1'b1 || (data[16] === 1'b1 && !board[clients[i]].drop_mode)))
             marks[clients[i]]++;
         end
     join
@@ -3521,10 +3536,11 @@ module olbia_fxs_tb;
   // write, so the slot buffer holds from one round below the fill's lowest value to one
   // round above its highest, less a block. The fast client's fill stays at HIGH_WM - 1 or
   // HIGH_WM, since it lands at HIGH_WM - 1 and every beat that arrives at HIGH_WM loses its
-  // Idle blocks. The slow client's fill stays from one round below its compare level up to
-  // its landing round, both held to the landing limit. The fast client's HIGH_WM lies one
-  // round above its landing round and the slow client's two, so that neither client both
-  // deletes and inserts and the counters, which add up all clients, can be compared.
+  // Idle blocks, a round of 20 blocks being more than a beat. The slow client's fill stays
+  // from one round below its compare level up to its landing round, both held to the
+  // landing limit. The fast client's HIGH_WM lies one round above its landing round and the
+  // slow client's two, so that neither client both deletes and inserts and the counters,
+  // which add up all clients, can be compared.
   localparam int  PPM_SLOTS  = 20;
   localparam int  PPM_OFFSET = 20000;
   longint         ppm_window = 8000;
