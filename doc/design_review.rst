@@ -398,15 +398,21 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        1 (client 0 at 24,961 of 24,999 blocks, 406.11 Gb/s of client blocks
        against the goal's 412.0), and in the calendar-rate phase the
        40-slot client keeps its rate. R21 stays open. A one-slot client at
-       exactly its rate reaches its token cap, is granted at a fill of 4,
-       loses Idle blocks to the Deletion rule and then lacks a full beat at
-       its urgent grants, so it is marked behind in some sweep seeds. Two
-       rules that stop those grants leave one-slot backlogs over their bound
-       and are not taken (run record Grant derivation, One-slot clients
-       granted at their token cap).
-     - ``workload`` with its calendar-rate phase, and ``200g``, seeds 1 to
-       100 (``make sweep``); the grant model; the grant ledger (``make
-       grant-ledger``)
+       exactly its rate reaches its token cap and is granted at a fill of
+       4. Two rules that stop those grants leave one-slot backlogs over
+       their bound and are not taken (run record Grant derivation, One-slot
+       clients granted at their token cap). The Deletion rule took every
+       Idle between packets of such a beat, so the client then lacked a
+       full beat at its urgent grants. From ``51be446`` a deletion takes
+       at most one round of the client's blocks (interface specification,
+       Client bus). A grant at 4 with a full beat leaves fill and source
+       backlog at 12 rounds, so after the deletion the urgent grant at 3
+       still has a full beat. The one-slot phase of ``workload`` underran
+       1,601 cycles after the first request before the change and passes
+       after it.
+     - ``workload`` with its calendar-rate and one-slot phases, and
+       ``200g``, seeds 1 to 100 (``make sweep``); the grant model; the
+       grant ledger (``make grant-ledger``)
    * - R22
      - The starvation bar in the RTL starts two cycles after the starving
        client is chosen and ends the cycle after its grant, where the

@@ -265,17 +265,18 @@ Weaknesses found and not yet mended:
   `workload` passes with seed 1 and the 40-slot client of its calendar-rate
   phase keeps its rate. A one-slot client's tokens come at 1.28 times its
   rate, though, so at exactly its rate they reach the cap, and the token
-  grant that follows comes at a fill of 4, its only possible `HIGH_WM`. The
-  Deletion rule then deletes every Idle block between packets of that
-  beat, which can leave the source without a full beat at its next urgent
-  grants, and the client is marked behind. Two rules that stop those
-  grants remove the loss in the calendar-rate phase but leave every
-  `workload` seed over a one-slot source's backlog bound and starve the
-  bench's fast one-slot source, so neither is taken (run record Grant
-  derivation, One-slot clients granted at their token cap, with both
-  rules and a bench phase that shows the deletion kept as diffs). The mend
-  most likely lies in the Deletion rule, which deletes all Idle blocks of
-  a beat where the surplus is one or two rounds. The throughput goal is
+  grant that follows comes at a fill of 4, its only possible `HIGH_WM`.
+  The Deletion rule deleted every Idle block between packets of that beat
+  and could leave the source without a full beat at its next urgent
+  grants. It now takes at most one round of the client's blocks from a
+  beat (`51be446`), and the one-slot phase of `workload` passes. With that
+  change `200g` seed 1 sends an error block of a 4-slot client in its
+  measurement window, and seeds 23 and 25 of `200g` back an 8-slot source
+  up two blocks over its bound, where the RTL before passed all three.
+  In seed 1 the 4-slot client loses no Idle block to deletion, and it
+  goes 35 cycles without a grant before it is marked behind. Two grant rules that stop the grants at 4 are
+  kept as diffs and not taken (run record Grant derivation, One-slot
+  clients granted at their token cap). The throughput goal is
   not met either (406.11 Gb/s of client blocks against 412.0, `workload`
   seed 1), and the 24-client full-calendar and `NUM_CLIENTS` 48 throughput
   cases of the review were not run on this RTL. Earlier attempts are in
