@@ -4575,7 +4575,7 @@ module olbia_fxs_tb;
   // RUN SELECTION
   task automatic run_test(string name);
     case (name)
-      "workload":   begin watchdog_ns = 100000; test_workload(); phase_calendar_rate_beats(); phase_full_beat_at_every_grant(); end
+      "workload":   begin watchdog_ns = 120000; test_workload(); phase_calendar_rate_beats(); phase_one_slot_rate(); phase_full_beat_at_every_grant(); end
       "one_client": begin watchdog_ns = 30000;  test_one_client(); end
       "sixteen":    begin watchdog_ns = 30000;  test_sixteen_clients(); end
       "two_200g":   begin watchdog_ns = 40000;  test_two_clients(); phase_limit_bursts_200g(5000); phase_mgmt_after_200g_change(); end
