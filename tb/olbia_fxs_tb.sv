@@ -9,7 +9,9 @@
 //   with slots and to enabled ones. The grant order of kept grants is not modelled, so lost
 //   beats, overflow and throughput are judged by the scoreboard and by rates with margins.
 // - Idle deletion and insertion are matched per client in order, but the fill is not seen at
-//   the ports, so which Idle is deleted and the counters are checked as totals and bounds.
+//   the ports, so which Idle is deleted is not checked. The Idle blocks deleted between two
+//   packets are held to a round of the client's blocks for each beat that carried them, and
+//   the counters are checked as totals and bounds.
 // - Blocks dropped by a behind client are found by search up to its next start block. At the
 //   end of a run, a client still behind has its blocks that never left taken as dropped up to
 //   its next start block, since its source may stop before sending one. A client marked behind
@@ -438,6 +440,17 @@ module olbia_fxs_tb;
     if (client < 0 || client >= NUM_CLIENTS)
       return 0;
     return slot_counts[cal][client];
+  endfunction
+
+  // The Idle blocks that one beat may lose: a round of the client's blocks. The larger
+  // count of the two calendars is taken, and a whole beat while a write to the calendar in
+  // use settles.
+  function automatic int round_blocks(int client);
+    int most;
+    if (cyc < cal_quiet_until || owners_only())
+      return 8;
+    most = (slots_of(1'b0, client) > slots_of(1'b1, client)) ? slots_of(1'b0, client) : slots_of(1'b1, client);
+    return (most == 0 || most > 8) ? 8 : most;
   endfunction
 
   // CORE RESET OF THE BENCH STATE
@@ -883,6 +896,7 @@ module olbia_fxs_tb;
         if (verbose && e > verbose_from && e < verbose_from + 400)
           for (int j = 0; j < beat_count; j++)
             $display("cycle %0d: beat of client %0d lane %0d: %h", e, beat_client, j, beat_blocks[j]);
+        board[beat_client].begin_beat(round_blocks(beat_client));
         for (int j = 0; j < beat_count; j++)
           board[beat_client].push_sent(beat_blocks[j]);
         if (beat_client == watch_client)
@@ -2555,6 +2569,99 @@ module olbia_fxs_tb;
     final_accounting(1'b0);
   endtask
 
+  // ONE-SLOT CLIENTS AT THEIR CALENDAR RATE
+  // Ten clients of 8, 1, 2, 40, 1, 8, 2, 4, 4 and 1 slots are spread over the 80
+  // positions with nine free ones. Each source makes blocks at exactly its calendar rate
+  // from its first slot on and sends only beats of eight, the first opening a packet, with
+  // HIGH_WM 4 for one slot. A one-slot client's first beat lands at a fill of 4 and lifts
+  // fill and source backlog together to 12 rounds. Its grants that are not urgent come at
+  // HIGH_WM with a full beat, and an Idle block deleted beyond one round leaves its next
+  // urgent grant short. Over 12,000 cycles from the first request no error block may leave
+  // and no client may be marked behind or take an underrun.
+  task automatic phase_one_slot_rate();
+    int          clients[$];
+    int          counts[$];
+    int          spread_clients[$];
+    int          spread_counts[$];
+    int          marks [NUM_CLIENTS];
+    longint      errors0 [NUM_CLIENTS];
+    longint      start_cycle;
+    longint      first_error;
+    int          first_round;
+    longint      counted_dropped;
+    longint      counted_underrun;
+    longint      counted_deleted;
+    bit          polling;
+    logic [31:0] data;
+    string       text;
+    clients = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
+    counts  = '{8, 1, 2, 40, 1, 8, 2, 4, 4, 1};
+    take_roles(clients);
+    next_phase("one-slot clients at their calendar rate");
+    setup_phy(1'b0, 1023, 163830);
+    spread_clients = clients;
+    spread_counts  = counts;
+    spread_clients.push_back(-1);
+    spread_counts.push_back(9);
+    spread_calendar(1'b0, 0, spread_clients, spread_counts);
+    foreach (clients[i])
+      enable_client(clients[i], 3, (counts[i] == 1) ? 4 : 8);
+    wait_calendar_settled();
+    read_counters();
+    counted_dropped  = count_dropped;
+    counted_underrun = count_underrun;
+    counted_deleted  = count_deleted;
+    foreach (clients[i]) begin
+      marks[clients[i]]   = 0;
+      errors0[clients[i]] = board[clients[i]].rx_errors;
+      start_source(clients[i], SRC_RATE);
+      source[clients[i]].whole_beats       = 1'b1;
+      source[clients[i]].traffic.start_next = 1'b1;
+    end
+    req_mode    = REQ_AVERAGE;
+    start_cycle = cyc;
+    first_error = -1;
+    first_round = -1;
+    open_window();
+    polling = 1'b1;
+    fork
+      begin
+        while (cyc < start_cycle + 12000) begin
+          next_cycle();
+          if (first_error < 0 && window_errors != 0) begin
+            first_error = cyc;
+            first_round = model.current_round();
+          end
+        end
+        polling = 1'b0;
+      end
+      while (polling)
+        foreach (clients[i]) begin
+          read_reg(A_CLIENT_CFG + 12'(4 * clients[i]), data);
+          // A client is behind from its enabling until its first start block.
+          if (polling && (data[17] === 1'b1 || (data[16] === 1'b1 && !board[clients[i]].drop_mode)))
+            marks[clients[i]]++;
+        end
+    join
+    measuring = 1'b0;
+    read_counters();
+    $display("one-slot clients at their rate: %0d cycles, %0d client blocks, %0d error blocks, %0d Idle blocks deleted, %0d inserted",
+             window_cycles, window_blocks, window_errors, count_deleted - counted_deleted, window_inserted);
+    text = "";
+    foreach (clients[i])
+      if (marks[clients[i]] != 0 || board[clients[i]].rx_errors != errors0[clients[i]])
+        text = {text, $sformatf(" client %0d (%0d slots) read behind or underrun %0d times with %0d error blocks;",
+                                clients[i], counts[i], marks[clients[i]], board[clients[i]].rx_errors - errors0[clients[i]])};
+    if (window_errors != 0)
+      fail_later($sformatf("one-slot clients at their rate: first error block %0d cycles after the first request (round %0d),%s",
+                           first_error - start_cycle, first_round, text));
+    else if (text != "" || count_dropped != counted_dropped || count_underrun != counted_underrun)
+      fail_later($sformatf("one-slot clients at their rate:%s CNT_DROPPED rose by %0d, CNT_UNDERRUN by %0d",
+                           text, count_dropped - counted_dropped, count_underrun - counted_underrun));
+    stop_and_drain();
+    final_accounting(1'b0);
+  endtask
+
   // TEST 2: ONE 400G CLIENT ON ALL 80 SLOTS
   task automatic test_one_client();
     int client;
@@ -3631,10 +3738,11 @@ module olbia_fxs_tb;
   // write, so the slot buffer holds from one round below the fill's lowest value to one
   // round above its highest, less a block. The fast client's fill stays at HIGH_WM - 1 or
   // HIGH_WM, since it lands at HIGH_WM - 1 and every beat that arrives at HIGH_WM loses its
-  // Idle blocks. The slow client's fill stays from one round below its compare level up to
-  // its landing round, both held to the landing limit. The fast client's HIGH_WM lies one
-  // round above its landing round and the slow client's two, so that neither client both
-  // deletes and inserts and the counters, which add up all clients, can be compared.
+  // Idle blocks, a round of 20 blocks being more than a beat. The slow client's fill stays
+  // from one round below its compare level up to its landing round, both held to the
+  // landing limit. The fast client's HIGH_WM lies one round above its landing round and the
+  // slow client's two, so that neither client both deletes and inserts and the counters,
+  // which add up all clients, can be compared.
   localparam int  PPM_SLOTS  = 20;
   localparam int  PPM_OFFSET = 20000;
   longint         ppm_window = 8000;
