@@ -415,3 +415,142 @@ bench's ``+lenient`` switch so that it reaches its end, ``CNT_DROPPED`` reads
 was marked behind between packets after a lost grant, and the RTL dropped
 and counted the Idle block before its start block, as the Behind rule of
 the specification says, where the bench booked it as delivered.
+
+Wide clients at their calendar rate (R21, cases A and C)
+--------------------------------------------------------
+
+A 19-slot client whose source always has a full beat gets about 90% of
+its calendar rate and underruns (case A), and with sources 0 to 100 ppm
+above their rate the same slot mix loses up to 26 Gb/s to that client
+(case C). We counted the grant choice before changing it. The counts come
+from a bench change that is not committed: case A as the specification's
+R21 entry gives it (calendar A, every position assigned, every source
+greedy with full beats and packets of up to 40 blocks, ``LOW_WM`` 3,
+``HIGH_WM`` 8 or 4 for one slot, the PCS at 6.25 blocks a cycle), and
+case C as the same positions shuffled with the bench seed (so the wide
+client is client 4 with 19 slots, not the 20-slot client of the first
+report), each source at its rate plus 0 to 100 ppm and sending only full
+beats. The window opens 3,000 cycles after the first request. The grant
+ledger and a monitor of each client's fill against its ``HIGH_WM`` in the
+rate adapter were bound in for these runs only.
+
+Case A over 20,000 cycles on commit ``e1f13aa``: client 4 is granted
+3,335 beats against the 3,711 of its rate, 5 of its blocks go out as
+error blocks, and 399.2 Gb/s leave the PCS port. The bus carries 15,275
+grants against 15,625 full beats needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use of the bus cycle
+     - Cycles
+   * - token holder granted
+     - 5,537
+   * - owner granted
+     - 4,047
+   * - urgent, heavy
+     - 3,218
+   * - hold in effect, no grant
+     - 2,976
+   * - no candidate fits
+     - 1,749
+   * - urgent, fill of 3
+     - 1,705
+   * - urgent, fill of 2 or less
+     - 768
+
+Each hypothesis was checked on those runs:
+
+- Grants at or above ``HIGH_WM``. 1,825 grants were made to clients whose
+  fill was at or above their ``HIGH_WM``, and 1,114 Idle blocks were
+  deleted, so such grants exceed client 4's shortfall of 376 beats. But
+  client 4 fitted and was not granted in 4,048 cycles, and only 323 of
+  those went to a client at or above its ``HIGH_WM``. 2,627 went to
+  clients below it (685 to client 8 and 495 to client 21, the two 11-slot
+  clients, both short of their rate too), and in 1,097 a hold left the
+  cycle unused.
+- Holds. A hold was in effect in 5,719 cycles: 1,653 for client 8, whose
+  beat puts five blocks or more into queue 0, 2,773 for the eleven
+  one-slot clients together and 512 for client 19. Client 4 has a share
+  in every queue, so every hold keeps it out. In 2,785 of the 2,976 held
+  cycles without a grant some ready client had no share in the held
+  queues, and in 1,591 of them such a client was among the candidates.
+- Case C, seed 4 (385.9 Gb/s, client 4 granted 8,735 beats against
+  11,132, 103 error blocks, 2,323 blocks dropped, a source backlog of
+  20,405 blocks). Client 4 is behind in only 3,141 of 59,999 cycles (114
+  stretches) and urgent, at a fill of 3 or less, in 45,916. It fits at
+  16,013 of its 40,832 candidacies. As the first urgent candidate it does
+  not fit 3,588 times at a fill of 3, where no hold is taken, and 3,307
+  times at a fill of 2. Of the 5,084 grants at or above ``HIGH_WM`` only
+  537 fell in a cycle in which client 4 fitted. So the collapse is an
+  urgent wide client that rarely fits, not a behind one.
+
+Attempts
+~~~~~~~~
+
+Each patch applies to commit ``e1f13aa``. The figures are client 4's
+beats against its need and the error blocks of all clients, case A over
+20,000 cycles and case C over 60,000 cycles for seeds 1 to 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - RTL
+     - Case A
+     - Case C, seeds 1 to 4 (Gb/s, client 4 beats of 11,132, error blocks)
+   * - ``e1f13aa``
+     - 3,335 of 3,710, 6
+     - 406.2, 10,614, 16; 405.9, 10,575, 18; 395.9, 9,594, 68;
+       385.9, 8,735, 131
+   * - 1: owners and token holders at or above ``HIGH_WM`` pass over
+       (``high_fill_pass.diff``)
+     - 3,350, 4
+     - 407.1, 10,739, 19; 406.5, 10,608, 14; 398.8, 9,791, 35;
+       387.3, 8,796, 112
+   * - 2: hold for every first urgent candidate that does not fit
+       (``hold_every_urgent.diff``)
+     - 3,285, 5
+     - 405.3, 10,554, 15; 405.4, 10,534, 25; 396.1, 9,586, 51;
+       382.0, 8,526, 138
+   * - 3: token holders with a share in a held queue chosen last
+       (``hold_aware_tokens.diff``)
+     - 3,458, 3
+     - 406.4, 10,712, 34; 405.7, 10,599, 30; 400.0, 9,892, 32;
+       389.0, 8,906, 104
+
+- **1** brings a registered flag from the rate adapter, set while a
+  client that is not behind has a fill at or above its ``HIGH_WM``, and
+  passes over an owner or token holder candidate with the flag while a
+  candidate without it fits. The bus still carries 15,266 grants in case
+  A and loses 4,734 cycles to holds and to candidates that do not fit, as
+  before. The grants move between clients, but client 4 gains only 15
+  beats, so this rule is not taken.
+- **2** takes the hold also for an urgent client at a fill of 3 that is
+  not heavy. Client 4 then holds every queue while it waits, the held
+  cycles rise from 5,719 to 6,140 in case A, and every figure is worse.
+- **3** registers, beside the room check of the token holders, whether a
+  client has a share in a queue held in this cycle, and chooses such
+  token holders after the others in the next cycle, since a hold usually
+  lasts into it. The room stays out of the candidate choice, which reads
+  only the register. In case A the held cycles without a grant fall from
+  2,976 to 2,366 and 404.1 Gb/s leave the port, and client 4 gains 123
+  beats. In case C the throughput rises in all four seeds, but seeds 1
+  and 2 lose more blocks than the committed RTL (34 and 30 error blocks
+  against 16 and 18, over more clients), so it is not taken either.
+
+Outcome and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No attempt brings client 4 to its rate, and the committed RTL is
+unchanged. The counts point at the bus rather than at any one grant: a
+wide client fits only when no hold covers any queue and every queue has
+room, and 23.7% of the cycles in case A carry no grant, where 21.9% is
+the most that 6.25 blocks a cycle leaves. Attempt 3 is the only one that
+recovers cycles, and its extra error blocks in case C were not traced.
+
+Not run: the sweep of seeds 1 to 25 on attempts 1 to 3 (it was run only on
+``e1f13aa``, where ``workload`` passes 9 of 25 and ``200g`` 25 of 25), the
+sign-off bench on the attempts, synthesis and the attempts combined. The
+directed phases of cases A and C in the project's bench were not yet
+available, so none of the attempts was run on them.
