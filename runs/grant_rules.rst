@@ -537,7 +537,11 @@ beats against its need and the error blocks of all clients, case A over
   2,976 to 2,366 and 404.1 Gb/s leave the port, and client 4 gains 123
   beats. In case C the throughput rises in all four seeds, but seeds 1
   and 2 lose more blocks than the committed RTL (34 and 30 error blocks
-  against 16 and 18, over more clients), so it is not taken either.
+  against 16 and 18, over more clients), so it is not taken either. The
+  sweep of seeds 1 to 25 confirms this: 32 of 50 runs pass (``workload``
+  9, ``200g`` 23) against 34 on ``e1f13aa``, and five runs stop on an
+  error block (``workload`` seeds 6, 9, 14 and 20, ``200g`` seed 19)
+  against two (``workload`` seeds 14 and 22).
 
 Outcome and what was not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -549,8 +553,8 @@ room, and 23.7% of the cycles in case A carry no grant, where 21.9% is
 the most that 6.25 blocks a cycle leaves. Attempt 3 is the only one that
 recovers cycles, and its extra error blocks in case C were not traced.
 
-Not run: the sweep of seeds 1 to 25 on attempts 1 to 3 (it was run only on
-``e1f13aa``, where ``workload`` passes 9 of 25 and ``200g`` 25 of 25), the
-sign-off bench on the attempts, synthesis and the attempts combined. The
+On ``e1f13aa`` the sweep of seeds 1 to 25 passes ``workload`` 9 of 25 and
+``200g`` 25 of 25. Not run: the sweep on attempts 1 and 2, the sign-off
+bench on the attempts, synthesis and the attempts combined. The
 directed phases of cases A and C in the project's bench were not yet
 available, so none of the attempts was run on them.
