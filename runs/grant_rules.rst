@@ -415,3 +415,72 @@ bench's ``+lenient`` switch so that it reaches its end, ``CNT_DROPPED`` reads
 was marked behind between packets after a lost grant, and the RTL dropped
 and counted the Idle block before its start block, as the Behind rule of
 the specification says, where the bench booked it as delivered.
+
+Token holders clear of the hold
+-------------------------------
+
+In the full-beat phase of ``workload`` (case A of design review R21) many
+cycles pass under a hold with no grant, while some client that is eligible,
+holds a token and fits has no share in the held queues. Most such clients
+are not among the six candidates, and the candidates that do share a held
+queue cannot be granted until the hold ends. We tried choosing the token
+candidates, a cycle ahead, among clients with no share in the queues held
+in the cycle before (urgent hold and behind-owner hold together). The
+registered hold keeps the room check off the path into the choice. Three
+forms were run, each against ``60478fa``:
+
+- ``held_free_tokens.diff``: both token candidates are chosen clear of the
+  hold, with any token holder as the last choice.
+- ``held_free_urgent.diff``: as above, and the second urgent candidate is
+  also chosen clear of the hold.
+- ``held_free_second_token.diff``: only the second token candidate is
+  chosen clear of the hold.
+
+Outside a hold the choice is that of the RTL. Every form passes the other
+ten runs of the sign-off bench, and ``workload`` and ``ppm`` still fail.
+The table gives seeds 1 to 4: the 19-slot client's grants in the full-beat
+phase (1,069 are needed for its 8,553 positions) with that phase's error
+blocks, and the client rate of the full-calendar phase of ``ppm`` with its
+error blocks and dropped blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - RTL
+     - ``workload``, full beat: grants (error blocks)
+     - ``ppm``, full calendar: Gb/s (error, dropped)
+   * - ``60478fa``
+     - 951 (1), 921 (4), 976 (1), 985 (0)
+     - 403.86 (2, 45), 403.77 (2, 104), 393.41 (2, 138), 386.79 (5, 386)
+   * - tokens
+     - 975 (0), 961 (1), 989 (0), 1,013 (0)
+     - 404.96 (2, 88), 400.93 (5, 136), 392.63 (3, 242), 403.28 (1, 31)
+   * - urgent
+     - 999 (0), 960 (1), 979 (3), 1,002 (0)
+     - 403.42 (1, 51), 408.53 (0, 71), 400.38 (0, 0), 396.23 (3, 159)
+   * - second token
+     - 983 (0), 949 (0), 1,005 (0), 999 (1)
+     - 406.56 (0, 67), 407.82 (1, 58), 394.26 (2, 47), 388.85 (6, 166)
+
+The wide client gains up to 5% of its grants in every form, which is a
+small part of the 8% to 14% it lacks. The loss moves rather than ends:
+
+- The calendar-rate phase of ``workload`` lost no block in seeds 1 to 4
+  on ``60478fa``. It gives error blocks on a one-slot client in seed 2
+  with the first form, in seeds 1, 2 and 4 with the second and in seeds 1
+  and 4 with the third.
+- One-slot and four-slot sources ran over their backlog bound at the end
+  of the main window of ``workload`` in one of the four seeds on
+  ``60478fa``, and in three or four with the second and third forms.
+- The first form lowers the ``ppm`` rate in seeds 2 and 3. The third,
+  run also for seeds 5 to 8, lowers seed 5 from 410.50 to 403.22 Gb/s,
+  drops 80 blocks in seed 7, which passes on ``60478fa``, and stops
+  ``workload`` seed 8 at cycle 29,611 on an error block.
+
+The held cycles now carry other clients' beats, so the queues are fuller
+when a hold ends, which is the likely reason why one-slot clients served
+by their fill lose room. This was not traced. No form is taken.
+
+Not run: synthesis of any form, seeds above 4 for the first two forms,
+mutants, coverage and the sweep.
