@@ -411,9 +411,11 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        1,601 cycles after the first request before the change and passes
        after it. With all 80 positions assigned, a 19-slot client whose
        source always has a full beat gets about 89% of its calendar rate
-       and underruns, and sources 0 to 100 ppm above their rate underrun,
-       so the full-beat phase of ``workload`` and the full-calendar phase
-       of ``ppm`` fail.
+       and underruns, so the full-beat phase of ``workload`` fails. With
+       sources 0 to 100 ppm above their rate the full-calendar phase of
+       ``ppm`` passes with seed 1 and loses data in 66 of seeds 1 to 100.
+       Five grant rules tried on these cases are not taken (run record
+       Grant rules).
      - ``workload`` with its calendar-rate, one-slot and full-beat phases,
        ``ppm`` with its full-calendar phase, and ``200g``, seeds 1 to 100
        (``make sweep``); the grant model; the grant ledger (``make

@@ -9,37 +9,31 @@ two-port macros, and hands the PCS slot, overhead and pad blocks with
 calendars A and B and a hitless switch. It is one flat level, `olbia_fxs`,
 in ASAP7 at 1.0 GHz.
 
-![Routed layout of run final_mends_3, commit 5871dca](doc/images/layout_routed.png)
+![Routed layout of the trial run final_mends_4, commit ed430fb](doc/images/layout_routed.png)
 
 The picture is drawn by `make pictures-routed` and scaled to 1,000 pixels.
 
-The block is **not signed off** at this commit. Three more changes of the
-second batch of mends (a restart jump judged on the room it leaves, a
-grant order that lets clients short of a beat give way, and the held
-client as a last choice) were laid out once, as a new run of the whole
-flow (`final_mends_3`), and the second revision's layout ECO was applied
-to its final database. `make signoff SIGNOFF_RECORD=--record` ran in a
-clean checkout of `5871dca` with an empty build folder and made the
-twelfth whole run of the base. That run ended SIGNOFF OPEN with 26 checks
-passing, among them the bench, coverage, gate-level runs, power, IR drop
-and every layout, logic and timing check (+14.3 ps setup at SS, +9.9 ps
-hold at FF). Open are the mutants check (19 of 30 caught) and the
-throughput goal (406.11 Gb/s of client blocks against 412.0). The base's
-run took about two hours, so the second revision's whole run would not have
-ended in time. It was stopped after two minutes, and the revision was run
-instead with every check but the four of the timing audit (clocks, sdc,
-constrained, exceptions). That run ended SIGNOFF FAIL: the frozen, bench,
-layout and slack checks pass, but the
-equivalence and RTL checks and the gate-level runs of the delayed switch
-failed on its final netlist, where the layout ECO's patch gave
-`switch_delay` a wrong next state. The patch is now cut only at base nets
-proved equal in the base's layout, and with it the revision's final netlist
-on the same base passes sign-off's equivalence and RTL checks and its
-gate-level runs, the delayed ones among them (each run with `--only`, run record Second revision: a patch cut proved against the
-base's layout). The own
-checks of both revisions ran by hand with the same targets on the same
-build. Clients at exactly their calendar rate can still lose data in the
-seed sweep (design review R21, open), and netlist freeze is not declared.
+The block is **not signed off** at this commit. The signed-off figures
+below are those of the twelfth whole run of the base, made by `make
+signoff SIGNOFF_RECORD=--record` in a clean checkout of `5871dca`
+(`final_mends_3`). It ended SIGNOFF OPEN with 26 checks passing (+14.3 ps
+setup at SS, +9.9 ps hold at FF), the mutants check (19 of 30) and the
+throughput goal (406.11 Gb/s against 412.0) open. The second revision was
+then run without the four checks of the timing audit and failed on a
+wrong layout ECO patch. The patch is now cut only at base nets proved
+equal in the base's layout, and the build stops on any equivalence job
+that does not end in a proof.
+
+Since then the rate adapter deletes at most one round of a client's
+blocks from a beat (`51be446`), which mends the data loss of one-slot
+clients at exactly their calendar rate. That RTL was laid out once as a
+trial (`final_mends_4`, +5.7 ps setup and +13.8 ps hold in the flow, 0
+router violations; the second revision's ECO 178 cells, proved equal at
+both stages), and no whole sign-off run was made on it. Its bench
+fails in two places that the grant choice causes (design review R21,
+open): a 19-slot client whose source always has a full beat gets about
+89% of its rate with every position assigned, and underruns, and one
+`200g` seed starves a 4-slot client. Netlist freeze is not declared.
 
 ## RTL freeze and changes after it
 
@@ -87,6 +81,12 @@ commit message. These changes have been made since:
   closes the grant path in timing (`76737ef`, proved to choose the same).
   The run records are Room of a restart jump in the first room stage,
   Grant derivation and Layout of the grant order and restart-jump mends.
+- One change of the third batch, laid out as a trial (`final_mends_4`,
+  no whole sign-off run): a deletion takes at most one round of the
+  client's blocks, the first `n` Idle blocks between packets of a beat
+  for a client of `n` slots (`51be446`, R21, phase of one-slot clients at
+  their calendar rate in `workload`, which underran before it). The run
+  record is Layout of the Deletion bound (trial).
 
 The outline is fixed since the first change: 263.142 x 187.920 um, which
 the limits hold as the die area goal. The scan netlist and macros of
@@ -105,13 +105,16 @@ the project's own checks on the same build (record Layout of the grant
 order and restart-jump mends). Sign-off figures come from the twelfth
 whole run of the base, made in `make signoff` with `--record`
 (`runs/signoff.csv`). Bench figures come from the twelve runs of that
-sign-off run.
+sign-off run. The RTL at this commit adds the Deletion bound. Its trial
+layout is recorded in Layout of the Deletion bound (trial), and its bench
+figures come from sign-off's bench check on `5cd3457` and from seeds 1 to
+100 run by hand on the bench that check built; those rows name it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +7.8 ps at SS in the flow; +14.3 ps at sign-off (func, from the owner's hit register to the rate adapter's `view_peak`) | `final_mends_3`, twelfth whole run |
+| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +7.8 ps at SS in the flow; +14.3 ps at sign-off (func, from the owner's hit register to the rate adapter's `view_peak`); +5.7 ps in the flow on the trial of the present RTL | `final_mends_3`, twelfth whole run; `final_mends_4` |
 | core_clk at placement | within 5% of the period (-50 ps) with estimated wires | +17.1 ps after the placement's setup repair (synthesis estimate 12 ps over the clock) | `final_mends_3` |
-| Hold | met at FF, 8 ps uncertainty | +10.5 ps in the flow; +9.9 ps at sign-off | `final_mends_3`, twelfth whole run |
+| Hold | met at FF, 8 ps uncertainty | +10.5 ps in the flow; +9.9 ps at sign-off; +13.8 ps in the flow on the trial of the present RTL | `final_mends_3`, twelfth whole run; `final_mends_4` |
 | apb_clk | 100 MHz, asynchronous | timed in both modes; crossings pass at sign-off (10 of 10) | `final_mends_3`, twelfth whole run |
 | Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | inputs of `core_clk` +21.3 ps setup at SS and +8.7 ps hold at FF in the flow after the timing ECO (263 cells new or resized; run record Timing ECO: port margins) | `final_mends_3` |
 | Modes | functional and scan shift at 100 MHz | both timed in the flow and at sign-off | `final_mends_3`, twelfth whole run |
@@ -123,9 +126,9 @@ sign-off run.
 | SLVT share | at most 32% of cells | 13.79% of 164,291 cells | `final_mends_3` |
 | Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 389.1 ps mean, 79.8 ps skew, macros within 37.4 ps of the mean; apb_clk 122.1 ps, 6.7 ps | `final_mends_3` |
 | Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run and by the own latency check on the whole run's `workload` log | bench, twelfth whole run |
-| Throughput | at least 412.0 Gb/s of client blocks | not met (R21): 406.11 Gb/s in `workload` (seed 1), with client 0 at 24,961 blocks for 24,999 positions; the sweep passes 127 of 200 runs (`workload` 31 of 100, `200g` 96 of 100; by first failure 13 runs stop on an error block (`workload` seeds 14, 22, 52, 53, 56, 75, 76, 80, 88 and 92, seven of them in the calendar-rate phase, and `200g` seeds 31, 64 and 93; not traced at this commit) against 4 before the new grant order, 56 on a source backlog over its bound, one on a client's rate and 3 (`workload` seeds 74, 85 and 99) on a behind client's dropped tail that the bench reports as never sent) | twelfth whole run, `make sweep` on the same build |
+| Throughput | at least 412.0 Gb/s of client blocks | not met (R21): 406.11 Gb/s in `workload` (seed 1) in the twelfth whole run, 406.77 Gb/s in sign-off's bench check of `5cd3457`, whose `workload` run fails in its full-beat phase (a 19-slot client at 944 grants for 1,069 full beats, 4 error blocks); seeds 1 to 100 by hand on that RTL: `workload` 0 (44 first in the full-beat phase, 56 on a source backlog over its bound in the main window, none on an error block before the full-beat phase, where `5871dca` had 10), `200g` 94 (4 error-block runs), `ppm` 34 (its full-calendar phase) | twelfth whole run; bench check of `5cd3457` |
 | Size | about 50,000 cells as placed | 133,890 synthesized, 163,748 placed and routed (fill and taps aside) | `final_mends_3` |
-| Bench time | twelve runs under 40 s in Verilator | not met: 47 s in sign-off's bench check at `-j 8` | twelfth whole run |
+| Bench time | twelve runs under 40 s in Verilator | not met: 47 s in the twelfth whole run; 55 s in sign-off's bench check of `5cd3457` with the phases added since | twelfth whole run; bench check of `5cd3457` |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.4% of branches | twelfth whole run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | not met: 19 of 30, and 13 of 20 in control logic | twelfth whole run |
 | Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks pass, mutants and goals open. Second revision: run without the timing audit (SIGNOFF PARTIAL): SIGNOFF FAIL, without the timing audit: frozen (79 cells moved), bench, layout and slack (+9.2 ps setup, +9.9 ps hold) pass; equivalence, RTL and the final netlist's three delayed runs fail on `switch_delay`, and pass with the mended patch (checks run alone); mutants 19 of 30 (14 of 20 in control logic) and goals open | twelfth whole run; revision's run without the timing audit |
@@ -165,7 +168,9 @@ Closed:
   jump leaves (`greedy`, a client enabled again restarting with a jump).
   Clients at exactly their calendar rate (R21) are mended in part: the
   calendar-rate phase of `workload` failed before the new grant order and
-  passes, and one-slot clients can still lose data (open, below).
+  passes, and one-slot clients keep their data since the Deletion bound
+  (`workload`'s one-slot phase underran before it). Wide clients with
+  every position assigned do not reach their rate (open, below).
 - Write margin (R24): at 400G every write lands at least two cycles before
   its read at any request pattern within the specification's limit, and at
   200G at least one, by the first-position rule (plan, Write margin; run
@@ -190,7 +195,9 @@ Closed:
   timing audit, and the own checks of both revisions with the same make
   targets on the same build (record First whole sign-off runs, Twelfth
   run). The own checks pass except the listed `peak_writes` and sweep
-  misses and the second revision's routed equivalence job (open, below).
+  misses and the second revision's routed equivalence job, which passes
+  with the proved patch cut on the same base and on the trial
+  `final_mends_4`.
 - The bench counts only client blocks in its throughput figure, checks
   every configured client's accepted rate and source backlog in
   `workload` and `200g`, fails a client whose source sends nothing, and
@@ -213,20 +220,26 @@ Closed:
 
 Open (`signoff/pending` lists each with its figure):
 
-- R21: one-slot clients at exactly their calendar rate can still be
-  marked behind and send an error block, and the throughput goal is not
-  met (406.11 Gb/s against 412.0). `make sweep` passes 127 of 200
-  runs (`workload` 31 of 100, `200g` 96 of 100; by first failure 13 runs stop on an error block (`workload` seeds 14, 22, 52, 53, 56, 75, 76, 80, 88 and 92, seven of them in the calendar-rate phase, and `200g` seeds 31, 64 and 93; not traced at this commit) against 4 before the new grant order, 56 on a source backlog over its bound, one on a client's rate and 3 (`workload` seeds 74, 85 and 99) on a behind client's dropped tail that the bench reports as never sent). See the weaknesses below.
+- R21: with all 80 positions assigned, a 19-slot client whose source
+  always has a full beat gets about 89% of its calendar rate and
+  underruns (`workload`, full-beat phase, every seed), sources 0 to 100 ppm
+  above their rate lose data in 66 of 100 seeds of `ppm`'s full-calendar
+  phase, and `200g` seed 1 starves a 4-slot client into an error block.
+  The throughput goal is not met (406.77 Gb/s against 412.0). Five grant
+  rules were tried on these cases and none is taken (run record Grant
+  rules: attempts at R21 and R22, Wide clients at their calendar rate and
+  Token holders clear of the hold). See the weaknesses below.
 - The mutants check catches 19 of 30 mutants (26 needed) and 13 of 20 in
   control logic (14 needed). No test was added for the survivors in this
   batch; `mutants.csv` of the twelfth whole run lists them.
-- `peak_writes` fails in 3 of 16 seeds (400G seeds 3 and 6, 200G seed 2)
-  on a behind one-slot client's tail that the Behind rule dropped and
-  `CNT_DROPPED` counted. A trace found no lost block, and the failure is
-  in the bench's end-of-run accounting. A bench change that passes all 16
-  seeds is kept as a patch (run record Sent blocks that never left the PCS
-  port in peak_writes).
-- The twelve bench runs take 47 s, over the 40 s target (Targets, Bench
+- `peak_writes` failed in 3 of 16 seeds on `5871dca` (400G seeds 3 and 6,
+  200G seed 2) on a behind one-slot client's tail that the Behind rule
+  dropped and `CNT_DROPPED` counted. A trace found no lost block, and the
+  failure was in the bench's end-of-run accounting, which the bench now
+  mends (`e1f13aa`; 16 of 16 in the run record Sent blocks that never left
+  the PCS port in peak_writes). `make peak-writes` was not run on the RTL
+  of this commit.
+- The twelve bench runs take 55 s, over the 40 s target (Targets, Bench
   time).
 - Netlist freeze waits for a whole run that passes.
 - The second revision (delayed switch) exists as patches in `eco/`, with
@@ -263,34 +276,32 @@ Open (`signoff/pending` lists each with its figure):
   layout, power (117.3 mW), IR and slack checks passing (+9.2 ps setup at
   SS into the grant choice's `hit_k2`, +9.9 ps hold at FF), equivalence,
   RTL and the three delayed gate-level runs on the final netlist failing,
-  and mutants (19 of 30, 14 of 20 in control logic) and goals open. Release 1.0 waits for both revisions to pass.
+  and mutants (19 of 30, 14 of 20 in control logic) and goals open. On the trial `final_mends_4` the proved cut adds 178
+  cells and 2 flops and removes 105, its new cells are legalized within
+  9.4 um, its timing ECO has 11 cells (+4.8 ps setup at SS, +13.9 ps hold
+  at FF in the flow), and both of the flow's equivalence jobs end
+  EQUIVALENT; no sign-off run was made on it. Release 1.0 waits for both
+  revisions to pass.
 
 Weaknesses found and not yet mended:
 
-- One-slot clients at exactly their calendar rate can still lose data
-  (design review R21, open). Grants that carry no beat took the bus cycles
-  that clients with a full beat need, and the grant choice now lets
-  clients whose last beat was short or missing give way (`d7733f9`), so
-  `workload` passes with seed 1 and the 40-slot client of its calendar-rate
-  phase keeps its rate. A one-slot client's tokens come at 1.28 times its
-  rate, though, so at exactly its rate they reach the cap, and the token
-  grant that follows comes at a fill of 4, its only possible `HIGH_WM`.
-  The Deletion rule deleted every Idle block between packets of that beat
-  and could leave the source without a full beat at its next urgent
-  grants. It now takes at most one round of the client's blocks from a
-  beat (`51be446`), and the one-slot phase of `workload` passes. With that
-  change `200g` seed 1 sends an error block of a 4-slot client in its
-  measurement window, and seeds 23 and 25 of `200g` back an 8-slot source
-  up two blocks over its bound, where the RTL before passed all three.
-  In seed 1 the 4-slot client loses no Idle block to deletion, and it
-  goes 35 cycles without a grant before it is marked behind. Two grant rules that stop the grants at 4 are
-  kept as diffs and not taken (run record Grant derivation, One-slot
-  clients granted at their token cap). The throughput goal is
-  not met either (406.11 Gb/s of client blocks against 412.0, `workload`
-  seed 1), and the 24-client full-calendar and `NUM_CLIENTS` 48 throughput
-  cases of the review were not run on this RTL. Earlier attempts are in
-  the run records Grant rules: attempts at R21 and R22, Grant derivation
-  and Grant choice by the last beat.
+- Wide clients at their calendar rate get too few grants with every
+  position assigned (design review R21, open). The bus carries one beat a
+  cycle, and 6.25 blocks a cycle need a full beat in 78% of the cycles. In
+  the full-beat phase 23.7% of the cycles carry no grant: a hold is in
+  effect with nothing granted, or no candidate fits. A client with a share
+  in every write queue fits only when no hold covers any queue and every
+  queue has room, so it is the one that falls short. Passing over clients
+  at or above their `HIGH_WM`, a hold for every urgent candidate, and
+  three forms of token candidates chosen clear of the held queues moved
+  grants between clients but either did not bring the 19-slot client to
+  its rate or lost data in runs that pass today (run record Grant rules).
+  The `200g` seed that starves a 4-slot client and the `ppm` seeds that
+  lose data were not traced. One-slot clients at exactly their rate reach
+  their token cap and are granted at a fill of 4, their only possible
+  `HIGH_WM`; since `51be446` that grant deletes at most one Idle block,
+  which leaves the next urgent grant a full beat. The `NUM_CLIENTS` 48
+  throughput case of the review was not run.
 - The hold for a behind client that does not fit at its own position
   (`ce8adaa`) stops the owners and token holders that share its write
   queues until it is granted. Before the grant order of `d7733f9` it took
@@ -307,8 +318,8 @@ Weaknesses found and not yet mended:
   `CNT_DROPPED`, and every macro write of those clients read once (run
   record Sent blocks that never left the PCS port in peak_writes). The
   same message ends `workload` seeds 74, 85 and 99 of the sweep, which
-  were not traced. The bench change kept as a patch relies on
-  `CNT_DROPPED` and the block sum, so a tail that the design lost but
+  were not traced. The bench's end-of-run handling of those tails
+  (`e1f13aa`) relies on `CNT_DROPPED` and the block sum, so a tail that the design lost but
   counted as dropped would pass it. With whole-beat sources, a one-slot
   client at a `HIGH_WM` of 4 loses its margin when a token grant comes at
   a fill of 4, and a restart whose start block is late in its beat keeps
