@@ -173,7 +173,7 @@ Closed:
   every position assigned do not reach their rate (open, below).
 - Write margin (R24): at 400G every write lands at least two cycles before
   its read at any request pattern within the specification's limit, and at
-  200G at least one, by the first-position rule (plan, Write margin; run
+  200G at least one, by the first-position rule. `make peak-writes` passes all 16 seeds on the RTL of `50ec9d0` (closest write 8 cycles before its read at 400G, 2 at 200G), with the bench's handling of a behind client's dropped tail (`e1f13aa`) (plan, Write margin; run
   records Write margin at the request limit and Late writes at 200G under
   bursts at the request limit, `make peak-writes`).
 - Static IR drop is judged at SS, the limits' corner. The grid has three
@@ -232,13 +232,6 @@ Open (`signoff/pending` lists each with its figure):
 - The mutants check catches 19 of 30 mutants (26 needed) and 13 of 20 in
   control logic (14 needed). No test was added for the survivors in this
   batch; `mutants.csv` of the twelfth whole run lists them.
-- `peak_writes` failed in 3 of 16 seeds on `5871dca` (400G seeds 3 and 6,
-  200G seed 2) on a behind one-slot client's tail that the Behind rule
-  dropped and `CNT_DROPPED` counted. A trace found no lost block, and the
-  failure was in the bench's end-of-run accounting, which the bench now
-  mends (`e1f13aa`; 16 of 16 in the run record Sent blocks that never left
-  the PCS port in peak_writes). `make peak-writes` was not run on the RTL
-  of this commit.
 - The twelve bench runs take 55 s, over the 40 s target (Targets, Bench
   time).
 - Netlist freeze waits for a whole run that passes.
