@@ -194,8 +194,8 @@ Closed:
   time this stop had. The revision was run with every check except the
   timing audit, and the own checks of both revisions with the same make
   targets on the same build (record First whole sign-off runs, Twelfth
-  run). The own checks pass except the listed `peak_writes` and sweep
-  misses and the second revision's routed equivalence job, which passes
+  run). The own checks passed there except `peak_writes`, whose
+  bench accounting is mended since, the sweep and the second revision's routed equivalence job, which passes
   with the proved patch cut on the same base and on the trial
   `final_mends_4`.
 - The bench counts only client blocks in its throughput figure, checks
