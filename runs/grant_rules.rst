@@ -627,3 +627,101 @@ by their fill lose room. This was not traced. No form is taken.
 
 Not run: synthesis of any form, seeds above 4 for the first two forms,
 mutants, coverage and the sweep.
+
+Wide urgent clients before heavy ones
+-------------------------------------
+
+In case A the 19-slot client is urgent at a fill of 3 about half the
+time. It is then in the last urgent group, behind the heavy clients, and
+it is not held for. We swapped the two groups at a fill of 3, so that
+urgent clients that are not heavy go before the heavy ones, with the
+clients at a fill of 2 or less still first. A heavy client at a fill of 3
+has a round in hand before it reaches the first group, where the hold
+serves it, and a wide client fits without emptying a queue. The hold
+condition and the held client's place as first candidate do not depend on
+the order, so the patch only swaps two arguments of ``first_of`` for both
+urgent candidates (``urgent_rest_first.diff``, against ``5ba32b3``).
+
+Every run below used the sign-off bench's compiled simulator with
+``+seed`` set. The full-beat figure is the 19-slot client's grants in
+that phase of ``workload`` (1,069 are needed for its 8,553 positions, and
+about 1,040 pass the check's margin), with the phase's error blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Result
+     - ``5ba32b3``
+     - Swapped order
+   * - Bench, 12 runs
+     - 10 pass (``workload``, ``200g`` fail)
+     - 11 pass (``workload`` fails)
+   * - ``workload`` full beat, seeds 1 to 8
+     - 944 (4), 950 (0), 992 (0), 993 (0), 958 (1), 943 (4), 997 (0),
+       991 (0)
+     - 979 (1), 978 (0), 1,010 (0), 1,009 (2), 1,008 (0), 1,008 (3),
+       980 (0), 985 (2)
+   * - ``workload`` full beat, seeds 1 to 40, grants
+     - 902 to 1,021, mean 971
+     - 978 to 1,029, mean 999 (38 seeds reach the phase)
+   * - ``ppm`` full calendar, seeds 1 to 20
+     - 6 pass, 400.50 Gb/s mean, 389.15 lowest, 29 error blocks, 1,676
+       dropped
+     - 3 pass, 405.88 Gb/s mean, 395.82 lowest, 25 error blocks, 1,397
+       dropped
+   * - ``workload``, seeds 1 to 40
+     - 0 pass, 18 fail before the full-beat phase
+     - 0 pass, 32 fail before the full-beat phase
+   * - ``200g``, seeds 1 to 40
+     - 36 pass
+     - 40 pass
+
+First failures in ``workload``, seeds 1 to 40:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First failure
+     - ``5ba32b3``
+     - Swapped order
+   * - main window, source backlog over its bound
+     - 13
+     - 24
+   * - main window, error block
+     - 0
+     - 2 (seeds 39, 40)
+   * - calendar rate in whole beats, backlog
+     - 5
+     - 5
+   * - one-slot clients at their rate, error block
+     - 0
+     - 1 (seed 10)
+   * - full beat, error block
+     - 11
+     - 4
+   * - full beat, drops or marks
+     - 4
+     - 2
+   * - full beat, a client below its rate
+     - 7
+     - 2
+
+Error blocks showed anywhere in 22 of the 40 ``workload`` runs on
+``5ba32b3`` and in 27 with the swap. ``200g`` fails on ``5ba32b3`` with an
+error block in seeds 1 and 32 and a backlog in seeds 23 and 25, and
+passes every seed with the swap.
+
+The swap gives the wide client about 3% more grants, which is not
+enough, so no seed passes case A. An 11-slot client falls below its rate
+in that phase in 30 of 38 seeds, against 8 of 40 on ``5ba32b3``. The
+client rate of ``ppm`` rises by 5 Gb/s on average, but fewer seeds pass.
+In ``workload`` one-slot sources back up over their bound in the main
+window nearly twice as often, and three runs lose blocks before the
+full-beat phase, where none did on ``5ba32b3``. The one-slot clients wait
+longer at a fill of 3 behind the wide clients, which is the likely cause,
+and it was not traced. The order is not taken, and the specification is
+unchanged.
+
+Not run: synthesis, mutants, coverage, seeds above 40, and ``ppm`` above
+20.
