@@ -225,10 +225,10 @@ Open (`signoff/pending` lists each with its figure):
   underruns (`workload`, full-beat phase, every seed), sources 0 to 100 ppm
   above their rate lose data in 66 of 100 seeds of `ppm`'s full-calendar
   phase, and `200g` seed 1 starves a 4-slot client into an error block.
-  The throughput goal is not met (406.77 Gb/s against 412.0). Five grant
+  The throughput goal is not met (406.77 Gb/s against 412.0). Six grant
   rules were tried on these cases and none is taken (run record Grant
   rules: attempts at R21 and R22, Wide clients at their calendar rate and
-  Token holders clear of the hold). See the weaknesses below.
+  Token holders clear of the hold, Wide urgent clients before heavy ones). See the weaknesses below.
 - The mutants check catches 19 of 30 mutants (26 needed) and 13 of 20 in
   control logic (14 needed). No test was added for the survivors in this
   batch; `mutants.csv` of the twelfth whole run lists them.
@@ -286,8 +286,9 @@ Weaknesses found and not yet mended:
   in every write queue fits only when no hold covers any queue and every
   queue has room, so it is the one that falls short. Passing over clients
   at or above their `HIGH_WM`, a hold for every urgent candidate, and
-  three forms of token candidates chosen clear of the held queues moved
-  grants between clients but either did not bring the 19-slot client to
+  three forms of token candidates chosen clear of the held queues, and
+  wide urgent clients before heavy ones at a fill of 3 moved grants
+  between clients but either did not bring the 19-slot client to
   its rate or lost data in runs that pass today (run record Grant rules).
   The `200g` seed that starves a 4-slot client and the `ppm` seeds that
   lose data were not traced. One-slot clients at exactly their rate reach
