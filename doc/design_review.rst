@@ -414,7 +414,7 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        and underruns, so the full-beat phase of ``workload`` fails. With
        sources 0 to 100 ppm above their rate the full-calendar phase of
        ``ppm`` passes with seed 1 and loses data in 66 of seeds 1 to 100.
-       Six grant rules tried on these cases are not taken (run record
+       Seven grant rules tried on these cases are not taken (run record
        Grant rules).
      - ``workload`` with its calendar-rate, one-slot and full-beat phases,
        ``ppm`` with its full-calendar phase, and ``200g``, seeds 1 to 100

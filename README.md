@@ -225,7 +225,7 @@ Open (`signoff/pending` lists each with its figure):
   underruns (`workload`, full-beat phase, every seed), sources 0 to 100 ppm
   above their rate lose data in 66 of 100 seeds of `ppm`'s full-calendar
   phase, and `200g` seed 1 starves a 4-slot client into an error block.
-  The throughput goal is not met (406.77 Gb/s against 412.0). Six grant
+  The throughput goal is not met (406.77 Gb/s against 412.0). Seven grant
   rules were tried on these cases and none is taken (run record Grant
   rules: attempts at R21 and R22, Wide clients at their calendar rate and
   Token holders clear of the hold, Wide urgent clients before heavy ones). See the weaknesses below.
@@ -285,8 +285,9 @@ Weaknesses found and not yet mended:
   effect with nothing granted, or no candidate fits. A client with a share
   in every write queue fits only when no hold covers any queue and every
   queue has room, so it is the one that falls short. Passing over clients
-  at or above their `HIGH_WM`, a hold for every urgent candidate, and
-  three forms of token candidates chosen clear of the held queues, and
+  at or above their `HIGH_WM`, a hold for every urgent candidate, token
+  holders in held queues chosen last, three forms of token candidates
+  chosen clear of the held queues, and
   wide urgent clients before heavy ones at a fill of 3 moved grants
   between clients but either did not bring the 19-slot client to
   its rate or lost data in runs that pass today (run record Grant rules).
