@@ -4683,6 +4683,10 @@ module olbia_fxs_tb;
   // RUN SELECTION
   task automatic run_test(string name);
     case (name)
+      // single directed phases, for runs by hand; sign-off runs each of them inside a run below
+      "full_beat":     begin watchdog_ns = 60000; phase_full_beat_at_every_grant(); end
+      "full_calendar": begin watchdog_ns = 60000; phase_full_calendar_rates(); end
+      "one_slot_rate": begin watchdog_ns = 60000; phase_one_slot_rate(); end
       "workload":   begin watchdog_ns = 120000; test_workload(); phase_calendar_rate_beats(); phase_one_slot_rate(); phase_full_beat_at_every_grant(); end
       "one_client": begin watchdog_ns = 30000;  test_one_client(); end
       "sixteen":    begin watchdog_ns = 30000;  test_sixteen_clients(); end
