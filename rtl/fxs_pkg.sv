@@ -19,7 +19,7 @@ package fxs_pkg;
   localparam int CAL_ENTRY_W  = 7;
   localparam int MAX_CLIENTS  = 48;
   localparam int CLIENT_W     = 6;
-  localparam int QUEUE_DEPTH  = 8;
+  localparam int QUEUE_DEPTH  = 10;
   localparam int QUEUE_W      = 4;
 
   // OVERHEAD

@@ -52,7 +52,7 @@ module fxs_reserve
   // seven cycles ahead, V(n+1) = max(V(n) - 1, 0) + r(n), with r(n) the
   // largest per-bank bound of the grants of cycle n (one beat a cycle uses
   // them). The rule is monotone in both terms, so a <= r keeps Q(n+8) <=
-  // V(n+1), and a grant is only given when max(V - 1, 0) + bound <= 8.
+  // V(n+1), and a grant is only given when max(V - 1, 0) + bound <= QUEUE_DEPTH.
   //
   // Unrolled, V(n) is the largest of sum(r(i), i = k..n-1) - (n - 1 - k)
   // over k, and 0. Lowering r(j) by d lowers exactly the terms with k <= j,
@@ -91,8 +91,8 @@ module fxs_reserve
     assign level = {1'b0, bound_part[m]} + {1'b0, newest[m]};
 
     for (genvar p = 0; p <= 8; p++) begin : g_step
-      assign room_ok[m][p]    = (level + 5'(p) <= 5'd9);
-      assign room_ahead[m][p] = (level + 5'(p) <= 5'd10);
+      assign room_ok[m][p]    = (level + 5'(p) <= 5'(QUEUE_DEPTH + 1));
+      assign room_ahead[m][p] = (level + 5'(p) <= 5'(QUEUE_DEPTH + 2));
     end
   end
 
@@ -464,7 +464,7 @@ module fxs_reserve
   // banks where it does not fit would let the others refill the rest in
   // turn.
   //
-  // A heavy client fits only in a nearly empty queue, and the owners are
+  // A heavy client fits only in a queue with few entries, and the owners are
   // tried first and granted also when they send nothing. The owner visited
   // just before a heavy client's own position can therefore keep it from
   // fitting at every visit, and as a token holder it loses every cycle to

@@ -73,7 +73,7 @@ module fxs_slot_bank
 
   always_comb begin
     for (int k = 0; k < QUEUE_DEPTH; k++)
-      room[k] = 4'(k) + kept < 4'(QUEUE_DEPTH);
+      room[k] = 5'(k) + {1'b0, kept} < 5'(QUEUE_DEPTH);
   end
 
   // WRITE ORDER
@@ -100,31 +100,44 @@ module fxs_slot_bank
       read_base <= rd_round[3:0];
   end
 
-  // Earliest read by a tree of comparisons. An entry's key is whether it
-  // does not wait, its rounds after read_base, then its row. Node n joins
-  // nodes 2n+1 and 2n+2, the entries are the leaves, and a tie goes to
-  // the lower entry.
-  localparam int NODES = 2 * QUEUE_DEPTH - 1;
+  // Earliest read in two levels of comparisons: the entries in groups of
+  // three, then the earliest of each group. An entry's key is whether it
+  // does not wait, its rounds after read_base, then its row, and a tie goes
+  // to the lower entry. Every pair of a level is compared at once, so the
+  // choice passes two comparators whatever the depth.
+  localparam int GROUP  = 3;
+  localparam int GROUPS = (QUEUE_DEPTH + GROUP - 1) / GROUP;
 
-  logic [8:0] node_key   [NODES];
-  logic [2:0] node_entry [NODES];
+  logic [8:0]             entry_key  [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] group_pick;     // earliest entry of its group
+  logic [8:0]             group_key  [GROUPS];
+  logic [GROUPS-1:0]      group_first;    // group that holds the earliest entry
 
   always_comb begin
     waiting_next = pop ? (valid & ~take) : valid;
-    for (int k = 0; k < QUEUE_DEPTH; k++) begin
-      node_key[QUEUE_DEPTH-1+k]   = {!waiting_next[k], queue[k][BLOCK_W+ROW_W +: 4] - read_base, queue[k][BLOCK_W +: ROW_W]};
-      node_entry[QUEUE_DEPTH-1+k] = 3'(k);
-    end
-    for (int n = QUEUE_DEPTH - 2; n >= 0; n--) begin
-      if (node_key[2*n+2] < node_key[2*n+1]) begin
-        node_key[n]   = node_key[2*n+2];
-        node_entry[n] = node_entry[2*n+2];
-      end else begin
-        node_key[n]   = node_key[2*n+1];
-        node_entry[n] = node_entry[2*n+1];
+    for (int k = 0; k < QUEUE_DEPTH; k++)
+      entry_key[k] = {!waiting_next[k], queue[k][BLOCK_W+ROW_W +: 4] - read_base, queue[k][BLOCK_W +: ROW_W]};
+    for (int g = 0; g < GROUPS; g++) begin
+      group_key[g] = '0;
+      for (int i = g * GROUP; i < (g + 1) * GROUP && i < QUEUE_DEPTH; i++) begin
+        group_pick[i] = 1'b1;
+        for (int j = g * GROUP; j < (g + 1) * GROUP && j < QUEUE_DEPTH; j++) begin
+          if ((j < i && !(entry_key[i] < entry_key[j])) || (j > i && entry_key[j] < entry_key[i]))
+            group_pick[i] = 1'b0;
+        end
+        if (group_pick[i])
+          group_key[g] = group_key[g] | entry_key[i];
       end
     end
-    first_next  = QUEUE_DEPTH'(1) << node_entry[0];
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first[g] = 1'b1;
+      for (int h = 0; h < GROUPS; h++) begin
+        if ((h < g && !(group_key[g] < group_key[h])) || (h > g && group_key[h] < group_key[g]))
+          group_first[g] = 1'b0;
+      end
+    end
+    for (int k = 0; k < QUEUE_DEPTH; k++)
+      first_next[k] = group_pick[k] && group_first[k / GROUP];
     lowest_free = ~valid & (valid + QUEUE_DEPTH'(1));
   end
 
