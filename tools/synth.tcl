@@ -62,7 +62,11 @@ read_rtl -top $top {*}$read_options {*}$sources
 read_sdc -read_dir /opt/signoff constraints/olbia_fxs.sdc
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+# The goal speed builds for the clock. With the write queues at ten entries
+# the fast build judged the clock out of reach and relaxed it for the whole
+# design (FLOW-042: 141,160 cells, 304 ps over by the estimate), where the
+# speed goal gave 145,592 cells and a period of 913 ps.
+synthesize -goal speed -stages $out_dir/stages
 
 # REPORTS
 report_results > $out_dir/results.rpt
