@@ -336,7 +336,7 @@ Cases from the grant counts
 ---------------------------
 
 Counting grants in the ``workload`` and ``200g`` runs of the frozen RTL
-gave two more cases. Neither is fixed yet, and both runs fail.
+gave two more cases.
 
 .. list-table::
    :header-rows: 1
@@ -357,65 +357,27 @@ gave two more cases. Neither is fixed yet, and both runs fail.
        adapter fills the gap with Idle blocks, and clients 0, 1 and 4
        underrun when a packet outlasts their fill.
      - serious
-     - Open, a miss. At commit ``2e6ecef`` the last of eight measured
-       changes (run record Grant rules: attempts at R21 and R22) left 4 of
-       seeds 1 to 36 of ``workload`` failing. The rule was then derived
-       from the worst case of one write queue (plan, Grant rule from the
-       worst case), checked in a cycle model and reviewed (R26 to R37).
-       It keeps every offer as a token, grants a client at a fill of 3 or
-       less without one, holds the write queues of the first urgent client
-       at a fill of 2 or less or with a heavy share, and drops the second
-       chances, kept grants, starvation bar and hungry grant. The write
-       queues stay 8 deep. On this bench ``workload`` passes 83 and
-       ``200g`` 98 of seeds 1 to 100, and with sources that start at the
-       first ``cl_ready`` 79 and 98 (run record Grant derivation). The
-       urgent grants are not paid from the tokens (R27), and the misses
-       are single error blocks, mostly of the 16-slot clients. With the
-       bench's rate and backlog checks the rule fails ``workload`` in
-       every seed. The grant ledger of seed 1 puts 8.5% of the bus in
-       short beats and 15.1% in cycles without a grant, against the 21.9%
-       that full beats leave. Three further rules were tried in the RTL
-       and none passes the sign-off bench: paced tokens (9 of 12 runs),
-       grants by credit at the calendar rate (10 of 12, ``ppm`` and
-       ``workload`` failing, the sweep at 165 of 200) and that rule with
-       spare cycles for a fast source (``workload`` failing in seeds 1 to
-       3). The RTL keeps the derived rule (run record Grant derivation,
-       Further attempts), and R21 is listed as a miss. A phase of
-       ``workload`` with ten clients at exactly their calendar rate in
-       beats of eight backs the 40-slot client's source up beyond its
-       bound. The hold for a behind client that does not fit at its own
-       position (``ce8adaa``), which keeps such a client's grants going,
-       took client 0 of ``workload`` from 1.200 to 1.181 blocks a cycle.
-       Grants that carry no beat take the cycles that the 40-slot client
-       needs. A choice that serves first the clients whose last beat was
-       full passes that phase but not ``workload`` and is not taken (run
-       record Grant choice by the last beat). From ``d7733f9`` a client is
-       short after a grant whose beat is short or missing and unused after
-       one without a beat. Short owners and unused urgent clients at a fill
-       of 3 give way to clients with a full beat, and token holders that
-       are not short and fitted a cycle before come first (run record Grant
-       derivation, Clients short of a beat). ``workload`` passes with seed
-       1 (client 0 at 24,961 of 24,999 blocks, 406.11 Gb/s of client blocks
-       against the goal's 412.0), and in the calendar-rate phase the
-       40-slot client keeps its rate. R21 stays open. A one-slot client at
-       exactly its rate reaches its token cap and is granted at a fill of
-       4. Two rules that stop those grants leave one-slot backlogs over
-       their bound and are not taken (run record Grant derivation, One-slot
-       clients granted at their token cap). The Deletion rule took every
-       Idle between packets of such a beat, so the client then lacked a
-       full beat at its urgent grants. From ``51be446`` a deletion takes
-       at most one round of the client's blocks (interface specification,
-       Client bus). A grant at 4 with a full beat leaves fill and source
-       backlog at 12 rounds, so after the deletion the urgent grant at 3
-       still has a full beat. The one-slot phase of ``workload`` underran
-       1,601 cycles after the first request before the change and passes
-       after it. With all 80 positions assigned, a 19-slot client whose
-       source always has a full beat gets about 89% of its calendar rate
-       and underruns, so the full-beat phase of ``workload`` fails. With
-       sources 0 to 100 ppm above their rate the full-calendar phase of
-       ``ppm`` passes with seed 1 and loses data in 66 of seeds 1 to 100.
-       Seven grant rules tried on these cases are not taken (run record
-       Grant rules).
+     - Mended in the RTL of ``5f653e3``, not yet signed off. The grant
+       rule is derived from the worst case of one write queue (plan, Grant
+       rule from the worst case; R26 to R37). A beat that puts its eight
+       blocks into one queue fitted only in an empty queue while the write
+       queues held 8 entries, so the holds for such clients and the cycles
+       in which no candidate fitted left 23.7% of the bus cycles without a
+       grant, where full beats leave 21.9%. The queues now hold 10
+       entries, and such a beat fits at a bound of 3 (plan, Write queues).
+       The full-beat phase of ``workload`` (a 19-slot client whose source
+       always has a full beat, all 80 positions assigned) and the
+       full-calendar phase of ``ppm`` (sources 0 to 100 ppm above their
+       rate, 410.48 Gb/s or more) failed before and pass in seeds 1 to 16,
+       and so does the one-slot phase of ``workload`` in seeds 1 to 8. A deletion takes at most one round of the client's
+       blocks (interface specification, Client bus), which keeps a
+       one-slot client at exactly its rate a full beat at its urgent
+       grants. Of seeds 1 to 100, ``workload`` still fails in 7, ``200g`` and ``ppm`` in
+       1 each, four of them on dropped or error blocks (run record
+       Grant rules, Deeper write queues), and the throughput goal is not
+       met (407.84 Gb/s in ``workload`` against 412.0), so R21 stays
+       open for those. The grant rules tried and not taken are in the run
+       records Grant rules and Grant derivation.
      - ``workload`` with its calendar-rate, one-slot and full-beat phases,
        ``ppm`` with its full-calendar phase, and ``200g``, seeds 1 to 100
        (``make sweep``); the grant model; the grant ledger (``make

@@ -136,7 +136,8 @@ every permitted beat. The scheduler delivers each client at its source rate,
 so ``cl_ready`` only guards against overflow and the fill that the rate
 adapter sees follows the rate offset of the client.
 
-The slot buffer has eight memories, each with its own write queue. The
+The slot buffer has eight memories, each with its own write queue of 10
+entries, which writes one block a cycle into its memory. The
 block of calendar position ``k`` is written through write queue ``k mod 8``,
 so two clients share a write queue when they own positions with the same
 ``k mod 8`` in the calendar in use.
@@ -231,7 +232,7 @@ chosen to be held next. The waiting clients are taken in turn
 of client number after the client held for last, and a client stops
 waiting when it is ready or may no longer go. The queues of a held client
 take no beat other than urgent ones and drain one block a cycle from at
-most 8, so without urgent clients it is ready at the latest 7 cycles after
+most 10, so without urgent clients it is ready at the latest 7 cycles after
 its hold starts. With ``k`` other behind heavy clients, each is held for
 at most once before it, so such an owner is ready within ``8k + 7`` cycles
 of its visit. Each cycle in which an urgent client is ready, or an urgent

@@ -259,10 +259,21 @@ written, a queue would need 8 + 5 = 13 entries to keep its macro busy, and
 with 8 entries one bank could take only one beat of eight every 13 cycles
 (0.62 a cycle). Because a queue drains one block a cycle while not
 empty, the ready decision can count those drains over the loop and know
-the room at the beat's arrival. The queue then needs to hold only
-the largest beat, so the depth is **8** (``QUEUE_DEPTH``), and one bank
-can take eight blocks every eight cycles. The ingress design confirms the
-loop's latency and this depth.
+the room at the beat's arrival. A queue of 8 entries then takes the
+largest beat, and one bank can take eight blocks every eight cycles. The
+ingress design confirms the loop's latency.
+
+The depth is **10** (``QUEUE_DEPTH``). A beat that puts its eight blocks
+into one queue, as a one-slot client's does, fits only when the queue's
+bound is ``QUEUE_DEPTH`` - 7 or less. At a depth of 8 that is 1, an empty
+queue, which the other clients' beats rarely leave at 6.25 blocks a
+cycle, so a hold for heavy clients was in effect in 29% of the cycles
+with every position assigned, and a client with a share in every queue
+got about 90% of its calendar rate (design review R21). At a depth of 10
+such a beat fits at a bound of 3. The queue writes the block that the
+reader takes first, so the depth does not change the margin of the closest writes
+(Write margin below). The run record Grant rules, Deeper write queues,
+gives the figures of depths 8 to 12.
 
 Write margin
 ~~~~~~~~~~~~
@@ -400,7 +411,7 @@ bank's write lanes. A correction of d entries of the grant of cycle j
 gives max(V - d, B_j), with B_j the same recursion run from zero over the
 grants after j, so that an amount that has already drained is not taken
 off again. Because the real queue follows the same recursion with amounts
-no larger, it never exceeds eight entries. While a switch is scheduled, a
+no larger, it never exceeds ``QUEUE_DEPTH`` entries. While a switch is scheduled, a
 beat can cross the switch round, and its share in a queue is the largest
 of either list's and of the crossing pass (the end of the old list
 followed by the new one), or the sum of both lists' shares, at most 8,
@@ -451,10 +462,10 @@ cycles). An offer that is refused and dropped is capacity that its client
 does not get back. So a refused offer has to be kept, and a client that
 has fallen short has to be able to take more than its share for a while.
 
-Room of a beat. A grant is given only when max(V - 1, 0) + s is at most 8
-in every queue, with V the queue's bound and s the client's share of a beat
-in that queue. A one-slot client puts its whole beat into one queue, so its
-bound must be 1 or less. The bound also carries entries that may never
+Room of a beat. A grant is given only when max(V - 1, 0) + s is at most
+``QUEUE_DEPTH`` in every queue, with V the queue's bound and s the client's
+share of a beat in that queue. A one-slot client puts its whole beat into
+one queue, so its bound must be ``QUEUE_DEPTH`` - 7 or less. The bound also carries entries that may never
 come: the whole reservation until the beat is seen three cycles after the
 grant, the client's largest share over any eight list positions while
 another beat of it is in flight, and the block count until the lanes are
@@ -476,14 +487,15 @@ visits, 64kR / (7k + R) of them in 8k cycles, an excess of
 and 19 at 200G (k = 1), and the exact windows of the model's two burst
 calendars give 40 and 22. No depth that the outline can afford removes
 refusals. Even the bench's calendars would need 14 entries, and each entry
-adds 76 flops and an eight-lane multiplexer in each of the eight banks,
-and a cycle to the queue wait that design review R24 holds against the
-reader.
+adds 76 flops and an eight-lane multiplexer in each of the eight banks.
 
-Depth and admission. ``QUEUE_DEPTH`` stays 8, so a write waits at most 7
-cycles in its queue, and a beat is admitted by the same bound as before.
-The rule only chooses which client is offered the grant of a cycle. It
-does not change the bound, the reservation or their corrections.
+Depth and admission. The rule only chooses which client is offered the
+grant of a cycle. It does not change the bound, the reservation or their
+corrections. The depth of 10 (Write queues above) lets a heavy beat in at
+a bound of ``11 - s`` for a share s, 3 for a one-slot beat, where 8
+entries needed an empty queue. Since the queue writes the block that the
+reader takes first, a deeper queue delays no write that is close to its
+read (Write margin).
 
 Time left to a client. A client is marked behind at the round start that
 leaves its next write in the round after the reader's, unless a beat
@@ -550,8 +562,9 @@ Rule. From these:
   or less or heavy, no other client is granted that has a share in any
   write queue in which that candidate has one (the hold). The held client
   stays the first urgent candidate, and keeps the turn, until it is
-  granted or stops being urgent. A heavy client needs a queue bound of 4
-  or less, which the queues reach on their own too seldom. An urgent
+  granted or stops being urgent. A heavy client needs a queue bound of
+  11 - s or less for its share s, 3 for a one-slot client, which the
+  queues do not reach on their own often enough. An urgent
   client of the last group at a fill of 3 fits without emptying a queue
   and has one more round, so it is not held for.
 * A behind heavy client that does not fit at its own position is held
@@ -560,7 +573,7 @@ Rule. From these:
   once it fits it goes before the owners. The urgent candidates still go
   first. The owners are tried first and are granted also when they send
   nothing, so without this hold the owner visited just before a behind
-  one-slot client's position can keep its queue's bound above 1 at every
+  one-slot client's position can keep its queue's bound above 3 at every
   visit, and as a token candidate it loses every cycle to the owners. A
   client that is not behind needs no such hold, since it becomes urgent
   at a fill of 3 and is held for then if it is heavy, and a client that
@@ -586,9 +599,9 @@ cycle, and an urgent client's share is at most 8, so the first urgent
 candidate fits within 7 cycles and is granted in the eighth. A second one
 that needs a held queue is granted at the earliest 8 cycles later, so the
 m-th of clients that need the hold in the same two rounds is granted
-within 8m cycles. The write that this grant carries reaches the macro at
-most 12 cycles after it (four stages and seven queued entries), against a
-read requested three cycles before the macro reads. Against the two
+within 8m cycles. The write that this grant carries enters its queue 7
+cycles after it and is then in time at any queue depth, since the queue
+writes the block that the reader takes first (Write margin). Against the two
 rounds that an urgent client has, m may be 2 at 400G at the peak pace (16
 of 20 cycles), 3 at either PHY at the average pace (24 of 25.6) and 1 at
 200G at the peak pace (8 of 10). Clients of one write queue that need
@@ -968,8 +981,10 @@ The estimate below is the architecture's, before any synthesis.
      - 33,000
 
 Most of the slot bank flops are the 1,920 header bits, the 960 valid bits
-and the 8 x 8 x 66 = 4,224 block bits of the write queues. Most of the slot
-banks' other cells are the queue crossbar (8 lanes into 8 x 8 entries).
+and the 8 x 8 x 66 = 4,224 block bits of write queues of the first depth
+of 8. Most of the slot banks' other cells are the queue crossbar (8 lanes
+into 8 x 8 entries). The depth of 10 (Write queues) adds 8 x 2 entries of
+76 bits with their crossbar, about 8,600 cells in synthesis.
 With the clock tree, timing repair and about 640 hold buffers on the macro
 inputs, the estimate comes to 55,000 to 60,000 cells as placed, above the
 50,000 planned.

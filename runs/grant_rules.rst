@@ -725,3 +725,157 @@ unchanged.
 
 Not run: synthesis, mutants, coverage, seeds above 40, and ``ppm`` above
 20.
+
+Deeper write queues
+-------------------
+
+The counts of case A above put the loss in the bus cycles that carry no
+grant: 23.7% of them, where full beats at 6.25 blocks a cycle leave
+21.9%. Most were held cycles, and the holds were for clients whose beat
+puts five blocks or more into one queue: the eleven one-slot clients and
+the 11-slot client with six of its positions in queue 0. A reservation
+admits a beat while max(V - 1, 0) + s is at most the queue depth for its
+share s in every queue, so at a depth of 8 a one-slot beat needs V of 1 or
+less, an empty queue. Since the queue writes the block that the reader
+takes first, its depth does not enter the write margin (plan, Write
+margin), only the area. We therefore ran the depths of 9 to 12 entries,
+with the room checks of the reservation following ``QUEUE_DEPTH``.
+
+Every run below used the sign-off bench, built by sign-off's bench check
+(``--only lock,design,bench``) on each RTL, and seeds run by hand. Depth 8
+is ``d6cac94``. Depths 9, 11 and 12 kept the binary tree of the
+earliest-read choice, and depth 10 was run both with it and with the
+committed two-level choice (``5f653e3``), with the same figures where
+both ran. The full-beat figure is the 19-slot client's grants in that
+phase (1,069 full beats are its rate, about 1,040 pass the phase's
+margin).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13
+
+   * - Seeds
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - Full-beat phase, seeds 1 to 16: passing, mean grants
+     - 0, 975
+     - 16, 1,172
+     - 16, 1,178
+     - 16, 1,178
+     - 16, 1,178
+   * - Full-calendar phase, seeds 1 to 16: passing, mean and lowest Gb/s
+     - 8, 403.55, 384.73
+     - 16, 410.82, 404.45
+     - 16, 411.45, 410.48
+     - 16, 411.71, 411.05
+     - 16, 411.27, 410.48
+   * - One-slot phase, seeds 1 to 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+   * - The twelve runs with seed 1
+     - 10 (``workload``, ``200g`` fail)
+     - 12
+     - 12
+     - 12
+     - 12
+   * - ``workload``, ``200g``, ``ppm``, seeds 1 to 16
+     - 0, 15, 5
+     - 14, 16, 16
+     - 15, 16, 16
+     - 16, 16, 16
+     - 16, 16, 16
+   * - ``workload``, ``200g``, ``ppm``, seeds 1 to 100
+     - 0, 94, 34 (``5f95782``, run record above)
+     - not run
+     - 93, 99, 99
+     - 97, 92, 99
+     - not run
+
+At depth 10 the seeds 1 to 100 that fail are:
+
+- ``workload``: seeds 14, 53, 60 and 67 on a 4-slot source backlog 1 to 4
+  blocks over its bound in the calendar-rate phase, seed 54 on a one-slot
+  source backlog one block over its bound at the end of the main window,
+  and seeds 39 and 85 on a one-slot client in the calendar-rate phase
+  whose blocks were dropped (32 and 43 blocks, one underrun in seed 39);
+- ``200g``: seed 24, one error block of a 4-slot client;
+- ``ppm``: seed 24, ten blocks dropped in the full-calendar phase.
+
+At depth 11 three ``workload`` seeds stop on a 2- or 4-slot source
+backlog one block over its bound, and eight ``200g`` seeds and one
+``ppm`` seed each end on one error block. None of the misses of either
+depth was traced.
+
+Synthesis (the project's script, balanced goal, whole design) judged the
+clock out of reach at every depth above 8 and relaxed it for the whole
+design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Estimate
+   * - depth 8 (``d6cac94``)
+     - 134,611
+     - +3 ps
+   * - depth 9, two-level choice
+     - 137,337
+     - 80 ps over
+   * - depth 10, tree; two-level choice
+     - 141,048; 141,160
+     - 200 ps over; 304 ps over
+   * - depth 11, tree; two-level choice
+     - 146,256; 146,055
+     - 148 ps over; 218 ps over
+   * - depth 12, tree
+     - 150,127
+     - 159 ps over
+   * - depth 11, two-level choice, goal speed
+     - 149,771
+     - period 987 ps
+   * - depth 10, two-level choice, goal speed (``fc4aba2``)
+     - 145,592
+     - period 913 ps
+
+The latest paths of the relaxed builds lay in the rate adapter and the
+grant choice, which the depth does not touch, and all of them near the
+relaxed period, so they do not show which path the fast build found out
+of reach. The bank alone, synthesized with its inputs at 100 ps, met the
+clock at depth 8 with the tree (6,464 cells) and at depth 11 with the
+two-level choice (8,044 cells). High effort gave the same netlist as
+medium at depth 11, three other seeds 227 to 321 ps over, and a trade-off
+of 1 a period of 1,082 ps. Placement of the relaxed netlists of depths 10
+and 11 (tree, four threads) ended at -67.9 and -83.5 ps. The goal speed
+builds for the clock, and the synthesis script uses it from ``fc4aba2``.
+The second revision's synthesis with it at depth 10 gives 143,881 cells
+and a period of 935 ps. At depth 11 the base would have come within 229
+cells of the size limit of 150,000.
+
+The tree of the earliest-read choice would take a fourth level of
+comparators above 8 entries. The committed choice compares every pair in
+groups of three entries and then the groups' earliest entries, with ties
+to the lower entry, which is two comparator levels at any depth. With
+``QUEUE_DEPTH`` 8 it was proved equal to the tree over the whole bank
+(Yosys ``equiv_simple`` and ``equiv_induct``, 12,424 cells proven), and a
+copy that ignores the group choice fails with 17 unproven cells. With
+``QUEUE_DEPTH`` 10 the same check against the tree proved every register
+and output of the bank and left only the ten bits of the combinational
+choice ``first_next`` unproven. By reading the code, those can differ
+only where no entry waits, since the tree's leaves then tie and it breaks
+ties by its heap order, and there the next ``take`` is the lowest free
+entry and ``first_next`` is not used.
+
+Depth 10 is taken: at seeds 1 to 100 it loses data in fewer runs than
+depth 11 (four runs against nine), it keeps 3% of the size limit free, and its
+estimate leaves 87 ps of the period.
+
+Not run: mutants and coverage on the depths, ``make sweep`` (the seeds
+were run by hand on the bench of sign-off's bench check), traces of the
+misses listed above, and the ``NUM_CLIENTS`` 48 throughput case.
