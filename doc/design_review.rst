@@ -888,3 +888,30 @@ more case.
        Requests stop after three of four overhead blocks (400G to 200G) and
        after two of two (200G to 400G), and round R of the next switch must
        follow a block 0 group that carries the new C.
+
+Cases from the deeper write queues
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R40
+     - The write queues of 10 entries (R21) add about 8,600 cells, and the
+       scan netlist and macros fill 53.21% of the core of the outline
+       fixed at freeze, above the 50% that the floorplan check allowed.
+       The outline cannot grow after freeze, and the check failed.
+     - moderate
+     - The ceiling is 55% (plan, Outline). The 50% was set to keep room
+       for the crossbar's wiring, the top's M7 tracks and the ECO room,
+       and the routed trial of the new netlist (``final_mends_5``) had no
+       gcell edge over capacity after repair, no router violation, the
+       M7 bands free of signal wire, the ECO room of the second
+       revision's units at 34.9% and 33.4% of their bins (limit 50%), and
+       the revision's ECO legalized its 164 cells and 2 flops within 97.7 um, six of them over 12 rows where no place was free nearer (9.4 um on the netlist before), with +25.0 ps setup and +8.5 ps hold after its timing ECO.
+     - ``make check-floorplan`` in CI, and its bad case

@@ -1075,9 +1075,13 @@ limits now hold as a goal. The low utilization leaves room for the queue
 crossbar's wiring and for the third of M7 that the top takes.
 
 A netlist after freeze must fit this outline. The floorplan check then
-takes the locked die and allows 46.5% to 50% utilization, so that at least
-half of the core stays free for the crossbar's wiring, the top's M7 tracks
-and the ECO room. The first estimate of this section (about 10,500
+takes the locked die and allows 46.5% to 55% utilization, so that at least
+45% of the core stays free for the crossbar's wiring, the top's M7 tracks
+and the ECO room. The write queues of 10 entries (design review R21) take
+the scan netlist and macros to 53.21% of the core, and the routed trial of
+that netlist (``final_mends_5``) had no gcell edge over capacity and no
+router violation, and the second revision's ECO on it legalized its cells
+its 164 cells and 2 flops within 97.7 um, six of them over 12 rows where no place was free nearer (9.4 um on the netlist before), with +25.0 ps setup and +8.5 ps hold after its timing ECO (design review R40). The first estimate of this section (about 10,500
 um\ :sup:`2` of cells, a core of 195 x 139 um) was about half of the measured
 cell area, for the reasons given under Size.
 

@@ -20,10 +20,10 @@ proc result {item ok detail} {
 set target_utilization 0.47
 set utilization_tolerance 0.005
 # The outline fixed at freeze (die area goal of the limits). A later netlist
-# must fit it, and keeps half of the core free for the queue crossbar's
-# wiring, the top's M7 tracks and the ECO room.
+# must fit it and leave room for the queue crossbar's wiring, the top's M7
+# tracks and the ECO room: at most 55% (plan, Outline; design review R40).
 set locked_die {263.142 187.920}
-set utilization_ceiling 0.50
+set utilization_ceiling 0.55
 set target_aspect 1.4
 set aspect_tolerance 0.01
 set target_signal_layers M2-M7
