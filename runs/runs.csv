@@ -52,3 +52,4 @@ final_mends_2,2c87647,final,0.0107,0.0,0.0107,0,0,25406,151899,"RTL of the secon
 final_mends_3,5871dca,final,0.0078,0.0,0.0105,0,0,26477,163748,"RTL of the grant order and restart-jump mends (clients short of a beat give way to clients with a full beat, the held client as a last choice, a restart jump judged on the room it leaves), built at eight threads from a clean checkout by make signoff; a trial build of the same RTL gave a byte-equal final DEF. Synthesis 133,890 cells with an estimate 12 ps over the clock; +17.1 ps after the placement's setup repair; 0 gcell edges over capacity at the guides and after repair (one edge one track over at the first global route), 0 router violations; timing ECO 263 cells; +7.8 ps setup at SS and +10.5 ps hold at FF in the flow, 56% utilization. The second revision's ECO on it: 193 cells and 2 flops added, 119 removed, 0 moved, then a timing ECO of 1,058 cells (7 moved), +2.1 ps and +10.5 ps. Recorded in Layout of the grant order and restart-jump mends."
 eco_proved,96593d1,ECO final,0.0020,0.0,0.0105,,0,26498,164084,"Second revision on the final database of final_mends_3 with every match of the patch cut proved in the base's layout, ECO stages at four threads. 193 cells and 2 flops added, 119 removed, one match refused (_3294_/Y, inverted in the layout); timing ECO 1,094 cells (4 moved); +2.0 ps setup at SS and +10.5 ps hold at FF in the flow; routed netlist proved equal to the patched RTL. Recorded in Second revision: a patch cut proved against the base's layout."
 final_mends_4,ed430fb,final,0.0057,0.0,0.0138,1,0,26420,164206,"Trial of the Deletion bound (a deletion takes at most one round of the client's blocks), make -k all at eight threads in a clean clone; no whole sign-off run. Synthesis 134,603 cells with an estimate of +3.0 ps; +22.0 ps after the placement's setup repair; one gcell edge one track over capacity after repair and at the guides, 0 router violations; timing ECO 174 cells; +5.7 ps setup at SS and +13.8 ps hold at FF in the flow, 56% utilization. The second revision's ECO on it: 178 cells and 2 flops added, 105 removed, timing ECO 11 cells, +4.8 ps and +13.9 ps, both equivalence jobs EQUIVALENT. Recorded in Layout of the Deletion bound (trial)."
+final_mends_5,fc4aba2,final,0.0162,0.0,0.0085,0,0,27490,168045,"Trial of write queues of ten entries and the two-level earliest-read choice, synthesis with the goal speed, make -k all at eight threads in a clean clone; no whole sign-off run. Synthesis 145,592 cells, period 913 ps by the estimate; 53.21% of the fixed core by the scan netlist and macros; +19.1 ps after the placement's setup repair; 0 gcell edges over capacity, 0 router violations; timing ECO 135 cells; +16.2 ps setup at SS and +8.5 ps hold at FF in the flow, 58% utilization. The second revision's ECO on it: 164 cells and 2 flops added, 119 removed, legalized within 97.7 um, timing ECO 201 cells, +25.0 ps and +8.5 ps, both equivalence jobs EQUIVALENT. Recorded in Layout of the deeper write queues (trial)."

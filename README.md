@@ -9,7 +9,7 @@ two-port macros, and hands the PCS slot, overhead and pad blocks with
 calendars A and B and a hitless switch. It is one flat level, `olbia_fxs`,
 in ASAP7 at 1.0 GHz.
 
-![Routed layout of the trial run final_mends_4, commit ed430fb](doc/images/layout_routed.png)
+![Routed layout of the trial run final_mends_5, commit fc4aba2](doc/images/layout_routed.png)
 
 The picture is drawn by `make pictures-routed` and scaled to 1,000 pixels.
 
@@ -26,14 +26,17 @@ that does not end in a proof.
 
 Since then the rate adapter deletes at most one round of a client's
 blocks from a beat (`51be446`), which mends the data loss of one-slot
-clients at exactly their calendar rate. That RTL was laid out once as a
-trial (`final_mends_4`, +5.7 ps setup and +13.8 ps hold in the flow, 0
-router violations; the second revision's ECO 178 cells, proved equal at
-both stages), and no whole sign-off run was made on it. Its bench
-fails in two places that the grant choice causes (design review R21,
-open): a 19-slot client whose source always has a full beat gets about
-89% of its rate with every position assigned, and underruns, and one
-`200g` seed starves a 4-slot client. Netlist freeze is not declared.
+clients at exactly their calendar rate, and the write queues hold 10
+entries instead of 8 (`5f653e3`, design review R21), which brings a
+client with a share in every queue to its calendar rate with every
+position assigned. Every bench run passes with seed 1 on that RTL.
+That RTL was laid out once as a trial (`final_mends_5`, +16.2 ps setup
+and +8.5 ps hold in the flow, no gcell edge over capacity, 0 router
+violations; the second revision's ECO 164 cells and 2 flops, both
+equivalence jobs EQUIVALENT), and no whole sign-off run was made on it.
+The scan netlist and macros fill 53.21% of the fixed core, and the
+floorplan check allows up to 55% from this commit (design review R40).
+Netlist freeze is not declared.
 
 ## RTL freeze and changes after it
 
@@ -87,6 +90,14 @@ commit message. These changes have been made since:
   for a client of `n` slots (`51be446`, R21, phase of one-slot clients at
   their calendar rate in `workload`, which underran before it). The run
   record is Layout of the Deletion bound (trial).
+- The fourth batch, laid out as a trial (`final_mends_5`): write queues of
+  10 entries, so that a beat with eight blocks in one queue fits at a
+  queue bound of 3 instead of an empty queue, and an earliest-read choice
+  of two comparator levels (`5f653e3`, R21, the full-beat phase of
+  `workload` and the full-calendar phase of `ppm`, which failed before
+  it). Synthesis builds with the goal speed from `fc4aba2`. The run
+  records are Grant rules, Deeper write queues, and Layout of the deeper
+  write queues (trial).
 
 The outline is fixed since the first change: 263.142 x 187.920 um, which
 the limits hold as the die area goal. The scan netlist and macros of
@@ -105,29 +116,30 @@ the project's own checks on the same build (record Layout of the grant
 order and restart-jump mends). Sign-off figures come from the twelfth
 whole run of the base, made in `make signoff` with `--record`
 (`runs/signoff.csv`). Bench figures come from the twelve runs of that
-sign-off run. The RTL at this commit adds the Deletion bound. Its trial
-layout is recorded in Layout of the Deletion bound (trial), and its bench
-figures come from sign-off's bench check on `5cd3457` and from seeds 1 to
-100 run by hand on the bench that check built; those rows name it.
+sign-off run. The RTL at this commit adds the Deletion bound and write
+queues of 10 entries. Its trial layout is recorded in Layout of the
+deeper write queues (trial), and its bench figures come from sign-off's
+bench check on `5f653e3` and from seeds 1 to 100 run by hand on the bench
+that check built; those rows name it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +7.8 ps at SS in the flow; +14.3 ps at sign-off (func, from the owner's hit register to the rate adapter's `view_peak`); +5.7 ps in the flow on the trial of the present RTL | `final_mends_3`, twelfth whole run; `final_mends_4` |
-| core_clk at placement | within 5% of the period (-50 ps) with estimated wires | +17.1 ps after the placement's setup repair (synthesis estimate 12 ps over the clock) | `final_mends_3` |
-| Hold | met at FF, 8 ps uncertainty | +10.5 ps in the flow; +9.9 ps at sign-off; +13.8 ps in the flow on the trial of the present RTL | `final_mends_3`, twelfth whole run; `final_mends_4` |
+| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +7.8 ps at SS in the flow; +14.3 ps at sign-off (func, from the owner's hit register to the rate adapter's `view_peak`); +16.2 ps in the flow on the trial of the present RTL | `final_mends_3`, twelfth whole run; `final_mends_5` |
+| core_clk at placement | within 5% of the period (-50 ps) with estimated wires | +17.1 ps after the placement's setup repair (synthesis estimate 12 ps over the clock); +19.1 ps on the trial of the present RTL (synthesis estimate a period of 913 ps) | `final_mends_3`; `final_mends_5` |
+| Hold | met at FF, 8 ps uncertainty | +10.5 ps in the flow; +9.9 ps at sign-off; +8.5 ps in the flow on the trial of the present RTL | `final_mends_3`, twelfth whole run; `final_mends_5` |
 | apb_clk | 100 MHz, asynchronous | timed in both modes; crossings pass at sign-off (10 of 10) | `final_mends_3`, twelfth whole run |
 | Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | inputs of `core_clk` +21.3 ps setup at SS and +8.7 ps hold at FF in the flow after the timing ECO (263 cells new or resized; run record Timing ECO: port margins) | `final_mends_3` |
 | Modes | functional and scan shift at 100 MHz | both timed in the flow and at sign-off | `final_mends_3`, twelfth whole run |
 | Full scan, clock gating | 16 chains, gates on scan_en | 25,933 scan flops in 16 chains (15 of 1,723 or 1,724 on core_clk, one of 84 on apb_clk); the shift simulation on the delivered netlist passes through every chain of both revisions and fails on a broken one | `final_mends_3` |
-| Outline | rectangle 1.4:1, 47% starting utilization, die fixed at freeze (at most 49,450 um2) | 263.142 x 187.920 um (49,450 um2), 1.400:1; 49.51% by the scan netlist and macros | `final_mends_3` |
+| Outline | rectangle 1.4:1, 47% starting utilization, die fixed at freeze (at most 49,450 um2) | 263.142 x 187.920 um (49,450 um2), 1.400:1; 49.51% by the scan netlist and macros; 53.21% on the trial of the present RTL, within the check's 55% (R40) | `final_mends_3`; `final_mends_5` |
 | Edges | client west, PCS east, APB and management south | all pins on their edges and on the committed pin order, both revisions (own checks on the routed DEF) | `final_mends_3` |
 | Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,112 M7 tracks (33.20%) in 21 bands, no signal wire in them | `final_mends_3` |
 | Static IR drop | within 2% per rail at SS, 3 mW per macro, fed at the top's M8 crossings | sign-off at SS on the `workload` activity (117.2 mW): 1.62% VDD and 1.23% VSS; own estimate at SS (`make ir-estimate`, activity 0.2, each macro at its Liberty power plus 3 mW, 144.0 mW): 1.29% VDD and 1.21% VSS, 2.19% VSS without the M7 pairs over the macro columns (the check's bad case) | twelfth whole run; `final_mends_3` |
 | SLVT share | at most 32% of cells | 13.79% of 164,291 cells | `final_mends_3` |
 | Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | core_clk 389.1 ps mean, 79.8 ps skew, macros within 37.4 ps of the mean; apb_clk 122.1 ps, 6.7 ps | `final_mends_3` |
 | Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run and by the own latency check on the whole run's `workload` log | bench, twelfth whole run |
-| Throughput | at least 412.0 Gb/s of client blocks | not met (R21): 406.11 Gb/s in `workload` (seed 1) in the twelfth whole run, 406.77 Gb/s in sign-off's bench check of `5cd3457`, whose `workload` run fails in its full-beat phase (a 19-slot client at 944 grants for 1,069 full beats, 4 error blocks); seeds 1 to 100 by hand on that RTL: `workload` 0 (44 first in the full-beat phase, 56 on a source backlog over its bound in the main window, none on an error block before the full-beat phase, where `5871dca` had 10), `200g` 94 (4 error-block runs), `ppm` 34 (its full-calendar phase) | twelfth whole run; bench check of `5cd3457` |
-| Size | about 50,000 cells as placed | 133,890 synthesized, 163,748 placed and routed (fill and taps aside) | `final_mends_3` |
+| Throughput | at least 412.0 Gb/s of client blocks | not met (R21): 406.11 Gb/s in `workload` (seed 1) in the twelfth whole run; 407.84 Gb/s in sign-off's bench check of `5f653e3`, where every run passes with seed 1 and `ppm`'s full-calendar phase gives 411.51 Gb/s; seeds 1 to 100 by hand on that RTL: `workload` 93, `200g` 99, `ppm` 99 | twelfth whole run; bench check of `5f653e3` |
+| Size | about 50,000 cells as placed | 133,890 synthesized, 163,748 placed and routed (fill and taps aside); on the trial of the present RTL 145,592 synthesized (the limit is 150,000) and 168,045 placed and routed | `final_mends_3`; `final_mends_5` |
 | Bench time | twelve runs under 40 s in Verilator | not met: 47 s in the twelfth whole run; 55 s in sign-off's bench check of `5cd3457` with the phases added since | twelfth whole run; bench check of `5cd3457` |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.4% of branches | twelfth whole run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | not met: 19 of 30, and 13 of 20 in control logic | twelfth whole run |
@@ -166,11 +178,15 @@ Closed:
   `PHY_MODE` write in traffic follow a block 0 group (`200g`, R39), and
   the beats granted after a restart jump are judged on the room that the
   jump leaves (`greedy`, a client enabled again restarting with a jump).
-  Clients at exactly their calendar rate (R21) are mended in part: the
-  calendar-rate phase of `workload` failed before the new grant order and
-  passes, and one-slot clients keep their data since the Deletion bound
-  (`workload`'s one-slot phase underran before it). Wide clients with
-  every position assigned do not reach their rate (open, below).
+  Clients at their calendar rate (R21) are mended for the review's
+  cases: the calendar-rate phase of `workload` failed before the new
+  grant order and passes, one-slot clients keep their data since the
+  Deletion bound (`workload`'s one-slot phase underran before it), and
+  with write queues of 10 entries a 19-slot client whose source always
+  has a full beat reaches its rate with every position assigned
+  (`workload`'s full-beat phase and `ppm`'s full-calendar phase failed
+  before and pass in seeds 1 to 16). Misses in a few seeds remain (open,
+  below).
 - Write margin (R24): at 400G every write lands at least two cycles before
   its read at any request pattern within the specification's limit, and at
   200G at least one, by the first-position rule. `make peak-writes` passes all 16 seeds on the RTL of `50ec9d0` (closest write 8 cycles before its read at 400G, 2 at 200G), with the bench's handling of a behind client's dropped tail (`e1f13aa`) (plan, Write margin; run
@@ -220,15 +236,13 @@ Closed:
 
 Open (`signoff/pending` lists each with its figure):
 
-- R21: with all 80 positions assigned, a 19-slot client whose source
-  always has a full beat gets about 89% of its calendar rate and
-  underruns (`workload`, full-beat phase, every seed), sources 0 to 100 ppm
-  above their rate lose data in 66 of 100 seeds of `ppm`'s full-calendar
-  phase, and `200g` seed 1 starves a 4-slot client into an error block.
-  The throughput goal is not met (406.77 Gb/s against 412.0). Seven grant
-  rules were tried on these cases and none is taken (run record Grant
-  rules: attempts at R21 and R22, Wide clients at their calendar rate and
-  Token holders clear of the hold, Wide urgent clients before heavy ones). See the weaknesses below.
+- R21, what is left: over seeds 1 to 100 on the RTL of `5f653e3`
+  (run by hand), `workload` fails 7 (five on a source backlog 1 to 4
+  blocks over its bound, two with a one-slot client's blocks dropped in
+  the calendar-rate phase), `200g` 1 (one error block) and `ppm` 1 (ten
+  blocks dropped); none was traced. The throughput goal is not met
+  (407.84 Gb/s against 412.0). Run record Grant rules, Deeper write
+  queues.
 - The mutants check catches 19 of 30 mutants (26 needed) and 13 of 20 in
   control logic (14 needed). No test was added for the survivors in this
   batch; `mutants.csv` of the twelfth whole run lists them.
@@ -278,25 +292,17 @@ Open (`signoff/pending` lists each with its figure):
 
 Weaknesses found and not yet mended:
 
-- Wide clients at their calendar rate get too few grants with every
-  position assigned (design review R21, open). The bus carries one beat a
-  cycle, and 6.25 blocks a cycle need a full beat in 78% of the cycles. In
-  the full-beat phase 23.7% of the cycles carry no grant: a hold is in
-  effect with nothing granted, or no candidate fits. A client with a share
-  in every write queue fits only when no hold covers any queue and every
-  queue has room, so it is the one that falls short. Passing over clients
-  at or above their `HIGH_WM`, a hold for every urgent candidate, token
-  holders in held queues chosen last, three forms of token candidates
-  chosen clear of the held queues, and
-  wide urgent clients before heavy ones at a fill of 3 moved grants
-  between clients but either did not bring the 19-slot client to
-  its rate or lost data in runs that pass today (run record Grant rules).
-  The `200g` seed that starves a 4-slot client and the `ppm` seeds that
-  lose data were not traced. One-slot clients at exactly their rate reach
-  their token cap and are granted at a fill of 4, their only possible
-  `HIGH_WM`; since `51be446` that grant deletes at most one Idle block,
-  which leaves the next urgent grant a full beat. The `NUM_CLIENTS` 48
-  throughput case of the review was not run.
+- The write queues hold 10 entries (R21), so a beat with eight blocks in
+  one queue fits at a queue bound of 3. The remaining misses of the seed
+  runs (Open, R21) were not traced, and the `NUM_CLIENTS` 48 throughput
+  case of the review was not run. One-slot clients at exactly their rate
+  reach their token cap and are granted at a fill of 4, their only
+  possible `HIGH_WM`; since `51be446` that grant deletes at most one Idle
+  block, which leaves the next urgent grant a full beat. Synthesis
+  relaxes the clock for the whole design at this depth unless it builds
+  with the goal speed, and the bank alone met the clock with no time to
+  spare; which path the fast build found out of reach is not known (run
+  record Grant rules, Deeper write queues).
 - The hold for a behind client that does not fit at its own position
   (`ce8adaa`) stops the owners and token holders that share its write
   queues until it is granted. Before the grant order of `d7733f9` it took
