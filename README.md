@@ -142,7 +142,7 @@ that check built; those rows name it.
 | Size | about 50,000 cells as placed | 133,890 synthesized, 163,748 placed and routed (fill and taps aside); on the trial of the present RTL 145,592 synthesized (the limit is 150,000) and 168,045 placed and routed | `final_mends_3`; `final_mends_5` |
 | Bench time | twelve runs under 40 s in Verilator | not met: 47 s in the twelfth whole run; 55 s in sign-off's bench check of `5cd3457` with the phases added since | twelfth whole run; bench check of `5cd3457` |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.4% of branches | twelfth whole run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | not met: 19 of 30, and 13 of 20 in control logic | twelfth whole run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | not met: 19 of 30, and 13 of 20 in control logic; 18 of 30 and 13 of 20 on the present RTL (CI dry run of `38a3ca6`) | twelfth whole run; CI dry run |
 | Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks pass, mutants and goals open. Second revision: run without the timing audit (SIGNOFF PARTIAL): SIGNOFF FAIL, without the timing audit: frozen (79 cells moved), bench, layout and slack (+9.2 ps setup, +9.9 ps hold) pass; equivalence, RTL and the final netlist's three delayed runs fail on `switch_delay`, and pass with the mended patch (checks run alone); mutants 19 of 30 (14 of 20 in control logic) and goals open | twelfth whole run; revision's run without the timing audit |
 
 The block is one level, so flat timing across levels does not apply.
@@ -243,8 +243,9 @@ Open (`signoff/pending` lists each with its figure):
   blocks dropped); none was traced. The throughput goal is not met
   (407.84 Gb/s against 412.0). Run record Grant rules, Deeper write
   queues.
-- The mutants check catches 19 of 30 mutants (26 needed) and 13 of 20 in
-  control logic (14 needed). No test was added for the survivors in this
+- The mutants check catches 18 of 30 mutants (26 needed) and 13 of 20 in
+  control logic (14 needed) on the present RTL (19 of 30 in the twelfth
+  whole run). No test was added for the survivors in this
   batch; `mutants.csv` of the twelfth whole run lists them.
 - The twelve bench runs take 55 s, over the 40 s target (Targets, Bench
   time).
