@@ -140,7 +140,7 @@ that check built; those rows name it.
 | Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run and by the own latency check on the whole run's `workload` log | bench, twelfth whole run |
 | Throughput | at least 412.0 Gb/s of client blocks | not met (R21): 406.11 Gb/s in `workload` (seed 1) in the twelfth whole run; 407.84 Gb/s in sign-off's bench check of `5f653e3`, where every run passes with seed 1 and `ppm`'s full-calendar phase gives 411.51 Gb/s; seeds 1 to 100 by hand on that RTL: `workload` 93, `200g` 99, `ppm` 99 | twelfth whole run; bench check of `5f653e3` |
 | Size | about 50,000 cells as placed | 133,890 synthesized, 163,748 placed and routed (fill and taps aside); on the trial of the present RTL 145,592 synthesized (the limit is 150,000) and 168,045 placed and routed | `final_mends_3`; `final_mends_5` |
-| Bench time | twelve runs under 40 s in Verilator | not met: 47 s in the twelfth whole run; 55 s in sign-off's bench check of `5cd3457` with the phases added since | twelfth whole run; bench check of `5cd3457` |
+| Bench time | twelve runs under 40 s in Verilator | not met: 47 s in the twelfth whole run; 55 s in sign-off's bench check of `5cd3457`; 104 s in the bench check of the CI dry run of `16b4b95` (three jobs, beside the other CI lanes) | twelfth whole run; bench check of `5cd3457`; CI dry run |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.4% of branches | twelfth whole run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | not met: 19 of 30, and 13 of 20 in control logic; 18 of 30 and 13 of 20 on the present RTL (CI dry run of `38a3ca6`) | twelfth whole run; CI dry run |
 | Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks pass, mutants and goals open. Second revision: run without the timing audit (SIGNOFF PARTIAL): SIGNOFF FAIL, without the timing audit: frozen (79 cells moved), bench, layout and slack (+9.2 ps setup, +9.9 ps hold) pass; equivalence, RTL and the final netlist's three delayed runs fail on `switch_delay`, and pass with the mended patch (checks run alone); mutants 19 of 30 (14 of 20 in control logic) and goals open | twelfth whole run; revision's run without the timing audit |
@@ -247,8 +247,8 @@ Open (`signoff/pending` lists each with its figure):
   control logic (14 needed) on the present RTL (19 of 30 in the twelfth
   whole run). No test was added for the survivors in this
   batch; `mutants.csv` of the twelfth whole run lists them.
-- The twelve bench runs take 55 s, over the 40 s target (Targets, Bench
-  time).
+- The twelve bench runs take 55 s or more, over the 40 s target (Targets,
+  Bench time).
 - Netlist freeze waits for a whole run that passes.
 - The second revision (delayed switch) exists as patches in `eco/`, with
   its own bench runs (`delayed`, `delayed_200g`, `delayed_resets`) and a
