@@ -11,7 +11,8 @@
 // - Idle deletion and insertion are matched per client in order, but the fill is not seen at
 //   the ports, so which Idle is deleted is not checked. The Idle blocks deleted between two
 //   packets are held to a round of the client's blocks for each beat that carried them, and
-//   the counters are checked as totals and bounds.
+//   the counters are checked as totals and bounds. Only one_client's phase of deletion across
+//   beats holds the fill above HIGH_WM throughout, and there every Idle between packets must go.
 // - Blocks dropped by a behind client are found by search up to its next start block. At the
 //   end of a run, a client still behind has its blocks that never left taken as dropped up to
 //   its next start block, since its source may stop before sending one. A client marked behind
@@ -278,6 +279,7 @@ module olbia_fxs_tb;
   int              last_beat_count  = 0;
   longint          last_beat_edge   = -10;
   longint          back_to_back [NUM_CLIENTS];
+  longint          between_idles_out [NUM_CLIENTS];   // Idle blocks out while the client is between packets at the reader
 
   // MEASUREMENT
   bit              measuring       = 1'b0;
@@ -996,6 +998,8 @@ module olbia_fxs_tb;
                          ready_prev[client]);
               if (client == watch_client && watch_taken && watch_out_round < 0 && block === watch_block)
                 watch_out_round = p.round;
+              if (is_idle(block) && !board[client].rx_in)
+                between_idles_out[client]++;
               skipped_before  = board[client].skipped_idles;
               inserted_before = board[client].inserted;
               matched_before  = board[client].matched;
@@ -2887,6 +2891,62 @@ module olbia_fxs_tb;
     final_accounting(1'b1);
   endtask
 
+  // DELETION ACROSS BEATS AT A HIGH FILL
+  // One client of 80 slots with LOW_WM 3 and HIGH_WM 4, and a greedy source of long
+  // packets whose gaps of 1 to 12 blocks often run on from the beat that ends a packet
+  // into the next beat, which mostly comes in the next cycle. Its tokens give it 1.28
+  // times its calendar rate in full beats and its blocks are mostly data, so after the
+  // first rounds its fill stays at the top of the window, far above HIGH_WM at every beat.
+  // The Deletion rule then deletes every Idle block between packets of every beat (n is
+  // 80), and the Insertion rule does not act. Over the window no Idle block may leave for
+  // the client between packets, CNT_IDLE_INSERTED may not rise, and CNT_IDLE_DELETED must
+  // rise, with beats sent in consecutive cycles.
+  task automatic phase_deletion_across_beats();
+    int          client;
+    longint      between0;
+    longint      consecutive0;
+    longint      accepted0;
+    logic [31:0] deleted0;
+    logic [31:0] inserted0;
+    logic [31:0] deleted1;
+    logic [31:0] inserted1;
+    client = client_for(5);
+    next_phase("Idle blocks between packets deleted across beats at a high fill");
+    setup_phy(1'b0, 1023, 163830);
+    assign_slots(1'b0, client, 0, 80);
+    enable_client(client, 3, 4);
+    wait_calendar_settled();
+    source[client].traffic.min_length = 24;
+    source[client].traffic.max_length = 60;
+    source[client].traffic.min_gap    = 1;
+    source[client].traffic.max_gap    = 12;
+    start_source(client, SRC_GREEDY);
+    req_mode = REQ_AVERAGE;
+    wait_cycles(800);
+    read_reg(A_CNT_DELETED, deleted0);
+    read_reg(A_CNT_INSERTED, inserted0);
+    between0     = between_idles_out[client];
+    consecutive0 = back_to_back[client];
+    accepted0    = source[client].accepted_blocks;
+    wait_cycles(2000);
+    read_reg(A_CNT_DELETED, deleted1);
+    read_reg(A_CNT_INSERTED, inserted1);
+    $display("deletion across beats: %0d blocks accepted, %0d beats in consecutive cycles, %0d Idle blocks deleted, %0d inserted, %0d out between packets",
+             source[client].accepted_blocks - accepted0, back_to_back[client] - consecutive0,
+             deleted1 - deleted0, inserted1 - inserted0, between_idles_out[client] - between0);
+    if (between_idles_out[client] != between0)
+      fail_later($sformatf("deletion across beats: %0d Idle blocks left for client %0d between packets at a fill above HIGH_WM",
+                           between_idles_out[client] - between0, client));
+    if (inserted1 != inserted0)
+      fail_later($sformatf("deletion across beats: CNT_IDLE_INSERTED rose by %0d at a fill above HIGH_WM", inserted1 - inserted0));
+    if (deleted1 == deleted0 || back_to_back[client] == consecutive0)
+      fail_later($sformatf("deletion across beats: the case did not occur (%0d Idle blocks deleted, %0d beats in consecutive cycles)",
+                           deleted1 - deleted0, back_to_back[client] - consecutive0));
+    stop_and_drain();
+    expect_no_underrun();
+    final_accounting(1'b1);
+  endtask
+
   // RESTART WITH A JUMP AFTER THE CLIENT IS ENABLED AGAIN
   // A two-slot client at 200G on positions 9 and 28, with CAL_REPEAT 23 and PAD_INTERVAL
   // 2427, is disabled once the reader has passed its writes and enabled again at eight
@@ -4687,8 +4747,9 @@ module olbia_fxs_tb;
       "full_beat":     begin watchdog_ns = 60000; phase_full_beat_at_every_grant(); end
       "full_calendar": begin watchdog_ns = 60000; phase_full_calendar_rates(); end
       "one_slot_rate": begin watchdog_ns = 60000; phase_one_slot_rate(); end
+      "deletion_across_beats": begin watchdog_ns = 20000; phase_deletion_across_beats(); end
       "workload":   begin watchdog_ns = 120000; test_workload(); phase_calendar_rate_beats(); phase_one_slot_rate(); phase_full_beat_at_every_grant(); end
-      "one_client": begin watchdog_ns = 30000;  test_one_client(); end
+      "one_client": begin watchdog_ns = 30000;  test_one_client(); phase_deletion_across_beats(); end
       "sixteen":    begin watchdog_ns = 30000;  test_sixteen_clients(); end
       "two_200g":   begin watchdog_ns = 40000;  test_two_clients(); phase_limit_bursts_200g(5000); phase_mgmt_after_200g_change(); end
       "greedy":     begin watchdog_ns = 40000;  test_greedy(); phase_back_to_back(); phase_restart_jump(); end
