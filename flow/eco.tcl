@@ -334,10 +334,51 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
+# LEGALIZATION
+# Every cell of the base is locked, so only the new cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_places $name] && [dict get $base_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "$moved cells of the base moved in the legalization"
+}
+
+set dbu [$block getDefUnits]
+set spread 0.0
+foreach inst $new_insts {
+  lassign [dict get $places [$inst getName]] x y
+  set box [$inst getBBox]
+  set shift [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $dbu}]
+  set spread [expr {max($spread, $shift)}]
+}
+puts [format "ECO: new cells legalized at most %.1f um from their first places" $spread]
+
 # CLOCK AND SCAN OF THE NEW FLOPS
 # Each new flop goes on the clock leaf, the scan enable net and the chain of
 # the nearest flop on an ungated leaf of its clock, and follows that flop in
-# its chain, so that no clock buffer is added.
+# its chain, so that no clock buffer is added. The nearest flop is found from
+# the legalized place: legalization can take a new cell tens of microns from
+# its first place, into its unit's region, and a leaf or enable net chosen
+# from the first place would then need a branch that long, over the clock
+# and scan enable slew limits.
 set chain_of [dict create]
 set chains [dict create]
 set listing [open $chain_list]
@@ -444,43 +485,6 @@ foreach entry $clock_lines {
 foreach line $scan_report {
   puts "ECO: $line"
 }
-
-# LEGALIZATION
-# Every cell of the base is locked, so only the new cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
-
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $base_places $name] && [dict get $base_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-    incr moved
-  }
-}
-if {$moved > 0} {
-  error "$moved cells of the base moved in the legalization"
-}
-
-set dbu [$block getDefUnits]
-set spread 0.0
-foreach inst $new_insts {
-  lassign [dict get $places [$inst getName]] x y
-  set box [$inst getBBox]
-  set shift [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $dbu}]
-  set spread [expr {max($spread, $shift)}]
-}
-puts [format "ECO: new cells legalized at most %.1f um from their first places" $spread]
 
 # ROUTE
 # Only the nets whose pins changed lose their wires.

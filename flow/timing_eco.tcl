@@ -113,6 +113,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
+
+# SLEW AND LOAD
+# A layout ECO can leave a new driver with a net across the core. The
+# routed database's slew and capacitance violations, read with the scan
+# enable free as sign-off reads it, are repaired ahead of timing; a
+# database without any goes straight to the timing repair.
+proc slew_violations {} {
+  unset_case_analysis [get_ports $::scan_enable_port]
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set_case_analysis 0 [get_ports $::scan_enable_port]
+  return [regexp -all {VIOLATED} $text]
+}
+set over [slew_violations]
+puts "TIMING ECO: $over slew and capacitance violations with the scan enable free"
+if {$over > 0} {
+  repair_design_switching {*}[expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : {}}]
+  puts "TIMING ECO: [slew_violations] slew and capacitance violations after their repair, on the wires before it"
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
 
