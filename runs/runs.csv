@@ -53,3 +53,5 @@ final_mends_3,5871dca,final,0.0078,0.0,0.0105,0,0,26477,163748,"RTL of the grant
 eco_proved,96593d1,ECO final,0.0020,0.0,0.0105,,0,26498,164084,"Second revision on the final database of final_mends_3 with every match of the patch cut proved in the base's layout, ECO stages at four threads. 193 cells and 2 flops added, 119 removed, one match refused (_3294_/Y, inverted in the layout); timing ECO 1,094 cells (4 moved); +2.0 ps setup at SS and +10.5 ps hold at FF in the flow; routed netlist proved equal to the patched RTL. Recorded in Second revision: a patch cut proved against the base's layout."
 final_mends_4,ed430fb,final,0.0057,0.0,0.0138,1,0,26420,164206,"Trial of the Deletion bound (a deletion takes at most one round of the client's blocks), make -k all at eight threads in a clean clone; no whole sign-off run. Synthesis 134,603 cells with an estimate of +3.0 ps; +22.0 ps after the placement's setup repair; one gcell edge one track over capacity after repair and at the guides, 0 router violations; timing ECO 174 cells; +5.7 ps setup at SS and +13.8 ps hold at FF in the flow, 56% utilization. The second revision's ECO on it: 178 cells and 2 flops added, 105 removed, timing ECO 11 cells, +4.8 ps and +13.9 ps, both equivalence jobs EQUIVALENT. Recorded in Layout of the Deletion bound (trial)."
 final_mends_5,fc4aba2,final,0.0162,0.0,0.0085,0,0,27490,168045,"Trial of write queues of ten entries and the two-level earliest-read choice, synthesis with the goal speed, make -k all at eight threads in a clean clone; no whole sign-off run. Synthesis 145,592 cells, period 913 ps by the estimate; 53.21% of the fixed core by the scan netlist and macros; +19.1 ps after the placement's setup repair; 0 gcell edges over capacity, 0 router violations; timing ECO 135 cells; +16.2 ps setup at SS and +8.5 ps hold at FF in the flow, 58% utilization. The second revision's ECO on it: 164 cells and 2 flops added, 119 removed, legalized within 97.7 um, timing ECO 201 cells, +25.0 ps and +8.5 ps, both equivalence jobs EQUIVALENT. Recorded in Layout of the deeper write queues (trial)."
+eco_hookup,556efb9,ECO final,0.0162,0.0,0.0085,,0,27498,168103,"Second revision on the base of 556efb9 (same base layout as final_mends_5), make route gds views eco-gds eco-views eco-design-file at eight threads in a clean clone. New flops hung on leaf, scan enable and chain after legalization (switch_delay on leaf 492, 14.4 um from its neighbour); timing ECO repaired 13 slew and capacitance violations first, 25 cells new or resized; +16.2 ps setup at SS and +8.5 ps hold at FF in the flow, 0 slew or capacitance violations at the final stage; both equivalence jobs EQUIVALENT. Whole sign-off run of the revision (-j 4): SIGNOFF OPEN, 26 checks pass, +27.0 ps setup at SS, +7.6 ps hold at FF, clock-pin slew at most 32.1 ps at TT; mutants 18 of 30 and goals open. Recorded in Second revision: new flops hung after legalization, slew repair in the timing ECO."
+final_mends_6,556efb9,final,0.0162,0.0,0.0085,0,0,27490,168045,"Base of the write queues of ten entries in a clean clone of 556efb9, make route gds views at eight threads; flow figures as final_mends_5 (135-cell timing ECO, +16.2 ps setup at SS, +8.5 ps hold at FF, 0 router violations). Thirteenth whole sign-off run (-j 4, --record): SIGNOFF OPEN, 25 checks pass, +27.4 ps setup at SS, +7.6 ps hold at FF, clock-pin slew at most 31.3 ps at TT, 118.3 mW, IR 1.09% VDD; mutants 18 of 30 (13 of 20 in control logic) and the throughput goal (407.84 Gb/s) open. Own checks all pass except make sweep (workload 93, 200g 99). Recorded in Second revision: new flops hung after legalization, slew repair in the timing ECO."
