@@ -193,8 +193,7 @@ Open (`signoff/pending` lists each with its figure):
   frozen (0 cells moved), equivalence, RTL, gate-level runs, power
   (118.3 mW) and IR (1.09%); mutants (18 of 30, 14 of 20 in control
   logic) and the throughput goal (407.84 Gb/s) are open. Its own checks
-  (moved cells, scan shift, SLVT share, floorplan, PCS compare, pins)
-  were not run on this build. Release 1.0 waits for both revisions to
+  passed on that build (see Closed). Release 1.0 waits for both revisions to
   pass.
 
 Weaknesses found and not yet mended:
