@@ -2573,6 +2573,59 @@ module olbia_fxs_tb;
     final_accounting(1'b0);
   endtask
 
+  // A WIDE CLIENT WHOSE BEATS CROWD ONE WRITE QUEUE
+  // Every position is assigned, to twenty-four clients of 20, 11, 10, 4 x 4, 2 x 6 and
+  // 1 x 11 slots, in the fixed layout below (client numbers, no roles), with at most
+  // three one-slot clients in a write queue. The 20-slot client, client 21, puts up to
+  // four blocks of a beat into one write queue. Each source runs 0 to 100 ppm above its
+  // calendar rate and sends a beat whenever it holds eight blocks, in packets of up to
+  // 40 blocks with Idle gaps, and the PCS asks for 6.25 blocks every cycle. The client
+  // bus carries 1.28 times the calendar rates, so over the window no error block,
+  // underrun, behind mark or drop may show, and the client blocks leaving the PCS port
+  // must come to at least the throughput goal, 412.0 Gb/s.
+  localparam int WIDE_LAYOUT [80] = '{
+    21, 13, 18,  0,  7, 21, 10, 14, 21, 13, 18,  5,  8, 21,  9, 11, 16, 21, 13, 18,
+    19, 21,  1,  2, 13, 21, 18,  0,  7, 10, 21, 14, 13, 21,  3, 18,  4, 21,  6, 12,
+    13, 15, 21, 17, 18, 20, 21, 22, 13, 23, 21,  0,  7, 18, 10, 21, 14, 13, 21,  5,
+    18,  8, 21, 13,  9, 11, 21, 16, 19, 18, 13, 21,  0,  7, 10, 21, 14, 18, 13, 21};
+  localparam real    WIDE_GBPS_FLOOR = 412.0;
+  localparam longint WIDE_LEAD       = 3000;
+  localparam longint WIDE_WINDOW     = 10000;
+
+  task automatic phase_wide_client();
+    int     clients[$];
+    longint inserted0 [NUM_CLIENTS];
+    real    gbps;
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      clients.push_back(c);
+    next_phase("a wide client whose beats crowd one write queue");
+    setup_phy(1'b0, 1023, 163830);
+    for (int k = 0; k < 80; k++)
+      write_calendar(1'b0, k, WIDE_LAYOUT[k]);
+    enable_full_calendar(clients);
+    foreach (clients[i]) begin
+      start_source(clients[i], SRC_RATE, setup_random.range(0, 100));
+      source[clients[i]].whole_beats        = 1'b1;
+      source[clients[i]].traffic.max_length = 40;
+    end
+    req_mode = REQ_AVERAGE;
+    wait_cycles(WIDE_LEAD);
+    foreach (clients[i])
+      inserted0[clients[i]] = board[clients[i]].inserted;
+    watch_full_calendar("wide client", clients, WIDE_WINDOW);
+    foreach (clients[i])
+      $display("%s: %0d grants with a beat, %0d blocks accepted for %0d positions, %0d Idle blocks inserted, backlog %0d",
+               client_name(clients[i]), window_beats[clients[i]], window_accepted[clients[i]],
+               window_positions[clients[i]], board[clients[i]].inserted - inserted0[clients[i]],
+               source[clients[i]].backlog.size());
+    gbps = real'(window_blocks) * 66.0 / (real'(window_cycles) * period_ns);
+    $display("FIGURE wide_client_gbps %0.2f", gbps);
+    if (gbps < WIDE_GBPS_FLOOR)
+      fail_later($sformatf("wide client: %0.2f Gb/s of client blocks, below %0.2f", gbps, WIDE_GBPS_FLOOR));
+    stop_and_drain();
+    final_accounting(1'b0);
+  endtask
+
   // ONE-SLOT CLIENTS AT THEIR CALENDAR RATE
   // Ten clients of 8, 1, 2, 40, 1, 8, 2, 4, 4 and 1 slots are spread over the 80
   // positions with nine free ones. Each source makes blocks at exactly its calendar rate
@@ -4748,6 +4801,7 @@ module olbia_fxs_tb;
       "full_calendar": begin watchdog_ns = 60000; phase_full_calendar_rates(); end
       "one_slot_rate": begin watchdog_ns = 60000; phase_one_slot_rate(); end
       "deletion_across_beats": begin watchdog_ns = 20000; phase_deletion_across_beats(); end
+      "wide_client":   begin watchdog_ns = 30000; phase_wide_client(); end
       "workload":   begin watchdog_ns = 120000; test_workload(); phase_calendar_rate_beats(); phase_one_slot_rate(); phase_full_beat_at_every_grant(); end
       "one_client": begin watchdog_ns = 30000;  test_one_client(); phase_deletion_across_beats(); end
       "sixteen":    begin watchdog_ns = 30000;  test_sixteen_clients(); end
@@ -4756,7 +4810,7 @@ module olbia_fxs_tb;
       "pauses":     begin watchdog_ns = 60000;  test_pauses(); phase_one_slot_pauses(); phase_behind_beside_idle(); phase_two_behind_heavy(); end
       "switches":   begin watchdog_ns = 50000;  test_switches(); phase_short_list_switches(); phase_one_slot_after_switch(); end
       "resets":     begin watchdog_ns = 50000;  test_resets(); end
-      "ppm":        begin watchdog_ns = 70000; test_ppm(); phase_full_calendar_rates(); end
+      "ppm":        begin watchdog_ns = 100000; test_ppm(); phase_full_calendar_rates(); phase_wide_client(); end
       "200g":       begin watchdog_ns = 50000;  test_200g(); phase_200g_after_400g_setup(); phase_mode_write_switches(); end
       "overhead":   begin watchdog_ns = 70000;  test_overhead(); calendar_after_reset(); end
       "lockout":    begin watchdog_ns = 30000;  test_lockout(); phase_owner_moved_in_use(); end
