@@ -17,6 +17,8 @@ def main():
     parser.add_argument("log")
     parser.add_argument("--focus", type=int, action="append", default=[],
                         help="client whose missed cycles are listed")
+    parser.add_argument("--window", default="window",
+                        help="name of the run's window figures, NAME_start_ns and NAME_end_ns")
     parser.add_argument("--waits", action="store_true",
                         help="cycles from the start of each urgent stretch to its grant, per client")
     args = parser.parse_args()
@@ -28,12 +30,12 @@ def main():
         if line.startswith("GL "):
             f = line.split()
             rows[int(f[1])] = f[2:]
-        elif line.startswith("FIGURE window_start_ns"):
+        elif line.startswith("FIGURE %s_start_ns " % args.window):
             start = float(line.split()[2])
-        elif line.startswith("FIGURE window_end_ns"):
+        elif line.startswith("FIGURE %s_end_ns " % args.window):
             end = float(line.split()[2])
         else:
-            m = re.match(r"client (\d+) \((\d+) slots?\): (\d+) blocks accepted for (\d+) positions", line)
+            m = re.match(r"client (\d+) \((\d+) slots?\): (?:\d+ grants with a beat, )?(\d+) blocks accepted for (\d+) positions", line)
             if m:
                 slots[int(m.group(1))] = (int(m.group(2)), int(m.group(4)), int(m.group(3)))
     if not rows or start is None or end is None:

@@ -4,6 +4,8 @@ root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
 out=build/grant-ledger
 mkdir -p "$out"
+# LEDGER_TEST and LEDGER_SEED pick the run; LEDGER_WINDOW names the window
+# figures of a phase other than the workload's (wide_window for wide_client).
 test="${LEDGER_TEST:-workload}"
 seed="${LEDGER_SEED:-1}"
 
@@ -21,5 +23,5 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 log="$out/$test.$seed.log"
 "$out/obj/bench" +verilator+seed+$seed +test=$test +seed=$seed +period_ns=1 +grant_ledger > "$log" 2>&1
 grep -E "^BENCH (PASS|FAIL)" "$log" | head -1
-python3 tb/grant_ledger.py "$log" ${LEDGER_FOCUS:+--focus $LEDGER_FOCUS} --waits | tee "$out/$test.$seed.ledger"
+python3 tb/grant_ledger.py "$log" ${LEDGER_FOCUS:+--focus $LEDGER_FOCUS} ${LEDGER_WINDOW:+--window $LEDGER_WINDOW} --waits | tee "$out/$test.$seed.ledger"
 exit "${PIPESTATUS[0]}"

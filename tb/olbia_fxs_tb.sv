@@ -2612,7 +2612,9 @@ module olbia_fxs_tb;
     wait_cycles(WIDE_LEAD);
     foreach (clients[i])
       inserted0[clients[i]] = board[clients[i]].inserted;
+    $display("FIGURE wide_window_start_ns %0.1f", $realtime);
     watch_full_calendar("wide client", clients, WIDE_WINDOW);
+    $display("FIGURE wide_window_end_ns %0.1f", $realtime);
     foreach (clients[i])
       $display("%s: %0d grants with a beat, %0d blocks accepted for %0d positions, %0d Idle blocks inserted, backlog %0d",
                client_name(clients[i]), window_beats[clients[i]], window_accepted[clients[i]],
