@@ -1,0 +1,49 @@
+#!/bin/bash
+# Runs the bench's wide_client phase on the RTL with each patch of this
+# folder applied, and on the RTL as committed (named "none"), each in a copy
+# of the tree under build/wide_client/NAME. Usage:
+#   bash runs/wide_client/run.sh [NAME ...]     (default: every patch and none)
+# Seeds 1 and 2; the bench is built at -O0 so that a build takes minutes.
+# Prints one line a run: name, seed, Gb/s, Idle blocks inserted, error
+# blocks, and the 20-slot client's grants with a beat.
+set -u
+root="$(cd "$(dirname "$0")/../.." && pwd)"
+cd "$root"
+names=("$@")
+if [ ${#names[@]} -eq 0 ]; then
+  names=(none)
+  for f in runs/wide_client/*.diff; do names+=("$(basename "$f" .diff)"); done
+fi
+jobs=${JOBS:-4}
+for name in "${names[@]}"; do
+  (
+    dir=build/wide_client/$name
+    rm -rf "$dir" && mkdir -p "$dir"
+    git archive HEAD rtl tb model design.json | tar -x -C "$dir"
+    if [ "$name" != none ]; then
+      patch -s -p1 -d "$dir" < "runs/wide_client/$name.diff" || { echo "$name: patch does not apply"; exit 1; }
+    fi
+    sed -i 's/"OPT_FAST=-O1", "OPT_GLOBAL=-O1"/"OPT_FAST=-O0", "OPT_GLOBAL=-O0"/' "$dir/tb/sweep.py"
+    (cd "$dir" && python3 tb/sweep.py --jobs "$jobs" --tests wide_client --seeds 1-2 \
+       --build build/bench --out build/sw > build.log 2>&1)
+    for seed in 1 2; do
+      log=$dir/build/sw/runs/wide_client_seed$seed.log
+      if [ ! -f "$log" ]; then echo "$name seed $seed: no log"; continue; fi
+      python3 - "$name" "$seed" "$log" <<'PY'
+import re, sys
+name, seed, log = sys.argv[1:]
+text = open(log, errors="replace").read()
+window = re.search(r"^wide client: \d+ cycles, \d+ slot positions, (\d+) client blocks, (\d+) Idle blocks inserted, (\d+) error blocks", text, re.M)
+gbps = re.search(r"^FIGURE wide_client_gbps ([\d.]+)", text, re.M)
+wide = re.search(r"^client \d+ \(20 slots\): (\d+) grants with a beat, (\d+) blocks accepted for (\d+) positions", text, re.M)
+if not (window and gbps and wide):
+    print(f"{name} seed {seed}: figures missing from {log}")
+    sys.exit(0)
+print(f"{name} seed {seed}: {gbps.group(1)} Gb/s, {window.group(2)} inserted, {window.group(3)} error blocks, "
+      f"20-slot client {wide.group(1)} grants with a beat, {wide.group(2)} of {wide.group(3)} blocks")
+PY
+    done
+  ) &
+  while [ "$(jobs -r | wc -l)" -ge "${PARALLEL:-3}" ]; do sleep 5; done
+done
+wait
