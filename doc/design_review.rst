@@ -372,14 +372,25 @@ gave two more cases.
        and so does the one-slot phase of ``workload`` in seeds 1 to 8. A deletion takes at most one round of the client's
        blocks (interface specification, Client bus), which keeps a
        one-slot client at exactly its rate a full beat at its urgent
-       grants. Of seeds 1 to 100, ``workload`` still fails in 7, ``200g`` and ``ppm`` in
-       1 each, four of them on dropped or error blocks (run record
+       grants. Of seeds 1 to 100, ``workload`` still fails in 7 and ``200g``
+       in 1, and ``ppm`` failed in 1 before it had its wide-client phase,
+       four of them on dropped or error blocks (run record
        Grant rules, Deeper write queues), and the throughput goal is not
        met (407.84 Gb/s in ``workload`` against 412.0), so R21 stays
-       open for those. The grant rules tried and not taken are in the run
-       records Grant rules and Grant derivation.
+       open for those. With every position assigned and every source at
+       or above its rate, a 20-slot client whose beats put up to four
+       blocks into one queue gets about 80% of its rate: the wide-client
+       phase of ``ppm`` fails with error blocks of that client and about
+       390 Gb/s. Its grants are checked against its calendar's class bound
+       while a grant of it is in flight, and the queues it needs are
+       rarely below their limits in the same cycle. Twelve changes of the
+       grant rules and of the queue depth did not mend it (run record Wide
+       client at its calendar rate: grant rules and queue depths tried).
+       The grant rules tried and not taken before are in the run records
+       Grant rules and Grant derivation.
      - ``workload`` with its calendar-rate, one-slot and full-beat phases,
-       ``ppm`` with its full-calendar phase, and ``200g``, seeds 1 to 100
+       ``ppm`` with its full-calendar and wide-client phases, and
+       ``200g``, seeds 1 to 100
        (``make sweep``); the grant model; the grant ledger (``make
        grant-ledger``)
    * - R22

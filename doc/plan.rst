@@ -639,7 +639,13 @@ beat until the next round start, the big clients of ``workload`` fall
 short in every modelled seed, since about a third of their grants are
 urgent ones (run record Grant derivation). The margin that the urgent
 grants stand in for is lost in the token path, whose grants fit only
-about half the time against the bound's entries that may never come.
+about half the time against the bound's entries that may never come. A
+client of many slots whose beats put up to four blocks into one queue is
+checked against its calendar's class bound whenever a grant of it is in
+flight, which for such a client is most of the time; with every position
+assigned and every source at or above its rate, a 20-slot client is
+granted about 80% of its rate and underruns (design review R21, the
+wide-client phase of ``ppm``).
 
 Fill and watermarks
 ~~~~~~~~~~~~~~~~~~~
