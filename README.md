@@ -13,25 +13,40 @@ in ASAP7 at 1.0 GHz.
 
 The picture is drawn by `make pictures-routed` and scaled to 1,000 pixels.
 
-The block is **not signed off** at this commit. Both revisions had their
-whole sign-off run on `556efb9`, the parts of `make signoff
-SIGNOFF_RECORD=--record` run one after another at four jobs in a clean
-clone with an empty build folder (run record Second revision: new flops
-hung after legalization, slew repair in the timing ECO). The base ended
-SIGNOFF OPEN: 25 checks pass (+27.4 ps setup at SS, +7.6 ps
-hold at FF, clock-pin slew at most 31.3 ps at TT), and mutants (18 of 30,
-13 of 20 in control logic) and the throughput goal (407.84 Gb/s against
-412.0) are open. The second revision ended SIGNOFF OPEN: 26 checks pass
-(+27.0 ps setup at SS, +7.6 ps hold at FF, clock-pin slew at most
-32.1 ps at TT, no slew or capacitance violation), and mutants (18 of 30)
-and the throughput goal are open. `runs/signoff.csv` holds both runs'
-figures.
+The block is **not signed off** at this commit. The `ppm` bench run has a
+phase of a wide client whose beats crowd one write queue, which fails on
+the RTL: with every position assigned and every source at or above its
+rate, a 20-slot client is granted about 80% of its calendar rate, error
+blocks go out inside its packets, and the client blocks fall to 390.53
+Gb/s against 412.0 (design review R21; run record Wide client at its
+calendar rate: grant rules and queue depths tried). Twelve changes of the
+grant rules and of the write queue depth were run on that phase and none
+mends it, so the RTL is still that of `556efb9`, and the build of
+`4395e65` gave the same final DEF (sha256 compared by hand).
+
+With a bench run failing, the coverage and mutants checks cannot judge
+(both need every run to pass), and the gate-level runs fail on `ppm`.
+The base's fourteenth whole sign-off run, on `4395e65` (`signoff run`
+with four jobs and `--record`, the base's part of `make signoff`), had
+not ended when this commit was made: after more than three hours its
+timing audits at SS were still running. Of its checks that had ended, 19
+passed (among them slack, electrical, equivalence, LVS, DRC, routing,
+power and IR), 3 were N/A, mutants was open, and bench (`ppm`), gate-level runs (`ppm` on both
+netlists) and coverage failed, since their pending rows were written
+after the run had read the list. With those rows a later run of lock,
+design, bench and coverage on `09842b7` (the same bench) ended with bench and
+coverage OPEN. The run's verdict and figures are therefore not recorded,
+and the sign-off figures below still name the thirteenth whole run. The second revision's layout ECO on that build gave the
+figures of `556efb9` (164 cells and 2 flops added, 119 removed, 25 cells
+changed by the timing ECO); its design, bench, coverage and mutants checks on `4395e65` (three jobs) left
+coverage and mutants unjudged for the same reason, and its other figures
+come from its whole run on `556efb9`. `runs/signoff.csv` holds both revisions' figures of
+`556efb9`.
 
 The RTL has the Deletion bound (`51be446`) and write queues of 10 entries
-(`5f653e3`, design review R21); every bench run passes with seed 1, and
-the throughput goal is not met (407.84 Gb/s against 412.0). The scan
-netlist and macros fill 53.21% of the fixed core, within the floorplan
-check's 55% (design review R40). Netlist freeze is not declared.
+(`5f653e3`, design review R21). The scan netlist and macros fill 53.21%
+of the fixed core, within the floorplan check's 55% (design review R40).
+Netlist freeze is not declared.
 
 ## Targets
 
@@ -39,10 +54,11 @@ Layout figures come from the flow's own reports of the clean clone's
 build of `556efb9` (eight threads), whose base layout gives the figures
 of the trial `final_mends_5` in `runs/runs.csv`, and from the project's
 own checks on that build where they ran; rows that still give
-`final_mends_3` name it. Sign-off figures come from the thirteenth whole
-run of the base and the second revision's whole run, both on `556efb9`
-with `--record` (`runs/signoff.csv`). Bench figures come from the twelve
-runs of the base's run.
+`final_mends_3` name it. The build of `4395e65` gave the same base final
+DEF. Sign-off figures come from the thirteenth whole run of the base and
+the second revision's whole run, both on `556efb9` (`runs/signoff.csv`),
+except where a row names the fourteenth run, which had not ended (Status
+above). Bench figures come from the twelve runs of the fourteenth run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -60,12 +76,12 @@ runs of the base's run.
 | SLVT share | at most 32% of cells | 11.34% of 168,588 cells; second revision 11.34% of 168,653 | `556efb9` build |
 | Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | sign-off: core_clk latency 333.7 ps, skew 85.1 ps, clock-pin slew at most 31.3 ps at TT; own check at SS: 334.6 ps mean, 89.2 ps skew; apb_clk 118.6 ps, 5.0 ps; second revision 333.8 ps latency, 85.2 ps skew, clock-pin slew at most 32.1 ps at TT | thirteenth whole run, revision's run |
 | Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run; the own latency check on the whole run's `workload` log passes (5 cycles) | bench, thirteenth whole run |
-| Throughput | at least 412.0 Gb/s of client blocks | not met (R21): 407.84 Gb/s in `workload` (seed 1), where every run passes with seed 1; `make sweep` (seeds 1 to 100): `workload` 93, `200g` 99 | thirteenth whole run |
+| Throughput | at least 412.0 Gb/s of client blocks | not met (R21): 407.84 Gb/s in `workload` (seed 1); the `ppm` run's wide-client phase gives 390.53 Gb/s with 4 error blocks and fails; `make sweep` on `556efb9` (seeds 1 to 100): `workload` 93, `200g` 99 | fourteenth whole run; `556efb9` build |
 | Size | about 50,000 cells as placed | 145,592 synthesized (the limit is 150,000), 168,045 placed and routed (fill and taps aside); second revision 143,873 and 168,103 | `556efb9` build, thirteenth whole run |
-| Bench time | twelve runs under 40 s in Verilator | not met: 47 s in the bench check of the CI lanes of `556efb9` (three jobs, beside the base's whole run); the whole runs gave no note of the time, which the check gives above 40 s | thirteenth whole run; CI lanes |
-| Coverage | 90% of lines and branches | 99.15% of lines, 98.41% of branches; second revision 99.5% and 98.8% | thirteenth whole run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | not met: 18 of 30, and 13 of 20 in control logic; second revision 18 of 30 and 14 of 20 | thirteenth whole run, revision's run |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 25 checks pass, mutants and goals open; second revision SIGNOFF OPEN, 26 checks pass, mutants and goals open | thirteenth whole run, revision's run |
+| Bench time | twelve runs under 40 s in Verilator | not met: 67 s in the fourteenth whole run (beside the revision's function checks), 54 s for the revision's twelve runs | fourteenth whole run, revision's function checks |
+| Coverage | 90% of lines and branches | not judged while the `ppm` run fails; before its wide-client phase 99.15% of lines and 98.41% of branches, second revision 99.5% and 98.8% | fourteenth whole run; thirteenth whole run and revision's run on `556efb9` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | not judged while the `ppm` run fails; before its wide-client phase 18 of 30 and 13 of 20 in control logic, second revision 18 of 30 and 14 of 20 | fourteenth whole run; thirteenth whole run and revision's run on `556efb9` |
+| Sign-off | SIGNOFF PASS | not signed off: the fourteenth whole run had not ended (bench, gate-level runs and coverage failed on `ppm`'s wide-client phase before their pending rows were written; mutants open); on `556efb9` SIGNOFF OPEN, 25 checks pass, and second revision SIGNOFF OPEN, 26 checks pass, mutants and goals open in both | fourteenth whole run; thirteenth whole run, revision's run |
 
 The block is one level, so flat timing across levels does not apply.
 
@@ -107,8 +123,8 @@ Closed:
   with write queues of 10 entries a 19-slot client whose source always
   has a full beat reaches its rate with every position assigned
   (`workload`'s full-beat phase and `ppm`'s full-calendar phase failed
-  before and pass in seeds 1 to 16). Misses in a few seeds remain (open,
-  below).
+  before and pass in seeds 1 to 16). Misses in a few seeds and a wide
+  client's case remain (open, below).
 - Write margin (R24): at 400G every write lands at least two cycles before
   its read at any request pattern within the specification's limit, and at
   200G at least one, by the first-position rule. `make peak-writes` passes all 16 seeds on the RTL of `50ec9d0` (closest write 8 cycles before its read at 400G, 2 at 200G), with the bench's handling of a behind client's dropped tail (`e1f13aa`) (plan, Write margin; run
@@ -122,6 +138,11 @@ Closed:
 - `make signoff` builds both revisions to GDS and views, makes the whole
   sign-off run of each and then runs every own check of both. The latency
   check reads the `workload` log of the base's run made there. On
+  `4395e65` the build (`make route gds views eco-views eco-design-file`,
+  eight threads) ran and the base's whole run started in the project's
+  checkout with a new build folder, and the revision's function checks beside it;
+  the own checks were not run again, since the RTL, the layout and the
+  `workload` and `200g` runs are those of `556efb9`. On
   `556efb9` its parts ran one after another in a clean clone with an
   empty build folder: the build (`make route gds views eco-gds eco-views
   eco-design-file`, eight threads), the revision's whole run and the
@@ -152,6 +173,19 @@ Closed:
 
 Open (`signoff/pending` lists each with its figure):
 
+- R21, wide client: the `ppm` run's wide-client phase fails on the RTL
+  (seed 1: 4 error blocks and 390.53 Gb/s against 412.0). A 20-slot
+  client whose beats put up to four blocks into one write queue is
+  checked against its calendar's class bound while a grant of it is in
+  flight, which is most of the time, and gets about 80% of its rate.
+  Twelve changes were run on the phase: holds for it or for owners at
+  their token cap (360 to 390 Gb/s), priority for token holders at their
+  cap (389 to 393), the hold only at a fill of 2 or less (395.7, error
+  blocks still), and write queues of 11, 12 and 14 entries (398.6,
+  404.9 and 410.6 Gb/s with no error block). None was taken into the RTL
+  (run record Wide client at its calendar rate: grant rules and queue
+  depths tried). While this run fails, coverage and mutants are not
+  judged and the gate-level runs of `ppm` fail.
 - R21, what is left: `make sweep` on `556efb9` (seeds 1 to 100) passes
   `workload` in 93 (four on a 4-slot and one on a one-slot source backlog
   1 to 4 blocks over its bound, seeds 39 and 85 with a one-slot client's
@@ -159,8 +193,9 @@ Open (`signoff/pending` lists each with its figure):
   one error block); none was traced. The throughput goal is not met
   (407.84 Gb/s against 412.0). Run record Grant rules, Deeper write
   queues.
-- The mutants check catches 18 of 30, and 13 of 20 in control logic, on
-  `556efb9` in the thirteenth whole run (26 of 30 and 14 of 20 needed),
+- The mutants check is not judged on `4395e65` (R21, wide client,
+  above). Before the wide-client phase it caught 18 of 30, and 13 of 20
+  in control logic, on `556efb9` in the thirteenth whole run (26 of 30 and 14 of 20 needed),
   and 18 of 30 and 14 of 20 in the second revision's run; each run's
   `mutants.csv` names the survivors. `one_client`'s phase of deletion
   across beats holds a client's fill above `HIGH_WM` and requires every
@@ -168,8 +203,10 @@ Open (`signoff/pending` lists each with its figure):
   the rate adapter's bypassed packet state from `packet_end ||
   s1_enable`, which every other run passes. No test was written for the
   survivors of the sign-off draws.
-- The twelve bench runs took 47 s in the CI lanes' bench check, over the
-  40 s target (Targets, Bench time).
+- The twelve bench runs took 67 s in the fourteenth whole run (beside
+  the revision's function checks) and the revision's twelve 54 s, over
+  the 40 s target; the wide-client phase made `ppm` 58,387 cycles long
+  instead of about 31,000 (Targets, Bench time).
 - Netlist freeze waits for a whole run that passes.
 - The second revision (delayed switch) exists as patches in `eco/`, with
   its own bench runs (`delayed`, `delayed_200g`, `delayed_resets`) and a
