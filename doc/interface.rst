@@ -155,20 +155,28 @@ calendars that the client's next beats may write, the larger if two.
 ``cl_ready[c]`` is only high when client ``c`` is enabled, its own room
 takes a full beat of eight blocks for this grant and for every earlier one
 whose beat has not yet been placed, and every write queue can take the
-client's share of all beats granted and not yet queued. A beat's share in
-a queue is the most blocks that eight consecutive positions of the
-client's slot list put in it. While no other beat of the client is
-granted and not yet placed, and no calendar switch is scheduled, the share
-is instead the larger of the blocks that the eight positions from the
-client's next write position put in that queue and those that the first
-eight positions of its list put there. While a switch is scheduled, the
-share is the largest over both lists and over the positions that a beat
-across the switch round can take (the last seven of the old list followed
-by the first seven of the new one), or the sum of both lists' shares, at
-most 8, until those positions have been worked out after the write of the
-calendar. A beat that skips ahead or restarts begins at the head of the
-list, and a shorter beat fills a prefix of the same positions. A client
-fits when every queue can take its share.
+client's share of all beats granted and not yet queued. A beat's share in a
+queue is the most blocks that eight consecutive positions of the client's
+slot list put in it, each queue on its own; a share of 7 is taken as 8.
+While no other beat of the client is granted and not yet placed, and no
+calendar switch is scheduled, the share is instead the larger of the blocks
+that the eight positions from the client's next write position put in that
+queue and those that the first eight positions of its list put there. Here
+a beat of eight blocks counts as placed, and the next write position as
+eight positions on, from the cycle in which it is sent when the client's
+beat before it was sampled seven cycles or more before it, or else from the
+cycle in which it is sampled when that was six cycles or more before it,
+while the client is not behind, its fill is 3 or more and below its
+``HIGH_WM`` (and ``LOW_WM`` + 1 or more if its last written block is not
+inside a packet), its list in the calendar in use holds eight slots or
+more, and no switch is scheduled. While a switch is scheduled, the share is
+the largest over both lists and over the positions that a beat across the
+switch round can take (the last seven of the old list followed by the first
+seven of the new one), or 8 in every queue in which either list has a
+share, until those positions have been worked out after the write of the
+calendar or the last switch. A beat that skips ahead or restarts begins at
+the head of the list, and a shorter beat fills a prefix of the same
+positions. A client fits when every queue can take its share.
 Here and in the Landing limit rule below, a calendar switch is scheduled
 from 13 rounds before its round R until R (see Calendar switch), and not
 from its request.
@@ -178,9 +186,11 @@ less, its own room takes a full beat, and its last grant was at least
 four cycles before. One client is ready in a cycle, also near a switch.
 It is the first that fits of these candidates, in this order:
 
-#. two urgent clients: those with a fill of 2 or less first, then those
-   whose share in one queue is 5 or more (heavy), then the others, each
-   group in turn after the urgent client granted last;
+#. two urgent clients: those with a fill of 2 or less first, those of
+   them that are unused (below) and whose last written block is not inside
+   a packet after the others, then those whose share in one queue is 5 or
+   more (heavy), then the others, each group in turn after the urgent
+   client granted last;
 #. the owner of the position visited in the cycle before, and near a
    switch the owner in the new calendar;
 #. two clients that hold a token: first those that are not short and

@@ -411,11 +411,15 @@ bank's write lanes. A correction of d entries of the grant of cycle j
 gives max(V - d, B_j), with B_j the same recursion run from zero over the
 grants after j, so that an amount that has already drained is not taken
 off again. Because the real queue follows the same recursion with amounts
-no larger, it never exceeds ``QUEUE_DEPTH`` entries. While a switch is scheduled, a
-beat can cross the switch round, and its share in a queue is the largest
-of either list's and of the crossing pass (the end of the old list
-followed by the new one), or the sum of both lists' shares, at most 8,
-while that pass is not yet derived. Which client is offered
+no larger, it never exceeds ``QUEUE_DEPTH`` entries. A client's share in
+each queue is kept exactly, in three bits a queue, where a share of 7
+counts as 8. While a switch is scheduled, a beat can cross the switch
+round, and its share in a queue is the largest over either list and
+across the switch round. One crossing pass gives it: it reads the list
+in use once around from seven positions before its end and then the
+other list once around from its head, through one window. While that
+pass is not yet derived after a calendar write or a switch, the share is
+8 in every queue in which either list has one. Which client is offered
 the grant of a cycle, and what it may do when it does not fit, follows
 from the worst case below. The interface specification gives the
 port-level rules, and the run record Bench runs: from reservation to
@@ -471,11 +475,15 @@ grant, the client's largest share over any eight list positions while
 another beat of it is in flight, and the block count until the lanes are
 known seven cycles after the grant. The share while a beat is in flight
 is exact for a chained beat: a beat of eight blocks that goes on from its
-client's write position ends eight positions on, so the class of the
-eight positions after those, worked out with the class of the beat itself
-from the same write position, is the class of the next beat from the
-cycle after the loop. It serves the correction three cycles after the
-next grant and, with no later grant in flight, the next grant's check. In the modelled ``workload`` run
+client's write position ends eight positions on, so the share of the
+eight positions after those, worked out with the share of the beat itself
+from the same write position, is the share of the next beat. It is taken
+from the cycle in which the beat is on the client bus, when the client's
+state then rules out a drop, restart, skip, deletion or crossing in the
+loop with one round start at most before it, else from the cycle in
+which the beat is sampled or from the cycle after the loop. It serves the
+correction three cycles after the next grant and, with no later grant in
+flight, the next grant's check. In the modelled ``workload`` run
 (seed 1, with the rule below) the bound averaged 3.3 entries against 2.1
 in the real queue, and was 1 or less in 26% of the cycles. A one-slot
 client that waits for its queue to empty by itself has no bound on its
@@ -563,7 +571,11 @@ Rule. From these:
   that hold a token. One client is granted a cycle, near a switch too.
   Urgent clients at a fill of 2 or less come first, then heavy clients,
   whose beat puts five blocks or more into one queue, then the others,
-  each group in turn.
+  each group in turn. Among those at a fill of 2 or less, an unused client
+  whose last written block is not inside a packet comes after the others:
+  a stopped source leaves its client so, and its empty grants would
+  otherwise keep the turn from a client inside a packet until the stopped
+  one is marked behind.
 * While the first urgent candidate does not fit, and it is at a fill of 2
   or less or heavy, no other client is granted that has a share in any
   write queue in which that candidate has one (the hold). The held client

@@ -21,16 +21,12 @@ module fxs_cal_lists
   output logic [2*NUM_SLOTS*SLOT_W-1:0]        list_order,
   output logic [2*NUM_CLIENTS*SLOT_W-1:0]      list_base,
   output logic [2*NUM_CLIENTS*SLOT_W-1:0]      list_count,
-  output logic [2*NUM_CLIENTS*NUM_BANKS-1:0]   list_mask,     // with list_double, the class of each bank
-  output logic [2*NUM_CLIENTS*NUM_BANKS-1:0]   list_double,
-  output logic [2*NUM_CLIENTS*4-1:0]           list_peak,
+  output logic [2*NUM_CLIENTS*NUM_BANKS*SHARE_W-1:0] list_share,  // share of a beat in each bank
 
   // BEATS ACROSS A SWITCH FROM CALENDAR cross_from TO THE OTHER
   output logic                                 cross_valid,
   output logic                                 cross_from,
-  output logic [NUM_CLIENTS*NUM_BANKS-1:0]     cross_mask,
-  output logic [NUM_CLIENTS*NUM_BANKS-1:0]     cross_double,
-  output logic [NUM_CLIENTS*4-1:0]             cross_peak
+  output logic [NUM_CLIENTS*NUM_BANKS*SHARE_W-1:0] cross_share
 );
 
   localparam int NC    = NUM_CLIENTS;
@@ -133,10 +129,8 @@ module fxs_cal_lists
   // WINDOW PASS
   // Each client's list is read once around plus seven more positions, and a
   // window of the last eight banks gives the most blocks in one bank. Each
-  // bank gets a class from the most blocks that one window puts into it,
-  // so that a beat reserves no more there than it can use. The class is
-  // kept in two bits: mask alone for one block, double alone for two, both
-  // for three or more, which take the peak.
+  // bank's share is the most blocks that one window puts into it, so that
+  // a beat reserves no more there than it can use.
   logic [6:0]           window_address;
   logic [6:0]           window_first;
   logic [6:0]           window_last;
@@ -148,10 +142,7 @@ module fxs_cal_lists
   logic [2:0]           history [NUM_BANKS];
   logic [3:0]           history_size;
   logic [3:0]           bank_count [NUM_BANKS];
-  logic [3:0]           peak_acc;
-  logic [NUM_BANKS-1:0] mask_acc;
-  logic [NUM_BANKS-1:0] double_acc;
-  logic [NUM_BANKS-1:0] triple_acc;
+  logic [SHARE_W-1:0]   share_acc [NUM_BANKS];
   logic                 window_issue;
 
   assign window_issue = (phase == WRUN) || (phase == XRUNP) || (phase == XRUNQ);
@@ -197,11 +188,8 @@ module fxs_cal_lists
   always_ff @(posedge clk) begin
     if ((phase == WLOAD) || (phase == XTAIL)) begin
       history_size <= '0;
-      peak_acc     <= '0;
-      mask_acc     <= '0;
-      double_acc   <= '0;
-      triple_acc   <= '0;
       for (int m = 0; m < NUM_BANKS; m++) begin
+        share_acc[m]  <= '0;
         bank_count[m] <= '0;
         history[m]    <= '0;
       end
@@ -218,32 +206,31 @@ module fxs_cal_lists
           bank_count[m] <= bank_count[m] - 4'd1;
         end
       end
-      mask_acc[bank_q] <= 1'b1;
-      if (added_level >= 4'd2) begin
-        double_acc[bank_q] <= 1'b1;
-      end
-      if (added_level >= 4'd3) begin
-        triple_acc[bank_q] <= 1'b1;
-      end
-      if (added_level > peak_acc) begin
-        peak_acc <= added_level;
+      if (share_code(added_level) > share_acc[bank_q]) begin
+        share_acc[bank_q] <= share_code(added_level);
       end
     end
   end
 
   // CROSSING PASS
   // A beat across the switch round ends in the tail of one list and goes
-  // on in the head of the other, so each client's last seven positions of
-  // the calendar in use and the first seven of the other pass the same
-  // window. Short lists are read around from the position seven before
-  // their end. The pass runs after every build and after every switch,
-  // and its result is valid for the calendar in use at its start.
+  // on in the head of the other. Each client's list in the calendar in use
+  // is read once around plus seven positions, from the position seven
+  // before its end, and the list of the other calendar then once around
+  // plus seven from its head, all through the same window. So the pass
+  // gives the largest share of a beat in either list and across the
+  // switch round, the last seven positions of the one followed by the first
+  // seven of the other. Short lists are read around from the position
+  // seven before their end. The pass runs after every build and after
+  // every switch, and its result is valid for the calendar in use at its
+  // start.
   logic                cross_pending;
   logic                cur_prev;
   logic                cur_changed;
   logic                cal_written;
   logic [6:0]          head_first;
   logic [6:0]          head_last;
+  logic [6:0]          head_left;    // positions to read in the other list
   logic                head_empty;
   logic [6:0]          tail_start;
 
@@ -278,6 +265,7 @@ module fxs_cal_lists
       cross_cal     <= 1'b0;
       head_first    <= '0;
       head_last     <= '0;
+      head_left     <= '0;
       head_empty    <= 1'b1;
     end else begin
       cur_prev <= cur_cal;
@@ -295,11 +283,12 @@ module fxs_cal_lists
       if (phase == XHEAD) begin
         head_first <= base_read;
         head_last  <= base_read + count_read - 7'd1;
+        head_left  <= count_read + 7'd7;
         head_empty <= (count_read == '0);
         cross_cal  <= cross_from;
       end
 
-      if ((phase == XRUNP) && (window_left == 7'd1)) begin
+      if (((phase == XRUNP) && (window_left == 7'd1)) || ((phase == XTAIL) && (count_read == '0))) begin
         cross_cal <= !cross_from;
       end
 
@@ -429,13 +418,22 @@ module fxs_cal_lists
           phase <= XTAIL;
         end
 
+        // A list that is empty in one calendar is read alone.
         XTAIL: begin
-          window_address <= base_read + tail_start;
-          window_first   <= base_read;
-          window_last    <= base_read + count_read - 7'd1;
-          window_left    <= 7'd7;
-          window_empty   <= (count_read == '0) || head_empty;
-          phase          <= ((count_read == '0) || head_empty) ? XWRITE : XRUNP;
+          window_empty <= (count_read == '0) && head_empty;
+          if (count_read == '0) begin
+            window_address <= head_first;
+            window_first   <= head_first;
+            window_last    <= head_last;
+            window_left    <= head_left;
+            phase          <= head_empty ? XWRITE : XRUNQ;
+          end else begin
+            window_address <= base_read + tail_start;
+            window_first   <= base_read;
+            window_last    <= base_read + count_read - 7'd1;
+            window_left    <= count_read + 7'd7;
+            phase          <= XRUNP;
+          end
         end
 
         XRUNP: begin
@@ -445,8 +443,8 @@ module fxs_cal_lists
             window_address <= head_first;
             window_first   <= head_first;
             window_last    <= head_last;
-            window_left    <= 7'd7;
-            phase          <= XRUNQ;
+            window_left    <= head_left;
+            phase          <= head_empty ? XDRAIN : XRUNQ;
           end
         end
 
@@ -483,16 +481,14 @@ module fxs_cal_lists
   logic [SLOT_W-1:0]    count_data;
   logic [SLOT_W-1:0]    base_data;
   logic [SLOT_W-1:0]    order_data;
-  logic [NUM_BANKS-1:0] mask_data;
-  logic [NUM_BANKS-1:0] double_data;
-  logic [3:0]           peak_data;
+  logic [NUM_BANKS*SHARE_W-1:0] share_data;
 
   assign count_data = (reset || (phase == CLEAR)) ? '0 : count_read + 7'd1;
   assign base_data  = reset ? '0 : ((phase == PLACE) ? base_read + 7'd1 : sum);
   assign order_data = reset ? '0 : position_q;
-  assign mask_data  = (reset || window_empty) ? '0 : (mask_acc & ~(double_acc & ~triple_acc));
-  assign double_data = (reset || window_empty) ? '0 : double_acc;
-  assign peak_data  = (reset || window_empty) ? '0 : peak_acc;
+  for (genvar m = 0; m < NUM_BANKS; m++) begin : g_share_data
+    assign share_data[m*SHARE_W +: SHARE_W] = (reset || window_empty) ? '0 : share_acc[m];
+  end
 
   // WRITE ENABLES AND CLOCK GATES
   // Every list word has a gate of its own, so the stored lists need no hold
@@ -505,9 +501,7 @@ module fxs_cal_lists
     for (genvar c = 0; c < NC; c++) begin : g_client
       logic [SLOT_W-1:0]    count_word;
       logic [SLOT_W-1:0]    base_word;
-      logic [NUM_BANKS-1:0] mask_word;
-      logic [NUM_BANKS-1:0] double_word;
-      logic [3:0]           peak_word;
+      logic [NUM_BANKS*SHARE_W-1:0] share_word;
       logic count_write;
       logic base_write;
       logic result_write;
@@ -551,16 +545,12 @@ module fxs_cal_lists
       end
 
       always_ff @(posedge result_clk) begin
-        mask_word   <= mask_data;
-        double_word <= double_data;
-        peak_word   <= peak_data;
+        share_word <= share_data;
       end
 
       assign list_base[(x*NC+c)*SLOT_W +: SLOT_W]       = base_word;
       assign list_count[(x*NC+c)*SLOT_W +: SLOT_W]      = count_word;
-      assign list_mask[(x*NC+c)*NUM_BANKS +: NUM_BANKS] = mask_word;
-      assign list_double[(x*NC+c)*NUM_BANKS +: NUM_BANKS] = double_word;
-      assign list_peak[(x*NC+c)*4 +: 4]                 = peak_word;
+      assign list_share[(x*NC+c)*NUM_BANKS*SHARE_W +: NUM_BANKS*SHARE_W] = share_word;
     end
 
     for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_order
@@ -588,9 +578,7 @@ module fxs_cal_lists
   end
 
   for (genvar c = 0; c < NC; c++) begin : g_cross
-    logic [NUM_BANKS-1:0] mask_word;
-    logic [NUM_BANKS-1:0] double_word;
-    logic [3:0]           peak_word;
+    logic [NUM_BANKS*SHARE_W-1:0] share_word;
     logic                 cross_write;
     logic                 cross_clk;
 
@@ -604,14 +592,10 @@ module fxs_cal_lists
     );
 
     always_ff @(posedge cross_clk) begin
-      mask_word   <= mask_data;
-      double_word <= double_data;
-      peak_word   <= peak_data;
+      share_word <= share_data;
     end
 
-    assign cross_mask[c*NUM_BANKS +: NUM_BANKS]   = mask_word;
-    assign cross_double[c*NUM_BANKS +: NUM_BANKS] = double_word;
-    assign cross_peak[c*4 +: 4]                   = peak_word;
+    assign cross_share[c*NUM_BANKS*SHARE_W +: NUM_BANKS*SHARE_W] = share_word;
   end
 
 endmodule

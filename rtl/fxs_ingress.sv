@@ -75,14 +75,10 @@ module fxs_ingress
   logic [2*NUM_SLOTS*SLOT_W-1:0]  list_order;
   logic [2*NC*SLOT_W-1:0]         list_base;
   logic [2*NC*SLOT_W-1:0]         list_count;
-  logic [2*NC*NUM_BANKS-1:0]      list_mask;
-  logic [2*NC*NUM_BANKS-1:0]      list_double;
-  logic [2*NC*4-1:0]              list_peak;
+  logic [2*NC*NUM_BANKS*SHARE_W-1:0] list_share;
   logic                           cross_valid;
   logic                           cross_from;
-  logic [NC*NUM_BANKS-1:0]        cross_mask;
-  logic [NC*NUM_BANKS-1:0]        cross_double;
-  logic [NC*4-1:0]                cross_peak;
+  logic [NC*NUM_BANKS*SHARE_W-1:0] cross_share;
 
   fxs_cal_lists #(
     .NUM_CLIENTS (NC)
@@ -100,14 +96,10 @@ module fxs_ingress
     .list_order  (list_order),
     .list_base   (list_base),
     .list_count  (list_count),
-    .list_mask   (list_mask),
-    .list_double (list_double),
-    .list_peak   (list_peak),
+    .list_share  (list_share),
     .cross_valid (cross_valid),
     .cross_from  (cross_from),
-    .cross_mask  (cross_mask),
-    .cross_double(cross_double),
-    .cross_peak  (cross_peak)
+    .cross_share (cross_share)
   );
 
   // CLIENT BUS INPUT
@@ -156,15 +148,14 @@ module fxs_ingress
   logic [SLOT_W-1:0]    place_n_sw;
   logic [SLOT_W-1:0]    place_base_first;
   logic [SLOT_W-1:0]    place_base_sw;
-  logic [NC*NUM_BANKS-1:0] demand_mask;
-  logic [NC*NUM_BANKS-1:0] demand_double;
-  logic [NC*4-1:0]      demand_peak;
+  logic [NC*NUM_BANKS*SHARE_W-1:0] demand_share;
   logic [NC-1:0]        demand_single;
   logic [NC*3-1:0]      token_cap;
   logic [NUM_BANKS*4-1:0] beat_bound;
   logic [NC-1:0]        eligible;
   logic [NC-1:0]        urgent;
   logic [NC-1:0]        low_fill;
+  logic [NC-1:0]        write_packet;
 
   fxs_rate_adapt #(
     .NUM_CLIENTS (NC)
@@ -187,14 +178,10 @@ module fxs_ingress
     .list_valid        (list_valid),
     .list_count        (list_count),
     .list_base         (list_base),
-    .list_mask         (list_mask),
-    .list_double       (list_double),
-    .list_peak         (list_peak),
+    .list_share        (list_share),
     .cross_valid       (cross_valid),
     .cross_from        (cross_from),
-    .cross_mask        (cross_mask),
-    .cross_double      (cross_double),
-    .cross_peak        (cross_peak),
+    .cross_share       (cross_share),
     .list_order        (list_order),
     .beat_valid        (beat_valid),
     .beat_client       (beat_client),
@@ -207,6 +194,10 @@ module fxs_ingress
     .eligible          (eligible),
     .urgent            (urgent),
     .low_fill          (low_fill),
+    .bus_valid         (cl_valid),
+    .bus_client        (cl_client),
+    .bus_count         (cl_count),
+    .write_packet      (write_packet),
     .place_valid       (place_valid),
     .place_keep        (place_keep),
     .place_data        (place_data),
@@ -221,9 +212,7 @@ module fxs_ingress
     .place_n_sw        (place_n_sw),
     .place_base_first  (place_base_first),
     .place_base_sw     (place_base_sw),
-    .demand_mask       (demand_mask),
-    .demand_double     (demand_double),
-    .demand_peak       (demand_peak),
+    .demand_share      (demand_share),
     .demand_single     (demand_single),
     .token_cap         (token_cap),
     .beat_bound        (beat_bound),
@@ -244,14 +233,13 @@ module fxs_ingress
     .cur_cal      (cur_cal),
     .sw_valid     (sw_valid),
     .sw_cal       (sw_cal),
-    .demand_mask   (demand_mask),
-    .demand_double (demand_double),
-    .demand_peak   (demand_peak),
+    .demand_share  (demand_share),
     .demand_single (demand_single),
     .token_cap     (token_cap),
     .eligible      (eligible),
     .urgent        (urgent),
     .low_fill      (low_fill),
+    .write_packet  (write_packet),
     .grant_unused  (grant_unused),
     .behind        (client_behind),
     .ready_q       (cl_ready),

@@ -22,6 +22,20 @@ package fxs_pkg;
   localparam int QUEUE_DEPTH  = 10;
   localparam int QUEUE_W      = 4;
 
+  // SHARE OF A BEAT IN A WRITE QUEUE
+  // The most blocks that a beat can put into one write queue, 0 to 8, kept
+  // in three bits: codes 0 to 6 are the blocks, code 7 stands for 7 or 8
+  // and counts as 8.
+  localparam int SHARE_W      = 3;
+
+  function automatic logic [SHARE_W-1:0] share_code(input logic [3:0] blocks);
+    share_code = (blocks >= 4'd7) ? 3'd7 : blocks[2:0];
+  endfunction
+
+  function automatic logic [3:0] share_blocks(input logic [SHARE_W-1:0] code);
+    share_blocks = (code == 3'd7) ? 4'd8 : {1'b0, code};
+  endfunction
+
   // OVERHEAD
   localparam int MAX_INSTANCES = 4;
   localparam int OH_BLOCKS     = 8;

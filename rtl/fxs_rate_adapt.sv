@@ -28,17 +28,16 @@ module fxs_rate_adapt
   input  logic [1:0]                           list_valid,
   input  logic [2*NUM_CLIENTS*SLOT_W-1:0]      list_count,
   input  logic [2*NUM_CLIENTS*SLOT_W-1:0]      list_base,
-  input  logic [2*NUM_CLIENTS*NUM_BANKS-1:0]   list_mask,
-  input  logic [2*NUM_CLIENTS*NUM_BANKS-1:0]   list_double,
-  input  logic [2*NUM_CLIENTS*4-1:0]           list_peak,
+  input  logic [2*NUM_CLIENTS*NUM_BANKS*SHARE_W-1:0] list_share,
   input  logic                                 cross_valid,
   input  logic                                 cross_from,
-  input  logic [NUM_CLIENTS*NUM_BANKS-1:0]     cross_mask,
-  input  logic [NUM_CLIENTS*NUM_BANKS-1:0]     cross_double,
-  input  logic [NUM_CLIENTS*4-1:0]             cross_peak,
+  input  logic [NUM_CLIENTS*NUM_BANKS*SHARE_W-1:0] cross_share,
   input  logic [2*NUM_SLOTS*SLOT_W-1:0]        list_order,
 
   // ACCEPTED BEAT AND GRANTS
+  input  logic                                 bus_valid,     // the client bus in the cycle before sampling
+  input  logic [CLIENT_W-1:0]                  bus_client,
+  input  logic [3:0]                           bus_count,
   input  logic                                 beat_valid,
   input  logic [CLIENT_W-1:0]                  beat_client,
   input  logic [3:0]                           beat_count,
@@ -50,6 +49,7 @@ module fxs_rate_adapt
   output logic [NUM_CLIENTS-1:0]               eligible,
   output logic [NUM_CLIENTS-1:0]               urgent,
   output logic [NUM_CLIENTS-1:0]               low_fill,      // writes two rounds ahead of the reader or less
+  output logic [NUM_CLIENTS-1:0]               write_packet,  // inside a packet at its write position
 
   // BEAT TO PLACE
   output logic                                 place_valid,
@@ -68,9 +68,7 @@ module fxs_rate_adapt
   output logic [SLOT_W-1:0]                    place_base_sw,
 
   // DEMAND OF EACH CLIENT'S NEXT BEATS, FOR THE QUEUE RESERVATION
-  output logic [NUM_CLIENTS*NUM_BANKS-1:0]     demand_mask,     // with demand_double, the class of each bank
-  output logic [NUM_CLIENTS*NUM_BANKS-1:0]     demand_double,
-  output logic [NUM_CLIENTS*4-1:0]             demand_peak,
+  output logic [NUM_CLIENTS*NUM_BANKS*SHARE_W-1:0] demand_share,  // share of one beat in each bank
   output logic [NUM_CLIENTS-1:0]               demand_single,   // one slot in every calendar it may write
   output logic [NUM_CLIENTS*3-1:0]             token_cap,       // tokens kept, ceil(n/4) from 2 to 7
   output logic [NUM_BANKS*4-1:0]               beat_bound,      // blocks per bank of the beat in the input register
@@ -319,22 +317,20 @@ module fxs_rate_adapt
   // (after_*) is worked out in the same way from eight positions further
   // on, for the case that the next beat carries eight blocks from the write
   // position (CHAINED BEATS).
-  logic [NUM_BANKS-1:0] next_mask   [NC];
-  logic [NUM_BANKS-1:0] next_double [NC];
-  logic [3:0]           next_peak   [NC];
+  logic [NUM_BANKS*SHARE_W-1:0] next_share [NC];
   logic [NC-1:0]        next_valid;
   logic [NC-1:0]        exact_ok;
-  logic [NUM_BANKS-1:0] after_mask   [NC];
-  logic [NUM_BANKS-1:0] after_double [NC];
-  logic [3:0]           after_peak   [NC];
+  logic [NUM_BANKS*SHARE_W-1:0] after_share [NC];
   logic [NC-1:0]        after_valid;
-  logic [NUM_BANKS-1:0] after_total_mask;     // class after, from the pass in its last stage
-  logic [NUM_BANKS-1:0] after_total_double;
-  logic [3:0]           after_total_peak;
+  logic [NUM_BANKS*SHARE_W-1:0] after_total_share;   // shares after, from the pass in its last stage
   logic [NC-1:0]        chain_hit;            // the beat in the loop takes the stored class after
   logic [NC-1:0]        chain_now;            // it takes the class after from the pass in its last stage
   logic [NC-1:0]        chain_view;           // either one, with no later grant of the client in flight
   logic [NC-1:0]        chain_now_view;
+  logic [NC-1:0]        chain_early;          // the beat in the input register will take the stored class after
+  logic [NC-1:0]        chain_early_view;
+  logic [NC-1:0]        chain_bus;            // so will the beat on the client bus
+  logic [NC-1:0]        chain_bus_view;
   logic [2:0]           sw_seen;      // a switch near in the last cycles
 
   // DEMAND VIEW OF EACH CLIENT
@@ -344,9 +340,7 @@ module fxs_rate_adapt
   // the rounds around the switch round that this reach covers. With no
   // grant of the client in flight, the view is its next class, or in the
   // cycle after a chained beat's loop the class after (CHAINED BEATS).
-  logic [NUM_BANKS-1:0] view_mask [NC];
-  logic [NUM_BANKS-1:0] view_double [NC];   // banks where a beat can put two blocks or more
-  logic [3:0]           view_peak [NC];
+  logic [NUM_BANKS*SHARE_W-1:0] view_share [NC];
   logic                 view_single [NC];   // one slot in every calendar it may write
   logic [2:0]           view_tokens [NC];   // token cap from the calendars it may write
   logic                 view_some [NC];   // slots in every calendar it may write
@@ -354,12 +348,8 @@ module fxs_rate_adapt
   logic [2:0]           view_cap  [NC];   // beats a jump has room for, at most six
 
   for (genvar c = 0; c < NC; c++) begin : g_view
-    logic [NUM_BANKS-1:0] mask_a;
-    logic [NUM_BANKS-1:0] mask_b;
-    logic [NUM_BANKS-1:0] double_a;
-    logic [NUM_BANKS-1:0] double_b;
-    logic [3:0]           peak_a;
-    logic [3:0]           peak_b;
+    logic [NUM_BANKS*SHARE_W-1:0] share_a;
+    logic [NUM_BANKS*SHARE_W-1:0] share_b;
     logic [3:0]           reach_a;
     logic [3:0]           reach_b;
     logic [3:0]           reach_cur;
@@ -371,17 +361,9 @@ module fxs_rate_adapt
     logic                 only_cur;
     logic                 use_a;
     logic                 use_b;
-    logic [4:0]           peak_sum;
     logic                 cross_ok;
-    logic [NUM_BANKS-1:0] mask_x;
-    logic [NUM_BANKS-1:0] double_x;
-    logic [3:0]           peak_x;
-    logic [NUM_BANKS-1:0] three_both;
-    logic [NUM_BANKS-1:0] two_both;
-    logic [NUM_BANKS-1:0] mask_both;
-    logic [NUM_BANKS-1:0] double_both;
-    logic [3:0]           peak_both;
-    logic [3:0]           peak_most;
+    logic [NUM_BANKS*SHARE_W-1:0] share_x;
+    logic [NUM_BANKS*SHARE_W-1:0] share_both;
     logic [3:0]           offset;
     logic                 resized_short;
     logic [6:0]           n_cur;
@@ -391,12 +373,8 @@ module fxs_rate_adapt
     logic [6:0]           n_used;
     logic [6:0]           n_b_used;
 
-    assign mask_a    = list_mask[c*NUM_BANKS +: NUM_BANKS];
-    assign mask_b    = list_mask[(NC+c)*NUM_BANKS +: NUM_BANKS];
-    assign double_a  = list_double[c*NUM_BANKS +: NUM_BANKS];
-    assign double_b  = list_double[(NC+c)*NUM_BANKS +: NUM_BANKS];
-    assign peak_a    = list_peak[c*4 +: 4];
-    assign peak_b    = list_peak[(NC+c)*4 +: 4];
+    assign share_a   = list_share[c*NUM_BANKS*SHARE_W +: NUM_BANKS*SHARE_W];
+    assign share_b   = list_share[(NC+c)*NUM_BANKS*SHARE_W +: NUM_BANKS*SHARE_W];
     assign offset    = sw_offset_q[3:0];
 
     assign reach_a   = reach(count_a[c]);
@@ -410,24 +388,20 @@ module fxs_rate_adapt
     assign only_cur  = !sw_valid_q || (last < {1'b0, offset});
     assign use_a     = (!only_sw && !cur_q) || (!only_cur && !sw_cal_q);
     assign use_b     = (!only_sw && cur_q) || (!only_cur && sw_cal_q);
-    assign peak_sum  = {1'b0, peak_a} + {1'b0, peak_b};
 
-    // Class of a bank for beats in both lists: the highest of either list
-    // and of the crossing pass, or without a crossing pass for the present
-    // calendar, the sum of both lists.
-    assign cross_ok    = cross_valid && (cross_from == cur_q);
-    assign mask_x      = cross_mask[c*NUM_BANKS +: NUM_BANKS];
-    assign double_x    = cross_double[c*NUM_BANKS +: NUM_BANKS];
-    assign peak_x      = cross_peak[c*4 +: 4];
-    assign three_both  = (mask_a & double_a) | (mask_b & double_b) | (mask_x & double_x);
-    assign two_both    = double_a | double_b | double_x;
-    assign peak_most   = (peak_a > peak_b) ? peak_a : peak_b;
-    assign mask_both   = cross_ok ? (three_both | ((mask_a | mask_b | mask_x) & ~two_both))
-                                  : (mask_a | double_a | mask_b | double_b);
-    assign double_both = cross_ok ? two_both
-                                  : (double_a | double_b | ((mask_a | double_a) & (mask_b | double_b)));
-    assign peak_both   = cross_ok ? ((peak_x > peak_most) ? peak_x : peak_most)
-                                  : ((peak_sum > 5'd8) ? 4'd8 : peak_sum[3:0]);
+    // Share in a bank for beats in both lists: that of the crossing pass,
+    // which covers either list and the positions across the switch round,
+    // or without a crossing pass for the present calendar, 8 wherever
+    // either list has a share.
+    assign cross_ok = cross_valid && (cross_from == cur_q);
+    assign share_x  = cross_share[c*NUM_BANKS*SHARE_W +: NUM_BANKS*SHARE_W];
+
+    for (genvar m = 0; m < NUM_BANKS; m++) begin : g_both
+      logic any;
+
+      assign any = (share_a[m*SHARE_W +: SHARE_W] != '0) || (share_b[m*SHARE_W +: SHARE_W] != '0);
+      assign share_both[m*SHARE_W +: SHARE_W] = cross_ok ? share_x[m*SHARE_W +: SHARE_W] : (any ? 3'd7 : 3'd0);
+    end
 
     assign resized_short = (count_a[c] != count_b[c]) && ((count_a[c][6:3] == 4'd0) || (count_b[c][6:3] == 4'd0));
     assign n_cur         = cur_q ? count_b[c] : count_a[c];
@@ -439,9 +413,7 @@ module fxs_rate_adapt
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        view_mask[c]   <= '0;
-        view_double[c] <= '0;
-        view_peak[c]   <= '0;
+        view_share[c]  <= '0;
         view_single[c] <= 1'b0;
         view_tokens[c] <= 3'd2;
         view_some[c] <= 1'b0;
@@ -451,29 +423,17 @@ module fxs_rate_adapt
         view_single[c] <= (use_a || use_b) && (!use_a || (count_a[c] == 7'd1)) && (!use_b || (count_b[c] == 7'd1));
         view_tokens[c] <= (quarter >= 5'd7) ? 3'd7 : ((quarter <= 5'd2) ? 3'd2 : quarter[2:0]);
         if (exact_ok[c] && !grant_now[c]) begin
-          view_mask[c]   <= next_mask[c];
-          view_peak[c]   <= next_peak[c];
-          view_double[c] <= next_double[c];
+          view_share[c] <= next_share[c];
         end else if (chain_now_view[c]) begin
-          view_mask[c]   <= after_total_mask;
-          view_peak[c]   <= after_total_peak;
-          view_double[c] <= after_total_double;
-        end else if (chain_view[c]) begin
-          view_mask[c]   <= after_mask[c];
-          view_peak[c]   <= after_peak[c];
-          view_double[c] <= after_double[c];
+          view_share[c] <= after_total_share;
+        end else if (chain_view[c] || chain_early_view[c] || chain_bus_view[c]) begin
+          view_share[c] <= after_share[c];
         end else if (use_a && use_b) begin
-          view_mask[c]   <= mask_both;
-          view_peak[c]   <= peak_both;
-          view_double[c] <= double_both;
+          view_share[c] <= share_both;
         end else if (use_a) begin
-          view_mask[c]   <= mask_a;
-          view_peak[c]   <= peak_a;
-          view_double[c] <= double_a;
+          view_share[c] <= share_a;
         end else begin
-          view_mask[c]   <= mask_b;
-          view_peak[c]   <= peak_b;
-          view_double[c] <= double_b;
+          view_share[c] <= share_b;
         end
         view_some[c] <= (!use_a || (count_a[c] != '0)) && (!use_b || (count_b[c] != '0));
         view_one[c]  <= use_a && use_b && resized_short;
@@ -481,9 +441,7 @@ module fxs_rate_adapt
       end
     end
 
-    assign demand_mask[c*NUM_BANKS +: NUM_BANKS]   = view_mask[c];
-    assign demand_double[c*NUM_BANKS +: NUM_BANKS] = view_double[c];
-    assign demand_peak[c*4 +: 4]                   = view_peak[c];
+    assign demand_share[c*NUM_BANKS*SHARE_W +: NUM_BANKS*SHARE_W] = view_share[c];
     assign demand_single[c]                        = view_single[c];
     assign token_cap[c*3 +: 3]                     = view_tokens[c];
   end
@@ -1269,46 +1227,12 @@ module fxs_rate_adapt
     end
   end
 
-  // Class of each bank, and the peak from the banks' thermometer codes.
-  logic [NUM_BANKS-1:0] total_mask;
-  logic [NUM_BANKS-1:0] total_double;
-  logic [3:0]           total_peak;
-  logic [8:3]           peak_seen;
+  // Share of each bank.
+  logic [NUM_BANKS*SHARE_W-1:0] total_share;
 
-  always_comb begin
-    peak_seen = '0;
-    for (int m = 0; m < NUM_BANKS; m++) begin
-      total_mask[m]   = (x3_most[m] == 4'd1) || (x3_most[m] >= 4'd3);
-      total_double[m] = (x3_most[m] >= 4'd2);
-      for (int k = 3; k <= 8; k++) begin
-        peak_seen[k] = peak_seen[k] || (x3_most[m] >= 4'(k));
-      end
-    end
-    total_peak = 4'd2;
-    for (int k = 3; k <= 8; k++) begin
-      if (peak_seen[k]) begin
-        total_peak = 4'(k);
-      end
-    end
-  end
-
-  logic [8:3]           after_seen;
-
-  always_comb begin
-    after_seen = '0;
-    for (int m = 0; m < NUM_BANKS; m++) begin
-      after_total_mask[m]   = (x3_most2[m] == 4'd1) || (x3_most2[m] >= 4'd3);
-      after_total_double[m] = (x3_most2[m] >= 4'd2);
-      for (int k = 3; k <= 8; k++) begin
-        after_seen[k] = after_seen[k] || (x3_most2[m] >= 4'(k));
-      end
-    end
-    after_total_peak = 4'd2;
-    for (int k = 3; k <= 8; k++) begin
-      if (after_seen[k]) begin
-        after_total_peak = 4'(k);
-      end
-    end
+  for (genvar m = 0; m < NUM_BANKS; m++) begin : g_total_share
+    assign total_share[m*SHARE_W +: SHARE_W]       = share_code(x3_most[m]);
+    assign after_total_share[m*SHARE_W +: SHARE_W] = share_code(x3_most2[m]);
   end
 
   // CHAINED BEATS
@@ -1405,26 +1329,55 @@ module fxs_rate_adapt
 
     always_ff @(posedge clk) begin
       if (chain_now[c]) begin
-        next_mask[c]   <= after_total_mask;
-        next_double[c] <= after_total_double;
-        next_peak[c]   <= after_total_peak;
+        next_share[c]  <= after_total_share;
       end else if (write_hit) begin
-        next_mask[c]   <= total_mask;
-        next_double[c] <= total_double;
-        next_peak[c]   <= total_peak;
-        after_mask[c]   <= after_total_mask;
-        after_double[c] <= after_total_double;
-        after_peak[c]   <= after_total_peak;
+        next_share[c]  <= total_share;
+        after_share[c] <= after_total_share;
       end else if (chain_hit[c]) begin
-        next_mask[c]   <= after_mask[c];
-        next_double[c] <= after_double[c];
-        next_peak[c]   <= after_peak[c];
+        next_share[c]  <= after_share[c];
       end
     end
 
     assign chain_now[c]      = chain_full && in_loop && write_hit && !passed && !stale;
     assign chain_now_view[c] = chain_now[c] && !ready_q[c] && !ready_last[c] && !grant_due[c] && !grant_now[c];
     assign chain_view[c] = chain_hit[c] && !ready_q[c] && !ready_last[c] && !grant_due[c] && !grant_now[c];
+
+    // A beat of eight blocks whose client, with one round start at most
+    // before the loop, can neither drop, restart, skip, delete nor cross
+    // there is chained in the loop. Its class after then serves the view
+    // from the cycle in which it is on the client bus, while no other beat
+    // of the client is between. On the bus it is permitted by the ready
+    // of the cycle before (ready_last).
+    logic early_ok;
+    logic own_beat;
+    logic chain_early_q;
+    logic chain_bus_q;
+    logic chain_bus_qq;
+
+    assign own_beat = beat_valid && (beat_client == CLIENT_W'(c));
+    assign early_ok = after_valid[c] && !in_loop && !stale && !sw_valid_q && !behind_q[c] && (fill_q[c] >= 4'd3)
+                      && (packet_q[c] || (fill_q[c] >= low_up[c])) && (fill_q[c] < high_cfg[c])
+                      && ((cur_q ? count_b[c] : count_a[c]) >= 7'd8);
+    assign chain_early[c]      = early_ok && own_beat && (beat_count == 4'd8);
+    assign chain_early_view[c] = chain_early[c] && !ready_q[c] && !ready_last[c] && !grant_now[c];
+    assign chain_bus[c]        = early_ok && !own_beat && !grant_due[c] && ready_last[c] && bus_valid
+                                 && (bus_client == CLIENT_W'(c)) && (bus_count == 4'd8);
+    assign chain_bus_view[c]   = chain_bus[c] && !ready_q[c] && !grant_now[c];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        chain_early_q <= 1'b0;
+        chain_bus_q   <= 1'b0;
+        chain_bus_qq  <= 1'b0;
+      end else begin
+        chain_early_q <= chain_early[c];
+        chain_bus_q   <= chain_bus[c];
+        chain_bus_qq  <= chain_bus_q && !stale;
+      end
+      if (!reset && (chain_early_q || chain_bus_qq) && !stale) begin
+        assert (chain_hit[c]);
+      end
+    end
 
     assign exact_ok[c] = next_valid[c] && cfg_client_enable[c]
                          && !ready_q[c] && !ready_last[c] && !grant_due[c]
@@ -1437,9 +1390,7 @@ module fxs_rate_adapt
   // input register now must not be its own.
   logic [NC-1:0]        due_ok;
   logic                 due_valid;
-  logic [NUM_BANKS-1:0] due_mask;
-  logic [NUM_BANKS-1:0] due_double;
-  logic [3:0]           due_peak;
+  logic [NUM_BANKS*SHARE_W-1:0] due_share;
 
   for (genvar c = 0; c < NC; c++) begin : g_due
     assign due_ok[c] = next_valid[c] && cfg_client_enable[c] && !(beat_valid && (beat_client == CLIENT_W'(c)));
@@ -1447,13 +1398,9 @@ module fxs_rate_adapt
 
   always_comb begin
     due_valid  = |(ready_last & due_ok) && (sw_seen == 3'd0) && !sw_valid;
-    due_mask   = '0;
-    due_double = '0;
-    due_peak   = '0;
+    due_share  = '0;
     for (int c = 0; c < NC; c++) begin
-      due_mask   = due_mask | (next_mask[c] & {NUM_BANKS{ready_last[c]}});
-      due_double = due_double | (next_double[c] & {NUM_BANKS{ready_last[c]}});
-      due_peak   = due_peak | (next_peak[c] & {4{ready_last[c]}});
+      due_share = due_share | (next_share[c] & {NUM_BANKS*SHARE_W{ready_last[c]}});
     end
   end
 
@@ -1461,10 +1408,8 @@ module fxs_rate_adapt
     for (int m = 0; m < NUM_BANKS; m++) begin
       if (reset || !due_valid) begin
         beat_bound[m*4 +: 4] <= 4'd8;
-      end else if (due_double[m]) begin
-        beat_bound[m*4 +: 4] <= due_mask[m] ? due_peak : 4'd2;
       end else begin
-        beat_bound[m*4 +: 4] <= due_mask[m] ? 4'd1 : 4'd0;
+        beat_bound[m*4 +: 4] <= share_blocks(due_share[m*SHARE_W +: SHARE_W]);
       end
     end
   end
@@ -1474,6 +1419,8 @@ module fxs_rate_adapt
     logic loop_hit;
 
     assign loop_hit = s1_valid && (s1_client == CLIENT_W'(c));
+
+    assign write_packet[c] = packet_q[c];
 
     always_ff @(posedge clk) begin
       if (reset) begin

@@ -16,16 +16,14 @@ module fxs_reserve
   input  logic                             sw_cal,
 
   // PER-CLIENT DEMAND OF ONE BEAT
-  // Blocks of one beat in a bank: none, one (mask), two (double) or the
-  // peak (both).
-  input  logic [NUM_CLIENTS*NUM_BANKS-1:0] demand_mask,
-  input  logic [NUM_CLIENTS*NUM_BANKS-1:0] demand_double,
-  input  logic [NUM_CLIENTS*4-1:0]         demand_peak,
+  // The share of one beat in each bank (share_code of fxs_pkg).
+  input  logic [NUM_CLIENTS*NUM_BANKS*SHARE_W-1:0] demand_share,
   input  logic [NUM_CLIENTS-1:0]           demand_single,  // one slot in every calendar it may write
   input  logic [NUM_CLIENTS*3-1:0]         token_cap,
   input  logic [NUM_CLIENTS-1:0]           eligible,
   input  logic [NUM_CLIENTS-1:0]           urgent,         // writes three rounds ahead of the reader or less
   input  logic [NUM_CLIENTS-1:0]           low_fill,       // writes two rounds ahead of the reader or less
+  input  logic [NUM_CLIENTS-1:0]           write_packet,   // inside a packet at its write position
   input  logic [NUM_CLIENTS-1:0]           grant_unused,   // grant of cycle n-3 that carried no beat
   input  logic [NUM_CLIENTS-1:0]           behind,
   input  logic [NUM_CLIENTS-1:0]           ready_q,        // grants of cycle n-1
@@ -80,20 +78,32 @@ module fxs_reserve
   logic [3:0] reserve_now  [NUM_BANKS];
 
   // ROOM OF EACH BANK
-  // room_ok[m][p]: a bound of p blocks fits in bank m in this cycle.
-  // room_ahead[m][p]: it fits after one more drain.
-  logic [8:0] room_ok    [NUM_BANKS];
-  logic [8:0] room_ahead [NUM_BANKS];
+  // A share fits in bank m when its blocks are at most QUEUE_DEPTH + 1 less
+  // the bank's level. room_ok[m] is the largest share code that fits in
+  // this cycle and room_ahead[m] the one that fits after one more drain
+  // (share_code of fxs_pkg, where code 7 stands for 8 blocks). Codes 0 and
+  // 1 always fit, since no bound exceeds QUEUE_DEPTH, and are not checked.
+  logic [SHARE_W-1:0] room_ok    [NUM_BANKS];
+  logic [SHARE_W-1:0] room_ahead [NUM_BANKS];
+
+  function automatic logic [SHARE_W-1:0] largest_fit(input logic [4:0] level, input logic [4:0] limit);
+    logic [4:0] free;
+    free = (level >= limit) ? 5'd0 : limit - level;
+    if (free >= 5'd8) begin
+      largest_fit = 3'd7;
+    end else if (free == 5'd7) begin
+      largest_fit = 3'd6;
+    end else begin
+      largest_fit = free[2:0];
+    end
+  endfunction
 
   for (genvar m = 0; m < NUM_BANKS; m++) begin : g_room
     logic [4:0] level;
 
-    assign level = {1'b0, bound_part[m]} + {1'b0, newest[m]};
-
-    for (genvar p = 0; p <= 8; p++) begin : g_step
-      assign room_ok[m][p]    = (level + 5'(p) <= 5'(QUEUE_DEPTH + 1));
-      assign room_ahead[m][p] = (level + 5'(p) <= 5'(QUEUE_DEPTH + 2));
-    end
+    assign level         = {1'b0, bound_part[m]} + {1'b0, newest[m]};
+    assign room_ok[m]    = largest_fit(level, 5'(QUEUE_DEPTH + 1));
+    assign room_ahead[m] = largest_fit(level, 5'(QUEUE_DEPTH + 2));
   end
 
   // GRANT POINTER
@@ -208,8 +218,12 @@ module fxs_reserve
   // context. Two urgent clients are taken, those at a fill of 2 or less
   // first, then those whose beat puts five blocks or more into one queue,
   // then the others, and two token holders, each group in turn after the
-  // last one granted. A client of the last group fits without emptying a
-  // queue, so it is not held for at a fill of 3. The turn of the urgent
+  // last one granted. Among those at a fill of 2 or less, the clients
+  // whose last grant carried no beat and whose last written block is not
+  // inside a packet come last: a stopped source leaves its client so, and
+  // its grants would keep the turn from a client inside a packet. A client
+  // of the last group fits without emptying a queue, so it is not held for
+  // at a fill of 3. The turn of the urgent
   // clients moves only when the first one is granted, so that a held
   // client is not passed over by the second. The room is checked only in
   // the grant cycle.
@@ -217,6 +231,7 @@ module fxs_reserve
   logic [NC-1:0] pool_low;
   logic [NC-1:0] pool_heavy;
   logic [NC-1:0] pool_rest;
+  logic [NC-1:0] pool_idle;    // the same at a fill of 2 or less, unused and between packets
   logic [NC-1:0] pool_token;
   logic [NC-1:0] pool_busy;    // token holders that are not short and fit after one drain
   logic [NC-1:0] fit_ahead;
@@ -258,7 +273,13 @@ module fxs_reserve
   endfunction
 
   for (genvar c = 0; c < NC; c++) begin : g_heavy
-    assign heavy[c] = (demand_peak[c*4 +: 4] >= 4'd5);
+    logic [NUM_BANKS-1:0] five;
+
+    for (genvar m = 0; m < NUM_BANKS; m++) begin : g_bank
+      assign five[m] = (demand_share[(c*NUM_BANKS+m)*SHARE_W +: SHARE_W] >= 3'd5);
+    end
+
+    assign heavy[c] = |five;
   end
 
   // CLIENTS SHORT OF A BEAT
@@ -279,6 +300,7 @@ module fxs_reserve
   logic [NC-1:0] short_now;
   logic [NC-1:0] unused_last;  // last grant carried no beat
   logic [NC-1:0] unused_now;
+  logic [NC-1:0] idle_now;     // unused and between packets at its write position
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -295,7 +317,9 @@ module fxs_reserve
   assign short_now  = short_last & ~behind;
   assign unused_now = unused_last & ~behind;
 
-  assign pool_low   = eligible & urgent & low_fill & ~ready_q & ~ready_last;
+  assign idle_now   = unused_now & ~write_packet;
+  assign pool_low   = eligible & urgent & low_fill & ~idle_now & ~ready_q & ~ready_last;
+  assign pool_idle  = eligible & urgent & low_fill & idle_now & ~ready_q & ~ready_last;
   assign pool_heavy = eligible & urgent & ~low_fill & heavy & ~ready_q & ~ready_last;
   assign pool_rest  = eligible & urgent & ~low_fill & ~heavy & ~ready_q & ~ready_last;
   assign pool_token = eligible & has_token & ~by_fill;
@@ -306,18 +330,14 @@ module fxs_reserve
   // candidate that does not fit leaves the cycle unused. The check is
   // registered and used a cycle later, to keep the queue room out of the
   // path into the choice.
+  // A share of one block always fits, since no bound exceeds QUEUE_DEPTH.
   always_comb begin
     for (int c = 0; c < NC; c++) begin
-      logic [NUM_BANKS-1:0] mask;
-      logic [NUM_BANKS-1:0] double;
-      logic [3:0]           peak;
-      mask         = demand_mask[c*NUM_BANKS +: NUM_BANKS];
-      double       = demand_double[c*NUM_BANKS +: NUM_BANKS];
-      peak         = demand_peak[c*4 +: 4];
       fit_ahead[c] = 1'b1;
       for (int m = 0; m < NUM_BANKS; m++) begin
-        if ((mask[m] && double[m] && !((peak <= 4'd8) && room_ahead[m][peak]))
-            || (!mask[m] && double[m] && !room_ahead[m][2])) begin
+        logic [SHARE_W-1:0] code;
+        code = demand_share[(c*NUM_BANKS+m)*SHARE_W +: SHARE_W];
+        if ((code >= 3'd2) && (code > room_ahead[m])) begin
           fit_ahead[c] = 1'b0;
         end
       end
@@ -336,14 +356,28 @@ module fxs_reserve
   logic [NC-1:0] held_next;
   logic [NC-1:0] held_token_next;
 
-  function automatic logic [NC-1:0] first_of(input logic [NC-1:0] low, input logic [NC-1:0] heavy_pool,
-                                              input logic [NC-1:0] rest, input logic [NC-1:0] last);
-    if (|low) begin
-      first_of = next_turn(low, last);
-    end else if (|heavy_pool) begin
-      first_of = next_turn(heavy_pool, last);
+  function automatic logic [NC-1:0] first_of4(input logic [NC-1:0] first, input logic [NC-1:0] second,
+                                               input logic [NC-1:0] third, input logic [NC-1:0] fourth,
+                                               input logic [NC-1:0] last);
+    if (|first) begin
+      first_of4 = next_turn(first, last);
+    end else if (|second) begin
+      first_of4 = next_turn(second, last);
+    end else if (|third) begin
+      first_of4 = next_turn(third, last);
     end else begin
-      first_of = next_turn(rest, last);
+      first_of4 = next_turn(fourth, last);
+    end
+  endfunction
+
+  function automatic logic [NC-1:0] first_of3(input logic [NC-1:0] first, input logic [NC-1:0] second,
+                                               input logic [NC-1:0] third, input logic [NC-1:0] last);
+    if (|first) begin
+      first_of3 = next_turn(first, last);
+    end else if (|second) begin
+      first_of3 = next_turn(second, last);
+    end else begin
+      first_of3 = next_turn(third, last);
     end
   endfunction
 
@@ -358,13 +392,13 @@ module fxs_reserve
   logic          token_held_pick;
 
   always_comb begin
-    urgent_first      = first_of(pool_low, pool_heavy, pool_rest, urgent_last);
-    urgent_second     = first_of(pool_low & ~urgent_first, pool_heavy & ~urgent_first, pool_rest & ~urgent_first,
-                                 urgent_last);
-    token_first_pick  = first_of(pool_busy, pool_token & fit_soon, pool_token, token_last);
-    token_second_pick = first_of(pool_busy & ~token_first_pick, pool_token & fit_soon & ~token_first_pick,
-                                 pool_token & ~token_first_pick, token_last);
-    urgent_held       = |(held_next & (pool_low | pool_heavy | pool_rest));
+    urgent_first      = first_of4(pool_low, pool_idle, pool_heavy, pool_rest, urgent_last);
+    urgent_second     = first_of4(pool_low & ~urgent_first, pool_idle & ~urgent_first, pool_heavy & ~urgent_first,
+                                  pool_rest & ~urgent_first, urgent_last);
+    token_first_pick  = first_of3(pool_busy, pool_token & fit_soon, pool_token, token_last);
+    token_second_pick = first_of3(pool_busy & ~token_first_pick, pool_token & fit_soon & ~token_first_pick,
+                                  pool_token & ~token_first_pick, token_last);
+    urgent_held       = |(held_next & (pool_low | pool_heavy | pool_rest | pool_idle));
     token_held_pick   = |(held_token_next & token_soon);
 
     if (urgent_held) begin
@@ -410,9 +444,8 @@ module fxs_reserve
   end
 
   // CANDIDATE BOUNDS
-  logic [NUM_BANKS-1:0] mask_x   [NX];
-  logic [NUM_BANKS-1:0] double_x [NX];
-  logic [3:0]           peak_x   [NX];
+  logic [NUM_BANKS*SHARE_W-1:0] share_x [NX];
+  logic [NUM_BANKS-1:0] mask_x   [NX];   // banks with a share
   logic [NC-1:0]        hit_x    [NX];
 
   assign hit_x[0] = hit_u1;
@@ -424,13 +457,13 @@ module fxs_reserve
 
   always_comb begin
     for (int x = 0; x < NX; x++) begin
-      mask_x[x]   = '0;
-      double_x[x] = '0;
-      peak_x[x]   = '0;
+      share_x[x] = '0;
       for (int c = 0; c < NC; c++) begin
-        mask_x[x]   = mask_x[x] | (demand_mask[c*NUM_BANKS +: NUM_BANKS] & {NUM_BANKS{hit_x[x][c]}});
-        double_x[x] = double_x[x] | (demand_double[c*NUM_BANKS +: NUM_BANKS] & {NUM_BANKS{hit_x[x][c]}});
-        peak_x[x]   = peak_x[x] | (demand_peak[c*4 +: 4] & {4{hit_x[x][c]}});
+        share_x[x] = share_x[x]
+                     | (demand_share[c*NUM_BANKS*SHARE_W +: NUM_BANKS*SHARE_W] & {NUM_BANKS*SHARE_W{hit_x[x][c]}});
+      end
+      for (int m = 0; m < NUM_BANKS; m++) begin
+        mask_x[x][m] = (share_x[x][m*SHARE_W +: SHARE_W] != '0);
       end
     end
   end
@@ -443,8 +476,9 @@ module fxs_reserve
   always_comb begin
     for (int x = 0; x < NX; x++) begin
       for (int m = 0; m < NUM_BANKS; m++) begin
-        blocked_x[x][m] = (mask_x[x][m] && double_x[x][m] && !((peak_x[x] <= 4'd8) && room_ok[m][peak_x[x]]))
-                          || (!mask_x[x][m] && double_x[x][m] && !room_ok[m][2]);
+        logic [SHARE_W-1:0] code;
+        code            = share_x[x][m*SHARE_W +: SHARE_W];
+        blocked_x[x][m] = (code >= 3'd2) && (code > room_ok[m]);
       end
       fit_x[x] = ~|blocked_x[x];
     end
@@ -503,21 +537,21 @@ module fxs_reserve
   logic [NC-1:0] token_held;     // behind client held for as the first token candidate
 
   assign holding   = may_x[0] && !fit_x[0] && |(hit_x[0] & (low_fill | heavy));
-  assign held      = holding ? (mask_x[0] | double_x[0]) : '0;
+  assign held      = holding ? mask_x[0] : '0;
   assign held_next = holding ? hit_x[0] : '0;
 
   assign hold_first_token = may_x[4] && |(hit_x[4] & token_held);
   assign hold_owner       = may_x[2] && !fit_x[2] && |(hit_x[2] & heavy & behind);
-  assign token_first      = hold_first_token && fit_x[4] && ~|((mask_x[4] | double_x[4]) & held);
+  assign token_first      = hold_first_token && fit_x[4] && ~|(mask_x[4] & held);
 
   always_comb begin
     held_token   = '0;
     token_exempt = NX'(3);
     if (hold_first_token) begin
-      held_token   = mask_x[4] | double_x[4];
+      held_token   = mask_x[4];
       token_exempt = NX'(3) | (NX'(1) << 4);
     end else if (hold_owner) begin
-      held_token   = mask_x[2] | double_x[2];
+      held_token   = mask_x[2];
       token_exempt = NX'(3) | (NX'(1) << 2);
     end
   end
@@ -566,8 +600,8 @@ module fxs_reserve
 
   always_comb begin
     for (int x = 0; x < NX; x++) begin
-      ok_x[x] = may_x[x] && fit_x[x] && ((x == 0) || ~|((mask_x[x] | double_x[x]) & held))
-                && (token_exempt[x] || ~|((mask_x[x] | double_x[x]) & held_token))
+      ok_x[x] = may_x[x] && fit_x[x] && ((x == 0) || ~|(mask_x[x] & held))
+                && (token_exempt[x] || ~|(mask_x[x] & held_token))
                 && ((x < 2) || (x == 4) || !token_first);
     end
     for (int x = 0; x < 2; x++) begin
@@ -615,10 +649,10 @@ module fxs_reserve
     if (!reset) begin
       assert ($onehot0(ready_next));
       for (int x = 1; x < NX; x++) begin
-        assert (!granted_x[x] || ~|((mask_x[x] | double_x[x]) & held));
+        assert (!granted_x[x] || ~|(mask_x[x] & held));
       end
       for (int x = 0; x < NX; x++) begin
-        assert (token_exempt[x] || !granted_x[x] || ~|((mask_x[x] | double_x[x]) & held_token));
+        assert (token_exempt[x] || !granted_x[x] || ~|(mask_x[x] & held_token));
       end
     end
   end
@@ -629,7 +663,7 @@ module fxs_reserve
       reserve_now[m] = '0;
       for (int x = 0; x < NX; x++) begin
         logic [3:0] bound;
-        bound = double_x[x][m] ? (mask_x[x][m] ? peak_x[x] : 4'd2) : (mask_x[x][m] ? 4'd1 : 4'd0);
+        bound = share_blocks(share_x[x][m*SHARE_W +: SHARE_W]);
         if (granted_x[x] && (bound > reserve_now[m])) begin
           reserve_now[m] = bound;
         end
