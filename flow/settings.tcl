@@ -94,7 +94,7 @@ set scan_exclude {u_core_reset.* u_apb_reset.*}
 # PLACEMENT
 set place_density 0.70
 set eco_cells {u_csr.* u_egress.u_sequencer.*}
-set eco_padding 4                    ;# sites each side of such a cell
+set eco_padding 5                    ;# sites each side of such a cell
 set eco_density_limit 0.50           ;# around those cells, after placement
 set bank_cells {u_egress.g_bank*}
 set bank_padding 1                   ;# sites each side of a slot bank cell
