@@ -2587,8 +2587,10 @@ module olbia_fxs_tb;
   // calendar rate and sends a beat whenever it holds eight blocks, in packets of up to
   // 40 blocks with Idle gaps, and the PCS asks for 6.25 blocks every cycle. The client
   // bus carries 1.28 times the calendar rates, so over the window no error block,
-  // underrun, behind mark or drop may show, and the client blocks leaving the PCS port
-  // must come to at least the throughput goal, 412.0 Gb/s.
+  // underrun, behind mark or drop may show, no source may back up beyond its bound, and
+  // the client blocks leaving the PCS port must come to at least the throughput goal,
+  // 412.0 Gb/s. Client 21 must also be granted at least its calendar rate in full beats,
+  // less one beat and its twelve rounds of entries.
   localparam int WIDE_LAYOUT [80] = '{
     21, 13, 18,  0,  7, 21, 10, 14, 21, 13, 18,  5,  8, 21,  9, 11, 16, 21, 13, 18,
     19, 21,  1,  2, 13, 21, 18,  0,  7, 10, 21, 14, 13, 21,  3, 18,  4, 21,  6, 12,
@@ -2597,14 +2599,14 @@ module olbia_fxs_tb;
   localparam real    WIDE_GBPS_FLOOR = 412.0;
   localparam longint WIDE_LEAD       = 3000;
   localparam longint WIDE_WINDOW     = 10000;
+  localparam int     WIDE_CLIENT     = 21;
 
-  task automatic phase_wide_client();
-    int     clients[$];
-    longint inserted0 [NUM_CLIENTS];
-    real    gbps;
+  // The wide client's layout, watermarks and sources, running from the first request.
+  task automatic start_wide_layout(string name, ref int clients[$]);
+    clients.delete();
     for (int c = 0; c < NUM_CLIENTS; c++)
       clients.push_back(c);
-    next_phase("a wide client whose beats crowd one write queue");
+    next_phase(name);
     setup_phy(1'b0, 1023, 163830);
     for (int k = 0; k < 80; k++)
       write_calendar(1'b0, k, WIDE_LAYOUT[k]);
@@ -2615,6 +2617,14 @@ module olbia_fxs_tb;
       source[clients[i]].traffic.max_length = 40;
     end
     req_mode = REQ_AVERAGE;
+  endtask
+
+  task automatic phase_wide_client();
+    int     clients[$];
+    longint inserted0 [NUM_CLIENTS];
+    longint margin;
+    real    gbps;
+    start_wide_layout("a wide client whose beats crowd one write queue", clients);
     wait_cycles(WIDE_LEAD);
     foreach (clients[i])
       inserted0[clients[i]] = board[clients[i]].inserted;
@@ -2626,10 +2636,156 @@ module olbia_fxs_tb;
                client_name(clients[i]), window_beats[clients[i]], window_accepted[clients[i]],
                window_positions[clients[i]], board[clients[i]].inserted - inserted0[clients[i]],
                source[clients[i]].backlog.size());
+    check_client_rates();
+
+    // the wide client in full beats against its calendar rate
+    margin = 8 + 12 * slots_of(1'b0, WIDE_CLIENT);
+    if (window_accepted[WIDE_CLIENT] < window_positions[WIDE_CLIENT] - margin)
+      fail_later($sformatf("wide client: %s had %0d grants with a full beat, %0d blocks for %0d positions, below its calendar rate (margin %0d)",
+                           client_name(WIDE_CLIENT), window_beats[WIDE_CLIENT], window_accepted[WIDE_CLIENT],
+                           window_positions[WIDE_CLIENT], margin));
+
     gbps = real'(window_blocks) * 66.0 / (real'(window_cycles) * period_ns);
     $display("FIGURE wide_client_gbps %0.2f", gbps);
     if (gbps < WIDE_GBPS_FLOOR)
       fail_later($sformatf("wide client: %0.2f Gb/s of client blocks, below %0.2f", gbps, WIDE_GBPS_FLOOR));
+    stop_and_drain();
+    final_accounting(1'b0);
+  endtask
+
+  // THE OTHER CLIENTS STOP WHILE A HEAVY CLIENT IS INSIDE A LONG PACKET
+  // The layout, watermarks and sources of the wide client phase. After the lead every
+  // source but one ends the packet that it is in and then sends nothing, so the stopped
+  // clients' fills fall through the urgent levels while their grants carry no beat.
+  // Client 7, on positions 4, 28, 52 and 73, puts six blocks of a beat into write queue 4.
+  // It stays inside a packet of WIDE_STOP_BLOCKS data blocks instead, and its source
+  // goes on at its rate and sends what it holds at each grant. Its blocks wait at its
+  // source, so until its terminate block has left the PCS port no error block, underrun,
+  // behind mark or drop may show for it, and no error block or drop for the others.
+  // BEHIND of client 7 is read in turn while its source holds blocks of the packet.
+  localparam int     WIDE_STOP_CLIENT = 7;
+  localparam int     WIDE_STOP_BLOCKS = 200;    // about 640 cycles at four slots
+  localparam longint WIDE_STOP_LIMIT  = 4000;   // cycles from the stop
+
+  task automatic phase_wide_stop();
+    int           clients[$];
+    int           client;
+    longint       errors0 [NUM_CLIENTS];
+    longint       dropped0 [NUM_CLIENTS];
+    bit           reported [NUM_CLIENTS];
+    longint       counted_dropped;
+    longint       counted_underrun;
+    longint       stop_cycle;
+    longint       last_beat_cycle;
+    longint       beats0;
+    longint       accepted0;
+    bit           held;
+    bit           polling;
+    bit           behind_seen;
+    bit           done;
+    logic [31:0]  data;
+    client_source long_source;
+    int           try_cut;
+    int           try_low;
+    int           try_blocks;
+    int           try_lead;
+    try_cut = 0; try_low = 0; try_blocks = WIDE_STOP_BLOCKS; try_lead = int'(WIDE_LEAD);
+    void'($value$plusargs("try_cut=%d", try_cut));
+    void'($value$plusargs("try_low=%d", try_low));
+    void'($value$plusargs("try_blocks=%d", try_blocks));
+    void'($value$plusargs("try_lead=%d", try_lead));
+    start_wide_layout("the other clients stop while a heavy client is inside a long packet", clients);
+    wait_cycles(try_lead);
+    read_counters();
+    counted_dropped  = count_dropped;
+    counted_underrun = count_underrun;
+    read_reg(A_CLIENT_CFG + 12'(4 * WIDE_STOP_CLIENT), data);
+    if (data[17:16] !== 2'b00)
+      fail_later($sformatf("wide stop: client %0d reads BEHIND %b and UNDERRUN %b before the stop",
+                           WIDE_STOP_CLIENT, data[16], data[17]));
+
+    // stop
+    if (try_low > 0)
+      for (int w = 0; w < 3000 && !(board[WIDE_STOP_CLIENT].sent.size() <= try_low && source[WIDE_STOP_CLIENT].backlog.size() > 0); w++)
+        next_cycle();
+    foreach (clients[i]) begin
+      client              = clients[i];
+      errors0[client]     = board[client].rx_errors;
+      dropped0[client]    = board[client].dropped;
+      reported[client]    = 1'b0;
+      source[client].whole_beats = 1'b0;
+      if (client == WIDE_STOP_CLIENT)
+        continue;
+      if (source[client].traffic.in_packet) begin
+        source[client].stopping = 1'b1;
+        if (try_cut > 0 && source[client].traffic.remaining > try_cut - 1)
+          source[client].traffic.remaining = try_cut - 1;
+      end
+      else
+        source[client].mode = SRC_OFF;
+    end
+    long_source = source[WIDE_STOP_CLIENT];
+    long_source.traffic.min_length = try_blocks;
+    long_source.traffic.max_length = try_blocks;
+    if (long_source.traffic.in_packet)
+      long_source.traffic.remaining = try_blocks;
+    stop_cycle = cyc;
+    beats0     = long_source.beats;
+    accepted0  = long_source.accepted_blocks;
+    $display("cycle %0d: wide stop: sources stop, client %0d has %0d blocks at its source and %0d written and not yet read",
+             cyc, WIDE_STOP_CLIENT, long_source.backlog.size(), board[WIDE_STOP_CLIENT].sent.size());
+
+    // long packet
+    held            = 1'b1;
+    polling         = 1'b1;
+    behind_seen     = 1'b0;
+    done            = 1'b0;
+    last_beat_cycle = -1;
+    fork
+      while (polling) begin
+        read_reg(A_CLIENT_CFG + 12'(4 * WIDE_STOP_CLIENT), data);
+        if (polling && data[16] === 1'b1 && !behind_seen) begin
+          behind_seen = 1'b1;
+          fail_later($sformatf("wide stop: client %0d is behind inside its packet, %0d blocks at its source",
+                               WIDE_STOP_CLIENT, long_source.backlog.size()));
+        end
+      end
+      for (longint w = 0; w < WIDE_STOP_LIMIT && !done; w++) begin
+        next_cycle();
+        if (long_source.mode == SRC_RATE && long_source.traffic.in_packet)
+          long_source.stopping = 1'b1;
+        foreach (clients[i]) begin
+          client = clients[i];
+          if (reported[client] || (board[client].rx_errors == errors0[client] && board[client].dropped == dropped0[client]))
+            continue;
+          reported[client] = 1'b1;
+          fail_later($sformatf("wide stop: %s sent %0d error blocks and had %0d blocks dropped, %0d cycles after the stop; %0d blocks at its source",
+                               client_name(client), board[client].rx_errors - errors0[client],
+                               board[client].dropped - dropped0[client], cyc - stop_cycle,
+                               source[client].backlog.size()));
+        end
+        if (held && long_source.mode == SRC_OFF && long_source.backlog.size() == 0) begin
+          held            = 1'b0;
+          polling         = 1'b0;
+          last_beat_cycle = cyc;
+        end
+        done = !held && (board[WIDE_STOP_CLIENT].sent.size() == 0 || cyc > last_beat_cycle + 256);
+      end
+      polling = 1'b0;
+    join
+    if (held)
+      fail_later($sformatf("wide stop: client %0d still has %0d blocks of its long packet at its source %0d cycles after the stop",
+                           WIDE_STOP_CLIENT, long_source.backlog.size(), WIDE_STOP_LIMIT));
+    $display("wide stop: client %0d sent %0d beats of %0d blocks in all, its last %0d cycles after the stop",
+             WIDE_STOP_CLIENT, long_source.beats - beats0, long_source.accepted_blocks - accepted0,
+             last_beat_cycle - stop_cycle);
+    read_counters();
+    if (count_dropped != counted_dropped || count_underrun != counted_underrun)
+      fail_later($sformatf("wide stop: CNT_DROPPED rose by %0d, CNT_UNDERRUN by %0d",
+                           count_dropped - counted_dropped, count_underrun - counted_underrun));
+    read_reg(A_CLIENT_CFG + 12'(4 * WIDE_STOP_CLIENT), data);
+    if (data[17] !== 1'b0)
+      fail_later($sformatf("wide stop: client %0d reads UNDERRUN 1", WIDE_STOP_CLIENT));
     stop_and_drain();
     final_accounting(1'b0);
   endtask
@@ -4810,6 +4966,7 @@ module olbia_fxs_tb;
       "one_slot_rate": begin watchdog_ns = 60000; phase_one_slot_rate(); end
       "deletion_across_beats": begin watchdog_ns = 20000; phase_deletion_across_beats(); end
       "wide_client":   begin watchdog_ns = 30000; phase_wide_client(); end
+      "wide_stop":     begin watchdog_ns = 20000; phase_wide_stop(); end
       "workload":   begin watchdog_ns = 120000; test_workload(); phase_calendar_rate_beats(); phase_one_slot_rate(); phase_full_beat_at_every_grant(); end
       "one_client": begin watchdog_ns = 30000;  test_one_client(); phase_deletion_across_beats(); end
       "sixteen":    begin watchdog_ns = 30000;  test_sixteen_clients(); end
@@ -4818,7 +4975,7 @@ module olbia_fxs_tb;
       "pauses":     begin watchdog_ns = 60000;  test_pauses(); phase_one_slot_pauses(); phase_behind_beside_idle(); phase_two_behind_heavy(); end
       "switches":   begin watchdog_ns = 50000;  test_switches(); phase_short_list_switches(); phase_one_slot_after_switch(); end
       "resets":     begin watchdog_ns = 50000;  test_resets(); end
-      "ppm":        begin watchdog_ns = 100000; test_ppm(); phase_full_calendar_rates(); phase_wide_client(); end
+      "ppm":        begin watchdog_ns = 100000; test_ppm(); phase_full_calendar_rates(); phase_wide_client(); phase_wide_stop(); end
       "200g":       begin watchdog_ns = 50000;  test_200g(); phase_200g_after_400g_setup(); phase_mode_write_switches(); end
       "overhead":   begin watchdog_ns = 70000;  test_overhead(); calendar_after_reset(); end
       "lockout":    begin watchdog_ns = 30000;  test_lockout(); phase_owner_moved_in_use(); end
