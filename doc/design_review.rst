@@ -372,25 +372,25 @@ gave two more cases.
        and so does the one-slot phase of ``workload`` in seeds 1 to 8. A deletion takes at most one round of the client's
        blocks (interface specification, Client bus), which keeps a
        one-slot client at exactly its rate a full beat at its urgent
-       grants. Of seeds 1 to 100 on the bench of ``82c18e8``, ``workload``
-       fails in 2 and ``200g`` in 2, three of them on dropped or error
-       blocks (run record Wide client at its calendar rate), and the
-       throughput goal is not met (407.96 Gb/s in ``workload`` against
-       412.0), so R21 stays open for those. With every position assigned and every source at
-       or above its rate, a 20-slot client whose beats put up to four
-       blocks into one queue got about 80% of its rate, because its grants
-       were checked and reserved against its calendar's class bound while
-       a grant of it was in flight; the wide-client phase of ``ppm`` ended
-       with error blocks and about 390 Gb/s. The rate adapter now works out
-       the class of a client's beat after next beside that of its next
-       beat, and a chained beat (eight blocks on from the write position,
-       nothing deleted, skipped, restarted or dropped, no switch near)
-       makes it the next class in the cycle after the loop (plan, Grant
-       rule from the worst case). In the bench runs of ``82c18e8`` the phase has
-       no error block and gives about 403 Gb/s, with the 20-slot client at
-       about 92% of its rate; it still fails against 412.0, and deeper
-       queues or a bound for grants less than five cycles apart would be
-       needed (run record Wide client at its calendar rate).
+       grants. The throughput goal is not met (408.25 Gb/s in
+       ``workload`` seed 1 on the bench of ``da027df`` against 412.0), so
+       R21 stays open. With every position assigned
+       and every source at or above its rate, a 20-slot client whose
+       beats put up to four blocks into one queue is checked and reserved
+       at its calendar's share while a grant of it is in flight; the RTL
+       of ``da027df`` carries that share exactly a queue (18 entries for
+       that client, where the class of one, two or the peak a queue gave
+       21), gives a chained beat's next share from the cycle in which the
+       beat is on the client bus, and puts urgent clients at a fill of 2
+       or less whose last grant carried no beat, between packets, after
+       the others (interface specification, Client bus; plan, Grant rule
+       from the worst case). The wide-client phase of ``ppm`` gives about
+       407 to 410 Gb/s with no error block, and the 20-slot client gets
+       96% to 99% of its rate; it still fails against 412.0 and on that
+       client's source backlog. The seeds 1 to 100 of ``workload`` pass
+       91 and of ``200g`` 99 on ``da027df``, each miss a source backlog
+       one to three blocks over its bound (run record Wide client at its
+       calendar rate).
        The grant rules tried and not taken before are in the run records
        Grant rules and Grant derivation.
      - ``workload`` with its calendar-rate, one-slot and full-beat phases,
@@ -768,11 +768,12 @@ Grant derivation).
      - A beat that crosses the switch round can put eight blocks into one
        queue while each list's share there is 4, and overflow it.
      - serious
-     - No RTL change. While a switch is scheduled the demand view already
-       takes the largest share of either list and of the crossing pass
-       (the last seven positions of the old list and the first seven of
-       the new one), or the sum of both lists' shares while that pass is
-       not ready. The plan and the specification now say so.
+     - While a switch is scheduled the demand view takes the share of
+       the crossing pass, the largest over either list and over the last
+       seven positions of the old list followed by the first seven of the
+       new one, or 8 in every queue in which either list has a share
+       while that pass is not ready. The plan and the specification say
+       so.
      - ``switches`` and ``200g``, with the queue-occupancy assertion of
        every bench run.
    * - R31

@@ -395,6 +395,98 @@ client 21's cycles without a grant in which it was a candidate and did not
 fit, 3,146 fall within four cycles of its last grant, where the class
 bound still applies.
 
+Exact shares, chained shares from the client bus and empty urgent grants (taken, ``da027df``)
+---------------------------------------------------------------------------------------------
+
+Counted in the grant logic over the window (a monitor bound into
+``fxs_reserve`` in a copy of the bench, ``wide_client`` seed 1, on the
+first version of the exact shares below): client 21 was a candidate that
+may go in 7,402 cycles and fitted in 3,986. In 5,470 of them its share was
+the one of its calendar, 18 entries for eight blocks, and it fitted in
+2,413 (44%); with the exact share from its write position (8 to 15
+entries) it fitted in 1,571 of 1,932 (81%). Before, the calendar's class
+checked and reserved 21 entries: the class kept one, two or the client's
+peak a queue, so its shares of 3 in queues 1, 5 and 7 counted as 4.
+
+Taken into the RTL of ``da027df``:
+
+- Exact shares. The calendar lists, the rate adapter's next, after and
+  view registers and the grant logic carry a share a queue in three bits
+  (0 to 6; code 7 stands for 8 and a share of 7 counts as 8). The room of
+  a queue is a largest code that fits, compared with each candidate's code.
+- Crossing pass over both lists. The first version kept the largest of
+  both lists and of the crossing pass, or the sum of both lists, per
+  client and queue in the rate adapter: 153,311 cells against 146,359 on
+  ``82c18e8``, over the 150,000 that sign-off allows. The crossing pass now
+  reads the list in use once around and then the other list once around
+  through one window, so its result is that largest share, and 8 stands in
+  every queue with a share until it is derived: 143,930 cells.
+- Chained share from the client bus. The class after of a beat that will
+  be chained serves the view from the cycle in which the beat is on the
+  client bus (``chain_bus``) or sampled (``chain_early``), one or two
+  cycles before the loop, where the client's state rules out a drop,
+  restart, skip, deletion or crossing with one round start at most before
+  the loop. An assertion holds each such cycle to the loop's chain; a
+  first version that missed an earlier beat of the client in the loop
+  failed it in every run of seed 1.
+- Empty urgent grants. Among urgent clients at a fill of 2 or less, those
+  whose last grant carried no beat and whose last written block is not
+  inside a packet come after the others.
+
+Synthesis of ``da027df``: 144,653 cells, 23,623 um2, an estimated period
+of 842 ps (146,359 cells and 862 ps on ``82c18e8``).
+
+Variants on ``da027df``, ``wide_client`` seeds 1 to 6, bench at -O0 with
+the phase's backlog checks (``runs/wide_client/NAME.diff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - Gb/s, seeds 1 to 6
+   * - ``none``
+     - ``da027df``
+     - 407.47, 407.21, 410.38, 409.57, 409.77, 409.68
+   * - ``urgent_no_idle``
+     - urgent order as before
+     - 408.80, 409.72, 409.37, 410.29, 408.83, 409.02
+   * - ``urgent_idle_last``
+     - unused urgent clients between packets after every other urgent
+       client, whatever their fill
+     - 410.51, 410.78, 410.82, 409.99, 410.55, 409.52; seed 1 drops 3
+       blocks of one-slot client 22, marked behind at a fill of 1 between
+       packets
+   * - ``urgent_idle_light_last``
+     - the same for such clients that are not heavy
+     - 409.76, 408.59, 410.58, 409.48, 409.44, 409.93; seed 4 drops a
+       block
+   * - ``token_cap_first``
+     - token holders at their cap first among those that fit
+     - 409.08, 409.72, 409.63, 408.72, 409.23, 408.23
+   * - ``span_oracle``
+     - not a design: while one beat of a client is in flight, its share
+       taken over the nine windows that the next beat can start at, read
+       from the list in the cycle (simulation only)
+     - 409.63, 410.22, 410.98, 411.49, 410.99, 410.62
+
+Every run of the table fails the phase. In the taken RTL client 21
+accepts 15,088 to 15,552 blocks for its 15,755 positions (96% to 99%),
+and its source's largest backlog is 147 to 604 blocks over the plan's
+bound (425 to 1,085 blocks); the backlogs of client 10 (4 slots, seed 2)
+and client 13 (11 slots, seed 5) pass their bounds by 4 blocks. Even the
+oracle's share for grants while a beat is in flight, which would need a
+third window in the pass and two more registers a client, leaves the
+phase below 412.0.
+
+The sweep of ``da027df`` (``workload`` and ``200g`` seeds 1 to 100,
+-O0): ``workload`` 91 and ``200g`` 99. Every miss is a source backlog one
+to three blocks over its bound (``workload`` seeds 3, 22, 25, 32, 48, 56,
+82, 92 and 95, ``200g`` seed 14). ``urgent_no_idle`` misses ``workload``
+seeds 17, 22, 42, 43, 53 and 62 among the first 70, as many as
+``da027df`` there, so the new order of urgent grants is not what adds
+them. On ``82c18e8`` ``workload`` passed 98 and ``200g`` 98.
+
 Not done
 --------
 

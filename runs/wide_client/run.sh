@@ -7,7 +7,9 @@
 # BASE is f585fd5 by default, the RTL before the chained class; the run
 # record says which patches apply to which commit. With no NAME, every
 # patch that applies to f585fd5 alone is run, and none.
-# Seeds 1 and 2; the bench is built at -O0 so that a build takes minutes.
+# Seeds 1 and 2, or SEEDS=first-last; the bench is built at -O0 so that a
+# build takes minutes. The bench is that of BASE: a run record that gives
+# figures of later checks of the phase names the commit of its bench.
 # Prints one line a run: name, seed, Gb/s, Idle blocks inserted, error
 # blocks, and the 20-slot client's grants with a beat.
 set -u
@@ -40,9 +42,10 @@ for name in "${names[@]}"; do
       done
     fi
     sed -i 's/"OPT_FAST=-O1", "OPT_GLOBAL=-O1"/"OPT_FAST=-O0", "OPT_GLOBAL=-O0"/' "$dir/tb/sweep.py"
-    (cd "$dir" && python3 tb/sweep.py --jobs "$jobs" --tests wide_client --seeds 1-2 --timeout 1200 \
+    (cd "$dir" && python3 tb/sweep.py --jobs "$jobs" --tests wide_client --seeds "${SEEDS:-1-2}" --timeout 1200 \
        --build build/bench --out build/sw > build.log 2>&1)
-    for seed in 1 2; do
+    first=${SEEDS:-1-2}; last=${first#*-}; first=${first%-*}
+    for seed in $(seq "$first" "$last"); do
       log=$dir/build/sw/runs/wide_client_seed$seed.log
       if [ ! -f "$log" ]; then echo "$name seed $seed: no log"; continue; fi
       python3 - "$name" "$seed" "$log" <<'PY'
