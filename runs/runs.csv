@@ -59,3 +59,6 @@ chained_first,f585fd5+,final,-0.0272,-1.515,0.0096,,0,28837,179238,"First versio
 chained_medium,82c18e8,final,-0.0464,-16.244,0.0095,,0,,,"Chained class of 82c18e8, synthesis at medium effort: 148,432 cells, estimate 1,023 ps with fxs_reserve's grant loop latest. Placement -5.9 ps, global route -60.1 ps (bound_part to newest, 72.5 ps of clock skew between their leaves), 137-cell timing ECO; the final misses the clock. Record Chained class: layouts."
 chained_high,aa21068,groute,,,,27,,,,"Synthesis at high effort: 146,359 cells, estimate 862 ps. Placement +17.5 ps; the global route overflowed in one row of gcells along the CSR region's north edge (21 edges, 24 tracks after repair, 27 at the guides against the limit of 20), so detailed routing was not started. Record Chained class: layouts."
 chained_strip,743985a,final,0.0007,0.0,0.0097,20,0,28394,174642,"Half-density strip along the CSR region's north edge during global placement. Placement +19.8 ps; clock trees -43.0 ps, global route -42.2 ps (27 edges, 32 tracks after repair; guides 16 edges, 20 tracks); router 0 violations at -24.9 ps; timing ECO 174 cells to +1.1 ps; final +0.7 ps setup at SS, +9.7 ps hold at FF, TNS 0, clock skew 119.6 ps at SS. Record Chained class: layouts."
+exact_pad4,da027df,place,,,,,,,,"Exact shares (da027df), synthesis 144,653 cells at 842 ps. Placement +17.8 ps, but the floorplan check failed the sequencer's ECO room: 53.9% of its 5 bins against 50%. The flow was stopped after placement. Record Exact shares: layout."
+exact_pad6,da027df,groute,-0.0088,-0.0088,-0.0001,4,,,,"Six sites of ECO padding (trial outside the checkout, not committed). ECO room 29.6% of 13 bins; placement +19.9 ps; global route after repair -8.8 ps setup, -0.1 ps hold, 4 edges over by 4 tracks. Record Exact shares: layout."
+exact_shares,ed23d16,final,0.0047,0.0,0.0083,2,0,28613,173827,"Five sites of ECO padding. ECO room 37.0% of 12 bins; placement +20.5 ps; clock trees -76.9 ps; global route after repair +2.9 ps (3 edges, 2 tracks; guides 3 edges, 2 tracks); router 0 violations at +4.4 ps; timing ECO 160 cells to +5.0 ps; final +4.7 ps setup at SS, +8.3 ps hold at FF, TNS 0, clock skew 98.6 ps at SS. Record Exact shares: layout."

@@ -9,79 +9,75 @@ two-port macros, and hands the PCS slot, overhead and pad blocks with
 calendars A and B and a hitless switch. It is one flat level, `olbia_fxs`,
 in ASAP7 at 1.0 GHz.
 
-![Routed layout of run chained_strip, commit 743985a](doc/images/layout_routed.png)
+![Routed layout of run exact_shares, commit ed23d16](doc/images/layout_routed.png)
 
-The picture is drawn by `make pictures-routed` on the build of `743985a`
+The picture is drawn by `make pictures-routed` on the build of `ed23d16`
 and scaled to 1,000 pixels.
 
 The block is **not signed off** at this commit. The `ppm` bench run has a
 phase of a wide client whose beats crowd one write queue, and it still
 fails: with every position assigned and every source at or above its
-rate, a 20-slot client gets about 92% of its calendar rate and the client
-blocks reach 402.70 Gb/s against 412.0 (seed 1), now with no error block,
-drop or behind mark (design review R21; run record Wide client at its
-calendar rate). Before the chained class of the rate adapter (`82c18e8`)
-that client got about 80% of its rate, error blocks went out inside its
-packets, and the phase gave 390.53 Gb/s. While this run fails, the
-coverage and mutants checks cannot judge (both need every run to pass)
-and the gate-level runs of `ppm` fail.
+rate, the 20-slot client gets 96% to 99% of its calendar rate, its
+source's backlog passes the plan's bound (904 blocks against 592 in seed
+1), and the client blocks reach 409.17 Gb/s against 412.0, with no error
+block, drop or behind mark (design review R21; run record Wide client at
+its calendar rate). While this run fails, the coverage and mutants checks
+cannot judge (both need every run to pass) and the gate-level runs of
+`ppm` fail.
 
-The RTL of `82c18e8` was laid out again (run record Chained class:
-layouts): synthesis now builds at high effort (`aa21068`), and global
-placement keeps a strip of half density along the CSR region's north edge
-(`743985a`). The build of `743985a` reads +0.7 ps setup at SS and +9.7 ps
-hold at FF in the flow after a 174-cell timing ECO, with 0 router
-violations. The base's fifteenth whole sign-off run, on `743985a` (`make signoff
-SIGNOFF_RECORD=--record`, eight jobs, in the project's checkout), had not
-ended when this commit was made: after 1 h 40 min its timing audits at SS
-were still running. Of its checks that had ended, 18 passed (among them
-lock, design, equivalence, LVS, DRC, electrical, parasitics, slack with 42
-of 42 items, corners, crossings, power and IR), 3 were N/A, and bench,
-coverage, mutants and gate-level runs were OPEN, all on the `ppm` run's
-wide-client phase and its pending rows (the gate-level runs of `ppm` fail
-on both netlists at the same cycle and figure as on the RTL). Clocks,
-routing and goals had not ended, and its figures are not yet written to
-`runs/signoff.csv`, which still holds those of `556efb9`. The second
-revision's whole run on this layout had not started.
+The RTL of `da027df` checks and reserves a beat's share in each write
+queue exactly, where the class of one, two or the client's peak blocks a
+queue took 21 entries for that client's 18; a chained beat gives its
+client's next share from the cycle in which it is on the client bus; and
+urgent clients at a fill of 2 or less whose last grant carried no beat,
+between packets, come after the others (interface specification, Client
+bus). It raised the phase from 402.70 Gb/s (seed 1 on `82c18e8`). The
+phase in which the other clients stop while one stays inside a long
+packet (`wide_stop`, also in `ppm`) passes, but it passes on the RTL
+before as well, so it does not yet show the starvation that the empty
+urgent grants caused.
+
+The RTL of `da027df` was laid out at `ed23d16` (five sites of padding
+beside the sequencer's and the CSR's cells; run record Exact shares:
+layout). The flow reads +4.7 ps setup at SS and +8.3 ps hold at FF after
+a 160-cell timing ECO, with 0 router violations, and the global route is
+no longer at its limit (3 edges over by 2 tracks). The base's sixteenth whole sign-off run, on this layout (`make signoff SIGNOFF_RECORD=--record`, eight jobs, in a clean clone of `615bad0` beside the project's checkout, with its build folder), had not ended when this commit was made; of its checks that had ended, lock, design, size, placement, structure, grid, macros, equivalence and crossings passed, and coverage was OPEN on its pending row. Its figures are not yet in `runs/signoff.csv`, which still holds those of `556efb9`. The second revision's whole run on this layout had not started.
 
 The RTL has the Deletion bound (`51be446`), write queues of 10 entries
-(`5f653e3`, design review R21) and the chained class (`82c18e8`). The scan
-netlist and macros fill 54.30% of the fixed core, within the floorplan
-check's 55% (design review R40). Netlist freeze is not declared.
+(`5f653e3`, design review R21), the chained class (`82c18e8`) and the
+exact shares (`da027df`). The scan netlist and macros fill 54.16% of the
+fixed core, within the floorplan check's 55% (design review R40). Netlist
+freeze is not declared.
 
 ## Targets
 
 Layout figures come from the flow's own reports and the project's own
-checks on the build of `743985a` (run `chained_strip` in
-`runs/runs.csv`, eight threads, in the project's checkout). Sign-off
-figures of this layout come from the base's fifteenth whole run on
-`743985a` (not ended; the checks that had ended are named). Figures of the previous layout (`556efb9`)
-are in `runs/signoff.csv` and are named where a row gives them. Bench
-figures come from the bench of `82c18e8` built at -O0 by `tb/sweep.py`
-(seed 1; `lockout` seed 2), the runs that sign-off's bench check makes.
+checks on the build of `ed23d16` (run `exact_shares` in `runs/runs.csv`,
+eight threads, in the project's checkout). Sign-off figures of this layout come from the base's sixteenth whole run on `ed23d16` (not ended; the checks that had ended are named). Figures of the layout of `556efb9` are in `runs/signoff.csv`. Bench figures come from the bench of `b76a1ad` (the RTL of `da027df`) built at
+-O0 by `tb/sweep.py` (seed 1), the runs that sign-off's bench check makes.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +0.7 ps at SS in the flow after the timing ECO (-24.9 ps after detailed routing); the sign-off slack check passes (42 of 42 items; its figures are written when the run ends) | `743985a` build; fifteenth whole run (not ended) |
-| core_clk at placement | within 5% of the period (-50 ps) with estimated wires | +19.8 ps after the placement's setup repair (synthesis estimate a period of 862 ps at high effort) | `743985a` build |
-| Hold | met at FF, 8 ps uncertainty | +9.7 ps in the flow; the sign-off slack check passes | `743985a` build; fifteenth whole run (not ended) |
-| apb_clk | 100 MHz, asynchronous | timed in both modes in the flow; crossings pass at sign-off (10 of 10) | `743985a` build; fifteenth whole run (not ended) |
-| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | inputs of `core_clk` +8.5 ps setup at SS and +13.9 ps hold at FF in the flow after the timing ECO; the sign-off slack check, which times the port budgets, passes | `743985a` build; fifteenth whole run (not ended) |
-| Modes | functional and scan shift at 100 MHz | both timed in the flow; both in the sign-off slack check, which passes | `743985a` build; fifteenth whole run (not ended) |
-| Full scan, clock gating | 16 chains, gates on scan_en | 27,768 scan flops in 16 chains (15 of 1,845 or 1,846, one of 84 on apb_clk) by the floorplan check on the final DEF; the shift simulation was not run on this build | `743985a` build |
-| Outline | rectangle 1.4:1, 47% starting utilization, die fixed at freeze (at most 49,450 um2) | 263.142 x 187.920 um (49,450 um2), 1.400:1; 54.30% by the scan netlist and macros, within the check's 55% (R40) | `743985a` build |
-| Edges | client west, PCS east, APB and management south | all pins on their edges (floorplan check on the final DEF), on the committed pin order (pin check) | `743985a` build |
-| Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,112 M7 tracks (33.20%) in 21 bands, no signal wire in them | `743985a` build |
-| Static IR drop | within 2% per rail at SS, 3 mW per macro, fed at the top's M8 crossings | sign-off's IR check passes (2 of 2) at SS on the `workload` activity; its figures are written when the run ends; on `556efb9` 1.09% VDD and 0.88% VSS at 118.3 mW at sign-off | fifteenth whole run (not ended); thirteenth whole run |
-| SLVT share | at most 32% of cells | 10.56% of 175,185 cells | `743985a` build |
-| Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | own check at SS: core_clk 338.1 ps mean, 119.6 ps skew, macro clock pins within 22.4 ps of the mean; apb_clk 131.5 ps, 6.5 ps; the sign-off clock check had not ended | `743985a` build; fifteenth whole run (not ended) |
-| Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run | bench of `82c18e8` |
-| Throughput | at least 412.0 Gb/s of client blocks | not met (R21): 407.96 Gb/s in `workload` (seed 1); the `ppm` run's wide-client phase gives 402.70 Gb/s with no error block and fails; seeds 1 to 100: `workload` 98, `200g` 98 | bench of `82c18e8` (-O0) |
-| Size | about 50,000 cells as placed | 146,359 synthesized (the limit is 150,000), 174,642 placed and routed (fill and taps aside) | `743985a` build |
-| Bench time | twelve runs under 40 s in Verilator | not met: 71 s | fifteenth whole run |
+| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +4.7 ps at SS in the flow after the timing ECO (+4.4 ps after detailed routing); the sign-off slack check had not ended | `ed23d16` build; sixteenth whole run (not ended) |
+| core_clk at placement | within 5% of the period (-50 ps) with estimated wires | +20.5 ps after the placement's setup repair (synthesis estimate a period of 842 ps) | `ed23d16` build |
+| Hold | met at FF, 8 ps uncertainty | +8.3 ps in the flow; the sign-off slack check had not ended | `ed23d16` build; sixteenth whole run (not ended) |
+| apb_clk | 100 MHz, asynchronous | timed in both modes in the flow; crossings pass at sign-off (10 of 10) | `ed23d16` build; sixteenth whole run (not ended) |
+| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | inputs of `core_clk` +5.0 ps setup at SS and +14.0 ps hold at FF in the flow after the timing ECO; the sign-off slack check, which times the port budgets, had not ended | `ed23d16` build; sixteenth whole run (not ended) |
+| Modes | functional and scan shift at 100 MHz | both timed in the flow; the sign-off slack check had not ended | `ed23d16` build; sixteenth whole run (not ended) |
+| Full scan, clock gating | 16 chains, gates on scan_en | 28,347 scan flops in 16 chains (15 of 1,884 or 1,885, one of 84 on apb_clk) by the floorplan check on the final DEF; the shift simulation of the delivered netlist passes all 16 chains and catches a broken one | `ed23d16` build |
+| Outline | rectangle 1.4:1, 47% starting utilization, die fixed at freeze (at most 49,450 um2) | 263.142 x 187.920 um (49,450 um2), 1.400:1; 54.16% by the scan netlist and macros, within the check's 55% (R40) | `ed23d16` build |
+| Edges | client west, PCS east, APB and management south | all pins on their edges (floorplan check on the final DEF), on the committed pin order (pin check) | `ed23d16` build |
+| Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,112 M7 tracks (33.20%) in 21 bands, no signal wire in them | `ed23d16` build |
+| Static IR drop | within 2% per rail at SS, 3 mW per macro, fed at the top's M8 crossings | sign-off's IR check had not ended; on `556efb9` 1.09% VDD and 0.88% VSS at 118.3 mW at sign-off | sixteenth whole run (not ended) |
+| SLVT share | at most 32% of cells | 11.43% of 174,370 cells | `ed23d16` build |
+| Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | own check at SS: core_clk 339.8 ps mean, 98.6 ps skew, macro clock pins within 21.8 ps of the mean; apb_clk 164.3 ps, 8.9 ps; the sign-off clock check had not ended | `ed23d16` build; sixteenth whole run (not ended) |
+| Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run | bench of `b76a1ad` |
+| Throughput | at least 412.0 Gb/s of client blocks | not met (R21): 408.25 Gb/s in `workload` (seed 1); the `ppm` run's wide-client phase gives 409.17 Gb/s with no error block and fails; seeds 1 to 100: `workload` 91, `200g` 99 | bench of `da027df` (-O0) |
+| Size | about 50,000 cells as placed | 144,653 synthesized (the limit is 150,000), 173,827 placed and routed (fill and taps aside) | `ed23d16` build |
+| Bench time | twelve runs under 40 s in Verilator | not met on `743985a` (71 s in its whole run); the sixteenth run's figure is written when it ends | sixteenth whole run (not ended) |
 | Coverage | 90% of lines and branches | not judged while the `ppm` run fails; before its wide-client phase 99.15% of lines and 98.41% of branches on `556efb9` | thirteenth whole run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | not judged while the `ppm` run fails; before its wide-client phase 18 of 30 and 13 of 20 in control logic on `556efb9` | thirteenth whole run |
-| Sign-off | SIGNOFF PASS | not signed off: no verdict; the base's fifteenth whole run had not ended (bench, coverage, mutants and gate-level runs OPEN on `ppm`'s wide-client phase), and the second revision's whole run on this layout had not started | fifteenth whole run (not ended) |
+| Sign-off | SIGNOFF PASS | not signed off: no verdict; the base's sixteenth whole run had not ended (coverage OPEN on its pending row), and the second revision's whole run on this layout had not started | sixteenth whole run (not ended) |
 
 The block is one level, so flat timing across levels does not apply.
 
@@ -97,12 +93,12 @@ Closed:
   the routed database, fill and GDS, and the hand-off views (`make
   views`): GDS, LEF, Liberty and SPEF for the slow and fast corners,
   netlists, SDC for both modes, pin table.
-- On the build of `743985a`: 0 router violations, and the project's own
+- On the build of `ed23d16`: 0 router violations, and the project's own
   checks of floorplan (on the final DEF), SLVT share, clock tree and pins
   pass (`make check-floorplan-final check-slvt check-clock-tree
   check-pins`); each of these checks was shown to fail on a bad input in
-  `tests/cases/` on earlier builds. The global route is at its limit
-  (Open).
+  `tests/cases/` on earlier builds. The global route after repair has 3
+  edges over capacity by 2 tracks, the same at the guides.
 - The eight port defects of the batch are mended, each with a directed
   phase in a sign-off bench run that failed on the RTL before its mend:
   slot lists at 200G (`200g`), a position moved in the calendar in use
@@ -139,13 +135,7 @@ Closed:
   The integration notes give the slow corner's grid budget.
 - `make signoff` builds both revisions to GDS and views, makes the whole
   sign-off run of each and then runs every own check of both. The latency
-  check reads the `workload` log of the base's run made there. On
-  `743985a` it ran in the project's checkout with the build folder of
-  the earlier layouts (`make signoff SIGNOFF_RECORD=--record`, eight
-  threads and eight jobs): the build, the revision's layout ECO and its two
-  equivalence jobs (EQUIVALENT) ended, and the base's whole run was still in its timing
-  audits at SS when this commit was made (Status above); the revision's
-  whole run and the own checks had not started. On `556efb9` all own checks
+  check reads the `workload` log of the base's run made there. On `ed23d16` it ran in a clean clone of `615bad0` beside the project's checkout, with the project's build folder (`make signoff SIGNOFF_RECORD=--record`, eight threads and eight jobs): the build, the revision's layout ECO and its two equivalence jobs (EQUIVALENT) ended, and the base's whole run was still running when this commit was made; the revision's whole run and the own checks had not started. On `556efb9` all own checks
   of both revisions passed except `make sweep`; each bad input was caught.
 - The bench counts only client blocks in its throughput figure, checks
   every configured client's accepted rate and source backlog in
@@ -169,36 +159,33 @@ Closed:
 
 Open (`signoff/pending` lists each with its figure):
 
-- R21, wide client: the `ppm` run's wide-client phase still fails
-  against 412.0 (seed 1: 402.70 Gb/s, no error block). The chained class
-  of `82c18e8` gives a client exact bounds for grants five cycles or more
-  apart; a grant less than five cycles after the client's last one is
-  still checked and reserved at its calendar's class bound, and a 20-slot
-  client gets about 92% of its rate. Better bounds alone reach about 406
-  Gb/s in the bench, and write queues of 15 entries, beyond the outline
-  (R40), about 411.6 in the phase's window (run record Wide client at its
-  calendar rate). While this run fails, coverage and mutants are not
-  judged and the gate-level runs of `ppm` fail.
-- R21, what is left: seeds 1 to 100 on the bench of `82c18e8` (-O0) pass
-  `workload` in 98 (seed 48, a 2-slot source backlog one block over its
-  bound; seed 85, a one-slot client's blocks dropped in the calendar-rate
-  phase) and `200g` in 98 (seeds 24 and 35, one error block of a 4-slot
-  client each); none was traced. The throughput goal is not met (407.96
-  Gb/s against 412.0).
-- Global route of `743985a`: one row of gcells along the CSR region's
-  north edge is over capacity by one or two tracks (27 edges, 32 tracks
-  after repair; 16 edges, 20 tracks at the guides, the limit), even with
-  the strip of half density there; the cause of the row's low capacity
-  was not found. The router ended with 0 violations (run record Chained
-  class: layouts).
+- R21, wide client: the `ppm` run's wide-client phase still fails, on
+  the 20-slot client's source backlog (904 blocks against its bound of
+  592 in seed 1) and against 412.0 (409.17 Gb/s), with no error block. A
+  grant while another of the client is in flight is checked and reserved
+  at the client's share over its whole list (18 entries for that
+  client); the exact share from the write position serves only once the
+  beat before is on the client bus. Six seeds of `wide_client` give 407.2
+  to 410.4 Gb/s; a share taken over the windows that the next beat can
+  start at, run in simulation only, gives 409.6 to 411.5 (run record
+  Wide client at its calendar rate). While this run fails, coverage and
+  mutants are not judged and the gate-level runs of `ppm` fail.
+- R21, stopped clients beside one inside a packet: the `wide_stop` phase
+  passes on the RTL before the new order of empty urgent grants too, so
+  no bench run shows that order's effect.
+- R21, what is left: seeds 1 to 100 on the bench of `da027df` (-O0) pass
+  `workload` in 91 and `200g` in 99, each miss a source backlog one to
+  three blocks over its bound (98 and 98 on `82c18e8`); the same misses
+  come without the new urgent order, and none was traced. The throughput
+  goal is not met (408.25 Gb/s in `workload` against 412.0).
 - `workload` seed 37 on the first version of the chained class ended with
   a one-slot client never granted while the sources drained: a behind
   heavy owner held for, whose grants came back empty, was granted in the
-  cycle of that client's visit in every pass. Seed 37 passes on `82c18e8`,
+  cycle of that client's visit in every pass. Seed 37 passes on `da027df`,
   but the pattern is not excluded by the design; the one change tried
   against it starves a paused client in `pauses` (run record Wide client
   at its calendar rate, Not done).
-- The mutants check is not judged on `82c18e8` (R21, wide client,
+- The mutants check is not judged on `da027df` (R21, wide client,
   above). Before the wide-client phase it caught 18 of 30, and 13 of 20
   in control logic, on `556efb9` in the thirteenth whole run (26 of 30 and 14 of 20 needed),
   and 18 of 30 and 14 of 20 in the second revision's run; each run's
@@ -208,9 +195,9 @@ Open (`signoff/pending` lists each with its figure):
   the rate adapter's bypassed packet state from `packet_end ||
   s1_enable`, which every other run passes. No test was written for the
   survivors of the sign-off draws.
-- The twelve bench runs took 71 s in the base's fifteenth whole run,
-  over the 40 s target; the wide-client phase makes `ppm` 56,716 cycles
-  long instead of about 31,000 (Targets, Bench time).
+- Bench time is over the 40 s target (Targets, Bench time); the
+  wide-client and stop phases make `ppm` about 69,000 cycles long instead
+  of about 31,000.
 - Netlist freeze waits for a whole run that passes.
 - The second revision (delayed switch) exists as patches in `eco/`, with
   its own bench runs (`delayed`, `delayed_200g`, `delayed_resets`) and a
@@ -225,12 +212,10 @@ Open (`signoff/pending` lists each with its figure):
   from its legalized place, and the timing ECO repairs slew and load
   ahead of timing when the routed database has violations (run record
   Second revision: new flops hung after legalization, slew repair in the
-  timing ECO). On the base of `743985a` it adds 162 cells and 2 flops and
-  removes 113, legalized within 3.1 um of their first places; the timing
-  ECO changes 18 cells, the flow reads +4.6 ps setup at SS and +9.8 ps hold
-  at FF, and the routed equivalence job ends EQUIVALENT. Its whole sign-off run on this layout had not
-  started when this commit was made; its figures in `runs/signoff.csv` are
-  those of `556efb9` (SIGNOFF OPEN, 26 checks pass).
+  timing ECO). On the base of `ed23d16` it adds 167 cells and 2 flops and
+  removes 106, legalized within 6.4 um of their first places; the timing
+  ECO changes 30 cells, the flow reads +6.5 ps setup at SS and +8.2 ps hold
+  at FF, and both equivalence jobs end EQUIVALENT. Its whole sign-off run on this layout had not started when this commit was made; its figures in `runs/signoff.csv` are those of `556efb9` (SIGNOFF OPEN, 26 checks pass).
   Release 1.0 waits for both revisions to
   pass.
 
@@ -240,7 +225,7 @@ Weaknesses found and not yet mended:
   from its drivers and loads, outside its unit's region. On the base of
   `556efb9` legalization moved it about 80 um into the CSR region and its
   data nets crossed to the sequencer, and the timing ECO repaired their
-  slew; on the base of `743985a` the new cells moved at most 3.1 um. The
+  slew; on the base of `ed23d16` the new cells moved at most 6.4 um. The
   rule is unchanged. The flow's final
   stage reports slew and capacitance violations but does not stop on
   them.
@@ -260,8 +245,8 @@ Weaknesses found and not yet mended:
   record Grant rules, Deeper write queues). At medium effort the netlist
   of the chained class missed the clock in the grant loop of
   `fxs_reserve`, whose RTL had not changed, and synthesis now builds at
-  high effort; the flow's setup margin at SS is +0.7 ps (run record
-  Chained class: layouts).
+  high effort; the flow's setup margin at SS is +4.7 ps on `ed23d16` (run
+  record Exact shares: layout).
 - The hold for a behind client that does not fit at its own position
   (`ce8adaa`) stops the owners and token holders that share its write
   queues until it is granted. Before the grant order of `d7733f9` it took
