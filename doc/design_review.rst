@@ -931,11 +931,10 @@ Cases from the deeper write queues
        M7 bands free of signal wire, the ECO room of the second
        revision's units at 34.9% and 33.4% of their bins (limit 50%), and
        the revision's ECO legalized its 164 cells and 2 flops within 97.7 um, six of them over 12 rows where no place was free nearer (9.4 um on the netlist before), with +25.0 ps setup and +8.5 ps hold after its timing ECO.
-       With the chained class (``82c18e8``) the fill is 54.30%, and the
-       layout of ``743985a`` overflowed the global route by one or two
-       tracks in one row of gcells along the CSR region's north edge
-       (at the guides' limit of 20 tracks after a strip of half density
-       there), with no router violation, the ECO room at 35.1% and 37.2%,
-       and the revision's ECO legalized within 3.1 um (run record
-       Chained class: layouts).
+       With the exact shares (``da027df``) the fill is 54.16%, and the
+       layout of ``ed23d16`` has 3 gcell edges over capacity by 2 tracks
+       after repair, no router violation, the ECO room of the sequencer
+       and the CSR at 40.6% and 35.3% on the final DEF with five sites of
+       padding, and the revision's ECO legalized within 6.4 um (run
+       record Exact shares: layout).
      - ``make check-floorplan`` in CI, and its bad case

@@ -659,11 +659,11 @@ urgent ones (run record Grant derivation). The margin that the urgent
 grants stand in for is lost in the token path, whose grants fit only
 about half the time against the bound's entries that may never come. A
 client of many slots whose beats put up to four blocks into one queue is
-checked against its calendar's class bound whenever a grant of it is in
-flight and its last beat is not chained, and a grant given less than five
-cycles after the client's last one is always checked so. With every
-position assigned and every source at or above its rate, a 20-slot client
-is granted about 92% of its rate and the client blocks stay near 403 Gb/s
+checked against its calendar's share whenever a grant of it is in flight
+and its last beat is not chained, which a grant given before the
+client's last beat is on the client bus always is. With every position
+assigned and every source at or above its rate, a 20-slot client is
+granted 96% to 99% of its rate and the client blocks stay near 409 Gb/s
 against 412.0 (design review R21, the wide-client phase of ``ppm``).
 
 Fill and watermarks
@@ -1107,10 +1107,11 @@ the scan netlist and macros to 53.21% of the core, and the routed trial of
 that netlist (``final_mends_5``) had no gcell edge over capacity and no
 router violation, and the second revision's ECO on it legalized its cells
 its 164 cells and 2 flops within 97.7 um, six of them over 12 rows where no place was free nearer (9.4 um on the netlist before), with +25.0 ps setup and +8.5 ps hold after its timing ECO (design review R40).
-The chained class of the rate adapter takes the fill to 54.30%; its layout
-(``743985a``) keeps a strip of half density along the CSR region's north
-edge during global placement, where the global route overflowed by one or
-two tracks. The first estimate of this section (about 10,500
+The exact shares of the rate adapter (``da027df``) fill 54.16%; the
+layout keeps a strip of half density along the CSR region's north edge
+during global placement, where an earlier netlist overflowed the global
+route by one or two tracks, and five sites of padding beside the
+sequencer's and the CSR's cells for the ECO room (``ed23d16``). The first estimate of this section (about 10,500
 um\ :sup:`2` of cells, a core of 195 x 139 um) was about half of the measured
 cell area, for the reasons given under Size.
 

@@ -309,12 +309,12 @@ module fxs_rate_adapt
     end
   end
 
-  // CLASS OF THE NEXT BEAT FROM THE WRITE POSITION
+  // SHARE OF THE NEXT BEAT FROM THE WRITE POSITION
   // While no grant of a long-list client is in flight, its next beat fills
   // a prefix of the eight positions from its write position, or from the
   // head of its list after a skip or a restart. The larger count of the two
-  // windows in each bank is the class of that beat. The class after it
-  // (after_*) is worked out in the same way from eight positions further
+  // windows in each bank is the share of that beat there. The share after
+  // it (after_*) is worked out in the same way from eight positions further
   // on, for the case that the next beat carries eight blocks from the write
   // position (CHAINED BEATS).
   logic [NUM_BANKS*SHARE_W-1:0] next_share [NC];
@@ -323,11 +323,11 @@ module fxs_rate_adapt
   logic [NUM_BANKS*SHARE_W-1:0] after_share [NC];
   logic [NC-1:0]        after_valid;
   logic [NUM_BANKS*SHARE_W-1:0] after_total_share;   // shares after, from the pass in its last stage
-  logic [NC-1:0]        chain_hit;            // the beat in the loop takes the stored class after
-  logic [NC-1:0]        chain_now;            // it takes the class after from the pass in its last stage
+  logic [NC-1:0]        chain_hit;            // the beat in the loop takes the stored share after
+  logic [NC-1:0]        chain_now;            // it takes the share after from the pass in its last stage
   logic [NC-1:0]        chain_view;           // either one, with no later grant of the client in flight
   logic [NC-1:0]        chain_now_view;
-  logic [NC-1:0]        chain_early;          // the beat in the input register will take the stored class after
+  logic [NC-1:0]        chain_early;          // the beat in the input register will take the stored share after
   logic [NC-1:0]        chain_early_view;
   logic [NC-1:0]        chain_bus;            // so will the beat on the client bus
   logic [NC-1:0]        chain_bus_view;
@@ -338,8 +338,9 @@ module fxs_rate_adapt
   // in the rounds from its write round up to its reach past the later of
   // the write round and the jump round, so it sees both calendars only for
   // the rounds around the switch round that this reach covers. With no
-  // grant of the client in flight, the view is its next class, or in the
-  // cycle after a chained beat's loop the class after (CHAINED BEATS).
+  // grant of the client in flight, the view is its next share, or from a
+  // chained beat on the client bus up to its loop the share after (CHAINED
+  // BEATS).
   logic [NUM_BANKS*SHARE_W-1:0] view_share [NC];
   logic                 view_single [NC];   // one slot in every calendar it may write
   logic [2:0]           view_tokens [NC];   // token cap from the calendars it may write
@@ -1025,7 +1026,7 @@ module fxs_rate_adapt
     lo_flight   <= flight_new;
   end
 
-  // NEXT CLASS PIPELINE
+  // NEXT SHARE PIPELINE
   // Position in the order table after the loop, then the window of eight
   // positions from there, wrapped to the list head, and the window of the
   // eight positions after those.
@@ -1238,17 +1239,18 @@ module fxs_rate_adapt
   // CHAINED BEATS
   // A client granted about every five cycles always has a grant in flight
   // when the pass of its last beat ends, so without more its grants would
-  // be checked and reserved at the class of its calendar. A beat of eight
+  // be checked and reserved at the share of its calendar. A beat of eight
   // blocks that goes on from the write position, with nothing deleted,
   // dropped, skipped or restarted and no switch near, ends eight positions
   // on. If the pass of the client's beat before it has ended and no other
-  // beat of the client is between, the class after from that pass is the
-  // class of its next beat. It is taken as the next class in the cycle
+  // beat of the client is between, the share after from that pass is the
+  // share of its next beat. It is taken as the next share in the cycle
   // after the loop, four cycles before the beat's own pass ends, for the
   // early correction of a next beat already granted and, with none in
   // flight, for the view. When that pass is in its last stage in the loop's
-  // cycle, its class after is taken directly. The beat's own pass later
-  // writes the same class.
+  // cycle, its share after is taken directly. The beat's own pass later
+  // writes the same share. The view takes it one or two cycles earlier,
+  // from the beat on the client bus or in the input register, below.
   // The test is taken from the loop's inputs, not from its decisions, so
   // that it stays off the loop's path: a client that is not behind and not
   // near its low watermark inside a packet, at or above its skip fill and
@@ -1314,7 +1316,7 @@ module fxs_rate_adapt
       end
     end
 
-    // The class after holds from the end of a pass with no later beat of
+    // The share after holds from the end of a pass with no later beat of
     // the client past the loop, until the next beat of the client is in the
     // loop.
     always_ff @(posedge clk) begin
@@ -1344,7 +1346,7 @@ module fxs_rate_adapt
 
     // A beat of eight blocks whose client, with one round start at most
     // before the loop, can neither drop, restart, skip, delete nor cross
-    // there is chained in the loop. Its class after then serves the view
+    // there is chained in the loop. Its share after then serves the view
     // from the cycle in which it is on the client bus, while no other beat
     // of the client is between. On the bus it is permitted by the ready
     // of the cycle before (ready_last).
