@@ -60,3 +60,50 @@ removes 106, legalized within 6.4 um of their first places; the timing
 ECO changes 30 cells, and the flow reads +6.5 ps setup at SS and +8.2 ps
 hold at FF with 0 router violations. Both equivalence jobs of the
 revision (synthesized and routed netlists) end EQUIVALENT.
+
+Sign-off
+--------
+
+The base's sixteenth whole run (``make signoff SIGNOFF_RECORD=--record``
+in a clean clone of ``615bad0`` beside the checkout, with its build
+folder, eight jobs) started at the build of ``ed23d16`` and had not ended
+after three hours, with two timing audits at SS running. The lines of
+its log for the checks that had ended, in the order they ended (lines
+cut at [...]):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 75 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  placement    4 of 4 items passed, 120 s
+   PASS  structure    7 of 7 items passed, 137 s
+   PASS  grid         7 of 7 items passed, 171 s
+   PASS  macros       7 of 7 items passed, 284 s
+   PASS  equiv        6 of 6 items passed, 435 s
+   PASS  crossings    10 of 10 items passed, 488 s
+   OPEN  coverage     1 of 2 items passed, 931 s
+   OPEN  bench        15 of 16 items passed, 1655 s
+           fail run/test=ppm: BENCH FAIL test ppm cycle 69241: cycle 53075: client 21 (20 slots): its source's backlog reached 904 blocks, bound 592 [...]
+           note: the runs took 75 s in all; over 40 s makes gatesim and mutants slow
+   OPEN  mutants      0 of 1 items passed, 1933 s
+   PASS  lvs          7 of 7 items passed, 2124 s
+   PASS  electrical   13 of 13 items passed, 2708 s
+   PASS  parasitics   3 of 3 items passed, 2715 s
+   PASS  slack        42 of 42 items passed, 2722 s
+   PASS  corners      11 of 11 items passed, 2722 s
+   OPEN  gatesim      22 of 24 items passed, 2864 s
+           fail synth/test=ppm: fails from seed1, seed2, seed3, ones: BENCH FAIL test ppm cycle 69241: cycle 53075: client 21 (20 slots): its source's backlog reached 904 blocks, bound 592 [...]
+           fail final/test=ppm: fails from seed1, seed2, seed3, ones: BENCH FAIL test ppm cycle 69241: cycle 53075: client 21 (20 slots): its source's backlog reached 904 blocks, bound 592 [...]
+   PASS  rtl          7 of 7 items passed, 3029 s
+   PASS  drc          3 of 3 items passed, 3063 s
+   PASS  power        4 of 4 items passed, 3266 s
+   PASS  ir           2 of 2 items passed, 3693 s
+   PASS  routing      6 of 6 items passed, 4233 s
+
+The OPEN checks are those of the pending rows of the ``ppm`` run
+(design review R21). The second revision's whole run on this layout had
+not started.

@@ -41,7 +41,7 @@ The RTL of `da027df` was laid out at `ed23d16` (five sites of padding
 beside the sequencer's and the CSR's cells; run record Exact shares:
 layout). The flow reads +4.7 ps setup at SS and +8.3 ps hold at FF after
 a 160-cell timing ECO, with 0 router violations, and the global route is
-no longer at its limit (3 edges over by 2 tracks). The base's sixteenth whole sign-off run, on this layout (`make signoff SIGNOFF_RECORD=--record`, eight jobs, in a clean clone of `615bad0` beside the project's checkout, with its build folder), had not ended when this commit was made; of its checks that had ended, lock, design, size, placement, structure, grid, macros, equivalence and crossings passed, and coverage was OPEN on its pending row. Its figures are not yet in `runs/signoff.csv`, which still holds those of `556efb9`. The second revision's whole run on this layout had not started.
+no longer at its limit (3 edges over by 2 tracks). The base's sixteenth whole sign-off run, on this layout (`make signoff SIGNOFF_RECORD=--record`, eight jobs, in a clean clone of `615bad0` beside the project's checkout, with its build folder), had not ended when this commit was made: after three hours two of its timing audits at SS were still running. Of its checks that had ended, 19 passed (lock, design, size, placement, structure, grid, macros, equivalence, crossings with 10 of 10, LVS, electrical with 13 of 13, parasitics, slack with 42 of 42 items, corners, RTL, DRC, power, IR and routing), 3 were N/A, and bench (15 of 16), coverage, mutants and gate-level runs (22 of 24) were OPEN, all on the `ppm` run's wide-client phase and its pending rows; the gate-level runs of `ppm` fail at the same cycle and figure as the RTL (run record Exact shares: layout). Clocks, goals and the checks after them had not ended, and its figures are not in `runs/signoff.csv`, which still holds those of `556efb9`. The second revision's whole run on this layout had not started.
 
 The RTL has the Deletion bound (`51be446`), write queues of 10 entries
 (`5f653e3`, design review R21), the chained class (`82c18e8`) and the
@@ -58,26 +58,26 @@ eight threads, in the project's checkout). Sign-off figures of this layout come 
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +4.7 ps at SS in the flow after the timing ECO (+4.4 ps after detailed routing); the sign-off slack check had not ended | `ed23d16` build; sixteenth whole run (not ended) |
+| core_clk | 1.0 GHz at SS, 0.63 V, 100 C with OCV | +4.7 ps at SS in the flow after the timing ECO (+4.4 ps after detailed routing); the sign-off slack check passes (42 of 42 items; its figures are written when the run ends) | `ed23d16` build; sixteenth whole run (not ended) |
 | core_clk at placement | within 5% of the period (-50 ps) with estimated wires | +20.5 ps after the placement's setup repair (synthesis estimate a period of 842 ps) | `ed23d16` build |
-| Hold | met at FF, 8 ps uncertainty | +8.3 ps in the flow; the sign-off slack check had not ended | `ed23d16` build; sixteenth whole run (not ended) |
+| Hold | met at FF, 8 ps uncertainty | +8.3 ps in the flow; the sign-off slack check passes | `ed23d16` build; sixteenth whole run (not ended) |
 | apb_clk | 100 MHz, asynchronous | timed in both modes in the flow; crossings pass at sign-off (10 of 10) | `ed23d16` build; sixteenth whole run (not ended) |
-| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | inputs of `core_clk` +5.0 ps setup at SS and +14.0 ps hold at FF in the flow after the timing ECO; the sign-off slack check, which times the port budgets, had not ended | `ed23d16` build; sixteenth whole run (not ended) |
-| Modes | functional and scan shift at 100 MHz | both timed in the flow; the sign-off slack check had not ended | `ed23d16` build; sixteenth whole run (not ended) |
+| Port budgets | client 400/400 ps, PCS 450/500 ps, management 550/550 ps, APB 5.0/5.0 ns | inputs of `core_clk` +5.0 ps setup at SS and +14.0 ps hold at FF in the flow after the timing ECO; the sign-off slack check, which times the port budgets, passes | `ed23d16` build; sixteenth whole run (not ended) |
+| Modes | functional and scan shift at 100 MHz | both timed in the flow; both in the sign-off slack check, which passes | `ed23d16` build; sixteenth whole run (not ended) |
 | Full scan, clock gating | 16 chains, gates on scan_en | 28,347 scan flops in 16 chains (15 of 1,884 or 1,885, one of 84 on apb_clk) by the floorplan check on the final DEF; the shift simulation of the delivered netlist passes all 16 chains and catches a broken one | `ed23d16` build |
 | Outline | rectangle 1.4:1, 47% starting utilization, die fixed at freeze (at most 49,450 um2) | 263.142 x 187.920 um (49,450 um2), 1.400:1; 54.16% by the scan netlist and macros, within the check's 55% (R40) | `ed23d16` build |
 | Edges | client west, PCS east, APB and management south | all pins on their edges (floorplan check on the final DEF), on the committed pin order (pin check) | `ed23d16` build |
 | Layers | M1 to M7, a third of M7 for the top | wires on M2 to M7; 1,365 of 4,112 M7 tracks (33.20%) in 21 bands, no signal wire in them | `ed23d16` build |
-| Static IR drop | within 2% per rail at SS, 3 mW per macro, fed at the top's M8 crossings | sign-off's IR check had not ended; on `556efb9` 1.09% VDD and 0.88% VSS at 118.3 mW at sign-off | sixteenth whole run (not ended) |
+| Static IR drop | within 2% per rail at SS, 3 mW per macro, fed at the top's M8 crossings | sign-off's IR check passes (2 of 2) at SS on the `workload` activity; its figures are written when the run ends; on `556efb9` 1.09% VDD and 0.88% VSS at 118.3 mW at sign-off | sixteenth whole run (not ended) |
 | SLVT share | at most 32% of cells | 11.43% of 174,370 cells | `ed23d16` build |
 | Clock tree | insertion at most 450 ps, skew at most 150 ps at SS (plan) | own check at SS: core_clk 339.8 ps mean, 98.6 ps skew, macro clock pins within 21.8 ps of the mean; apb_clk 164.3 ps, 8.9 ps; the sign-off clock check had not ended | `ed23d16` build; sixteenth whole run (not ended) |
 | Latency | fixed, at most 6 cycles | L = 5, checked in every cycle of every bench run | bench of `b76a1ad` |
 | Throughput | at least 412.0 Gb/s of client blocks | not met (R21): 408.25 Gb/s in `workload` (seed 1); the `ppm` run's wide-client phase gives 409.17 Gb/s with no error block and fails; seeds 1 to 100: `workload` 91, `200g` 99 | bench of `da027df` (-O0) |
 | Size | about 50,000 cells as placed | 144,653 synthesized (the limit is 150,000), 173,827 placed and routed (fill and taps aside) | `ed23d16` build |
-| Bench time | twelve runs under 40 s in Verilator | not met on `743985a` (71 s in its whole run); the sixteenth run's figure is written when it ends | sixteenth whole run (not ended) |
+| Bench time | twelve runs under 40 s in Verilator | not met: 75 s | sixteenth whole run (not ended) |
 | Coverage | 90% of lines and branches | not judged while the `ppm` run fails; before its wide-client phase 99.15% of lines and 98.41% of branches on `556efb9` | thirteenth whole run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | not judged while the `ppm` run fails; before its wide-client phase 18 of 30 and 13 of 20 in control logic on `556efb9` | thirteenth whole run |
-| Sign-off | SIGNOFF PASS | not signed off: no verdict; the base's sixteenth whole run had not ended (coverage OPEN on its pending row), and the second revision's whole run on this layout had not started | sixteenth whole run (not ended) |
+| Sign-off | SIGNOFF PASS | not signed off: no verdict; the base's sixteenth whole run had not ended (bench, coverage, mutants and gate-level runs OPEN on `ppm`'s wide-client phase), and the second revision's whole run on this layout had not started | sixteenth whole run (not ended) |
 
 The block is one level, so flat timing across levels does not apply.
 
@@ -135,7 +135,7 @@ Closed:
   The integration notes give the slow corner's grid budget.
 - `make signoff` builds both revisions to GDS and views, makes the whole
   sign-off run of each and then runs every own check of both. The latency
-  check reads the `workload` log of the base's run made there. On `ed23d16` it ran in a clean clone of `615bad0` beside the project's checkout, with the project's build folder (`make signoff SIGNOFF_RECORD=--record`, eight threads and eight jobs): the build, the revision's layout ECO and its two equivalence jobs (EQUIVALENT) ended, and the base's whole run was still running when this commit was made; the revision's whole run and the own checks had not started. On `556efb9` all own checks
+  check reads the `workload` log of the base's run made there. On `ed23d16` it ran in a clean clone of `615bad0` beside the project's checkout, with the project's build folder (`make signoff SIGNOFF_RECORD=--record`, eight threads and eight jobs): the build, the revision's layout ECO and its two equivalence jobs (EQUIVALENT) ended, and the base's whole run was still in its timing audits at SS when this commit was made (Status above); the revision's whole run and the own checks had not started. On `556efb9` all own checks
   of both revisions passed except `make sweep`; each bad input was caught.
 - The bench counts only client blocks in its throughput figure, checks
   every configured client's accepted rate and source backlog in
